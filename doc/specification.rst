@@ -1,0 +1,373 @@
+Khadi-CPR specification
+=======================
+
+Khadi-CPR is the carrier-phase recovery block of one polarization of a
+36 GBd PDM-256QAM coherent receiver. It takes 32 equalized symbols in every
+cycle of the 1.125 GHz core clock, removes the laser phase noise with a
+decision-directed phase loop followed by a blind phase search, corrects
+quadrant slips at pilot beats and hands 32 symbols per cycle to the demapper
+and FEC. Frequency offset is removed upstream.
+
+The block is built in ASAP7 as two levels. The tile ``cpr_tile`` holds four
+lanes and is hardened once and placed eight times (``u_tile_0`` to
+``u_tile_7``). The top ``cpr_top`` holds the tiles, the shared phase loop,
+the search reduction, the pilot comparator, the delay buffer with its eight
+SRAMs and the register ring.
+
+The Python model in ``model/cpr_model.py`` is the reference for every width,
+table and rounding point. This document and the model agree; where they
+differ, that is a fault to be fixed in one of them.
+
+Data format
+-----------
+
+A beat is the 32 symbols that arrive in one cycle. Symbol k (0 to 31) sits in
+``eq_data[16k+15:16k]`` with I in the upper byte and Q in the lower byte,
+both signed 8-bit two's complement. Symbol 0 is the earliest. Tile t
+processes symbols 4t to 4t+3, and lane j of tile t is symbol 4t+j.
+
+The 256QAM points lie at odd multiples of 4 on each axis (plus or minus 4 to
+60). The corner radius is 85, which leaves 42 LSB of headroom at any carrier
+phase.
+
+Phase is an unsigned 12-bit fraction of a turn (one LSB is 2 pi / 4096).
+Sine and cosine are signed 10-bit with an amplitude of 511.
+
+Arithmetic
+----------
+
+The operators below are used by every unit.
+
+=====================  =========================================================
+operator               definition
+=====================  =========================================================
+``rnd(p, k)``          ``sign(p) * floor((abs(p) + 2^(k-1)) / 2^k)``, round to
+                       nearest with ties away from zero
+``sat(v, w)``          clamp to ``-2^(w-1)`` .. ``2^(w-1) - 1``
+``rot(x, c, s)``       ``(sat(rnd(xi*c - xq*s, 9), 8), sat(rnd(xi*s + xq*c, 9), 8))``,
+                       the symbol times ``(c + js) / 512``
+``derot(x, c, s)``     ``(sat(rnd(xi*c + xq*s, 9), 8), sat(rnd(xq*c - xi*s, 9), 8))``,
+                       the symbol times ``(c - js) / 512``
+``slice(v)``           ``clamp(8 * floor(v / 8) + 4, -60, 60)`` for one axis
+``neg(v)``             ``sat(-v, 8)``, so that ``neg(-128) = 127``
+``quad(x)``            0 for (I >= 0, Q >= 0), 1 for (I < 0, Q >= 0),
+                       2 for (I < 0, Q < 0), 3 for (I >= 0, Q < 0)
+=====================  =========================================================
+
+``rot`` with (511, 0) returns its input unchanged for every 8-bit input.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a beat stands in the tile's input register.
+Cycle k is the cycle in which the register named in the table holds the
+beat's result. A register that feeds on a stage's valid data is loaded only
+when that stage's valid flag is set; its clock is gated on that flag. The
+valid, pilot and outer-ring flags, the sums and every register with a reset
+run on the free-running clock.
+
+The beat enters the top's first feeder register in cycle -2, so ``eq_*`` is
+sampled at the end of cycle -3. The output registers drive ``fec_*`` in
+cycle 97, so the block's latency is exactly 100 cycles from ``eq_*`` to
+``fec_*``. Bubbles (``eq_valid`` low) pass through in place.
+
+Phase loop
+~~~~~~~~~~
+
+=======  ==========================================  ===========
+cycle    register contents                           place
+=======  ==========================================  ===========
+-2       first feeder stage: valid, pilot, data       top, west
+-1       second feeder stage: valid, accepted pilot   top (hub for east tiles)
+0        input register x, valid, pilot               tile
+1        products of derotation, outer flag           tile
+2        derotated symbol y = derot(x, C, S)          tile
+3        y, decision d = (slice(yi), slice(yq))       tile
+4        phase error e of each lane                   tile
+5        ``err_sum``, ``err_count``                   tile port
+6        cross-tile sum E and count N                 hub
+7        normalized error                             hub
+8        gains, proportional and integral products    hub
+9        integral and filter output                   hub
+10       phase accumulator                            hub
+11       table index and quarter-wave look-up         hub
+12       signed cosine and sine                       hub
+13       broadcast register                           hub
+14       tile phase register (C, S)                   tile
+=======  ==========================================  ===========
+
+The products of cycle 1 are taken from the input register and the tile phase
+register in cycle 0. A beat whose error reaches the tile phase register in
+cycle 14 therefore changes the derotation of the beat that stands in the
+input register in cycle 14, so the loop latency is 14 cycles against a bound
+of 16.
+
+Search and output
+~~~~~~~~~~~~~~~~~
+
+=======  ==========================================  ===========
+cycle    register contents                           place
+=======  ==========================================  ===========
+3        products of each test rotation of y         tile
+4        z_b = rot(y, tc_b, ts_b) for each b          tile
+5        axis errors z_b - slice(z_b)                 tile
+6        squared distance of each lane and b          tile
+7        ``dist_sum`` for each b                      tile port
+8        cross-tile distance sums D_b                 hub
+9        choice, the index of the minimum             hub
+10       choice broadcast register                    hub
+11       tile choice register, residual y delayed     tile
+12       products of the final rotation               tile
+13       unrounded sums of the final rotation         tile
+14       output register, rot(y, tc_c, ts_c)          tile
+15       capture register W                           top, east
+95       SRAM read address presented                  top, east
+96       SRAM read data and delayed flags             top, east
+97       output register after quadrant correction    top, east
+=======  ==========================================  ===========
+
+The final rotation gives exactly the candidate z_c that the search scored,
+because it applies the same operator to the same residual with the same
+constants.
+
+Tile
+----
+
+Ring classification
+~~~~~~~~~~~~~~~~~~~
+
+A lane's symbol is outer-ring when the beat is valid and
+``xi*xi + xq*xq >= THRESH`` (16-bit unsigned). The flag is computed from the
+input register and held in cycle 1, then delayed with the beat.
+
+Derotation
+~~~~~~~~~~
+
+``y = derot(x, C, S)``, where (C, S) is the tile phase register. Cycle 1
+holds the four 18-bit products, cycle 2 the rounded and saturated result.
+
+Phase detector
+~~~~~~~~~~~~~~
+
+In tracking, the decision is ``d = (slice(yi), slice(yq))`` and the lane's
+error in cycle 4 is ``e = yq*dI - yi*dQ`` for an outer-ring symbol of a valid
+beat, else 0. In acquisition (``cfg_acquire`` set, see the loop filter), the
+decision is ``d = (60 * sgn(yi), 60 * sgn(yq))`` with ``sgn(0) = +1``, every
+symbol of an accepted pilot beat counts, and every other beat gives 0. e fits
+16 bits signed (at most 15360 in magnitude).
+
+The tile's ``err_sum`` in cycle 5 is the sum of its four errors (17 bits
+signed) and ``err_count`` the number of lanes that contributed (0 to 4). The
+acquisition flag is the tile's own register of ``cfg_acquire``, loaded every
+cycle, as it stands in cycle 3.
+
+Blind phase search
+~~~~~~~~~~~~~~~~~~
+
+Test phase b (0 to ``TEST_PHASES`` - 1) stands for the angle
+``(b - floor(TEST_PHASES / 2)) * step``, so zero is always a candidate. Its
+cosine and sine ``(tc_b, ts_b)`` are settings. For each b and lane,
+``z_b = rot(y, tc_b, ts_b)``, ``u = zI - slice(zI)``, ``v = zQ - slice(zQ)``
+(each within -68 .. 67) and the distance is ``u*u + v*v`` (at most 9248). The
+tile's ``dist_sum[b]`` in cycle 7 is the sum over the lanes of a valid beat,
+16 bits unsigned, and 0 for a bubble.
+
+Final rotation
+~~~~~~~~~~~~~~
+
+The residual y is delayed from cycle 2 to cycle 11 and rotated by the test
+phase of the choice that the top returns for the same beat, with the final
+rotation's own copy of the constants. The result enters the output register
+in cycle 14 with the beat's valid and pilot flags.
+
+Top
+---
+
+Feeders
+~~~~~~~
+
+Two register stages carry the beat from the west pins to every tile's input,
+equal for all 32 lanes. The first stage sits at the west edge. The second
+stage of the west tiles sits beside them; that of the east tiles sits in the
+hub column. The frame logic works on the first stage and gives the second
+stage the accepted-pilot flag that the tiles see as ``in_pilot``.
+
+Pilot frame
+~~~~~~~~~~~
+
+The pilot period is 64 cycles. A pilot beat is valid, and all its 32 symbols
+are pilots. Bubbles take slots of the frame and never stretch it. Only
+``eq_pilot`` with ``eq_valid`` counts.
+
+The frame logic has a slot counter and a lock flag, both cleared by reset.
+
+- Unlocked, the first pilot beat locks the frame. It is accepted, and its
+  cycle is slot 0.
+- Locked, the slot counter counts every cycle modulo 64. A pilot beat in slot
+  0 is accepted. A slot 0 without a pilot beat is a missing pilot: the MISSED
+  count goes up by one and no decision is made for that period. After four
+  missing pilots in a row the frame unlocks.
+- Locked, a pilot beat in any other slot is off its slot. It is not
+  accepted, leaves as an ordinary beat with ``fec_pilot`` low and counts in
+  OFFSLOT.
+- Every slot 0 of a locked frame carries a frame mark, which travels with the
+  beat to the read side of the delay buffer.
+
+The known pilot symbol k (0 to 31) is ``(60 * a_k, 60 * b_k)`` with
+``a_k = +1`` when bit 2k of the pilot pattern is 0 and -1 otherwise, and
+``b_k`` likewise from bit 2k+1. The pilot pattern is the 64-bit constant
+``0x4F1B_C3A5_96E2_0D78``. Every pilot beat carries the same 32 symbols.
+
+Error reduction
+~~~~~~~~~~~~~~~
+
+In cycle 6 the hub holds ``E``, the sum of the eight ``err_sum`` (20 bits
+signed), and ``N``, the sum of the eight ``err_count`` (0 to 32), in one
+cycle from the tiles' port registers.
+
+Loop filter
+~~~~~~~~~~~
+
+The filter updates only when N is not zero. Each step below gives the
+register and its cycle.
+
+=======  =========================================================================
+cycle    step
+=======  =========================================================================
+7        ``en = sat(rnd(E * R[N], 11), 16)`` with ``R[N] = round(2048 / N)``
+         (``R[0] = 0``), and the update flag ``N != 0``
+8        ``g = (N >= COUNT_HI) + (V[19:4] < VAR_LO)`` in tracking, and 2 in
+         acquisition; ``kp = KP >> (2 - g)``, ``ki = KI >> (2 * (2 - g))``, with
+         ``KP_ACQ`` and ``KI_ACQ`` in acquisition; ``p = en * kp``,
+         ``i = en * ki`` (24 bits signed each); ``sq = (en * en) >> 8``
+9        on update: ``I = sat(I + i, 30)``, ``V = V + floor((sq - V) / 16)``;
+         ``L = p + floor(I / 64)`` with the new I, and 0 without update
+10       on update: ``P = (P + L) mod 2^24``
+=======  =========================================================================
+
+V is 20 bits unsigned and I 30 bits signed, both cleared by reset. The gain g
+is formed from N of the same beat and the V register as it stands in cycle
+7. The phase is ``P[23:12]``.
+
+The filter's settings are the copy that is loaded as the error sum of an
+accepted pilot beat enters the cycle-6 register, so that beat is the first to
+use them.
+
+Acquisition
+~~~~~~~~~~~
+
+After reset the loop is in acquisition. There it updates on pilot beats only,
+deciding each axis as 60 with the sample's sign, so it settles at a multiple
+of 90 degrees from the carrier phase and the pilot comparator resolves the
+quadrant. A decision-directed loop alone can hold a false lock near 41
+degrees off when only corners pass the threshold (the corner (60, 60) turned
+to (85, 6) is sliced to (60, 4), and the error changes sign there).
+
+The pilot comparator measures each accepted pilot beat by
+``M = sum over k of abs(abs(rI_k) - abs(rQ_k))`` (13 bits), which is small
+when the pilots stand at their corner angles. The loop leaves acquisition
+after two accepted pilots in a row with ``M < LOCK``, and returns to it after
+two accepted pilots in a row with ``M >= LOCK``. A pilot that agrees with the
+present state clears the count, and missing pilots leave it alone.
+
+The hub's acquisition register drives ``cfg_acquire`` of every tile.
+
+Phase accumulator and table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quarter-wave table holds ``Q[i] = round(511 * sin(2 pi i / 4096))`` for i
+from 0 to 1024. For the phase ``a`` (12 bits) with quadrant ``a[11:10]`` and
+index ``i = a[9:0]``, ``sin(a)`` is ``Q[i]``, ``Q[1024 - i]``, ``-Q[i]`` and
+``-Q[1024 - i]`` for quadrants 0 to 3, and ``cos(a) = sin(a + 1024)``. Cycle
+11 holds the two table magnitudes and their signs, cycle 12 the signed
+values, cycle 13 the broadcast register that drives ``phase_cos`` and
+``phase_sin`` of all tiles.
+
+Search reduction
+~~~~~~~~~~~~~~~~
+
+In cycle 8 the hub holds ``D_b``, the sum of the eight ``dist_sum[b]``
+(19 bits). In cycle 9 it holds the index of the least ``D_b``. On a tie the
+candidate nearest zero wins, and then the lower index. For three test phases
+the order of preference is 1, 0, 2; for four it is 2, 1, 3, 0; for two it is
+1, 0.
+
+Pilot comparator
+~~~~~~~~~~~~~~~~
+
+For every accepted pilot beat the comparator takes the 32 finally rotated
+symbols r_k in the capture register (cycle 15) and forms the offset
+``(quad(r_k) - quad(p_k)) mod 4`` against the known pilot p_k. The decision is
+the offset that occurs most often; on a tie the lowest offset wins. The
+decision register holds it from cycle 18 of that pilot beat. A change of the
+decision counts in SLIPS. A missing pilot makes no decision.
+
+Delay buffer and quadrant correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture register in cycle 15 writes every cycle into the tile's SRAM at
+the write address ``n mod 128``; the read address in cycle n is
+``(n - 80) mod 128``, so each word is read 80 cycles after it was written and
+a read never meets a write on one address. Data, valid, accepted pilot and
+frame mark travel together. The valid, pilot and frame-mark flags take a
+register delay line to cycle 96.
+
+The read side holds the active correction A and the slip flag S, both
+cleared by reset. The output register in cycle 97 takes the read data
+corrected by A: A = 0 passes (I, Q), 1 gives (Q, neg(I)), 2 gives
+(neg(I), neg(Q)) and 3 gives (neg(Q), I). At the end of the cycle in which a
+beat with a frame mark is on the read side, A takes the comparator's
+decision and S is set when that changes A. So the decision of pilot p covers
+exactly the beats after pilot p-1 up to pilot p. ``fec_slip`` is S for every
+valid beat and low on bubbles.
+
+Configuration
+-------------
+
+Settings reach the core only through a commit (see the interface). The core
+holds the received set, and copies it into the pending set that drives
+``cfg_*`` and the loop filter only at the end of a cycle in which no accepted
+pilot stands anywhere from the first feeder register to tile cycle 4. Each
+stage then loads its own copy as the next accepted pilot beat passes it, so
+every unit changes at the same pilot beat:
+
+=============================  ===========================================
+copy                           loaded as the pilot beat enters
+=============================  ===========================================
+outer threshold                tile cycle 0 (from ``cfg_*``)
+search constants               tile cycle 2 (from the cycle-0 copy)
+final rotation constants       tile cycle 11 (from the search copy)
+loop filter settings           hub cycle 6 (from the pending set)
+=============================  ===========================================
+
+COMMITS counts the pilot beats that applied a new set. Two commits before one
+pilot count once, and the later set wins.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  ==============================================
+clock          period       reaches
+=============  ===========  ==============================================
+``clk``        888.8 ps     every tile, every core register, the SRAMs
+``ring_clk``   10 ns        the ring node and the ring register file
+=============  ===========  ==============================================
+
+The two clocks are asynchronous and meet only in the ring's handshakes,
+through two-flop synchronizers behind ``cpr_sync``. Each reset pin is
+synchronized to its own clock at the top, and every register uses a
+synchronous reset or none, so every flop has a scan twin. The core reset
+reaches each tile as a registered, synchronous ``rst_n``.
+
+Clock gates are the ASAP7 ICG behind ``cpr_clock_gate``, with the test
+enable on ``scan_en``. Scan is full: four chains in each tile, two for the
+top's core registers and one for the ring domain, one clock domain to a
+chain. Mode ``func`` holds ``scan_en`` low. Mode ``shift`` runs both clocks
+at 10 ns with ``scan_en`` high.
+
+Sizing
+------
+
+``TEST_PHASES`` in ``cpr_pkg`` sets the number of test phases (planned 3,
+accepted 2 to 4). It moves the tile's size and leaves throughput unchanged.
+The hardened tile is instantiated with no parameter override.
