@@ -110,15 +110,15 @@ own copies take the same values after ``rst_n``.
 =========  ==============  ====  =======  ========================================================
 address    name            rw    reset    function
 =========  ==============  ====  =======  ========================================================
-0x00       THRESH_LO       rw    0xB4     outer-ring threshold, bits 7:0
-0x01       THRESH_HI       rw    0x14     outer-ring threshold, bits 15:8 (reset 5300)
+0x00       THRESH_LO       rw    0x44     outer-ring threshold, bits 7:0
+0x01       THRESH_HI       rw    0x1A     outer-ring threshold, bits 15:8 (reset 6724)
 0x04+4b    TCOS_LO(b)      rw    table    test phase b cosine, bits 7:0
 0x05+4b    TCOS_HI(b)      rw    table    test phase b cosine, bits 9:8 in bits 1:0
 0x06+4b    TSIN_LO(b)      rw    table    test phase b sine, bits 7:0
 0x07+4b    TSIN_HI(b)      rw    table    test phase b sine, bits 9:8 in bits 1:0
-0x14       KP              rw    20       proportional gain in tracking
+0x14       KP              rw    48       proportional gain in tracking
 0x15       KI              rw    16       integral gain in tracking
-0x16       COUNT_HI        rw    8        outer-ring count for the higher gain, bits 5:0
+0x16       COUNT_HI        rw    1        outer-ring count for the higher gain, bits 5:0
 0x17       VAR_LO_LO       rw    0x00     variance threshold, bits 7:0
 0x18       VAR_LO_HI       rw    0x01     variance threshold, bits 15:8 (reset 256)
 0x19       KP_ACQ          rw    160      proportional gain in acquisition

@@ -61,7 +61,8 @@ Pipeline
 
 Cycle 0 is the cycle in which a beat stands in the tile's input register.
 Cycle k is the cycle in which the register named in the table holds the
-beat's result. A register that feeds on a stage's valid data is loaded only
+beat's result, so logic that works on the cycle-k registers is held in the
+cycle-(k+1) registers. A register that feeds on a stage's valid data is loaded only
 when that stage's valid flag is set; its clock is gated on that flag. The
 valid, pilot and outer-ring flags, the sums and every register with a reset
 run on the free-running clock.
@@ -211,12 +212,18 @@ The frame logic has a slot counter and a lock flag, both cleared by reset.
   accepted, leaves as an ordinary beat with ``fec_pilot`` low and counts in
   OFFSLOT.
 - Every slot 0 of a locked frame carries a frame mark, which travels with the
-  beat to the read side of the delay buffer.
+  beat to the read side of the delay buffer. The pilot that locks the frame
+  carries one too.
+
+The frame logic works on the first feeder register. At the fourth missing
+pilot in a row the slot counter and the miss count return to 0 with the lock
+flag. The second feeder register carries the valid flag, the accepted-pilot
+flag and the frame mark.
 
 The known pilot symbol k (0 to 31) is ``(60 * a_k, 60 * b_k)`` with
 ``a_k = +1`` when bit 2k of the pilot pattern is 0 and -1 otherwise, and
 ``b_k`` likewise from bit 2k+1. The pilot pattern is the 64-bit constant
-``0x4F1B_C3A5_96E2_0D78``. Every pilot beat carries the same 32 symbols.
+``0x4F1B_C3A5_96E2_0D48``. Every pilot beat carries the same 32 symbols.
 
 Error reduction
 ~~~~~~~~~~~~~~~
@@ -270,7 +277,13 @@ after two accepted pilots in a row with ``M < LOCK``, and returns to it after
 two accepted pilots in a row with ``M >= LOCK``. A pilot that agrees with the
 present state clears the count, and missing pilots leave it alone.
 
-The hub's acquisition register drives ``cfg_acquire`` of every tile.
+The comparator's registers in cycles 16 to 18 load only for an accepted
+pilot. Cycle 16 holds the offset of each symbol and
+``abs(abs(rI) - abs(rQ))``, cycle 17 the count of each offset and partial
+sums of M, and cycle 18 the decision and M. The acquisition state and its
+count of disagreeing pilots update at the end of cycle 18. The hub's
+acquisition register (set by reset) drives ``cfg_acquire`` of every tile, and
+the loop filter reads it as it forms the gains in cycle 7.
 
 Phase accumulator and table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,6 +295,18 @@ index ``i = a[9:0]``, ``sin(a)`` is ``Q[i]``, ``Q[1024 - i]``, ``-Q[i]`` and
 11 holds the two table magnitudes and their signs, cycle 12 the signed
 values, cycle 13 the broadcast register that drives ``phase_cos`` and
 ``phase_sin`` of all tiles.
+
+The table is built at elaboration with integer arithmetic only, so that the
+RTL and the model compute the same entries. The angle
+``x = floor(3373259426 * i / 2^11)`` is ``pi * i / 2048`` in units of 2^-30
+(3373259426 is ``round(pi * 2^30)``), and ``s = floor(x * x / 2^30)``. The
+Taylor terms start at ``t_0 = x`` and continue as
+``t_k = floor(floor(t_(k-1) * s / 2^30) / ((2k)(2k+1)))`` for k from 1 to 6.
+The sum ``T`` takes ``t_0``, subtracts the terms of odd k and adds those of
+even k, and ``Q[i] = floor((511 * T + 2^29) / 2^30)``. Every intermediate
+value is below 2^62, so 64-bit signed arithmetic is enough. The result equals
+``round(511 * sin(2 pi i / 4096))`` for every i, because the fixed-point error
+stays below 1.1e-6 while the nearest rounding boundary is 1.2e-5 away (i = 318).
 
 Search reduction
 ~~~~~~~~~~~~~~~~
@@ -305,16 +330,18 @@ decision counts in SLIPS. A missing pilot makes no decision.
 Delay buffer and quadrant correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The capture register in cycle 15 writes every cycle into the tile's SRAM at
-the write address ``n mod 128``; the read address in cycle n is
-``(n - 80) mod 128``, so each word is read 80 cycles after it was written and
-a read never meets a write on one address. Data, valid, accepted pilot and
+The capture register in cycle 15 writes every cycle into the tile's SRAM,
+stale data on a bubble included. A 7-bit write address counts every cycle
+from 0 after reset, and the read address is the write address minus 80,
+modulo 128, so each word is read 80 cycles after it was written and a read
+never meets a write on one address. Both enables are high whenever the core
+is out of reset. SRAM contents are unknown until written. Data, valid, accepted pilot and
 frame mark travel together. The valid, pilot and frame-mark flags take a
 register delay line to cycle 96.
 
 The read side holds the active correction A and the slip flag S, both
-cleared by reset. The output register in cycle 97 takes the read data
-corrected by A: A = 0 passes (I, Q), 1 gives (Q, neg(I)), 2 gives
+cleared by reset. The output register in cycle 97 loads the read data of a
+valid beat corrected by A, and holds on a bubble: A = 0 passes (I, Q), 1 gives (Q, neg(I)), 2 gives
 (neg(I), neg(Q)) and 3 gives (neg(Q), I). At the end of the cycle in which a
 beat with a frame mark is on the read side, A takes the comparator's
 decision and S is set when that changes A. So the decision of pilot p covers
@@ -340,8 +367,15 @@ final rotation constants       tile cycle 11 (from the search copy)
 loop filter settings           hub cycle 6 (from the pending set)
 =============================  ===========================================
 
-COMMITS counts the pilot beats that applied a new set. Two commits before one
-pilot count once, and the later set wins.
+The core takes a commit into its received set at the end of a cycle and
+marks it fresh; a later commit overwrites a fresh set. The pending set loads
+a fresh received set at the end of a cycle in which no accepted pilot stands
+in the first feeder register (accepted in that cycle), in the second, or in
+tile cycles 0 to 4, and is then armed. At the end of a cycle in which an
+accepted pilot stands in the second feeder register while the pending set is
+armed, COMMITS goes up by one. So COMMITS counts the pilot beats that applied
+a new set, two commits before one pilot count once, and the later set wins.
+After a core reset every copy holds its reset value.
 
 Clocks, resets and modes
 ------------------------
@@ -357,7 +391,15 @@ The two clocks are asynchronous and meet only in the ring's handshakes,
 through two-flop synchronizers behind ``cpr_sync``. Each reset pin is
 synchronized to its own clock at the top, and every register uses a
 synchronous reset or none, so every flop has a scan twin. The core reset
-reaches each tile as a registered, synchronous ``rst_n``.
+reaches each tile through one more register in the top, and the tile
+registers its ``rst_n`` port again, so the tile's registers leave reset two
+cycles after the top's.
+
+Data registers have no reset and load only when the valid flag of the stage
+that feeds them is set, in the tiles and in the top alike. The flags, the
+sums, the counters, the state and the copies of the settings have a
+synchronous reset and run on the free-running clock. The tile's
+``err_sum``, ``err_count`` and ``dist_sum`` are 0 for a bubble.
 
 Clock gates are the ASAP7 ICG behind ``cpr_clock_gate``, with the test
 enable on ``scan_en``. Scan is full: four chains in each tile, two for the

@@ -37,17 +37,17 @@ package cpr_pkg;
   // pilots
   parameter int FRAME = 64;
   parameter int MISS_LIMIT = 4;
-  parameter logic [63:0] PILOT_PATTERN = 64'h4F1B_C3A5_96E2_0D78;
+  parameter logic [63:0] PILOT_PATTERN = 64'h4F1B_C3A5_96E2_0D48;
   parameter int PILOT_LEVEL = 60;
 
   // ring
   parameter logic [7:0] RING_ID = 8'hC7;
 
   // setting reset values
-  parameter logic [THRESH_W-1:0] THRESH_RESET = 16'd5300;
-  parameter logic [7:0] KP_RESET = 8'd20;
+  parameter logic [THRESH_W-1:0] THRESH_RESET = 16'd6724;
+  parameter logic [7:0] KP_RESET = 8'd48;
   parameter logic [7:0] KI_RESET = 8'd16;
-  parameter logic [5:0] COUNT_HI_RESET = 6'd8;
+  parameter logic [5:0] COUNT_HI_RESET = 6'd1;
   parameter logic [15:0] VAR_LO_RESET = 16'd256;
   parameter logic [7:0] KP_ACQ_RESET = 8'd160;
   parameter logic [7:0] KI_ACQ_RESET = 8'd0;

@@ -1,0 +1,144 @@
+Khadi-CPR design review
+=======================
+
+The plan was reviewed before any design work against the requirements, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and
+power plans, and the design's own hazards. Every fault below has a failing
+case, and the plan was fixed before the RTL was written. A second reading of
+the plan gave the cases S1 to S3. No requirement was eased.
+
+The last column names the bench run (``+test=NAME`` of the top-level
+testbench), model test or flow run that covers the case. A run that is named
+here but is not yet built or not yet passing is listed as open in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Points at odd multiples of 8 up to 120 clip at the 8-bit input. The
+       corner (120, 120) at a carrier phase of 20 degrees arrives as
+       (72, 127) and is sliced to (104, 88) without noise, the outer-ring
+       count drops to 0 from 21 to 69 degrees, and the loop stops. A
+       bit-exact check misses it, because the model clips alike.
+     - critical
+     - Points at odd multiples of 4 up to 60, corner radius 85, slicer
+       8 floor(x/8) + 4 clamped to 60, threshold and pilots on that grid.
+     - ``static_phase`` (0, 20 and 45 degrees, no noise, zero symbol
+       errors after lock); model test of the outer-ring count over the
+       carrier phase.
+   * - R2
+     - A delay of 80 counted cycles while pilots counted valid beats. With
+       20 bubbles before pilot p, beats written just after pilot p-1 are
+       read before p's decision exists. A missing pilot was undefined.
+     - major
+     - The pilot period is 64 cycles and bubbles take slots. The read side
+       switches to pilot p's decision when pilot p-1's frame mark is read.
+       Missing and off-slot pilots are specified.
+     - ``bubbles_slip`` (bubbles in every frame, a 90 degree slip one beat
+       after a pilot), ``pilots`` (missing, off-slot, unlock and relock).
+   * - R3
+     - One register of test-phase constants served the search (cycles 3 to
+       4) and the final rotation (cycles 12 to 13). After a change of step,
+       nine beats are scored with the old set and rotated with the new one.
+     - major
+     - A copy of every setting for each stage that uses it, loaded as the
+       applying pilot beat passes that stage.
+     - ``config`` (test step and loop settings changed in mid-traffic,
+       bit-exact from the applying pilot on).
+   * - R4
+     - A step change rewrites at least four 10-bit registers, eight bytes or
+       80 ns on the ring, against a pilot period of 56.9 ns, so a pilot
+       applies a mixed set. A 16-bit status count read byte by byte can
+       tear (0x00FF to 0x0100 reads 0x01FF).
+     - major
+     - A commit register sends the settings in one handshake, applied at
+       the next pilot. COMMITS counts applied commits. A multi-byte status
+       register is latched when its low byte is read.
+     - ``config`` (a multi-register set across several pilots), ``ring``
+       (a count read across a carry).
+   * - R5
+     - With an even number of test phases there was no zero candidate, so
+       at zero residual every beat was turned by one step. A 2-bit choice
+       port left a bit unread at two test phases.
+     - major
+     - Test phase b is (b - floor(TEST_PHASES/2)) steps, so zero is always
+       a candidate. Ties go to the candidate nearest zero, then the lower
+       index. ``choice_index`` is clog2(TEST_PHASES) wide.
+     - Model test of the tie order for 2, 3 and 4 test phases;
+       ``search_zero``.
+   * - R6
+     - The quadrant correction negates a component, and -(-128) does not fit
+       8 bits. Input (-128, 5) under a 180 degree correction leaves as
+       (-128, -5).
+     - major
+     - The correction saturates, so the negation of -128 is 127.
+     - ``quadrant`` (-128 on each axis under every correction).
+   * - R7
+     - Gating each lane's pipeline on its valid also froze the valid flags,
+       so a bubble after a valid beat was counted again, and gated
+       registers with a synchronous reset saw no edge during reset.
+     - major
+     - Only data registers are gated. Flags and every register with a
+       reset run on the free-running clock.
+     - ``bubbles_slip`` (a single bubble after a valid beat), the
+       four-state reset simulation and the gate-level runs from all ones.
+   * - R8
+     - At three test phases a lane holds five complex rotations, and with
+       scan flops and clock gates the tile needs about 3,500 um2 of cells,
+       61% of 108 x 54 um.
+     - major
+     - First estimate 112 x 56 um and a top of 364 x 280 um with the
+       keep-out at (182, 196). The first synthesis fixes the size.
+     - The floorplan check of the tile's starting utilization on the first
+       placement.
+   * - R9
+     - The kit's SRAM view charges 1.345 pJ on every clock edge, about
+       6.6 mW at 1.125 GHz, and the sign-off adds the specified 3 mW.
+     - major
+     - A run-time copy of the SRAM view with the kit's timing and no
+       internal power. SRAM power and drop figures are estimates.
+     - The top's power report, 3.0 mW for each SRAM instance.
+   * - S1
+     - After reset the laser phase is random. With a corners-only threshold
+       (6724) and a start that turns (60, 60) to about (85, 6), the slicer
+       gives (60, 4) and the error changes sign there, so a
+       decision-directed loop holds a lock about 41 degrees off. The small
+       test phases cannot reach it, the pilot comparator sees the right
+       quadrant, and the output is wrong with no slip flag.
+     - critical
+     - An acquisition state after reset updates the loop on pilot beats
+       only, deciding each axis as 60 with the sample's sign. A lock metric
+       on the pilots' corner angles moves the loop to tracking and back.
+     - ``acquire`` (41 degrees off, corners-only threshold); model test
+       that shows the false lock in tracking alone.
+   * - S2
+     - A commit that reaches the core while a pilot beat is in the tile
+       splits the settings: the search loaded the old constants, the final
+       rotation loads the new ones, and until the next pilot the chosen
+       candidate is turned by the wrong angle (3 of the 4 LSB of margin for
+       a step change from 1 to 3 degrees).
+     - major
+     - The core changes the set that drives ``cfg_*`` only while no
+       accepted pilot is between the first feeder register and tile cycle
+       4, and the tile passes its own copies down the pipeline with the
+       pilot, so every stage changes at the same pilot beat.
+     - ``config`` (commits placed next to pilot beats); the bench's ring
+       commits land in a window of 15 cycles either side.
+   * - S3
+     - The top's drop analysis had no source for the current of the eight
+       tiles. If only the top's own cells and the SRAMs were charged, both
+       levels could pass while the real total drop exceeds 3%.
+     - major
+     - The top's analysis charges each tile the power of its own sign-off
+       run at its supply pins (the sign-off's default for a hardened block),
+       and the drop limit is split 1% for the tile and 2% for the top.
+     - The top's power report with a load for each ``u_tile_*``; not run
+       yet.
