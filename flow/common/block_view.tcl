@@ -1,0 +1,20 @@
+# libraries of one corner
+foreach lib [expr {[info exists ::env(LAYOUT_LIBS)] ? $::env(LAYOUT_LIBS) : ""}] {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+# Liberty at that corner
+# The SDC has no driving cells, which the model would count into every arc, and no
+# derates, which the level above applies to the block's arcs once more.
+if {[info exists ::env(VIEW_LIB)]} {
+  read_sdc $::env(LAYOUT_SDC)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
+}

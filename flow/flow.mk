@@ -1,0 +1,181 @@
+include tools/tools.mk
+
+BUILD_DIR := $(CURDIR)/build
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+
+# slow-corner libraries at both Vt; the first one read sets the units
+SS_LIBS := $(foreach vt,LVT SLVT,\
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+# fast-corner libraries, in the same order
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+TECH_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
+  $(ASAP7_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Flops stay LVT and map to DFFHQN, the only flop with a scan twin, which is swapped in
+# after the floorplan. The small drives are barred as in the platform.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+  *DFF*_ASAP7_75t_SL
+# Buffers that the layout adds stay LVT as well, which keeps SLVT (at most 25% of the
+# cells) for the logic on late paths and leaves room for the repairs after the clock tree.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+  *DF*_ASAP7_75t_SL BUF*_ASAP7_75t_SL
+
+# ORFS on one level, one stage after the other: $(call orfs_level,LEVEL,BUILD)
+orfs_level = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(2)/orfs DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+# results of ORFS: $(call orfs_results,BUILD,TOP)
+orfs_results = $(1)/orfs/results/asap7/$(2)/base
+
+# layout sessions of flow/common, with their inputs in the environment
+TIMING_REPORT := flow/common/report_timing.tcl
+EXPORT_LAYOUT := flow/common/export_layout.tcl
+CI_CHECKS := flow/common/ci_checks.tcl
+BLOCK_VIEW := flow/common/block_view.tcl
+
+# tile
+TILE_BUILD ?= $(BUILD_DIR)/tile
+TILE_RESULTS := $(call orfs_results,$(TILE_BUILD),cpr_tile)
+TILE_NETLIST := $(TILE_BUILD)/synth/cpr_tile.v
+TILE_SDC := constraints/cpr_tile.flow.sdc
+TILE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+  designs/cpr_tile.json)
+ORFS_TILE = $(call orfs_level,tile,$(TILE_BUILD)) TILE_BUILD=$(TILE_BUILD)
+
+# outline from the first synthesis: cells with scan flops at 58% utilization, twice as
+# wide as tall, with a margin of four rows around the core; M5 supply straps as offset,
+# width, spacing and pitch, which the north pins keep clear of
+TILE_CELL_AREA := 3654
+TILE_UTILIZATION := 0.58
+TILE_ASPECT := 2
+TILE_MARGIN := 1.08
+TILE_M5_STRAPS := 0.300 0.120 0.072 2.16
+
+.PHONY: synth-tile floorplan-tile place-tile abstract-tile equivalence-tile check-floorplan-tile \
+  ci-flow-tile early-tile
+
+synth-tile: $(TILE_NETLIST)
+
+$(TILE_NETLIST): SYNTH_TOP = cpr_tile
+$(TILE_NETLIST): SYNTH_OUT = $(TILE_BUILD)/synth
+$(TILE_NETLIST): SYNTH_SOURCES = $(TILE_RTL)
+$(TILE_NETLIST): SYNTH_SDC = $(TILE_SDC)
+$(TILE_NETLIST): SYNTH_LIBS = $(SS_LIBS)
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	$(SYNTHESIZE)
+
+$(TILE_BUILD)/floorplan.mk: flow/tile/floorplan.py $(TILE_NETLIST) flow/flow.mk
+	python3 flow/tile/floorplan.py --netlist $(TILE_NETLIST) --cell-area $(TILE_CELL_AREA) \
+	  --utilization $(TILE_UTILIZATION) --aspect $(TILE_ASPECT) --margin $(TILE_MARGIN) \
+	  --straps $(TILE_M5_STRAPS) --make $@ --tcl $(TILE_BUILD)/floorplan.tcl
+
+$(TILE_BUILD)/floorplan.tcl: $(TILE_BUILD)/floorplan.mk
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST) $(TILE_SDC) $(TILE_BUILD)/floorplan.mk
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(ORFS_TILE) do-1_synth
+
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/floorplan.tcl \
+  flow/tile/config.mk flow/tile/floorplan_hook.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl
+	$(ORFS_TILE) do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/stitch_hook.tcl \
+  flow/common/scan_stitch.tcl
+	$(ORFS_TILE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(ORFS_TILE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place-tile: $(TILE_BUILD)/place_timing.txt
+
+$(TILE_BUILD)/place_timing.txt: $(TILE_RESULTS)/3_place.odb $(TIMING_REPORT)
+	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb LAYOUT_SDC=$(TILE_SDC) LAYOUT_LIBS='$(SS_LIBS)' \
+	  REPORT_FILE=$@ $(TIMED) $@.log $(LAYOUT) $(TIMING_REPORT) > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -E '^(wns|tns)' $@
+
+# netlists and DEFs of saved stages
+$(TILE_BUILD)/%.def $(TILE_BUILD)/%_eq.v: $(TILE_RESULTS)/%.odb $(EXPORT_LAYOUT)
+	LAYOUT_DB=$< EXPORT_DEF=$(TILE_BUILD)/$*.def EXPORT_NETLIST=$(TILE_BUILD)/$*_eq.v \
+	  EXPORT_REMOVED_PORTS='scan_out*' $(LAYOUT) $(EXPORT_LAYOUT) > $(TILE_BUILD)/$*_export.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/$*_export.log; exit 1; }
+
+# equivalence of a stage's netlist with the RTL, scan held off
+equivalence-tile: $(TILE_BUILD)/equivalence_3_place.pass
+
+$(TILE_BUILD)/equivalence_%.pass: EQ_TOP = cpr_tile
+$(TILE_BUILD)/equivalence_%.pass: EQ_DIR = $(TILE_BUILD)/equivalence_$*
+$(TILE_BUILD)/equivalence_%.pass: EQ_SOURCES = $(TILE_RTL)
+$(TILE_BUILD)/equivalence_%.pass: EQ_NETLIST = $(TILE_BUILD)/$*_eq.v
+$(TILE_BUILD)/equivalence_%.pass: EQ_LIBS = $(SS_LIBS)
+$(TILE_BUILD)/equivalence_%.pass: EQ_REMOVED_PORTS = scan_out
+$(TILE_BUILD)/equivalence_%.pass: EQ_CLOCKS = clk
+$(TILE_BUILD)/equivalence_%.pass: EQ_CONSTANTS = scan_en: 0
+$(TILE_BUILD)/equivalence_%.pass: EQ_HINTS = $(TILE_BUILD)/synth/stages
+$(TILE_BUILD)/equivalence_%.pass: $(TILE_BUILD)/%_eq.v $(TILE_RTL)
+	$(EQUIVALENCE)
+	touch $@
+
+# floorplan and scan rules
+check-floorplan-tile: $(TILE_BUILD)/check_floorplan.txt
+
+$(TILE_BUILD)/settings.txt: flow/tile/config.mk $(TILE_BUILD)/floorplan.mk
+	$(ORFS_TILE) -s print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER > $@
+
+$(TILE_BUILD)/check_floorplan.txt: flow/check_floorplan.py flow/tile/floorplan_rules.toml \
+  $(TILE_BUILD)/2_floorplan.def $(TILE_BUILD)/3_3_place_gp.def $(TILE_BUILD)/settings.txt
+	python3 flow/check_floorplan.py --rules flow/tile/floorplan_rules.toml \
+	  --def floorplan=$(TILE_BUILD)/2_floorplan.def --def placed=$(TILE_BUILD)/3_3_place_gp.def \
+	  $(addprefix --lef ,$(TECH_LEFS)) --settings $(TILE_BUILD)/settings.txt \
+	  --chains $(TILE_BUILD)/scan_chains.json > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+# CI: the flow through global placement, its checks and the equivalence of its netlist
+TILE_MODE_SDCS := constraints/cpr_tile.flow.sdc constraints/cpr_tile.func.sdc constraints/cpr_tile.shift.sdc
+
+ci-flow-tile: $(TILE_BUILD)/ci_checks.txt $(TILE_BUILD)/check_floorplan.txt \
+  $(TILE_BUILD)/equivalence_3_3_place_gp.pass
+
+$(TILE_BUILD)/ci_checks.txt: $(TILE_RESULTS)/3_3_place_gp.odb $(CI_CHECKS) $(TILE_MODE_SDCS)
+	@status=0; for sdc in $(TILE_MODE_SDCS); do \
+	  report=$(TILE_BUILD)/ci_$$(basename $$sdc .sdc).txt; \
+	  LAYOUT_DB=$< LAYOUT_LIBS='$(SS_LIBS)' CI_SDC=$$sdc CI_REPORT=$$report \
+	    $(LAYOUT) $(CI_CHECKS) > $$report.log 2>&1 || status=1; \
+	  echo "$$sdc: $$(tail -1 $$report 2>/dev/null || echo 'no report')"; \
+	  grep -h '^FAIL' $$report 2>/dev/null; \
+	done; exit $$status
+	cat $(foreach sdc,$(TILE_MODE_SDCS),$(TILE_BUILD)/ci_$(basename $(notdir $(sdc))).txt) > $@
+
+# views of the placed tile for the top: LEF, and Liberty at SS and FF, each from a
+# session of its own
+TILE_VIEWS := $(TILE_BUILD)/views
+abstract-tile: $(TILE_VIEWS)/cpr_tile.lef $(TILE_VIEWS)/cpr_tile_ss.lib $(TILE_VIEWS)/cpr_tile_ff.lib
+
+$(TILE_VIEWS)/cpr_tile.sdc: $(TILE_SDC)
+	mkdir -p $(TILE_VIEWS)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+
+$(TILE_VIEWS)/cpr_tile.lef: $(TILE_RESULTS)/3_place.odb $(BLOCK_VIEW)
+	mkdir -p $(TILE_VIEWS)
+	LAYOUT_DB=$< VIEW_LEF=$@ $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(TILE_VIEWS)/cpr_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_VIEWS)/cpr_tile.sdc $(BLOCK_VIEW)
+	LAYOUT_DB=$< LAYOUT_SDC=$(TILE_VIEWS)/cpr_tile.sdc VIEW_LIB=$@ VIEW_LIBRARY=cpr_tile_$* \
+	  LAYOUT_LIBS='$(if $(filter ss,$*),$(SS_LIBS),$(FF_LIBS))' \
+	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# constraints and taps of the placed tile, before routing
+SIGNOFF ?= signoff
+TILE_EARLY_DEF := $(TILE_BUILD)/3_place.def
+
+early-tile: $(TILE_EARLY_DEF)
+	$(SIGNOFF) run signoff/cpr_tile.toml --early $(TILE_EARLY_DEF)

@@ -1,0 +1,40 @@
+export PLATFORM = asap7
+export DESIGN_NAME = cpr_tile
+export DESIGN_NICKNAME = cpr_tile
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TILE_FLOW)/../..)
+TILE_BUILD ?= $(PROJECT_DIR)/build/tile
+export FLOW_COMMON = $(PROJECT_DIR)/flow/common
+
+# synthesis runs ahead of the flow, which takes its netlist
+export SYNTH_NETLIST_FILES = $(TILE_BUILD)/synth/cpr_tile.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/cpr_tile.flow.sdc
+
+# LVT for flops, clock buffers and most logic, SLVT where timing needs it
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan: outline and pins from floorplan.py, scan flops swapped in
+include $(TILE_BUILD)/floorplan.mk
+export FOOTPRINT_TCL = $(TILE_BUILD)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan_hook.tcl
+
+# power grid, with the M5 straps of floorplan.mk
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# scan: four chains on clk, stitched after the first placement
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = {clk scan_in[0] scan_out[0]} {clk scan_in[1] scan_out[1]} \
+                     {clk scan_in[2] scan_out[2]} {clk scan_in[3] scan_out[3]}
+export SCAN_LAST_BARRED =
+export SCAN_CHAIN_FILE = $(TILE_BUILD)/scan_chains.json
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/stitch_hook.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

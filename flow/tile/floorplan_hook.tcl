@@ -1,0 +1,3 @@
+# scan flops in place of the plain ones, before the taps and the grid
+source $::env(FLOW_COMMON)/scan_swap.tcl
+scan_swap $::env(SCAN_ENABLE_PORT)

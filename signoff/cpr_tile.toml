@@ -1,0 +1,43 @@
+include = "signoff/cpr_tile.limits.toml"
+design = "designs/cpr_tile.json"
+
+# the specification plans about 28,000 cells, so synthesis may hold 42,000
+[limits]
+size_ratio = 0.75
+
+[files]
+synth = "build/tile/synth/cpr_tile.v"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+# Port budgets follow the top's floorplan: a top register's clock-to-output and the wire
+# across a 12 um channel take the first 600 ps of the cycle at each tile pin.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
