@@ -779,7 +779,7 @@ class Top:
             n["write_address"] = 0
         else:
             read_address = (self.write_address - package.DELAY) % package.SRAM_DEPTH
-            n["read_data"] = (self.memory_i[read_address], self.memory_q[read_address])
+            n["read_data"] = (self.memory_i[read_address].copy(), self.memory_q[read_address].copy())
             n["read_known"] = bool(self.memory_known[read_address]) and self.core_known
             write = self.write_address
             n["write_address"] = (self.write_address + 1) % package.SRAM_DEPTH
