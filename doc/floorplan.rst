@@ -1,0 +1,262 @@
+Floorplan
+=========
+
+Khadi-CPR is laid out on two levels. The tile ``cpr_tile`` is hardened once
+and placed eight times in the top ``cpr_top``, which adds the feeders, the
+shared phase loop, the search reduction, the delay buffer with its eight
+SRAMs and the register ring. The tile routes on M1 to M6 and offers its
+supplies on M6. The top routes signals on M1 to M7 and carries its supply
+mesh on M8 and M9.
+
+Every size below is derived by the floorplan scripts from the synthesized
+netlist or the tile's abstract, so a change of the tile's outline moves the
+top with it. The top's floorplan is written by ``flow/top/floorplan.py``,
+which reads the tile's LEF and emits the die area, the macro placement, the
+keep-out and the pins as Tcl that finds every object by query. Figures that
+rest on the SRAM's typical view are estimates.
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The tile is a rectangle twice as wide as it is tall, sized for 58% starting
+utilization. Its cell area comes from the first synthesis (target
+``synth-tile``), with each register's plain flop replaced by its scan twin.
+
+==============================  ==============  ==============================
+figure                          value           source
+==============================  ==============  ==============================
+cells after synthesis           24,346          ``synth-tile``
+registers                       3,334           ``synth-tile``
+cell area after synthesis       3,449 um2       ``synth-tile``
+cell area with scan flops       3,654 um2       each DFFHQN becomes the SDFH
+                                                of its drive
+core area at 58%                6,300 um2       3,654 / 0.58
+core, 2:1                       113.40 x 55.62  rounded to sites and rows,
+                                                57.9% utilization
+die                             115.56 x 57.78  core plus four rows (1.08 um)
+                                                on every side
+==============================  ==============  ==============================
+
+The four lanes run as horizontal strips from the west edge to the east edge,
+lane 0 at the south. Each lane's input bits sit on the west edge beside its
+strip and its output bits on the east edge, so a symbol crosses the tile in a
+straight line. Every other port is on the north edge.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the cell rows. M5 straps (0.12 um at 2.16 um) join
+the rails to M6 straps (0.288 um at 2.7 um), which are also the tile's
+supply pins. The tile's share of the static drop is 1% of the 0.63 V supply
+(6.3 mV), measured from its M6 pins.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The tiles stand in two columns of four rows: ``u_tile_0`` to ``u_tile_3``
+in the west column and ``u_tile_4`` to ``u_tile_7`` in the east column, from
+south to north. The height follows from the rows and margins, and the hub
+between the columns takes whatever width brings the outline to 1.3:1. The
+figures in this section come from target ``floorplan-top`` on the tile's
+abstract of 115.56 x 57.78 um.
+
+==============================  ==============  ==============================
+figure                          value           derivation
+==============================  ==============  ==============================
+south margin                    12.15 um        12 um, up to a whole row
+row pitch                       69.66 um        tile height plus the whole
+                                                rows that fit in 12 um
+channel between rows            11.88 um        69.66 - 57.78
+north margin                    8.05 um         8 um, die rounded to 0.108 um
+die height                      286.956 um      12.15 + 3 x 69.66 + 57.78 + 8
+die width                       373.032 um      1.3 x height
+west margin                     8 um
+east strip                      34 um           SRAMs and the output side
+east margin                     8 um
+hub                             91.908 um       width - 8 - 2 x 115.56 - 34 - 8
+core                            1.08 um inside  four rows on every side
+                                the die
+==============================  ==============  ==============================
+
+The macro placer rounds each tile onto the routing tracks, which moves it by
+at most 0.05 um. The channels of the placed design are 11.86 to 11.92 um.
+
+Tiles and SRAMs
+~~~~~~~~~~~~~~~
+
+Rows 0 and 1 are placed upright (R0) and rows 2 and 3 mirrored about the x
+axis (MX). The north edges of rows 1 and 2 then both face the central
+channel, and those of rows 0 and 3 face the channels next to it, so no
+tile's star signals leave on the outer side of the block.
+
+Each tile's SRAM stands in the east strip beside the tile's row. The two
+SRAMs of a row stand side by side, both upright with their pins on the west
+edge. The east tile's SRAM is in front, next to its tile's output pins, and
+the west tile's SRAM is behind it, with a routing gap in front of its pins.
+
+=================  ===========  ================  ============  ===========
+object             lower left   orientation       row           gap in
+                   x (um)                                       front (um)
+=================  ===========  ================  ============  ===========
+west tiles         7.992        R0 rows 0 to 1,   0 to 3        8 (margin)
+                                MX rows 2 to 3
+east tiles         215.460      as west           0 to 3        91.9 (hub)
+SRAM of tile r+4   336.042      R0, pins west     r             5.0
+SRAM of tile r     348.408      R0, pins west     r             4.0
+=================  ===========  ================  ============  ===========
+
+The SRAMs stand at the middle of their row's height (row y plus 12.15 um).
+The space behind the rear SRAM, 8.3 um wide and the 8 um east margin,
+holds the output registers beside the east pins.
+
+Hub and east strip
+~~~~~~~~~~~~~~~~~~
+
+The hub column holds the feeders' second stage for the east tiles, the
+error and search reductions, the loop filter, the phase accumulator, the
+quarter-wave table and the broadcast registers. The east strip holds the
+capture registers, the pilot comparator, the read side with the quadrant
+correction and the output registers. The feeders' first stage and the west
+tiles' second stage sit in the west margin and the channels beside it. The
+register ring, the reset synchronizers and the scan ends sit along the south
+edge under the hub. The placer puts these units where their nets pull them;
+no region fences them.
+
+Channels
+~~~~~~~~
+
+Signals cross a column only through the channels and the outer margins,
+because the tiles block M1 to M6 and M7 runs north and south. A channel of
+11.88 um has 247 tracks on M4 and 185 on M6, 432 in all; M2 is left to the
+cells. Each tile's north edge carries 169 signals to the hub and 8 scan
+ends to the south edge. The east tiles' input data (64 bits each) crosses
+the west column, and the west tiles' output data crosses the east column,
+each in the band assigned to its row.
+
+===============  ========  ================================  =======  ======
+band             width     signals along it (each column)    signals  tracks
+                 (um)                                                  used
+===============  ========  ================================  =======  ======
+south margin     11.07     row 0 feed or output              64       16%
+channel 0-1      11.88     row 0 north edge, row 1 feed or   241      56%
+                           output
+central          11.88     rows 1 and 2 north edges          354      82%
+channel 2-3      11.88     row 3 north edge, row 2 feed or   241      56%
+                           output
+north margin     8.05      row 3 feed or output              64       22%
+===============  ========  ================================  =======  ======
+
+The central channel is the fullest, and it carries no feed. Its mouths at
+the hub lie 34 um south of the keep-out, which leaves them their full
+width.
+
+Keep-out
+~~~~~~~~
+
+The monitor's keep-out is 30 x 30 um. Its center lies 40% of the way from
+the die's center to the north edge: (186.516, 143.478 + 0.4 x 143.478) =
+(186.516, 200.869) um, so it spans x 171.516 to 201.516 and y 185.869 to
+215.869. It lies inside the hub (x 123.6 to 215.5), beside row 2 and the
+mouth of channel 2-3. It is built as a hard placement blockage and as
+routing blockages on M1 to M5, and the cell rows are cut 1.08 um beyond it
+in x and 0.54 um in y, because a rail that ends at its edge is trimmed for
+spacing and would leave its neighbours unpowered. The global placer spreads
+cells across placement blockages, so the cells that it leaves on the
+keep-out are moved one site beyond its nearest edge before legalization.
+M6 and above cross it, so the supply straps on M6 to M9 and the star
+signals of rows 2 and 3 pass over it.
+
+Pins
+~~~~
+
+Pins on the west and east edges are on M4, those on the south edge on M5.
+Every pin sits on a free track at least two tracks from its neighbour.
+
+==================================  ======  =====  ===========================
+ports                               edge    count  position
+==================================  ======  =====  ===========================
+``eq_data`` of west tile t          west    64     level with the tile's
+                                                   ``in_data`` pins, after the
+                                                   tile's orientation
+``eq_data`` of east tile t          west    64     spread over the band that
+                                                   carries its feed
+``eq_valid``, ``eq_pilot``          west    2      central channel
+``fec_data`` of tile t              east    64     beside its SRAM's row, the
+                                                   west tile's in the lower
+                                                   half
+``fec_valid``, ``fec_pilot``,       east    3      central channel
+``fec_slip``
+``clk``, ``rst_n``, ``scan_en``     south   3      middle of the die
+``ring_*``, ``ring_clk``,           south   22     under the hub's west half
+``ring_rst_n``, chain 34
+chains 32 and 33                    south   4      under the hub's east half
+chains 4t to 4t+3                   south   8      under tile t's column, a
+                                                   quarter of its width each
+==================================  ======  =====  ===========================
+
+Power grid
+~~~~~~~~~~
+
+The top's grid runs from the cell rails up to a mesh on M8 and M9, whose M9
+straps are the block's supply pins. The tiles and SRAMs have grids of their
+own that land on it.
+
+=======  ========  ========  ===========================================
+layer    width     pitch     use
+         (um)      (um)
+=======  ========  ========  ===========================================
+M1, M2   0.018     0.54      rails of the cell rows
+M5       0.12      5.4       straps over the cells, rails to M6
+M5       0.12      2.16      straps across each SRAM's M4 rails
+M6       0.288     8.64      straps over the cells and SRAMs
+M7       0.544     10.8      straps over everything, landing on the
+                             tiles' M6 supply pins
+M8       1.6       21.6      mesh
+M9       1.6       21.6      mesh and supply pins
+=======  ========  ========  ===========================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, because the
+default array puts cuts 34 nm apart where the rules ask 45 nm. The vias
+between M8 and M9 use a cut pitch of 0.114 um. No supply shape below M6
+enters the keep-out.
+
+The static drop is shared between the levels, since their drops add: 1% of
+the supply for the tile and 2% (12.6 mV) for the top, from its M9 pins to
+the tiles' M6 pins and the cells. The SRAMs count 3 mW each in that
+analysis. The drop is measured by the sign-off's analysis of the routed top,
+so this floorplan has no figure for it yet.
+
+Placement
+~~~~~~~~~
+
+The top is placed with the tiles' abstracts, the scan flops swapped in and
+stitched, and the clock gates of the RTL. Timing is taken at SS with 5% OCV,
+10% on the SRAMs, and ideal clocks, so the hold figures are before the clock
+tree and its repair. The figures come from target ``place-top``, whose
+placement includes one round of timing repair. The SRAM timing is an
+estimate, since it rests on the kit's typical view.
+
+==========================================  ==========================
+figure                                      value
+==========================================  ==========================
+cells, taps left out                        29,607
+SLVT share of the cells                     3.8%
+utilization (cells, taps and macros)        56.7%
+setup WNS and TNS at SS, before repair      -162.0 ps, -2,137 ps
+setup WNS and TNS at SS, after repair       +70.4 ps, 0 ps
+hold WNS at SS and FF                       +10.7 ps, +1.3 ps
+worst star path, tile to hub register       +75.5 ps over 208 um
+scan chains 32, 33 and 34                   1,804, 1,805 and 424 flops
+==========================================  ==========================
+
+A global route of this placement, without the clock tree, ends with no
+overflow. Its fullest spot is the central channel's mouth at the east column
+(x 215.5 to 217.7 um, y 137.9 to 140.2 um), at 96% of what detailed routing
+can fill, which agrees with the central channel's share in the channel
+table.

@@ -1,0 +1,54 @@
+export DESIGN_NAME = cpr_top
+export DESIGN_NICKNAME = cpr_top
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_BUILD ?= $(TOP_ROOT)/build/top
+TILE_VIEWS ?= $(TOP_ROOT)/build/tile/views
+export TOP_FLOW = $(TOP_ROOT)/flow/top
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/cpr_top.v
+export SDC_FILE = $(TOP_ROOT)/constraints/cpr_top.flow.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = ss ff
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/cpr_tile.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SRAM_VIEW = $(TOP_BUILD)/lib/fakeregfile_128x64.lib
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ss.lib $(SRAM_VIEW)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ff.lib $(SRAM_VIEW)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+include $(TOP_BUILD)/floorplan/floorplan.mk
+export FLOORPLAN_DIR = $(TOP_BUILD)/floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/dont_use_hook.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_hook.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# scan: two chains on the core clock and one on the ring clock, tiles' chains through their ports
+export FLOW_COMMON = $(TOP_ROOT)/flow/common
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = {clk scan_in[32] scan_out[32]} {clk scan_in[33] scan_out[33]} \
+                     {ring_clk scan_in[34] scan_out[34]}
+export SCAN_LAST_BARRED = *stage1*
+export SCAN_CHAIN_FILE = $(TOP_BUILD)/scan_chains.json
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/stitch_hook.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/keepout_hook.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 10
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use_hook.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,14 @@
+# Every pin is fixed by the floorplan, so the flow skips its placement without pins. A quick
+# placement without timing gives the locations that the chains are stitched by.
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isPlaced]} {
+    incr placed
+  }
+}
+if {$placed < [llength [[ord::get_db_block] getInsts]] / 2} {
+  global_placement -skip_io -density [place_density_with_lb_addon]
+}
+
+source $::env(FLOW_COMMON)/scan_stitch.tcl
+scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_LAST_BARRED) $::env(SCAN_CHAIN_FILE)

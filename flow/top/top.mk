@@ -1,0 +1,107 @@
+# cpr_top through placement, on the tile's abstract; needs tools/tools.mk and flow/flow.mk
+
+TOP_BUILD ?= build/top
+TOP_THREADS := 4
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/base
+TOP_NETLIST := $(TOP_BUILD)/synth/cpr_top.v
+TOP_SDC := constraints/cpr_top.flow.sdc
+TOP_TILE_VIEWS ?= $(TILE_VIEWS)
+TILE_LEF := $(TOP_TILE_VIEWS)/cpr_tile.lef
+TILE_SS_LIB := $(TOP_TILE_VIEWS)/cpr_tile_ss.lib
+TILE_FF_LIB := $(TOP_TILE_VIEWS)/cpr_tile_ff.lib
+
+# the top's own units; the tile is a hardened block
+TOP_RTL := rtl/cpr_pkg.sv $(filter-out rtl/cpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# SRAM view with the kit's timing and no internal power
+TOP_SRAM_VIEW := $(TOP_BUILD)/lib/fakeregfile_128x64.lib
+
+TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+  WORK_HOME=$(abspath $(TOP_BUILD))/orfs TOP_BUILD=$(abspath $(TOP_BUILD)) \
+  TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top
+
+$(TOP_SRAM_VIEW): $(ASAP7_LIBS)/fakeregfile_128x64.lib flow/top/sram_view.py
+	mkdir -p $(dir $@)
+	python3 flow/top/sram_view.py $< $@
+
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): SYNTH_TOP = cpr_top
+$(TOP_NETLIST): SYNTH_OUT = $(TOP_BUILD)/synth
+$(TOP_NETLIST): SYNTH_SOURCES = $(TOP_RTL)
+$(TOP_NETLIST): SYNTH_SDC = $(TOP_SDC)
+$(TOP_NETLIST): SYNTH_LIBS = $(SS_LIBS) $(TOP_SRAM_VIEW) $(TILE_SS_LIB)
+$(TOP_NETLIST): SYNTH_BLACKBOXES = cpr_tile
+$(TOP_NETLIST): FLOW_THREADS = $(TOP_THREADS)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SRAM_VIEW) $(TILE_SS_LIB) tools/synth.tcl
+	$(SYNTHESIZE)
+
+# die, tiles, SRAMs, keep-out and pins, derived from the tile's outline
+$(TOP_BUILD)/floorplan/floorplan.mk: flow/top/floorplan.py $(TILE_LEF)
+	mkdir -p $(dir $@)
+	python3 flow/top/floorplan.py --tile-lef $(TILE_LEF) \
+	  --sram-lef $(ASAP7_LEFS)/fakeregfile_128x64.lef --out $(dir $@) | tee $(dir $@)summary.txt
+
+$(TOP_RESULTS)/1_synth.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/2_floorplan.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/top/config.mk \
+  flow/top/dont_use_hook.tcl flow/top/floorplan_hook.tcl flow/top/floorplan_procs.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl
+	$(TOP_ORFS) do-floorplan
+
+# scan stitched after the first global placement
+$(TOP_RESULTS)/3_3_place_gp.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/stitch_hook.tcl \
+  flow/common/scan_stitch.tcl flow/top/keepout_hook.tcl
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The star paths need their repeaters and sizes at placement to show what the floorplan
+# allows, so the placement's timing repair runs here and its result becomes 3_place.
+$(TOP_RESULTS)/3_place.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_ORFS) do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
+
+place-top: $(TOP_BUILD)/place_report.txt
+
+$(TOP_BUILD)/place_report.txt: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/place_report.txt: $(TOP_RESULTS)/3_place.odb flow/top/report_place.tcl
+	PLACED_DB=$< PLACED_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SS_LIBS='$(SS_LIBS) $(TILE_SS_LIB) $(TOP_SRAM_VIEW)' FF_LIBS='$(FF_LIBS) $(TILE_FF_LIB) $(TOP_SRAM_VIEW)' \
+	  $(TIMED) $@.log $(LAYOUT) flow/top/report_place.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^\[INFO' $@.log > $@
+	grep -E '^(cells|ss:|ff:)' $@
+
+# constraints and taps of the placed top, before the clock tree
+early-top: $(TOP_BUILD)/3_place.def
+	$(SIGNOFF) run signoff/cpr_top.toml --early $(TOP_BUILD)/3_place.def
+
+# floorplan and scan rules, on the floorplan and the first global placement
+check-floorplan-top: $(TOP_BUILD)/check_floorplan.txt
+
+$(TOP_BUILD)/%.def: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/%.def: $(TOP_RESULTS)/%.odb $(EXPORT_LAYOUT)
+	LAYOUT_DB=$< EXPORT_DEF=$@ $(LAYOUT) $(EXPORT_LAYOUT) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(TOP_BUILD)/settings.txt: flow/top/config.mk $(TOP_BUILD)/floorplan/floorplan.mk
+	$(TOP_ORFS) -s print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER > $@
+
+$(TOP_BUILD)/check_floorplan.txt: flow/check_floorplan.py flow/top/floorplan_rules.toml \
+  $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_3_place_gp.def $(TOP_BUILD)/settings.txt
+	python3 flow/check_floorplan.py --rules flow/top/floorplan_rules.toml \
+	  --def floorplan=$(TOP_BUILD)/2_floorplan.def --def placed=$(TOP_BUILD)/3_3_place_gp.def \
+	  $(addprefix --lef ,$(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef) \
+	  --settings $(TOP_BUILD)/settings.txt --chains $(TOP_BUILD)/scan_chains.json > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
