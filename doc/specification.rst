@@ -103,6 +103,14 @@ cycle 14 therefore changes the derotation of the beat that stands in the
 input register in cycle 14, so the loop latency is 14 cycles against a bound
 of 16.
 
+The loop delay of 14 beats, or 448 symbols, bounds the laser linewidth that
+the block can track. The phase wanders by ``sqrt(2 pi dv T 448)`` over the
+delay, 5.1 degrees rms at a combined linewidth dv of 100 kHz and 1.6 degrees at
+10 kHz, against a decision margin of about 2.7 degrees at the corners. The
+blind phase search covers one step either side. In the model, the workload
+case (10 kHz, 30 dB) leaves 6.8% of the symbols of its sustained part in
+error, and 100 kHz leaves over 40%.
+
 Search and output
 ~~~~~~~~~~~~~~~~~
 
@@ -150,7 +158,8 @@ holds the four 18-bit products, cycle 2 the rounded and saturated result.
 Phase detector
 ~~~~~~~~~~~~~~
 
-In tracking, the decision is ``d = (slice(yi), slice(yq))`` and the lane's
+The tile's pilot flag is ``in_valid`` and ``in_pilot``, so a pilot marker
+on a bubble is ignored. In tracking, the decision is ``d = (slice(yi), slice(yq))`` and the lane's
 error in cycle 4 is ``e = yq*dI - yi*dQ`` for an outer-ring symbol of a valid
 beat, else 0. In acquisition (``cfg_acquire`` set, see the loop filter), the
 decision is ``d = (60 * sgn(yi), 60 * sgn(yq))`` with ``sgn(0) = +1``, every
@@ -256,9 +265,12 @@ V is 20 bits unsigned and I 30 bits signed, both cleared by reset. The gain g
 is formed from N of the same beat and the V register as it stands in cycle
 7. The phase is ``P[23:12]``.
 
-The filter's settings are the copy that is loaded as the error sum of an
-accepted pilot beat enters the cycle-6 register, so that beat is the first to
-use them.
+The filter's settings, LOCK among them, are the copy that is loaded as the
+error sum of an accepted pilot beat enters the cycle-6 register, so that beat
+is the first to use them. ``R[N]`` is computed as ``floor((4096 + N) / (2N))``.
+The filter's intermediate registers, the table stages and the choice stages
+load every cycle and have no reset. P adds L only when the cycle-9 update
+flag is set.
 
 Acquisition
 ~~~~~~~~~~~
@@ -413,3 +425,22 @@ Sizing
 ``TEST_PHASES`` in ``cpr_pkg`` sets the number of test phases (planned 3,
 accepted 2 to 4). It moves the tile's size and leaves throughput unchanged.
 The hardened tile is instantiated with no parameter override.
+
+Power and static drop
+---------------------
+
+The static drop limit of 3% of the supply on each rail is shared between the
+levels, because their drops add: 1% for the tile, from its M6 supply pins
+down, and 2% for the top, from its M9 supply pins to the tiles' M6 pins and
+its own cells. The drop is analysed at the power of the sustained workload.
+
+Each SRAM is charged 3 mW. The kit's SRAM view charges its own internal
+power on every clock edge (about 6.6 mW at 1.125 GHz), so the analysis reads
+a run-time copy of that view with the kit's timing and no internal power.
+Figures that rest on the SRAM view, which is typical-only, are estimates.
+
+The top's analysis charges each of the eight tiles the power of the tile's
+own sign-off run, drawn at the tile's supply pins. The top's power report
+must show a load for every ``u_tile_*`` instance, and the analysed total must
+not be below the sum of the eight tiles, the eight SRAMs and the top's own
+cells.

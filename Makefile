@@ -1,0 +1,38 @@
+# Khadi-CPR build: model and cases, sign-off of both levels, and the flow of each level
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all cases model-test bench early check signoff clean
+
+all: place-tile place-top
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top/top.mk
+
+# reference model and generated test cases
+cases:
+	$(PYTHON) model/cpr_stimulus.py --out tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# testbenches on the RTL, and mutants once they pass
+bench:
+	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,mutants --out build/signoff-ci/cpr_tile
+	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,mutants --out build/signoff-ci/cpr_top
+
+# constraints and taps of both levels before routing
+early: early-tile early-top
+
+# what every landing runs
+check: model-test bench ci-flow-tile early
+	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+signoff:
+	$(SIGNOFF) run signoff/cpr_tile.toml
+	$(SIGNOFF) run signoff/cpr_top.toml
+
+clean:
+	rm -rf build/*
