@@ -10,6 +10,25 @@ synth = "build/top/synth/cpr_top.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# The chains hold still in the functional mode; a tester beside the south edge bounds the
+# scan ports to 200 ps of the core cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# In scan shift every clock runs at 10 ns, and the tester takes 3 ns at each port.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cpr_top.func.sdc"]
@@ -26,9 +45,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "cpr_tile"
-lef = "build/tile/cpr_tile.lef"
+lef = "build/tile/views/cpr_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/cpr_tile_ss.lib", fast = "build/tile/cpr_tile_ff.lib" }
+lib = { slow = "build/tile/views/cpr_tile_ss.lib", fast = "build/tile/views/cpr_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
