@@ -7,29 +7,29 @@ This document gives what is seen at the ports and in the registers of
 Top ports
 ---------
 
-==================  =====  =====  =====  ==========  ===========================================
-port                width  dir    edge   clock       function
-==================  =====  =====  =====  ==========  ===========================================
-``eq_valid``        1      in     west   ``clk``     beat valid
-``eq_pilot``        1      in     west   ``clk``     pilot beat marker, read with ``eq_valid``
-``eq_data``         512    in     west   ``clk``     32 symbols, symbol k in bits 16k+15:16k
-``fec_valid``       1      out    east   ``clk``     beat valid, 100 cycles after ``eq_valid``
-``fec_pilot``       1      out    east   ``clk``     accepted pilot beat
-``fec_slip``        1      out    east   ``clk``     beat in a pilot period whose correction changed
-``fec_data``        512    out    east   ``clk``     32 corrected symbols
-``ring_in_valid``   1      in     south  ``ring_clk``  ring byte valid
-``ring_in_data``    8      in     south  ``ring_clk``  ring byte
-``ring_out_valid``  1      out    south  ``ring_clk``  forwarded byte valid
-``ring_out_data``   8      out    south  ``ring_clk``  forwarded byte
-``clk``             1      in     south              core clock, 888.8 ps
-``rst_n``           1      in     south              core reset, active low, asynchronous
-``ring_clk``        1      in     south              ring clock, 10 ns
-``ring_rst_n``      1      in     south              ring reset, active low, asynchronous
-``scan_en``         1      in     south              scan shift enable, also the clock gates' test enable
-``scan_in``         35     in     south              chains 0 to 31 are the tiles' (4t to 4t+3 for tile t),
-                                                     32 and 33 the top's core registers, 34 the ring domain
-``scan_out``        35     out    south              chain outputs, numbered as ``scan_in``
-==================  =====  =====  =====  ==========  ===========================================
+==================  =====  =====  =====  ============  ===========================================
+port                width  dir    edge   clock         function
+==================  =====  =====  =====  ============  ===========================================
+``eq_valid``        1      in     west   ``clk``       beat valid
+``eq_pilot``        1      in     west   ``clk``       pilot beat marker, read with ``eq_valid``
+``eq_data``         512    in     west   ``clk``       32 symbols, symbol k in bits 16k+15:16k
+``fec_valid``       1      out    east   ``clk``       beat valid, 100 cycles after ``eq_valid``
+``fec_pilot``       1      out    east   ``clk``       accepted pilot beat
+``fec_slip``        1      out    east   ``clk``       beat in a pilot period whose correction changed
+``fec_data``        512    out    east   ``clk``       32 corrected symbols
+``ring_in_valid``   1      in     south  ``ring_clk``    ring byte valid
+``ring_in_data``    8      in     south  ``ring_clk``    ring byte
+``ring_out_valid``  1      out    south  ``ring_clk``    forwarded byte valid
+``ring_out_data``   8      out    south  ``ring_clk``    forwarded byte
+``clk``             1      in     south                core clock, 888.8 ps
+``rst_n``           1      in     south                core reset, active low, asynchronous
+``ring_clk``        1      in     south                ring clock, 10 ns
+``ring_rst_n``      1      in     south                ring reset, active low, asynchronous
+``scan_en``         1      in     south                scan shift enable, also the clock gates' test enable
+``scan_in``         35     in     south                chains 0 to 31 are the tiles' (4t to 4t+3 for tile t),
+                                                       32 and 33 the top's core registers, 34 the ring domain
+``scan_out``        35     out    south                chain outputs, numbered as ``scan_in``
+==================  =====  =====  =====  ============  ===========================================
 
 ``fec_*`` in cycle n carries the beat that stood on ``eq_*`` in cycle
 n - 100. While ``fec_valid`` is low, ``fec_data`` repeats the data of the last
@@ -76,7 +76,9 @@ domain with positional addressing. The block is one node. It forwards every
 byte two ``ring_clk`` cycles after it arrives, whether or not the frame is
 for this node, and answers reads in place.
 
-A frame is four bytes on consecutive cycles with ``ring_in_valid`` high.
+A byte on ``ring_in`` in cycle n leaves on ``ring_out`` in cycle n+2, and
+``ring_out_data`` holds its last value while ``ring_out_valid`` is low. A
+frame is four bytes on consecutive cycles with ``ring_in_valid`` high.
 Frames may follow each other without a gap. The node counts valid bytes
 modulo four, and a cycle with ``ring_in_valid`` low returns the count to
 zero, which ends a partial frame.
@@ -94,11 +96,15 @@ byte  field            handling
                        register or a refused commit; other bits pass unchanged
 ====  ===============  ========================================================
 
-A write takes effect when its data byte arrives. A read is performed when its
-data byte passes, and a read of the low byte of a multi-byte status register
-latches the other bytes at that moment. A later read of those bytes returns
-the latched value, so a count that carries between two byte reads is never
-torn.
+An access is made while the data byte stands in the node's input register,
+one cycle after it was on ``ring_in``. A read returns the register's value in
+that cycle. A write, and the latch of the other bytes by a read of the low
+byte of a multi-byte status register, take effect at the end of that cycle. A
+later read of those bytes returns the latched value (0 after a ring reset),
+so a count that carries between two byte reads is never torn. An unmapped
+read returns 0 with the error bit, a write to a read-only register changes
+nothing, and unused bits of a high byte read as 0. Every node forwards the
+hop count minus one, so the addressed node sends 0xFF on.
 
 Register map
 ~~~~~~~~~~~~
@@ -146,7 +152,7 @@ unmapped. Their reset values are ``round(511 cos a)`` and ``round(511 sin a)``
 for ``a = (b - floor(TEST_PHASES / 2))`` times 2 degrees, which gives
 (510, -36), (511, -18), (511, 0) and (511, 18) for the offsets -2 to 1. The
 status registers show the core's values as last carried across, at most
-about 60 ns old. Counts wrap.
+70 ns old. Counts wrap.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
@@ -156,8 +162,10 @@ request level. The core synchronizes the request, takes the holding register
 in one cycle, and raises an acknowledge level; the ring side then drops the
 request and the core drops the acknowledge. The holding register has no reset
 and changes only at a commit, so the core never takes a mixed set. A write to
-COMMIT while the previous one is still in flight is refused with the error
-bit, and the settings stay pending.
+COMMIT while the previous one is still in flight (five ``ring_clk`` cycles
+from the write, so only a COMMIT in the very next frame) is refused with the
+error bit, and the settings stay pending. The core takes the set about 2.3 to
+3.1 ns after the request rises.
 
 Status travels the other way with the same four-phase handshake, repeated
 without pause.
@@ -196,12 +204,16 @@ reset           minimum length      effect of this reset alone
                                     variance 0, correction 0, counts 0, settings at reset values,
                                     every valid flag clear. ``fec_valid`` is low until 100 cycles
                                     after the first valid beat that follows the reset. The ring keeps
-                                    its pending settings and forwards frames. A commit in flight is
-                                    taken once the core leaves reset.
+                                    its pending settings and forwards frames. A commit that the core
+                                    has not taken yet is taken in the first cycle after the reset
+                                    ends. A commit that the core took less than about 23 ns before
+                                    the reset may be taken again after it, or is lost with the other
+                                    settings; the core never holds a mixed set.
 ``ring_rst_n``  4 ``ring_clk``      the ring node and register file return to their reset values,
-                cycles              drop any partial frame and forward nothing while in reset. The
-                                    core keeps its applied settings and keeps running. A commit in
-                                    flight is applied once or not at all, never in part.
+                cycles              drop any partial frame and forward nothing while in reset (a byte
+                                    can still leave in the first reset cycle). The core keeps its
+                                    applied settings and keeps running. A commit in flight is applied
+                                    whole once, or not at all, as the request was seen.
 ==============  ==================  =============================================================
 
 No port accepts a transfer while the logic behind it is in reset. In reset

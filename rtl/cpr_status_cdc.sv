@@ -66,8 +66,8 @@ module cpr_status_cdc
   end
 
   // ring side
-  // The synchronized request is the acknowledge itself, so a ring reset leaves
-  // the handshake running and only the take is suppressed.
+  // The synchronized request serves as the acknowledge, so the handshake keeps
+  // running through a ring reset and only the view misses its updates.
   cpr_sync u_request_sync (
     .clk(ring_clk),
     .async_in(status_request),
