@@ -33,6 +33,10 @@ LAYOUT = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 
+# tree builder options of a level: $(call layout_cts_args,MAX_SKEW)
+# The layout tool's tree builder spends skew on data paths unless -max_skew bounds it.
+layout_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(1)'
+
 # equivalence of a netlist with the RTL, from target-specific EQ_* variables
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real
 # path of EQ_DIR with the inputs one folder below.
