@@ -37,6 +37,10 @@ EXPORT_LAYOUT := flow/common/export_layout.tcl
 CI_CHECKS := flow/common/ci_checks.tcl
 BLOCK_VIEW := flow/common/block_view.tcl
 
+# pictures come from openroad's viewer, which the layout tool lacks
+OPENROAD ?= openroad
+LAYOUT_IMAGE := flow/common/layout_image.tcl
+
 # tile
 TILE_BUILD ?= $(BUILD_DIR)/tile
 TILE_RESULTS := $(call orfs_results,$(TILE_BUILD),cpr_tile)
@@ -44,7 +48,11 @@ TILE_NETLIST := $(TILE_BUILD)/synth/cpr_tile.v
 TILE_SDC := constraints/cpr_tile.flow.sdc
 TILE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
   designs/cpr_tile.json)
-ORFS_TILE = $(call orfs_level,tile,$(TILE_BUILD)) TILE_BUILD=$(TILE_BUILD)
+# The bound on the tree's skew keeps the port registers near the mean clock arrival, from
+# which the port budgets count (5% of the period, 44 ps).
+TILE_CTS_MAX_SKEW := 30
+ORFS_TILE = $(call orfs_level,tile,$(TILE_BUILD)) TILE_BUILD=$(TILE_BUILD) \
+  $(call layout_cts_args,$(TILE_CTS_MAX_SKEW))
 
 # outline from the first synthesis: cells with scan flops at 58% utilization, twice as
 # wide as tall, with a margin of four rows around the core; M5 supply straps as offset,
@@ -55,8 +63,8 @@ TILE_ASPECT := 2
 TILE_MARGIN := 1.08
 TILE_M5_STRAPS := 0.300 0.120 0.072 2.16
 
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile equivalence-tile check-floorplan-tile \
-  ci-flow-tile early-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile \
+  image-tile abstract-tile handoff-tile equivalence-tile check-floorplan-tile ci-flow-tile early-tile
 
 synth-tile: $(TILE_NETLIST)
 
@@ -101,6 +109,77 @@ $(TILE_BUILD)/place_timing.txt: $(TILE_RESULTS)/3_place.odb $(TIMING_REPORT)
 	  REPORT_FILE=$@ $(TIMED) $@.log $(LAYOUT) $(TIMING_REPORT) > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 	grep -E '^(wns|tns)' $@
+
+# clock tree and the repair after it
+cts-tile: $(TILE_BUILD)/cts_timing.txt
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/cts_wires.tcl flow/tile/cts_repair.tcl
+	$(ORFS_TILE) do-cts
+
+# global route, judged for overflow and timing before detailed routing
+global-route-tile: $(TILE_BUILD)/grt_timing.txt
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(ORFS_TILE) do-5_1_grt
+
+# detailed route and fill cells
+route-tile: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and GDS with the kit's cells
+final-tile: $(TILE_BUILD)/cts_timing.txt $(TILE_BUILD)/grt_timing.txt $(TILE_BUILD)/final.def \
+  $(TILE_BUILD)/final.gds $(TILE_BUILD)/final_timing.txt
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(ORFS_TILE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(ORFS_TILE) do-gds
+
+$(TILE_BUILD)/final.def: $(TILE_RESULTS)/6_final.odb
+	cp $(TILE_RESULTS)/6_final.def $@
+
+$(TILE_BUILD)/final.gds: $(TILE_RESULTS)/6_final.gds
+	cp $< $@
+
+# picture of the routed tile for the documents
+image-tile: doc/images/cpr_tile.png
+
+doc/images/cpr_tile.png: $(TILE_BUILD)/final.def $(LAYOUT_IMAGE)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TECH_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=600 IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_splash $(LAYOUT_IMAGE) > $(TILE_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/image.log; exit 1; }
+
+# timing of a stage at both corners, and the Vt mix of the specification
+SLVT_MAX_PCT := 25
+$(TILE_BUILD)/cts_timing.txt: TIMING_DB = $(TILE_RESULTS)/4_cts.odb
+$(TILE_BUILD)/cts_timing.txt: TIMING_PARASITICS = placement
+$(TILE_BUILD)/grt_timing.txt: TIMING_DB = $(TILE_RESULTS)/5_1_grt.odb
+$(TILE_BUILD)/grt_timing.txt: TIMING_PARASITICS = global_routing
+$(TILE_BUILD)/final_timing.txt: TIMING_DB = $(TILE_RESULTS)/6_final.odb
+$(TILE_BUILD)/final_timing.txt: TIMING_PARASITICS = extraction
+$(TILE_BUILD)/cts_timing.txt $(TILE_BUILD)/grt_timing.txt $(TILE_BUILD)/final_timing.txt: \
+  $(TILE_BUILD)/%_timing.txt: $(TIMING_REPORT)
+	@rm -f $@ $@.tmp
+	@for corner in ss ff; do \
+	  LAYOUT_DB=$(TIMING_DB) LAYOUT_SDC=$(TILE_SDC) LAYOUT_PROPAGATED=1 \
+	    LAYOUT_PARASITICS=$(TIMING_PARASITICS) \
+	    LAYOUT_LIBS="$$(if [ $$corner = ss ]; then echo '$(SS_LIBS)'; else echo '$(FF_LIBS)'; fi)" \
+	    REPORT_FILE=$@.$$corner $(TIMED) $@.$$corner.log $(LAYOUT) $(TIMING_REPORT) \
+	    > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; exit 1; }; \
+	  sed "s/^/$$corner /" $@.$$corner | head -6 >> $@.tmp; \
+	done
+	cat $@.tmp
+	@awk '/^ss cells/ { share = $$NF; sub("%", "", share); \
+	  if (share + 0 > $(SLVT_MAX_PCT)) { print "FAIL: SLVT " share "% of cells, over $(SLVT_MAX_PCT)%"; exit 1 } }' $@.tmp
+	mv $@.tmp $@
+
+$(TILE_BUILD)/cts_timing.txt: $(TILE_RESULTS)/4_cts.odb
+$(TILE_BUILD)/grt_timing.txt: $(TILE_RESULTS)/5_1_grt.odb
+$(TILE_BUILD)/final_timing.txt: $(TILE_RESULTS)/6_final.odb
 
 # netlists and DEFs of saved stages
 $(TILE_BUILD)/%.def $(TILE_BUILD)/%_eq.v: $(TILE_RESULTS)/%.odb $(EXPORT_LAYOUT)
@@ -155,7 +234,7 @@ $(TILE_BUILD)/ci_checks.txt: $(TILE_RESULTS)/3_3_place_gp.odb $(CI_CHECKS) $(TIL
 	done; exit $$status
 	cat $(foreach sdc,$(TILE_MODE_SDCS),$(TILE_BUILD)/ci_$(basename $(notdir $(sdc))).txt) > $@
 
-# views of the placed tile for the top: LEF, and Liberty at SS and FF, each from a
+# views of the routed tile for the top: LEF, and Liberty at SS and FF, each from a
 # session of its own
 TILE_VIEWS := $(TILE_BUILD)/views
 abstract-tile: $(TILE_VIEWS)/cpr_tile.lef $(TILE_VIEWS)/cpr_tile_ss.lib $(TILE_VIEWS)/cpr_tile_ff.lib
@@ -164,14 +243,29 @@ $(TILE_VIEWS)/cpr_tile.sdc: $(TILE_SDC)
 	mkdir -p $(TILE_VIEWS)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
-$(TILE_VIEWS)/cpr_tile.lef: $(TILE_RESULTS)/3_place.odb $(BLOCK_VIEW)
+$(TILE_VIEWS)/cpr_tile.lef: $(TILE_RESULTS)/6_final.odb $(BLOCK_VIEW)
 	mkdir -p $(TILE_VIEWS)
-	LAYOUT_DB=$< VIEW_LEF=$@ $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	LAYOUT_DB=$< VIEW_LEF=$@ $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
 
-$(TILE_VIEWS)/cpr_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_VIEWS)/cpr_tile.sdc $(BLOCK_VIEW)
-	LAYOUT_DB=$< LAYOUT_SDC=$(TILE_VIEWS)/cpr_tile.sdc VIEW_LIB=$@ VIEW_LIBRARY=cpr_tile_$* \
+$(TILE_VIEWS)/cpr_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/cpr_tile.sdc $(BLOCK_VIEW)
+	LAYOUT_DB=$< LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef LAYOUT_SDC=$(TILE_VIEWS)/cpr_tile.sdc \
+	  VIEW_LIB=$@ VIEW_LIBRARY=cpr_tile_$* \
 	  LAYOUT_LIBS='$(if $(filter ss,$*),$(SS_LIBS),$(FF_LIBS))' \
 	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# hand-off of the routed tile: GDS, LEF, Liberty, netlist, parasitics and the sign-off
+# constraints of each mode
+handoff-tile: abstract-tile $(TILE_BUILD)/final.gds $(TILE_VIEWS)/cpr_tile.v $(TILE_VIEWS)/cpr_tile.spef \
+  $(TILE_VIEWS)/cpr_tile.func.sdc $(TILE_VIEWS)/cpr_tile.shift.sdc
+
+$(TILE_VIEWS)/cpr_tile.v $(TILE_VIEWS)/cpr_tile.spef: $(TILE_VIEWS)/cpr_tile.%: $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_RESULTS)/6_final.$* $@
+
+$(TILE_VIEWS)/cpr_tile.%.sdc: constraints/cpr_tile.%.sdc
+	mkdir -p $(TILE_VIEWS)
+	cp $< $@
 
 # constraints and taps of the placed tile, before routing
 SIGNOFF ?= signoff

@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[allow]]
+what = "constant_output"
+names = ["err_sum[0]", "err_sum[1]"]
+reason = "every decision is an odd multiple of 4 (60 in acquisition), so each lane error is a multiple of 4 and the RTL ties the two low bits of err_sum to 0, keeping the port width of the interface"

@@ -8,13 +8,13 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
 
-# Liberty at that corner
+# Liberty at that corner, on the routed tree and the final extraction
 # The SDC has no driving cells, which the model would count into every arc, and no
 # derates, which the level above applies to the block's arcs once more.
 if {[info exists ::env(VIEW_LIB)]} {
   read_sdc $::env(LAYOUT_SDC)
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
+  read_spef $::env(LAYOUT_SPEF)
   write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 }

@@ -3,14 +3,42 @@ foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
-read_sdc $::env(LAYOUT_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
-# setup slack
+proc setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+# Behind a built tree the port budgets follow the mean clock arrival, as in the flow.
+if {[setting LAYOUT_PROPAGATED 0]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(LAYOUT_SDC)
+if {[setting LAYOUT_PROPAGATED 0]} {
+  set_propagated_clock [all_clocks]
+}
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+switch [setting LAYOUT_PARASITICS placement] {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  extraction {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(REPORT_FILE).spef
+    read_spef $::env(REPORT_FILE).spef
+  }
+}
+
+# setup and hold slack
 set report [open $::env(REPORT_FILE) w]
 puts $report "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 puts $report "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts $report "hold wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+puts $report "hold tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
 
 # cell mix and utilization, without taps and fill
 set block [ord::get_db_block]
@@ -35,7 +63,9 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 puts $report "cells $cells, flops $flops, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]%"
-puts $report "utilization [format %.1f [expr {100.0 * $area / $core_area}]]%"
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+puts $report "utilization [format %.1f [expr {100.0 * $area / $core_area}]]%,\
+  cell area [format %.0f [expr {double($area) / $dbu / $dbu}]] um2"
 
 # worst endpoints with their logic depth, the cells between the launching and the
 # capturing register or port

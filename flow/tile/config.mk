@@ -10,6 +10,8 @@ export FLOW_COMMON = $(PROJECT_DIR)/flow/common
 # synthesis runs ahead of the flow, which takes its netlist
 export SYNTH_NETLIST_FILES = $(TILE_BUILD)/synth/cpr_tile.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/cpr_tile.flow.sdc
+# The flow unsets SDC_FILE before the clock tree hooks run, which read this copy.
+export TILE_FLOW_SDC = $(SDC_FILE)
 
 # LVT for flops, clock buffers and most logic, SLVT where timing needs it
 export ASAP7_USE_VT = LVT SLVT
@@ -38,3 +40,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/stitch_hook.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree, then repair on the constraints read again over the tree, at both corners
+export PRE_CTS_TCL = $(TILE_FLOW)/cts_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+# The top reads the tile's hold from its views, and flat timing across the levels can lose
+# a few picoseconds of it, so the repair leaves 10 ps.
+export HOLD_SLACK_MARGIN = 10
