@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model-test bench early check signoff clean
+.PHONY: all cases model-test floorplan-check-test bench early check signoff clean
 
 all: place-tile place-top
 
@@ -23,11 +23,14 @@ bench:
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,mutants --out build/signoff-ci/cpr_tile
 	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,mutants --out build/signoff-ci/cpr_top
 
-# constraints and taps of both levels before routing
-early: early-tile early-top
+# constraints and taps of both levels before routing; the top is placed on the routed
+# tile's views
+early: early-tile abstract-tile early-top
 
 # what every landing runs
-check: model-test bench ci-flow-tile early
+check: model-test floorplan-check-test bench ci-flow-tile early
+
+floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
 signoff:

@@ -13,6 +13,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,\
   $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 # fast-corner libraries, in the same order
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
 TECH_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
   $(ASAP7_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -237,7 +238,8 @@ $(TILE_BUILD)/ci_checks.txt: $(TILE_RESULTS)/3_3_place_gp.odb $(CI_CHECKS) $(TIL
 # views of the routed tile for the top: LEF, and Liberty at SS and FF, each from a
 # session of its own
 TILE_VIEWS := $(TILE_BUILD)/views
-abstract-tile: $(TILE_VIEWS)/cpr_tile.lef $(TILE_VIEWS)/cpr_tile_ss.lib $(TILE_VIEWS)/cpr_tile_ff.lib
+abstract-tile: $(TILE_VIEWS)/cpr_tile.lef $(TILE_VIEWS)/cpr_tile_ss.lib $(TILE_VIEWS)/cpr_tile_tt.lib \
+  $(TILE_VIEWS)/cpr_tile_ff.lib
 
 $(TILE_VIEWS)/cpr_tile.sdc: $(TILE_SDC)
 	mkdir -p $(TILE_VIEWS)
@@ -251,7 +253,7 @@ $(TILE_VIEWS)/cpr_tile.lef: $(TILE_RESULTS)/6_final.odb $(BLOCK_VIEW)
 $(TILE_VIEWS)/cpr_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/cpr_tile.sdc $(BLOCK_VIEW)
 	LAYOUT_DB=$< LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef LAYOUT_SDC=$(TILE_VIEWS)/cpr_tile.sdc \
 	  VIEW_LIB=$@ VIEW_LIBRARY=cpr_tile_$* \
-	  LAYOUT_LIBS='$(if $(filter ss,$*),$(SS_LIBS),$(FF_LIBS))' \
+	  LAYOUT_LIBS='$(if $(filter ss,$*),$(SS_LIBS),$(if $(filter tt,$*),$(TT_LIBS),$(FF_LIBS)))' \
 	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # hand-off of the routed tile: GDS, LEF, Liberty, netlist, parasitics and the sign-off

@@ -20,6 +20,13 @@ output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# clock and reset pins, driven like every other pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # In scan shift every clock runs at 10 ns, and the tester takes 3 ns at each port.
 [[timing.port]]
 name = "*"
@@ -47,7 +54,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "cpr_tile"
 lef = "build/tile/views/cpr_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/views/cpr_tile_ss.lib", fast = "build/tile/views/cpr_tile_ff.lib" }
+lib = { slow = "build/tile/views/cpr_tile_ss.lib", typical = "build/tile/views/cpr_tile_tt.lib", fast = "build/tile/views/cpr_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
