@@ -1,0 +1,5 @@
+# the simulator of the project's own checks: $(SIMULATE_RUN) FILES.f TOP [PLUSARGS]
+include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
+
+export POPPY
+SIMULATE_RUN = $(TOOLS_DIR)/simulate.sh
