@@ -5,11 +5,12 @@ SIGNOFF ?= signoff
 
 .PHONY: all cases model-test floorplan-check-test bench early check signoff clean
 
-all: place-tile place-top
+all: final-tile handoff-tile final-top
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/top/top.mk
+include flow/checks.mk
 
 # reference model and generated test cases
 cases:
@@ -28,14 +29,16 @@ bench:
 early: early-tile abstract-tile early-top
 
 # what every landing runs
-check: model-test floorplan-check-test bench ci-flow-tile early
+check: model-test floorplan-check-test checks-test bench ci-flow-tile early
 
 floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
-signoff:
+# every level to GDS, the whole sign-off of each, then the project's own checks
+signoff: final-tile handoff-tile image-tile final-top image-top
 	$(SIGNOFF) run signoff/cpr_tile.toml
 	$(SIGNOFF) run signoff/cpr_top.toml
+	$(MAKE) signoff-checks
 
 clean:
 	rm -rf build/*

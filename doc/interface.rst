@@ -216,6 +216,12 @@ reset           minimum length      effect of this reset alone
                                     whole once, or not at all, as the request was seen.
 ==============  ==================  =============================================================
 
+At power-up both resets must be applied, and ``rst_n`` must stay low until
+``ring_rst_n`` has been low for its minimum length with ``ring_clk``
+running. The ring's commit request comes out of power-up undefined; a core
+that left reset first could take it as a commit of the holding register,
+whose content is undefined too.
+
 No port accepts a transfer while the logic behind it is in reset. In reset
 ``eq_*`` is ignored and ``fec_valid`` is low. In ring reset ``ring_in_*`` is
 ignored and ``ring_out_valid`` is low. Counting the cycle in which the reset pin rises as the first, the first

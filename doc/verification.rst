@@ -1,0 +1,258 @@
+Khadi-CPR verification
+======================
+
+Each level is signed off by the installed sign-off command, configured in
+``signoff/cpr_tile.toml`` and ``signoff/cpr_top.toml``. The project's own
+scripts in ``flow/checks`` cover what the command does not check: the scan
+chains, unknown values after reset, the Vt mix, the clock arrival across the
+two levels, timing of the whole block with the tiles linked in, and the power
+charged to each SRAM and tile. ``make signoff-checks`` runs them after the
+sign-off of both levels, and ``flow/checks.mk`` holds one target for each.
+
+Every check prints one line that starts with ``PASS`` or ``FAIL`` and gives
+its figure, and exits non-zero when it fails. A missing input, an output line
+that it cannot parse, a crash or a time-out of a tool is a failure. Work files
+and logs are written to ``build/checks/NAME``.
+
+Checks of the sign-off command
+------------------------------
+
+The command runs every check below at each level, on the final layout and
+netlist. The project writes no copy of them.
+
+=============================  ===============================================================
+group                          checks
+=============================  ===============================================================
+function                       testbench on the RTL, coverage, mutants, testbench on the
+                               synthesized and final netlists from random starts
+logic                          cell count, equivalence of the final netlist with the
+                               synthesized one and with the RTL, structure, clock-domain
+                               crossings
+timing                         setup, hold and pulse width in both modes at SS and FF with
+                               extracted parasitics and 5% OCV, clock tree, slew and skew at
+                               the level's port registers, slew, capacitance and fanout, SDC
+                               limits, exceptions
+layout                         placement, macros, supply grid, routing, antennas, power on the
+                               workload, static IR drop
+decks                          DRC and LVS of the GDS
+=============================  ===============================================================
+
+The command does not trace scan chains, and its netlist runs start from
+random two-state values. At the top it times each tile by the tile's Liberty
+view, so the paths inside the tiles are left out, and its clock skew and
+latency count only the top's own registers. Its power report charges the
+SRAMs and the tiles with figures added to the netlist's own, which no bar
+holds to the specification.
+
+Project checks
+--------------
+
+=================================  ===============================  ===========================================
+target                             inputs                           passes when
+=================================  ===============================  ===========================================
+``check-scan-tile``                tile netlist, tile chain file    every chain shifts a pattern through with
+                                                                    its length and inversion
+``check-scan-top``                 top and tile netlists, both      every one of the 35 chains does so
+                                   chain files, top DEF
+``check-reset-top-rtl``,           RTL, reset testbench             no control output is unknown after reset,
+``check-reset-tile-rtl``                                            and data only where the interface allows
+``check-reset-tile-netlist``,      final netlists, reset            the same, on the cell models
+``check-reset-top-netlist``        testbench
+``check-vt-tile``,                 final netlist of the level       SLVT at most 25% of the cells
+``check-vt-top``
+``check-clock-skew``               sign-off netlists and SPEF of    port registers of both levels within the
+                                   both levels                      window around the flat mean arrival
+``check-flat-timing``              the same, both modes             no negative setup or hold slack
+``check-sram-power``               the top's power report           3.0 mW on each SRAM, a load on each tile, a
+                                                                    total no lower than its parts
+=================================  ===============================  ===========================================
+
+The tile netlist is ``build/tile/views/cpr_tile.v`` from ``make
+handoff-tile``, and the top netlist is the final netlist of the top's flow
+(``CHECK_TOP_NETLIST``), which the top's check accepts only where
+``build/top/final.def`` exists. Clock skew and flat timing read
+``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` of each level's
+sign-off run in ``build/signoff``, so they run after both whole runs.
+
+Scan shift simulation
+---------------------
+
+The scan shift runs the final netlist in the simulator in mode ``shift``:
+``scan_en`` is held high, the clocks of the chains run together at 10 ns and
+every other input is unknown. The kit models only its RVT cells, so every LVT
+and SLVT cell is simulated by a shell around its RVT twin, which has the same
+function and pins (``flow/checks/cell_models.py``). The kit's ICG model
+serves for the clock gates, whose test enable is ``scan_en``.
+
+Each chain is fed its own pseudo-random sequence, seeded by the chain's
+number. In every cycle the testbench samples each ``scan_out`` bit and then
+drives the next bit on ``scan_in``, both in the middle of the cycle. A bit
+driven in cycle n must appear in cycle n + L, where L is the chain's length,
+inverted where the chain file marks the output as inverted. The run lasts the
+longest chain plus 256 cycles, so at least 256 bits of every chain are
+compared. Since the flops start unknown and the sequences differ, a broken
+link, a chain that reads another chain or a function input, and a wrong
+length all show as unknown or wrong bits.
+
+The top has 35 chains. Chains 32 to 34 are the top's own and come from
+``build/top/scan_chains.json``. Chain 4t + c runs through chain c of tile t,
+as the interface numbers the scan ports, and takes its length and inversion
+from the tile's chain file. The check fails unless the chains cover every bit
+of ``scan_in`` and ``scan_out`` once and each chain file agrees with itself
+(length, listed cells, inverting cells and output inversion).
+
+Four-state reset simulation
+---------------------------
+
+The testbenches ``tb/cpr_top_reset_tb.sv`` and ``tb/cpr_tile_reset_tb.sv``
+start with every register unknown and every input unknown except the clocks.
+They apply each reset for its minimum length from the interface (4 ``clk``
+cycles of ``rst_n``, 4 ``ring_clk`` cycles of ``ring_rst_n``) and then send
+traffic. Each runs on the RTL and on the final netlist with the cell models
+of the scan shift.
+
+At the top, ``ring_rst_n`` is low for its 4 cycles from the start and
+``rst_n`` for the last 4 ``clk`` cycles of that time, so both end together.
+``eq_valid``, ``eq_pilot`` and ``ring_in_valid`` stay unknown while their
+reset is low and in the two cycles after it, in which the interface has them
+ignored. They are low in the third cycle, and traffic starts in the fourth:
+400 cycles with three beats in four valid, random data and a pilot beat every
+64 cycles, and on the ring a read of ID and a read of STATE. Data inputs are
+unknown whenever their valid flag is low. The tile testbench holds the
+settings at their reset values, the loop phase at (511, 0) and random choices
+below ``TEST_PHASES`` from its reset on, and sends 200 cycles of such beats.
+
+The outputs are sampled in the middle of every cycle from the rise of the
+reset pin to the end of the run.
+
+==========  ============================================  =========================================
+level       never unknown                                 unknown allowed
+==========  ============================================  =========================================
+top         ``fec_valid``, ``fec_pilot``, ``fec_slip``,   ``fec_data`` while ``fec_valid`` is low,
+            ``ring_out_valid``                            ``ring_out_data`` while
+                                                          ``ring_out_valid`` is low, ``scan_out``
+tile        ``out_valid``, ``out_pilot``, ``err_count``,  ``out_data`` while ``out_valid`` is low,
+            ``err_sum``, ``dist_sum``                     ``scan_out``
+==========  ============================================  =========================================
+
+``err_sum`` and ``dist_sum`` are data, but the specification makes them 0 for
+a bubble, so they must be known in every cycle. ``scan_out`` is defined only
+in mode ``shift``. The check also fails when no valid output beat or no ring
+byte was seen, since the data rules would then have judged nothing.
+
+The RTL runs take an unknown condition of an ``if`` as false, so they can miss
+an unknown that the netlist runs show. The order of the resets matters at
+power-up: when ``rst_n`` ends while the ring's commit request is still
+unknown, the top's netlist takes an unknown setting and ``fec_data`` is
+unknown on every valid beat, while the RTL passes. The check therefore ends
+both resets together, and the interface does not yet state that order.
+
+Vt mix
+------
+
+``flow/checks/vt_mix.py`` counts the kit cells of one level's final netlist
+by threshold voltage, taps, fill and decap cells aside, and fails when SLVT
+cells exceed 25% of the rest. Macros (the SRAMs and the tiles at the top) are
+counted apart, and any other master or a statement that the script cannot
+read fails the check. Each level is held to the limit on its own, so the
+whole block keeps to it too.
+
+Clock skew across the levels
+----------------------------
+
+The tile's port budgets count from the tile's own mean clock arrival and the
+top's from the top's, and the sign-off command judges each level alone. This
+check links both levels flat and judges them together. It reads the top's
+netlist and SPEF and the tile's netlist, reads the tile's SPEF once for each
+copy with ``read_spef -path u_tile_N``, reads the functional constraints of
+the top with the tree built and propagates the clocks, at SS and at FF.
+
+The clock arrival of each flop is taken midway between its early and late
+arrival, and the mean over every flop of a clock, in the top and in all eight
+tiles, is the flat mean. A port register is a flop that a top input or a tile
+input pin reaches, or that reaches a top output or a tile output pin, through
+logic alone (clock pins and ``scan_en`` aside). Every port register must lie
+within 5% of the clock period of the flat mean, and at least 30 ps, as the
+sign-off command's window for ASAP7: 44.4 ps for ``clk`` and 500 ps for
+``ring_clk``. The figure gives the mean latency, the skew over all flops and
+the worst port register.
+
+Flat timing
+-----------
+
+The same flat session, in mode ``func`` and in mode ``shift`` at SS and at
+FF, reports the worst setup and hold slack over every path of the block,
+those inside the tiles and across their pins included. The check fails on a
+negative slack, on a mode and corner without a constrained path, on a loaded
+net without parasitics, and when the number of SPEF files read is not one for
+the top and one for each tile. The ten worst endpoints of each path group are
+in the session's log.
+
+Power per SRAM and tile
+-----------------------
+
+The check reads ``power/instances.tsv`` and ``report.json`` of the top's
+whole sign-off run, the tile run's ``report.json`` and the top's sign-off
+configuration.
+
+- The eight SRAMs are charged their row of the report plus the
+  configuration's ``power.macro_mw``. Each charge must show as 3.0 mW to one
+  decimal (within 0.05 mW), so a view that still carries the kit's internal
+  power (about 6.6 mW) fails.
+- Each of the eight ``u_tile_*`` instances is charged its row plus the power
+  of the tile's own sign-off run, and must carry a load.
+- The top's total must not be below the sum of the tiles, the SRAMs and the
+  top's own cells, so a tile whose run's power was left out fails.
+
+The SRAM view is typical only, so these figures are estimates.
+
+Tests of the checks
+-------------------
+
+``make checks-test`` runs ``tests/test_signoff_checks.py``, which gives each
+check a small good input from ``tests/cases/checks`` and bad copies of it.
+
+==================  ==========================================================================
+check               bad inputs that must fail
+==================  ==========================================================================
+scan shift          a broken link, one chain fed from another, a wrong length, a missing netlist
+reset               a tile whose ``out_pilot`` has no reset, a netlist that does not compile
+Vt mix              half the cells SLVT, an unknown master
+flat timing         a period too short for the paths, a missing SPEF of one corner
+clock skew          a tile whose clock buffer drives 30 fF more than its SPEF states
+power               a missing SRAM, an SRAM with the kit's internal power, a total below its
+                    parts, an unreadable row
+==================  ==========================================================================
+
+The flat cases link two copies of a block of two flops under a small top,
+with a SPEF for each.
+
+Results
+-------
+
+=============================  ========================================================  ==================
+check                          figure                                                    run
+=============================  ========================================================  ==================
+scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      tile-05
+                               as expected
+scan shift, top                35 chains, 30,705 flops, lengths 424 to 1,805, every      top, first route
+                               bit as expected
+reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     top, first route
+                               8 ring bytes
+reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      tile-05
+Vt mix, tile                   SLVT 4,507 of 26,879 cells (16.8%)                        tile-05
+Vt mix, top                    SLVT 2,228 of 40,963 cells (5.4%)                         top, first route
+clock skew                     not run: the top has no whole sign-off run yet
+flat timing                    not run: the top has no whole sign-off run yet
+power per SRAM and tile        not run: the top has no whole sign-off run yet
+=============================  ========================================================  ==================
+
+On the tile alone the clock skew script reads the same 308 port registers as
+the sign-off command, with the worst 11.0 ps from a mean of 180.5 ps at SS,
+and the flat timing script reads a setup slack of +22.5 ps at SS and a hold
+slack of +8.2 ps at FF (tile-05). Run on the first routed top with the flow's
+own extraction in place of the sign-off parasitics, the flat session gave a
+setup slack of +23.7 ps at SS, a hold slack of +5.7 ps at FF and, for
+``clk`` at SS, a mean latency of 364 ps, a skew of 51.2 ps over 30,281 flops
+and the worst of 3,494 port registers 19.0 ps from the mean. These figures
+stand in for none of the three checks.

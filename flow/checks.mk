@@ -1,0 +1,96 @@
+# the project's own sign-off checks, included after flow/flow.mk and flow/top/top.mk
+include tools/simulation.mk
+
+PYTHON ?= python3
+
+CHECKS_BUILD := $(BUILD_DIR)/checks
+CHECKS_DIR := flow/checks
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODEL := models/fakeregfile_128x64.sv
+SIGNOFF_OUT := build/signoff
+
+# final netlists of both levels
+CHECK_TILE_NETLIST := $(TILE_VIEWS)/cpr_tile.v
+CHECK_TILE_CHAINS := $(TILE_BUILD)/scan_chains.json
+CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+CHECK_TOP_DEF := $(TOP_BUILD)/final.def
+CHECK_TOP_CHAINS := $(TOP_BUILD)/scan_chains.json
+
+PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
+  check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
+  check-flat-timing check-sram-power
+
+.PHONY: signoff-checks checks-test $(PROJECT_CHECKS)
+
+# every check runs, and the target fails if one of them failed
+signoff-checks:
+	@failed=0; for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "$$failed of $(words $(PROJECT_CHECKS)) project checks failed"; exit 1; fi
+
+# each check on a small good input and on bad ones
+checks-test:
+	CHECKS_SIMULATE="$(SIMULATE_RUN)" CHECKS_LAYOUT="$(LAYOUT)" $(PYTHON) -m pytest -q tests/test_signoff_checks.py
+
+# scan shift through every chain
+check-scan-tile:
+	@$(PYTHON) $(CHECKS_DIR)/scan_shift.py --label "scan shift cpr_tile" --top cpr_tile \
+	  --netlist $(CHECK_TILE_NETLIST) --chains $(CHECK_TILE_CHAINS) --kit $(CELL_MODEL_DIR) \
+	  --simulator "$(SIMULATE_RUN)" --work $(CHECKS_BUILD)/scan_tile
+
+check-scan-top:
+	@$(PYTHON) $(CHECKS_DIR)/scan_shift.py --label "scan shift cpr_top" --top cpr_top \
+	  --require $(CHECK_TOP_DEF) --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
+	  --chains $(CHECK_TOP_CHAINS) --tile-chains $(CHECK_TILE_CHAINS) --tiles 8 --source $(SRAM_MODEL) \
+	  --kit $(CELL_MODEL_DIR) --simulator "$(SIMULATE_RUN)" --work $(CHECKS_BUILD)/scan_top
+
+# four-state reset, from an unknown start
+RESET_ARGS = --kit $(CELL_MODEL_DIR) --simulator "$(SIMULATE_RUN)"
+
+check-reset-top-rtl:
+	@$(PYTHON) $(CHECKS_DIR)/reset_x.py --label "reset cpr_top RTL" --design designs/cpr_top.json \
+	  --source $(SRAM_MODEL) --bench tb/cpr_top_reset_tb.sv --top cpr_top_reset_tb $(RESET_ARGS) \
+	  --work $(CHECKS_BUILD)/reset_top_rtl
+
+check-reset-tile-rtl:
+	@$(PYTHON) $(CHECKS_DIR)/reset_x.py --label "reset cpr_tile RTL" --design designs/cpr_tile.json \
+	  --bench tb/cpr_tile_reset_tb.sv --top cpr_tile_reset_tb $(RESET_ARGS) --work $(CHECKS_BUILD)/reset_tile_rtl
+
+check-reset-tile-netlist:
+	@$(PYTHON) $(CHECKS_DIR)/reset_x.py --label "reset cpr_tile netlist" --package rtl/cpr_pkg.sv \
+	  --netlist $(CHECK_TILE_NETLIST) --bench tb/cpr_tile_reset_tb.sv --top cpr_tile_reset_tb $(RESET_ARGS) \
+	  --work $(CHECKS_BUILD)/reset_tile_netlist
+
+check-reset-top-netlist:
+	@$(PYTHON) $(CHECKS_DIR)/reset_x.py --label "reset cpr_top netlist" --package rtl/cpr_pkg.sv \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) --source $(SRAM_MODEL) \
+	  --bench tb/cpr_top_reset_tb.sv --top cpr_top_reset_tb $(RESET_ARGS) --work $(CHECKS_BUILD)/reset_top_netlist
+
+# Vt mix of each level
+check-vt-tile:
+	@$(PYTHON) $(CHECKS_DIR)/vt_mix.py --label "vt mix cpr_tile" --netlist $(CHECK_TILE_NETLIST) --top cpr_tile \
+	  --max-pct $(SLVT_MAX_PCT)
+
+check-vt-top:
+	@$(PYTHON) $(CHECKS_DIR)/vt_mix.py --label "vt mix cpr_top" --netlist $(CHECK_TOP_NETLIST) --top cpr_top \
+	  --macro cpr_tile --macro fakeregfile_128x64 --max-pct $(SLVT_MAX_PCT)
+
+# both levels linked flat, from the netlists and parasitics of their sign-off runs
+FLAT_ARGS = --layout "$(LAYOUT)" --top cpr_top --level $(SIGNOFF_OUT)/cpr_top --block $(SIGNOFF_OUT)/cpr_tile \
+  --blocks 8 --ss-libs $(SS_LIBS) $(TOP_SRAM_VIEW) --ff-libs $(FF_LIBS) $(TOP_SRAM_VIEW)
+
+check-clock-skew:
+	@$(PYTHON) $(CHECKS_DIR)/flat_sessions.py --label "clock skew across the levels" --check skew $(FLAT_ARGS) \
+	  --sdc func=constraints/cpr_top.func.sdc --work $(CHECKS_BUILD)/clock_skew
+
+check-flat-timing:
+	@$(PYTHON) $(CHECKS_DIR)/flat_sessions.py --label "flat timing" --check timing $(FLAT_ARGS) \
+	  --sdc func=constraints/cpr_top.func.sdc --sdc shift=constraints/cpr_top.shift.sdc \
+	  --work $(CHECKS_BUILD)/flat_timing
+
+# power of each SRAM and tile in the top's sign-off run
+check-sram-power:
+	@$(PYTHON) $(CHECKS_DIR)/sram_power.py --label "power per SRAM and tile" \
+	  --instances $(SIGNOFF_OUT)/cpr_top/power/instances.tsv --report $(SIGNOFF_OUT)/cpr_top/report.json \
+	  --block-report $(SIGNOFF_OUT)/cpr_tile/report.json --config signoff/cpr_top.toml

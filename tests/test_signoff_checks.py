@@ -1,0 +1,225 @@
+import json
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CHECKS = ROOT / "flow" / "checks"
+CASES = ROOT / "tests" / "cases" / "checks"
+KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+
+
+def tool(name):
+    # make checks-test hands over the tool commands, which the tests never name
+    command = os.environ.get(name)
+    if not command:
+        pytest.fail(f"{name} is not set; run the tests through 'make checks-test'")
+    return command
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(CHECKS / script), *map(str, arguments)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=900)
+    lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+    assert len(lines) == 1, result.stdout + result.stderr
+    return result.returncode, lines[0]
+
+
+# scan shift
+def scan(tmp_path, netlist_text=None, chains=None):
+    netlist = tmp_path / "scan_small.v"
+    netlist.write_text(netlist_text if netlist_text is not None else (CASES / "scan" / "scan_small.v").read_text())
+    chain_file = tmp_path / "chains.json"
+    chain_file.write_text(json.dumps(chains) if chains is not None else (CASES / "scan" / "chains.json").read_text())
+    return run("scan_shift.py", "--top", "scan_small", "--netlist", netlist, "--chains", chain_file,
+               "--kit", KIT / "verilog" / "stdcell", "--simulator", tool("CHECKS_SIMULATE"),
+               "--work", tmp_path / "work", "--margin", 32)
+
+
+def test_scan_good_chains_pass(tmp_path):
+    status, line = scan(tmp_path)
+    assert status == 0, line
+
+
+def test_scan_broken_chain_fails(tmp_path):
+    text = (CASES / "scan" / "scan_small.v").read_text().replace(".SI(a1)", ".SI(a0)")
+    status, line = scan(tmp_path, netlist_text=text)
+    assert status == 1
+    assert "chain 0" in line
+
+
+def test_scan_chains_that_touch_fail(tmp_path):
+    text = (CASES / "scan" / "scan_small.v").read_text().replace(".SI(scan_in[1])", ".SI(a0)")
+    status, line = scan(tmp_path, netlist_text=text)
+    assert status == 1
+    assert "chain 1" in line
+
+
+def test_scan_wrong_length_fails(tmp_path):
+    chains = json.loads((CASES / "scan" / "chains.json").read_text())
+    chains["chains"][0].update(length=4, inverting_cells=4, output_inverted=False)
+    chains["chains"][0]["cells"].append("extra")
+    status, line = scan(tmp_path, chains=chains)
+    assert status == 1
+
+
+def test_scan_missing_netlist_fails(tmp_path):
+    status, line = run("scan_shift.py", "--top", "scan_small", "--netlist", tmp_path / "none.v",
+                       "--chains", CASES / "scan" / "chains.json", "--kit", KIT / "verilog" / "stdcell",
+                       "--simulator", tool("CHECKS_SIMULATE"), "--work", tmp_path / "work")
+    assert status == 1
+    assert "missing" in line
+
+
+# four-state reset
+def reset(tmp_path, stub_text):
+    stub = tmp_path / "cpr_tile_stub.sv"
+    stub.write_text(stub_text)
+    return run("reset_x.py", "--package", "rtl/cpr_pkg.sv", "--netlist", stub, "--bench", "tb/cpr_tile_reset_tb.sv",
+               "--top", "cpr_tile_reset_tb", "--kit", KIT / "verilog" / "stdcell",
+               "--simulator", tool("CHECKS_SIMULATE"), "--work", tmp_path / "work")
+
+
+def test_reset_known_outputs_pass(tmp_path):
+    status, line = reset(tmp_path, (CASES / "reset" / "cpr_tile_stub.sv").read_text())
+    assert status == 0, line
+
+
+def test_reset_unknown_output_fails(tmp_path):
+    text = (CASES / "reset" / "cpr_tile_stub.sv").read_text().replace("out_pilot <= 1'b0;", "out_pilot <= out_pilot;")
+    status, line = reset(tmp_path, text)
+    assert status == 1
+    assert "out_pilot unknown" in line
+
+
+def test_reset_crash_fails(tmp_path):
+    status, line = reset(tmp_path, "module cpr_tile (input logic clk);\n  syntax error here\nendmodule\n")
+    assert status == 1
+
+
+# Vt mix
+def vt(tmp_path, text):
+    netlist = tmp_path / "cells.v"
+    netlist.write_text(text)
+    return run("vt_mix.py", "--netlist", netlist, "--top", "vt_small")
+
+
+def test_vt_quarter_slvt_passes(tmp_path):
+    status, line = vt(tmp_path, (CASES / "vt" / "cells.v").read_text())
+    assert status == 0, line
+    assert "SLVT 1 of 4 cells" in line
+
+
+def test_vt_too_much_slvt_fails(tmp_path):
+    status, line = vt(tmp_path, (CASES / "vt" / "cells.v").read_text().replace("INVx2_ASAP7_75t_L", "INVx2_ASAP7_75t_SL"))
+    assert status == 1
+    assert "50.0%" in line
+
+
+def test_vt_unknown_cell_fails(tmp_path):
+    status, line = vt(tmp_path, (CASES / "vt" / "cells.v").read_text().replace("INVx2_ASAP7_75t_L", "INVx2_OTHER"))
+    assert status == 1
+
+
+# flat timing and clock skew on two copies of a small block
+def flat(tmp_path, check, sdc_text=None, block_spef=None, drop=None):
+    case = CASES / "flat"
+    for level in ("top", "block"):
+        (tmp_path / level / "layout").mkdir(parents=True)
+        (tmp_path / level / "parasitics").mkdir(parents=True)
+        shutil.copy(case / f"{level}.v", tmp_path / level / "layout" / "final.v")
+        for corner in ("SS", "FF"):
+            spef = block_spef if level == "block" and block_spef else (case / f"{level}.spef").read_text()
+            (tmp_path / level / "parasitics" / f"{corner}.spef").write_text(spef)
+    if drop:
+        (tmp_path / drop).unlink()
+    sdc = tmp_path / "top.sdc"
+    sdc.write_text(sdc_text if sdc_text is not None else (case / "top.sdc").read_text())
+    libs = KIT / "lib" / "NLDM"
+    ss = [libs / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", libs / "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"]
+    ff = [Path(str(path).replace("_SS_", "_FF_")) for path in ss]
+    return run("flat_sessions.py", "--check", check, "--layout", tool("CHECKS_LAYOUT"), "--top", "top",
+               "--level", tmp_path / "top", "--block", tmp_path / "block", "--block-master", "block", "--blocks", 2,
+               "--sdc", f"func={sdc}", "--ss-libs", *ss, "--ff-libs", *ff, "--work", tmp_path / "work")
+
+
+def test_flat_timing_passes(tmp_path):
+    status, line = flat(tmp_path, "timing")
+    assert status == 0, line
+
+
+def test_flat_timing_negative_slack_fails(tmp_path):
+    sdc = (CASES / "flat" / "top.sdc").read_text().replace("-period 500", "-period 150")
+    status, line = flat(tmp_path, "timing", sdc_text=sdc)
+    assert status == 1
+    assert "setup WNS -" in line
+
+
+def test_flat_timing_missing_parasitics_fails(tmp_path):
+    status, line = flat(tmp_path, "timing", drop="block/parasitics/FF.spef")
+    assert status == 1
+    assert "missing" in line
+
+
+def test_clock_skew_passes(tmp_path):
+    status, line = flat(tmp_path, "skew")
+    assert status == 0, line
+
+
+def test_clock_skew_late_block_fails(tmp_path):
+    spef = (CASES / "flat" / "block.spef").read_text().replace("1 clock_buffer:Y 0.0005", "1 clock_buffer:Y 0.03")
+    status, line = flat(tmp_path, "skew", block_spef=spef)
+    assert status == 1
+    assert "from the mean" in line
+
+
+# power per SRAM and tile
+def power(tmp_path, instances=None, total=None):
+    case = CASES / "power"
+    table = tmp_path / "instances.tsv"
+    table.write_text(instances if instances is not None else (case / "instances.tsv").read_text())
+    report = json.loads((case / "top_report.json").read_text())
+    if total is not None:
+        report["figures"]["power_mw"] = total
+    report_file = tmp_path / "report.json"
+    report_file.write_text(json.dumps(report))
+    return run("sram_power.py", "--instances", table, "--report", report_file, "--block-report",
+               case / "tile_report.json", "--config", "tests/cases/checks/power/top.toml", "--srams", 2, "--blocks", 2)
+
+
+def test_power_passes(tmp_path):
+    status, line = power(tmp_path)
+    assert status == 0, line
+
+
+def test_power_missing_sram_fails(tmp_path):
+    rows = (CASES / "power" / "instances.tsv").read_text().splitlines(keepends=True)
+    status, line = power(tmp_path, instances="".join(row for row in rows if "u_mem_1" not in row))
+    assert status == 1
+    assert "1 instances of fakeregfile_128x64" in line
+
+
+def test_power_sram_with_kit_internal_power_fails(tmp_path):
+    text = (CASES / "power" / "instances.tsv").read_text().replace(
+        "u_buffer/u_mem\tfakeregfile_128x64\t0.0\t1.5e-05\t5e-06\t2e-05",
+        "u_buffer/u_mem\tfakeregfile_128x64\t0.0066\t1.5e-05\t5e-06\t0.00662")
+    status, line = power(tmp_path, instances=text)
+    assert status == 1
+    assert "u_buffer/u_mem is charged 9.620 mW" in line
+
+
+def test_power_total_below_parts_fails(tmp_path):
+    status, line = power(tmp_path, total=20.0)
+    assert status == 1
+    assert "below" in line
+
+
+def test_power_unparsed_row_fails(tmp_path):
+    text = (CASES / "power" / "instances.tsv").read_text() + "broken row\n"
+    status, line = power(tmp_path, instances=text)
+    assert status == 1
+    assert "unparsed" in line
