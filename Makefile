@@ -19,10 +19,10 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# testbenches on the RTL, and mutants once they pass
+# testbenches on the RTL with their coverage and mutants
 bench:
-	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,mutants --out build/signoff-ci/cpr_tile
-	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,mutants --out build/signoff-ci/cpr_top
+	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_tile
+	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_top
 
 # constraints and taps of both levels before routing; the top is placed on the routed
 # tile's views
