@@ -37,6 +37,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The layout tool's tree builder spends skew on data paths unless -max_skew bounds it.
 layout_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(1)'
 
+# overflow and fullest area of a global route, from its stage log: $(call route_congestion,LOG)
+route_congestion = grep -h -E 'GRT-9011|GRT-9038.*Overflow:' $(1) | tail -2
+
 # equivalence of a netlist with the RTL, from target-specific EQ_* variables
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real
 # path of EQ_DIR with the inputs one folder below.
