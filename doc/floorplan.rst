@@ -217,8 +217,8 @@ M5       0.12      2.16      straps across each SRAM's M4 rails
 M6       0.288     8.64      straps over the cells and SRAMs
 M7       0.544     10.8      straps over everything, landing on the
                              tiles' M6 supply pins
-M8       1.6       21.6      mesh
-M9       1.6       21.6      mesh and supply pins
+M8       1.6       10.8      mesh
+M9       1.6       10.8      mesh and supply pins
 =======  ========  ========  ===========================================
 
 The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, because the
@@ -230,7 +230,11 @@ The static drop is shared between the levels, since their drops add: 1% of
 the supply for the tile and 2% (12.6 mV) for the top, from its M9 pins to
 the tiles' M6 pins and the cells. The SRAMs count 3 mW each in that
 analysis. The drop is measured by the sign-off's analysis of the routed top,
-so this floorplan has no figure for it yet.
+fed at bumps on a grid of 21.6 x 25 um with VDD and VSS in turn, so each rail
+has a bump every 21.6 x 50 um. A bump feeds the two M9 straps of its rail
+under its 16 um pad. M9 is thin (0.4 ohm a square) and no wider than 2 um, so
+its straps stand at the M7 pitch. At twice that pitch, with half as many
+bumps, the drop was 3.0% on VDD and 4.2% on VSS.
 
 Placement
 ~~~~~~~~~
@@ -245,18 +249,50 @@ estimate, since it rests on the kit's typical view.
 ==========================================  ==========================
 figure                                      value
 ==========================================  ==========================
-cells, taps left out                        29,607
-SLVT share of the cells                     3.8%
+cells, taps left out                        29,890
+SLVT share of the cells                     2.3%
 utilization (cells, taps and macros)        56.7%
-setup WNS and TNS at SS, before repair      -162.0 ps, -2,137 ps
-setup WNS and TNS at SS, after repair       +70.4 ps, 0 ps
-hold WNS at SS and FF                       +10.7 ps, +1.3 ps
-worst star path, tile to hub register       +75.5 ps over 208 um
+setup WNS and TNS at SS, before repair      -195.0 ps, -5,008 ps
+setup WNS and TNS at SS, after repair       +53.8 ps, 0 ps
+hold WNS at SS and FF                       +13.6 ps, +1.3 ps
+worst star path, tile to hub register       +63.1 ps over 204 um
 scan chains 32, 33 and 34                   1,804, 1,805 and 424 flops
 ==========================================  ==========================
 
-A global route of this placement, without the clock tree, ends with no
-overflow. Its fullest spot is the central channel's mouth at the east column
+A global route of the first placement, without the clock tree, ended with no
+overflow. Its fullest spot was the central channel's mouth at the east column
 (x 215.5 to 217.7 um, y 137.9 to 140.2 um), at 96% of what detailed routing
 can fill, which agrees with the central channel's share in the channel
 table.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` drives the top's registers, its clock gates and the eight
+tiles' ``clk`` pins. Each tile's Liberty view gives the insertion delay inside
+the tile (about 180 ps at SS), and the tree builder starts the tiles' branches
+that much ahead of the top's registers, so the tiles' registers and the top's
+are clocked together within about 10 ps. The skew bound is 30 ps, as in the
+tile.
+
+The SRAMs' clock pins are taken off the clock net before the tree is built,
+because the tree builder would hang them on the tiles' early branch, about
+180 ps ahead of the registers that they exchange data with. Once the tree
+stands, each SRAM is driven by a copy of the nearest leaf buffer of the
+free-running tree, on that leaf's input net, placed beside the SRAM's clock
+pins. Their two clock pins load the copy with 50 fF, so the SRAMs are clocked
+about 50 to 80 ps after the mean of the registers, which the read paths and
+the hold repair at the SRAM inputs absorb.
+
+The constraints are read again once the tree stands, so that the port budgets
+count from the mean clock arrival, and timing is repaired at SS and FF
+together with a hold margin of 10 ps.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7, with the cells' pins on M1. The SRAMs' signal
+pins are 24 nm squares on their west edges, beside the SRAMs' own M4 rails,
+and a via dropped onto one from M5 breaks the spacing to the rail. A thin M5
+obstruction along every SRAM's pin edge, from 0.1 um outside to 0.3 um inside,
+makes the router reach those pins along M4.

@@ -70,3 +70,73 @@ sign-off the deck's markers beyond those of a stock block.
      - 0
      - 3,950
      - ``tile-05-signoff.rst``
+   * - top-01
+     - cpr_top
+     - placement
+     - +70.4
+     - 0
+     - not timed (ideal clocks)
+     - 0 (no tree)
+     - not routed
+     - not kept
+     - ``top-01-first-placement.rst``
+   * - top-02
+     - cpr_top
+     - placement, hub fence
+     - -118.1
+     - -3,090
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+     - ``top-02-hub-fence.rst``
+   * - top-03
+     - cpr_top
+     - placement, row fences
+     - -110.9
+     - -2,598
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+     - ``top-03-strip-fences.rst``
+   * - top-04
+     - cpr_top
+     - GDS
+     - +23.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 4,850
+     - ``top-04-route.rst``
+   * - top-05
+     - cpr_top
+     - sign-off, FAIL (drop, crossings)
+     - +32.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,850
+     - ``top-05-signoff.rst``
+   * - top-06
+     - cpr_top
+     - GDS, new mesh and bumps
+     - +35.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,893
+     - ``top-06-supply-mesh.rst``
+   * - top-07
+     - cpr_top
+     - sign-off, all checks pass but record (mutants open)
+     - +42.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,893
+     - ``top-07-signoff.rst``

@@ -5,11 +5,14 @@ export PLATFORM = asap7
 TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_BUILD ?= $(TOP_ROOT)/build/top
 TILE_VIEWS ?= $(TOP_ROOT)/build/tile/views
+TILE_GDS ?= $(TOP_ROOT)/build/tile/final.gds
 export TOP_FLOW = $(TOP_ROOT)/flow/top
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/cpr_top.v
 export SDC_FILE = $(TOP_ROOT)/constraints/cpr_top.flow.sdc
+# The flow unsets SDC_FILE before the clock tree hooks run, which read this copy.
+export TOP_FLOW_SDC = $(SDC_FILE)
 
 # libraries
 export ASAP7_USE_VT = LVT SLVT
@@ -19,6 +22,8 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/cpr_tile.lef $(PLATFORM_DIR)/lef/fakeregf
 export SRAM_VIEW = $(TOP_BUILD)/lib/fakeregfile_128x64.lib
 export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ss.lib $(SRAM_VIEW)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ff.lib $(SRAM_VIEW)
+export ADDITIONAL_GDS = $(TILE_GDS)
+# the kit ships no GDS of its SRAM
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
@@ -52,3 +57,15 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use_hook.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, with the SRAMs on the register tree, then repair on the constraints read
+# again over the tree, at both corners
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/sram_access.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -16,11 +16,17 @@ TOP_RTL := rtl/cpr_pkg.sv $(filter-out rtl/cpr_pkg.sv,$(sort $(wildcard rtl/*.sv
 # SRAM view with the kit's timing and no internal power
 TOP_SRAM_VIEW := $(TOP_BUILD)/lib/fakeregfile_128x64.lib
 
+TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
+
+# The tree's skew bound keeps the port registers near the mean clock arrival, as in the tile.
+TOP_CTS_MAX_SKEW := 30
 TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(abspath $(TOP_BUILD))/orfs TOP_BUILD=$(abspath $(TOP_BUILD)) \
-  TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+  TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(call layout_cts_args,$(TOP_CTS_MAX_SKEW))
 
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top cts-top global-route-top \
+  route-top final-top image-top
 
 $(TOP_SRAM_VIEW): $(ASAP7_LIBS)/fakeregfile_128x64.lib flow/top/sram_view.py
 	mkdir -p $(dir $@)
@@ -105,3 +111,82 @@ $(TOP_BUILD)/check_floorplan.txt: flow/check_floorplan.py flow/top/floorplan_rul
 	  || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -1 $@
+
+# clock tree and the repair after it
+cts-top: $(TOP_BUILD)/cts_timing.txt
+
+$(TOP_RESULTS)/4_cts.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_wires.tcl flow/top/cts_repair.tcl
+	$(TOP_ORFS) do-cts
+
+# global route, judged for overflow, congestion and timing before detailed routing
+global-route-top: $(TOP_BUILD)/grt_timing.txt
+
+$(TOP_RESULTS)/5_1_grt.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl
+	$(TOP_ORFS) do-5_1_grt
+	$(call route_congestion,$(TOP_BUILD)/orfs/logs/asap7/cpr_top/base/5_1_grt.log)
+
+# detailed route and fill cells
+route-top: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and GDS with the kit's cells and the tile's GDS
+final-top: $(TOP_BUILD)/cts_timing.txt $(TOP_BUILD)/grt_timing.txt $(TOP_BUILD)/final.def \
+  $(TOP_BUILD)/final.gds $(TOP_BUILD)/final_timing.txt
+
+$(TOP_RESULTS)/6_final.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/top/final_rc.tcl
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS)
+	$(TOP_ORFS) do-gds
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_BUILD)/final.gds: $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+# picture of the routed top for the documents
+image-top: doc/images/cpr_top.png
+
+doc/images/cpr_top.png: $(TOP_BUILD)/final.def $(LAYOUT_IMAGE) $(TILE_LEF)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef' \
+	  IMAGE_DEF=$< IMAGE_WIDTH=600 IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_splash $(LAYOUT_IMAGE) > $(TOP_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
+
+# timing of a stage at both corners, with the tile's views and the SRAM's, and the Vt mix
+TOP_SS_LIBS := $(SS_LIBS) $(TILE_SS_LIB) $(TOP_SRAM_VIEW)
+TOP_FF_LIBS := $(FF_LIBS) $(TILE_FF_LIB) $(TOP_SRAM_VIEW)
+$(TOP_BUILD)/cts_timing.txt: TIMING_DB = $(TOP_RESULTS)/4_cts.odb
+$(TOP_BUILD)/cts_timing.txt: TIMING_PARASITICS = placement
+$(TOP_BUILD)/grt_timing.txt: TIMING_DB = $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_BUILD)/grt_timing.txt: TIMING_PARASITICS = global_routing
+$(TOP_BUILD)/final_timing.txt: TIMING_DB = $(TOP_RESULTS)/6_final.odb
+$(TOP_BUILD)/final_timing.txt: TIMING_PARASITICS = extraction
+$(TOP_BUILD)/cts_timing.txt $(TOP_BUILD)/grt_timing.txt $(TOP_BUILD)/final_timing.txt: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/cts_timing.txt $(TOP_BUILD)/grt_timing.txt $(TOP_BUILD)/final_timing.txt: \
+  $(TOP_BUILD)/%_timing.txt: $(TIMING_REPORT)
+	@rm -f $@ $@.tmp
+	@for corner in ss ff; do \
+	  LAYOUT_DB=$(TIMING_DB) LAYOUT_SDC=$(TOP_SDC) LAYOUT_PROPAGATED=1 \
+	    LAYOUT_PARASITICS=$(TIMING_PARASITICS) \
+	    LAYOUT_LIBS="$$(if [ $$corner = ss ]; then echo '$(TOP_SS_LIBS)'; else echo '$(TOP_FF_LIBS)'; fi)" \
+	    REPORT_FILE=$@.$$corner $(TIMED) $@.$$corner.log $(LAYOUT) $(TIMING_REPORT) \
+	    > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; exit 1; }; \
+	  sed "s/^/$$corner /" $@.$$corner | head -6 >> $@.tmp; \
+	done
+	cat $@.tmp
+	@awk '/^ss cells/ { share = $$NF; sub("%", "", share); \
+	  if (share + 0 > $(SLVT_MAX_PCT)) { print "FAIL: SLVT " share "% of cells, over $(SLVT_MAX_PCT)%"; exit 1 } }' $@.tmp
+	mv $@.tmp $@
+
+$(TOP_BUILD)/cts_timing.txt: $(TOP_RESULTS)/4_cts.odb
+$(TOP_BUILD)/grt_timing.txt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_BUILD)/final_timing.txt: $(TOP_RESULTS)/6_final.odb
