@@ -10,22 +10,48 @@
     "rtl/cpr_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cpr_tile_tb",
-    "files": ["tb/cpr_tile_tb.sv"],
+    "files": [
+      "tb/cpr_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/tile"],
+    "data": [
+      "tests/cases/tile"
+    ],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=tile_random"]
+    "plusargs": [
+      "+test=tile_random",
+      "+test=reset",
+      "+test=settings"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/cpr_tile.func.sdc"]},
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/cpr_tile.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -262,7 +262,7 @@ module cpr_tile_tb;
       distances[16*b +: 16] = 16'(distance[b]);
   endfunction
 
-  // The tile registers its rst_n port, so the port level of cycle k resets
+  // the tile registers its rst_n port, so the port level of cycle k resets
   // the registers at the end of cycle k + 1. A beat survives to the output
   // only when the port stayed high from the cycle before it until two
   // cycles before the output.
@@ -281,7 +281,7 @@ module cpr_tile_tb;
     return beat >= 1 && alive(beat, now) && port[beat % HISTORY][S_PILOT];
   endfunction
 
-  // Each copy loads at the edge where an accepted pilot enters its stage:
+  // each copy loads at the edge where an accepted pilot enters its stage:
   // cycle 0 from cfg_*, cycle 2 from the cycle-0 copy, cycle 11 from the
   // search copy. A reset returns all of them to their reset values.
   function automatic void record_port(logic [STIM_W-1:0] line);
@@ -459,7 +459,7 @@ module cpr_tile_tb;
     end
   endfunction
 
-  // Settings change only where no pilot stands within two cycles, and the
+  // settings change only where no pilot stands within two cycles, and the
   // acquisition level only inside a run of bubbles, so that the checks do
   // not rest on which edge a copy is taken at.
   function automatic logic [STIM_W-1:0] directed_line(int n);

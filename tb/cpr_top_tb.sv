@@ -161,6 +161,20 @@ module cpr_top_tb;
   int commits_applied;
   int core_lock;
   bit model_acquisition;
+  logic [511:0] beat_tile [HISTORY];
+  logic beat_slip [HISTORY];
+  int beat_group [$];
+  int tile_turn;
+  int turn_at;
+  int turn_next;
+  int read_correction;
+  int last_decision;
+  int model_slips;
+  bit pilot_metric;
+  int offslot_cycle;
+  int plan_count;
+  int plan_address [16];
+  int plan_value [16];
 
   // ring
   ring_item_t ring_queue [$];
@@ -229,6 +243,69 @@ module cpr_top_tb;
     logic [511:0] beat;
     for (int k = 0; k < SYMBOLS; k++)
       beat[16*k +: 16] = {8'(pilot_level(2 * k)), 8'(pilot_level(2 * k + 1))};
+    return beat;
+  endfunction
+
+  // quadrant turn by a multiple of 90 degrees, and the read side's correction of it
+  function automatic logic [511:0] turn_beat(logic [511:0] beat, int quarters);
+    logic [511:0] turned;
+    logic [7:0] i;
+    logic [7:0] q;
+    for (int k = 0; k < SYMBOLS; k++) begin
+      i = beat[16*k+8 +: 8];
+      q = beat[16*k +: 8];
+      case (quarters % 4)
+        1: turned[16*k +: 16] = {negate(q), i};
+        2: turned[16*k +: 16] = {negate(i), negate(q)};
+        3: turned[16*k +: 16] = {q, negate(i)};
+        default: turned[16*k +: 16] = {i, q};
+      endcase
+    end
+    return turned;
+  endfunction
+
+  function automatic logic [7:0] negate(logic [7:0] value);
+    return (value == 8'h80) ? 8'h7F : -value;
+  endfunction
+
+  function automatic logic [511:0] correct_beat(logic [511:0] beat, int correction);
+    logic [511:0] corrected;
+    logic [7:0] i;
+    logic [7:0] q;
+    for (int k = 0; k < SYMBOLS; k++) begin
+      i = beat[16*k+8 +: 8];
+      q = beat[16*k +: 8];
+      case (correction % 4)
+        1: corrected[16*k +: 16] = {q, negate(i)};
+        2: corrected[16*k +: 16] = {negate(i), negate(q)};
+        3: corrected[16*k +: 16] = {negate(q), i};
+        default: corrected[16*k +: 16] = {i, q};
+      endcase
+    end
+    return corrected;
+  endfunction
+
+  // pilot symbols with one axis moved in by 1, 3, 5 or 7, in pairs whose
+  // phase errors cancel in acquisition and tracking, so M is 128 with odd
+  // terms and the zero candidate still wins
+  function automatic logic [511:0] metric_pilot_beat();
+    logic [511:0] beat;
+    int a;
+    int b;
+    int step;
+    bit move_i;
+    bit previous_i;
+    previous_i = 1'b0;
+    for (int k = 0; k < SYMBOLS; k++) begin
+      a = pilot_level(2 * k) / PILOT_LEVEL;
+      b = pilot_level(2 * k + 1) / PILOT_LEVEL;
+      step = 2 * ((k / 2) % 4) + 1;
+      if (k % 2 == 0)
+        move_i = 1'b1;
+      else
+        move_i = (a * b * pilot_level(2 * k - 2) * pilot_level(2 * k - 1) / (PILOT_LEVEL * PILOT_LEVEL)) == -1;
+      beat[16*k +: 16] = move_i ? {8'((60 - step) * a), 8'(60 * b)} : {8'(60 * a), 8'((60 - step) * b)};
+    end
     return beat;
   endfunction
 
@@ -319,7 +396,9 @@ module cpr_top_tb;
   function automatic logic [7:0] status_expected(int address);
     case (address)
       'h40: return 8'(commits_applied);
-      'h41: return {6'b0, model_acquisition, frame_locked};
+      'h41: return {4'b0, 2'(read_correction), model_acquisition, frame_locked};
+      'h44: return 8'(model_slips);
+      'h45: return 8'(model_slips >> 8);
       'h46: return 8'(model_missed);
       'h47: return 8'(model_missed >> 8);
       'h48: return 8'(model_offslot);
@@ -448,34 +527,59 @@ module cpr_top_tb;
     commits_applied = 0;
     core_lock = int'(LOCK_RESET);
     model_acquisition = 1'b1;
+    tile_turn = 0;
+    turn_at = -1;
+    read_correction = 0;
+    last_decision = 0;
+    model_slips = 0;
+    beat_group.delete();
   endfunction
 
-  function automatic bit frame_step(int cycle, bit valid, bit pilot);
+  // frame events: 0 none, 1 accepted pilot, 2 pilot that locks the frame, 3 missing pilot
+  function automatic int frame_step(int cycle, bit valid, bit pilot);
     if (!frame_locked) begin
       if (valid && pilot) begin
         frame_locked = 1'b1;
         frame_origin = cycle;
         missed_in_row = 0;
         model_accepted++;
-        return 1'b1;
+        return 2;
       end
-      return 1'b0;
+      return 0;
     end
     if (wrap(cycle - frame_origin, FRAME) == 0) begin
       if (valid && pilot) begin
         missed_in_row = 0;
         model_accepted++;
-        return 1'b1;
+        return 1;
       end
       model_missed++;
       missed_in_row++;
       if (missed_in_row == MISS_LIMIT)
         frame_locked = 1'b0;
-      return 1'b0;
+      return 3;
     end
     if (valid && pilot)
       model_offslot++;
-    return 1'b0;
+    return 0;
+  endfunction
+
+  // the beats up to a frame mark leave with the correction that the next decision sets
+  function automatic void close_group(int correction);
+    bit slip;
+    slip = correction != read_correction;
+    foreach (beat_group[i]) begin
+      beat_data[beat_group[i]] = correct_beat(beat_tile[beat_group[i]], correction);
+      beat_slip[beat_group[i]] = slip;
+    end
+    beat_group.delete();
+    read_correction = correction;
+  endfunction
+
+  function automatic void decide(int decision);
+    if (decision != last_decision)
+      model_slips++;
+    last_decision = decision;
   endfunction
 
   function automatic void kill_beats(int fall);
@@ -494,6 +598,7 @@ module cpr_top_tb;
   function automatic void traffic_drive();
     int cycle;
     int index;
+    int event_kind;
     bit valid;
     bit pilot;
     bit accepted;
@@ -521,6 +626,7 @@ module cpr_top_tb;
     valid = 1'b0;
     pilot = 1'b0;
     accepted = 1'b0;
+    event_kind = 0;
     data = random_beat();
     if (!core_reset_seen || rst_n == 1'b0 || cycle - core_rise < 2) begin
       valid = random_below(2) == 1;
@@ -551,25 +657,45 @@ module cpr_top_tb;
           end
         end else if (offslot_left > 0) begin
           offslot_left--;
+          offslot_cycle = cycle;
           valid = 1'b1;
           pilot = 1'b1;
         end else begin
           valid = random_below(100) < valid_percent;
         end
       end
-      accepted = frame_step(cycle, valid, pilot);
+      event_kind = frame_step(cycle, valid, pilot);
+      accepted = event_kind == 1 || event_kind == 2;
       kind = valid ? BEAT_VALID : BEAT_IDLE;
     end
     if (pilot)
-      data = pilot_beat();
+      data = pilot_metric ? metric_pilot_beat() : pilot_beat();
     eq_valid = valid;
     eq_pilot = pilot;
     eq_data = data;
 
     index = wrap(cycle + LATENCY, HISTORY);
+    if (cycle == turn_at)
+      tile_turn = turn_next;
     beat_kind[index] = kind;
     beat_pilot[index] = accepted;
-    beat_data[index] = data;
+    beat_tile[index] = turn_beat(data, tile_turn);
+    beat_data[index] = correct_beat(beat_tile[index], read_correction);
+    beat_slip[index] = 1'b0;
+    if (kind != BEAT_FREE && kind != BEAT_IDLE)
+      beat_group.push_back(index);
+    case (event_kind)
+      1: begin
+        close_group(tile_turn);
+        decide(tile_turn);
+      end
+      2: begin
+        close_group(read_correction);
+        decide(tile_turn);
+      end
+      3: close_group(last_decision);
+      default: ;
+    endcase
   endfunction
 
   function automatic void traffic_sample();
@@ -589,8 +715,8 @@ module cpr_top_tb;
       BEAT_VALID: begin
         if (fec_valid !== 1'b1)
           report("fec_valid low for a beat that was taken");
-        else if (fec_pilot !== beat_pilot[index] || fec_slip !== 1'b0)
-          report($sformatf("fec_pilot %b fec_slip %b, expected %b 0", fec_pilot, fec_slip, beat_pilot[index]));
+        else if (fec_pilot !== beat_pilot[index] || fec_slip !== beat_slip[index])
+          report($sformatf("fec_pilot %b fec_slip %b, expected %b %b", fec_pilot, fec_slip, beat_pilot[index], beat_slip[index]));
         else if (fec_data !== beat_data[index])
           report($sformatf("fec_data: %s", beat_difference(fec_data, beat_data[index])));
       end
@@ -599,8 +725,8 @@ module cpr_top_tb;
           report($sformatf("fec valid/pilot/slip %b%b%b where no beat may leave", fec_valid, fec_pilot, fec_slip));
       end
       default: begin
-        if (fec_slip !== 1'b0)
-          report("fec_slip high");
+        if (fec_slip !== (fec_valid === 1'b1 && beat_slip[index]))
+          report($sformatf("fec_slip %b near a reset", fec_slip));
         else if (fec_valid === 1'b1 && (fec_pilot !== beat_pilot[index] || fec_data !== beat_data[index]))
           report($sformatf("beat near a reset leaves changed: pilot %b, %s", fec_pilot, beat_difference(fec_data, beat_data[index])));
         else if (fec_valid !== 1'b1 && fec_pilot !== 1'b0)
@@ -857,6 +983,91 @@ module cpr_top_tb;
     core_lock = int'(lock_high) << 8;
   endtask
 
+  task automatic wait_core(int cycle);
+    while (core_cycle < cycle)
+      @(posedge clk);
+  endtask
+
+  function automatic void plan_write(int address, logic [7:0] value);
+    plan_address[plan_count] = address;
+    plan_value[plan_count] = int'(value);
+    plan_count++;
+  endfunction
+
+  // the candidate below zero turned by a multiple of 90 degrees and the zero
+  // candidate at (0, 0), which no symbol fits, or every candidate at reset
+  function automatic void plan_turn(int quarters);
+    logic [TRIG_W-1:0] cosine [2];
+    logic [TRIG_W-1:0] sine [2];
+    int b;
+    plan_count = 0;
+    for (int i = 0; i < 2; i++) begin
+      cosine[i] = test_cos_reset(ZERO_PHASE - 1 + i);
+      sine[i] = test_sin_reset(ZERO_PHASE - 1 + i);
+    end
+    if (quarters != 0) begin
+      cosine[0] = (quarters == 2) ? -10'sd511 : 10'sd0;
+      sine[0] = (quarters == 1) ? 10'sd511 : ((quarters == 3) ? -10'sd511 : 10'sd0);
+      cosine[1] = '0;
+      sine[1] = '0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      b = ZERO_PHASE - 1 + i;
+      plan_write(4 + 4 * b, cosine[i][7:0]);
+      plan_write(5 + 4 * b, {6'b0, cosine[i][9:8]});
+      plan_write(6 + 4 * b, sine[i][7:0]);
+      plan_write(7 + 4 * b, {6'b0, sine[i][9:8]});
+    end
+    plan_write(ADDRESS_COMMIT, 8'h01);
+  endfunction
+
+  // core cycle in which the core should take a COMMIT whose data byte stands in the given ring cycle
+  function automatic int take_cycle(int data_cycle);
+    return int'($floor((ring_phase + (data_cycle + 2) * RING_PERIOD - clock_start) / period_ns + 1.5 + 0.5)) - preroll;
+  endfunction
+
+  // the expected turn is scheduled before the answers come back, since the applying pilot may pass first
+  task automatic send_planned(int quarters, int apply_at, string label);
+    int frames [16];
+    for (int i = 0; i < plan_count; i++)
+      frames[i] = ring_write_frame(plan_address[i], 8'(plan_value[i]));
+    turn_at = apply_at;
+    turn_next = quarters;
+    commits_applied++;
+    for (int i = 0; i < plan_count; i++) begin
+      expect_answer(frames[i], 1'b0, $sformatf("%s, write %0d", label, i));
+      if (register_kind(plan_address[i]) == 1)
+        register_model[plan_address[i]] = 8'(plan_value[i]) & setting_mask(plan_address[i]);
+    end
+  endtask
+
+  // sends the planned writes so that the core takes the COMMIT a given
+  // number of cycles after a pilot at least two frames ahead
+  task automatic send_planned_at(int offset, int quarters, int frames_later, output int pilot, input string label);
+    int next_slot;
+    int data_cycle;
+    int error;
+    bit found;
+    found = 1'b0;
+    next_slot = frame_origin + FRAME * ((core_cycle - frame_origin) / FRAME + 1);
+    for (int j = 2; j < 40 && !found; j++) begin
+      pilot = next_slot + FRAME * j;
+      data_cycle = int'($floor((clock_start + (preroll + pilot + offset - 1.5) * period_ns - RING_PERIOD - ring_phase) / RING_PERIOD
+                               + 0.5)) - 1;
+      error = take_cycle(data_cycle) - (pilot + offset);
+      if (error >= -1 && error <= 1 && data_cycle - 2 - 4 * (plan_count - 1) > ring_driven_cycle + 1)
+        found = 1'b1;
+    end
+    if (!found) begin
+      report("bench schedule: no ring cycle fits the commit");
+      return;
+    end
+    wait_ring_driven(data_cycle - 2 - 4 * (plan_count - 1) - 1);
+    if (ring_queue.size() != 0)
+      report("bench schedule: ring queue not empty at a commit");
+    send_planned(quarters, pilot + FRAME * frames_later, label);
+  endtask
+
   task automatic wait_commit_done(string label);
     logic [7:0] value;
     for (int poll = 0; poll < 40; poll++) begin
@@ -869,7 +1080,7 @@ module cpr_top_tb;
 
   // resets
 
-  // The core pin rises with the ring pin, so that a request left by a random
+  // the core pin rises with the ring pin, so that a request left by a random
   // start is cleared on the ring side before the core can take it.
   task automatic start_resets();
     int target;
@@ -1066,7 +1277,7 @@ module cpr_top_tb;
     $fclose(descriptor);
   endtask
 
-  // The COMMIT's data byte is taken at the ring edge that ends its cycle, the
+  // the COMMIT's data byte is taken at the ring edge that ends its cycle, the
   // request level follows one ring cycle later, and the core's synchronizer
   // shows it about 1.5 core cycles after that, so the byte is timed to put the
   // core's take in the commit's cycle. The ring phase is chosen to keep every
@@ -1379,7 +1590,7 @@ module cpr_top_tb;
       ring_loop();
       core_clock();
       ring_clock();
-      watchdog(port_time(case_cycles) + 20000.0);
+      watchdog(port_time(case_cycles) + 5000.0);
     join_none
     ring_idle(1);
     ring_idle(4, 1'b0);
@@ -1395,6 +1606,8 @@ module cpr_top_tb;
   endtask
 
   task automatic run_ring();
+    int pilot;
+    int data_cycle;
     int frames [16];
     int frames128 [128];
     logic [7:0] values [128];
@@ -1509,6 +1722,104 @@ module cpr_top_tb;
     settle();
     settle();
     expect_status("four missing pilots and relock");
+
+    // pilots with M = 128 against lock thresholds of 128 and 129
+    pilot_metric = 1'b1;
+    plan_count = 0;
+    plan_write('h1B, 8'h80);
+    plan_write(ADDRESS_LOCK_HI, 8'h00);
+    plan_write(ADDRESS_COMMIT, 8'h01);
+    send_planned(0, -1, "lock threshold 128");
+    core_lock = 128;
+    wait_commit_done("lock threshold 128");
+    settle();
+    model_acquisition = 1'b1;
+    expect_status("pilots with M of 128 and lock threshold 128");
+    plan_count = 0;
+    plan_write('h1B, 8'h81);
+    plan_write(ADDRESS_COMMIT, 8'h01);
+    send_planned(0, -1, "lock threshold 129");
+    core_lock = 129;
+    wait_commit_done("lock threshold 129");
+    settle();
+    model_acquisition = 1'b0;
+    expect_status("pilots with M of 128 and lock threshold 129");
+    plan_count = 0;
+    plan_write('h1B, setting_reset('h1B));
+    plan_write(ADDRESS_LOCK_HI, setting_reset(ADDRESS_LOCK_HI));
+    plan_write(ADDRESS_COMMIT, 8'h01);
+    send_planned(0, -1, "lock threshold back to reset");
+    core_lock = int'(LOCK_RESET);
+    pilot_metric = 1'b0;
+    wait_commit_done("lock threshold back to reset");
+    settle();
+
+    // quadrant turns by committed test phases, where the slipped period shows which pilot applied each set
+    plan_turn(3);
+    send_planned_at(-10, 3, 0, pilot, "turn of -90 degrees taken before a pilot");
+    wait_core(pilot + 2 * FRAME);
+    settle();
+    expect_status("turn of -90 degrees applied");
+
+    // the zero candidate turned by +90 degrees ties with the -90 degree one and wins
+    plan_count = 0;
+    plan_write(4 + 4 * ZERO_PHASE, 8'h00);
+    plan_write(5 + 4 * ZERO_PHASE, 8'h00);
+    plan_write(6 + 4 * ZERO_PHASE, 8'hFF);
+    plan_write(7 + 4 * ZERO_PHASE, 8'h01);
+    plan_write(ADDRESS_COMMIT, 8'h01);
+    send_planned_at(-10, 1, 0, pilot, "zero candidate turned by +90 degrees");
+    wait_core(pilot + 2 * FRAME);
+    settle();
+    expect_status("zero candidate turned by +90 degrees");
+
+    // and back to the -90 degree candidate alone, where a search copy taken early shows before the pilot
+    plan_count = 0;
+    plan_write(6 + 4 * ZERO_PHASE, 8'h00);
+    plan_write(7 + 4 * ZERO_PHASE, 8'h00);
+    plan_write(ADDRESS_COMMIT, 8'h01);
+    send_planned_at(-10, 3, 0, pilot, "zero candidate off again");
+    wait_core(pilot + 2 * FRAME);
+    settle();
+    expect_status("zero candidate off again");
+
+    plan_turn(0);
+    send_planned_at(4, 0, 1, pilot, "turn back taken while a pilot is in the feeders");
+    wait_core(pilot + 3 * FRAME);
+    settle();
+    expect_status("turn back applied at the next pilot");
+
+    // two commits before one pilot, with two pilots missing between them: the later set applies and counts once
+    plan_turn(3);
+    send_planned_at(10, 3, 3, pilot, "first of two commits");
+    wait_core(pilot + 2);
+    skip_left = 2;
+    plan_count = 0;
+    plan_write(6 + 4 * (ZERO_PHASE - 1), 8'hFF);
+    plan_write(7 + 4 * (ZERO_PHASE - 1), 8'h01);
+    plan_write(ADDRESS_COMMIT, 8'h01);
+    send_planned(1, pilot + 3 * FRAME, "second of two commits");
+    commits_applied--;
+    wait_core(pilot + 5 * FRAME);
+    settle();
+    expect_status("two commits before one pilot");
+
+    plan_turn(0);
+    send_planned_at(-10, 0, 0, pilot, "turn back");
+    wait_core(pilot + 2 * FRAME);
+    settle();
+    expect_status("turn back applied");
+
+    // a count change shows in its status register within about 60 ns
+    for (int trial = 0; trial < 4; trial++) begin
+      offslot_left = 1;
+      while (offslot_left > 0)
+        @(posedge clk);
+      data_cycle = int'($ceil((clock_start + (offslot_cycle + 1) * period_ns + 60.0 - ring_phase) / RING_PERIOD)) - 1;
+      wait_ring_driven(data_cycle - 3);
+      expect_value(ring_read_frame(ADDRESS_OFFSLOT_LO), 8'(model_offslot), "OFFSLOT_LO read 60 ns after a change");
+      repeat (100) @(posedge clk);
+    end
 
     // a 16-bit count read across its carry
     offslot_left = 255 - model_offslot;
@@ -1723,6 +2034,13 @@ module cpr_top_tb;
     offslot_left = 0;
     skip_left = 0;
     frame_origin = 0;
+    plan_count = 0;
+    pilot_metric = 1'b0;
+    offslot_cycle = 0;
+    foreach (beat_tile[i]) begin
+      beat_tile[i] = '0;
+      beat_slip[i] = 1'b0;
+    end
     frame_restart();
     ring_reset_seen = 1'b0;
     ring_pin = 1'b1;
@@ -1747,7 +2065,7 @@ module cpr_top_tb;
     if (model_run)
       run_model();
     else
-      run_own(test_name == "ring" ? 150000.0 : 100000.0);
+      run_own(test_name == "ring" ? 40000.0 : 30000.0);
 
     $display("summary: test %s, %0d checks, %0d mismatches", test_name, checks, failures);
     if (failures == 0 && checks > 0)
