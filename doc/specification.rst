@@ -419,12 +419,25 @@ top's core registers and one for the ring domain, one clock domain to a
 chain. Mode ``func`` holds ``scan_en`` low. Mode ``shift`` runs both clocks
 at 10 ns with ``scan_en`` high.
 
+RTL freeze
+----------
+
+The RTL is frozen, and with it the top's outline of 373.032 x 286.956 um. A
+later change to the RTL needs a reason from a sign-off report, a review or a
+failing test.
+
 Sizing
 ------
 
 ``TEST_PHASES`` in ``cpr_pkg`` sets the number of test phases (planned 3,
 accepted 2 to 4). It moves the tile's size and leaves throughput unchanged.
 The hardened tile is instantiated with no parameter override.
+
+Synthesis trials of the tile at SS gave 21,428 cells at two test phases,
+26,415 at three and 31,969 at four. The flow's synthesis at three gives
+24,346 cells and the routed tile 26,879 (run tile-04), so three comes
+nearest the tile's planned 28,000 and the 240,000 cells placed in all, and
+``TEST_PHASES`` is 3.
 
 Power and static drop
 ---------------------
