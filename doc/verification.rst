@@ -235,16 +235,19 @@ check                          figure                                           
 =============================  ========================================================  ==================
 scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      tile-05
                                as expected
-scan shift, top                35 chains, 30,705 flops, lengths 424 to 1,805, every      top, first route
+scan shift, top                35 chains, 30,705 flops, lengths 424 to 1,805, every      both-08
                                bit as expected
-reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     top, first route
+reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-08
                                8 ring bytes
 reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      tile-05
 Vt mix, tile                   SLVT 4,507 of 26,879 cells (16.8%)                        tile-05
-Vt mix, top                    SLVT 2,228 of 40,963 cells (5.4%)                         top, first route
-clock skew                     not run: the top has no whole sign-off run yet
-flat timing                    not run: the top has no whole sign-off run yet
-power per SRAM and tile        not run: the top has no whole sign-off run yet
+Vt mix, top                    SLVT 2,340 of 41,673 cells (5.6%)                         both-08
+clock skew                     clk at SS: 380 ps latency, 54.2 ps skew over 30,281       both-08
+                               flops, port registers within 21.5 of 44.4 ps
+flat timing                    setup +24.4 ps (func, SS), hold +8.2 ps (func, FF)        both-08
+power per SRAM and tile        fails: each SRAM 3.158 to 3.179 mW against 3.0 within     both-08
+                               0.05 mW (internal 0, the rest is output-net switching);
+                               each tile 18.56 mW, total 189.94 mW equal to the sum
 =============================  ========================================================  ==================
 
 On the tile alone the clock skew script reads the same 308 port registers as

@@ -140,3 +140,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0
      - 4,893
      - ``top-07-signoff.rst``
+   * - both-08
+     - cpr_tile, cpr_top
+     - sign-off, recorded (tile PASS, top OPEN)
+     - +21.4 / +42.4
+     - 0 / 0
+     - +8.2 / +9.7
+     - 0 / 0
+     - 0 / 0
+     - 3,950 / 4,893
+     - ``both-08-recorded-signoff.rst``
