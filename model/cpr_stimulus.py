@@ -35,6 +35,7 @@ class Stream:
         self.data_q = []
         self.sent = []
         self.commits = []
+        self.margins = []
         self.ring = model.RingRegisters(package)
         self.last_reset = 0
         self.carrier = 0.0
@@ -108,9 +109,9 @@ class Stream:
             else:
                 self.random_beat()
 
-    def commit(self, **changes):
-        """Schedules a commit in the middle of the safe window after the pilot just sent."""
-        cycle = self.cycle - 1 + SAFE_OFFSET
+    def commit(self, offset=SAFE_OFFSET, margin=SAFE_MARGIN, **changes):
+        """Schedules a commit offset cycles after the pilot just sent, by default in the middle of the safe window."""
+        cycle = self.cycle - 1 + offset
         assert self.pilot[self.cycle - 1], "a commit is placed after a pilot beat"
         settings = replace(self.ring.settings(), **changes)
         writes = self.ring.writes_for(settings)
@@ -122,19 +123,22 @@ class Stream:
         if self.commits:
             assert cycle - self.commits[-1][0] >= 600, "commits too close together"
         self.commits.append((cycle, writes, self.ring.settings()))
+        self.margins.append(margin)
         return cycle
 
     def arrays(self):
         return (np.array(self.rst_n), np.array(self.valid), np.array(self.pilot),
                 np.array(self.data_i), np.array(self.data_q))
 
-    def commit_map(self, shift=0):
-        return {cycle + shift: settings for cycle, _, settings in self.commits}
+    def commit_map(self, direction=0):
+        """Commits by cycle, each moved by its own margin in the given direction."""
+        margins = self.margins + [SAFE_MARGIN] * (len(self.commits) - len(self.margins))
+        return {cycle + direction * margin: settings for (cycle, _, settings), margin in zip(self.commits, margins)}
 
 
-def simulate(stream, shift=0, force_acquire=None, probe=None):
+def simulate(stream, direction=0, force_acquire=None, probe=None):
     top = model.Top(stream.package, force_acquire=force_acquire)
-    flags, out_i, out_q = model.run_top(top, *stream.arrays(), commits=stream.commit_map(shift), probe=probe)
+    flags, out_i, out_q = model.run_top(top, *stream.arrays(), commits=stream.commit_map(direction), probe=probe)
     return top, flags, out_i, out_q
 
 
@@ -205,14 +209,45 @@ def build_workload(package, seed=11):
     return stream
 
 
+def metric_pilot(package, lock):
+    """Pilot symbols with one axis pulled in, so that M equals lock while the acquisition errors cancel.
+
+    Symbols 1 and 2 get odd pulls and symbol 0 none, so the low bits of the partial sums carry."""
+    pilot_i, pilot_q = model.pilot_symbols(package)
+    data_i, data_q = pilot_i.copy(), pilot_q.copy()
+    pulls = [(1, 31, 1), (2, 33, -1), (10, 33, 1), (11, 31, -1)]
+    rest = lock - sum(pull for _, pull, _ in pulls)
+    assert rest % 16 == 0 and 0 <= rest // 16 <= 59
+    pulls += [(lane, rest // 16, 1 if lane % 2 else -1) for lane in range(12, 28)]
+    for lane, pull, sign in pulls:
+        sign_i, sign_q = np.sign(pilot_i[lane]), np.sign(pilot_q[lane])
+        if sign * sign_i * sign_q > 0:
+            data_i[lane] -= sign_i * pull
+        else:
+            data_q[lane] -= sign_q * pull
+    error = data_q * np.sign(pilot_i) * 60 - data_i * np.sign(pilot_q) * 60
+    assert error.sum() == 0
+    return data_i, data_q
+
+
 def build_static_phase(package, seed=12):
     stream = Stream(package, seed)
+    reset = model.Settings.reset(package)
     stream.segments = []
-    for degrees in (0.0, 20.0, 45.0):
+    for degrees in (0.0, 20.0, 45.0, 200.0, 1.0):
         stream.reset(8)
         stream.segments.append(stream.cycle)
         stream.carrier = np.deg2rad(degrees)
-        for _ in range(16):
+        frames = 16
+
+        # the first pilot of the last segment has M exactly at LOCK, so it must keep the loop in
+        # acquisition, and the loop leaves acquisition one pilot later than it would otherwise
+        if degrees == 1.0:
+            stream.raw_beat(*metric_pilot(package, reset.lock), pilot=1)
+            for _ in range(1, package.FRAME):
+                stream.random_beat()
+            frames -= 1
+        for _ in range(frames):
             stream.frame()
         stream.bubble(110)
     stream.bubble(290)
@@ -270,6 +305,14 @@ def build_pilots(package, seed=14):
     return stream
 
 
+def test_phase_settings(package, step):
+    angles = [np.deg2rad((b - package.ZERO_PHASE) * step) for b in range(package.TEST_PHASES)]
+    return {
+        "test_cos": tuple(int(round(511 * np.cos(angle))) for angle in angles),
+        "test_sin": tuple(int(round(511 * np.sin(angle))) for angle in angles),
+    }
+
+
 def build_config(package, seed=15):
     stream = Stream(package, seed)
     reset = model.Settings.reset(package)
@@ -279,16 +322,12 @@ def build_config(package, seed=15):
     stream.noise = np.sqrt(energy / 10 ** (30 / 10) / 2)
 
     def test_phases(step):
-        angles = [np.deg2rad((b - package.ZERO_PHASE) * step) for b in range(package.TEST_PHASES)]
-        return {
-            "test_cos": tuple(int(round(511 * np.cos(angle))) for angle in angles),
-            "test_sin": tuple(int(round(511 * np.sin(angle))) for angle in angles),
-        }
+        return test_phase_settings(package, step)
 
     changes = [
         {"kp": 40, "ki": 8, "count_hi": 2},
         test_phases(3.0),
-        {"thresh": 6724, "lock": 2000, "var_lo": 64, "kp_acq": 200},
+        {"thresh": 6724, "lock": 2000, "var_lo": 10, "kp_acq": 200},
         {"test_cos": reset.test_cos, "test_sin": reset.test_sin},
         {"kp": reset.kp, "ki": reset.ki, "count_hi": reset.count_hi},
     ]
@@ -363,8 +402,10 @@ def build_quadrant(package, seed=17):
     return stream
 
 
-def tie_beat(package, settings, rng, limit=3000):
-    """A beat whose distance sums tie for every test phase while the candidates rotate it differently."""
+def tie_beat(package, settings, rng, limit=3000, fixed=None):
+    """A beat whose distance sums tie for every test phase while the candidates rotate it differently.
+
+    fixed (lane, i, q) puts a given symbol in one lane and ties the sums with it included."""
     values = np.arange(-64, 65)
     pool_i, pool_q = [a.ravel() for a in np.meshgrid(values, values)]
     keep = pool_i * pool_i + pool_q * pool_q < min(limit, settings.thresh)
@@ -378,19 +419,46 @@ def tie_beat(package, settings, rng, limit=3000):
         moved |= (zi != pool_i) | (zq != pool_q)
     still = np.nonzero(~moved & (distances == 0).all(axis=0))[0]
     active = np.nonzero(moved)[0]
+    offset = np.zeros(phases, np.int64)
+    room = package.SYMBOLS
+    if fixed is not None:
+        lane, fixed_i, fixed_q = fixed
+        index = np.nonzero((pool_i == fixed_i) & (pool_q == fixed_q))[0][0]
+        offset = distances[:, index]
+        room -= 1
     for _ in range(20000):
         picks = rng.choice(active, 3, replace=False)
         vectors = distances[:, picks]
         for counts in np.ndindex(11, 11, 11):
-            if sum(counts) == 0 or sum(counts) > package.SYMBOLS:
+            if sum(counts) == 0 or sum(counts) > room:
                 continue
-            total = vectors @ np.array(counts)
+            total = vectors @ np.array(counts) + offset
             if np.all(total == total[0]):
                 chosen = np.repeat(picks, counts)
-                filler = rng.choice(still, package.SYMBOLS - chosen.size)
-                order = rng.permutation(np.concatenate([chosen, filler]))
+                filler = rng.choice(still, room - chosen.size)
+                order = list(rng.permutation(np.concatenate([chosen, filler])))
+                if fixed is not None:
+                    order.insert(lane, index)
                 return pool_i[order], pool_q[order]
     raise RuntimeError("no tie beat found")
+
+
+def edge_tie_symbols(settings, phase):
+    """Symbols whose rotation by the given test phase rounds exactly at the half LSB in Q with an odd I.
+
+    Only those whose distance would shrink with the sum one lower are kept."""
+    cosine, sine = settings.test_cos[phase], settings.test_sin[phase]
+    symbols = []
+    for i in range(-53, 54, 2):
+        for q in range(-53, 54):
+            if i * i + q * q >= min(3000, settings.thresh):
+                continue
+            total = i * sine + q * cosine
+            rounded = model.sat(model.rnd(total, 9), 8)
+            lower = model.sat(model.rnd(total - 1, 9), 8)
+            if rounded != lower and (lower - model.slice_axis(lower)) ** 2 < (rounded - model.slice_axis(rounded)) ** 2:
+                symbols.append((i, q))
+    return symbols
 
 
 def build_search_zero(package, seed=18):
@@ -398,8 +466,24 @@ def build_search_zero(package, seed=18):
     reset = model.Settings.reset(package)
     stream.reset(8)
     ties = [tie_beat(package, reset, stream.rng) for _ in range(4)]
+
+    # after the commit the last test phase has an odd sine, and some tie beats hold a symbol
+    # whose rotation by it lies exactly on a rounding edge, one in every lane in turn
+    steps = replace(reset, **test_phase_settings(package, 3.0))
+    edges = edge_tie_symbols(steps, package.TEST_PHASES - 1)
+    odd_ties = [tie_beat(package, steps, stream.rng) for _ in range(2)]
+    for lane in range(package.SYMBOLS):
+        symbol = edges[lane % len(edges)]
+        odd_ties.append(tie_beat(package, steps, stream.rng, fixed=(lane, *symbol)))
     stream.tie_cycles = []
     for frame in range(20):
+        if frame == 7:
+            stream.pilot_beat()
+            stream.commit(**test_phase_settings(package, 3.0))
+            ties = odd_ties
+            for slot in range(1, package.FRAME):
+                stream.random_beat()
+            continue
         stream.pilot_beat()
         for slot in range(1, package.FRAME):
             if slot % 8 == 4:
@@ -416,7 +500,15 @@ def build_acquire(package, seed=19):
     stream.reset(8)
     frame = 0
     while frame < 52:
-        commit = {"thresh": 6724} if frame == 6 else None
+        commit = None
+        if frame == 6:
+            commit = {"thresh": 6724, "offset": 13, "margin": 13}
+
+        # the gains arrive while the last acquisition pilot is still between the feeders and
+        # tile cycle 4, so that pilot must not use them. The commits lie 630 cycles apart, within
+        # 0.1 ns of 56 ring cycles, so the ring can time both to the cycle.
+        if frame == 16:
+            commit = {"kp_acq": 100, "ki_acq": 24, "offset": 3, "margin": 3}
         if frame == 10:
             stream.pilot_beat()
             stream.carrier = np.deg2rad(41.0)
@@ -600,8 +692,8 @@ def write_top_case(folder, name, stream, check_window=True):
     assert len(history) - stable >= 100, f"{name}: the final status settles too late"
     expect = top_expect(flags, out_i, out_q)
     if check_window and stream.commits:
-        for shift in (-SAFE_MARGIN, SAFE_MARGIN):
-            _, shifted_flags, shifted_i, shifted_q = simulate(stream, shift=shift)
+        for direction in (-1, 1):
+            _, shifted_flags, shifted_i, shifted_q = simulate(stream, direction=direction)
             assert top_expect(shifted_flags, shifted_i, shifted_q) == expect, f"{name}: commit window not safe"
     write_lines(folder / "stim.hex", top_stimulus(stream))
     write_lines(folder / "expect.hex", expect)
