@@ -150,3 +150,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,950 / 4,893
      - ``both-08-recorded-signoff.rst``
+   * - top-09
+     - cpr_top
+     - bench and mutants on the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+     - ``top-09-mutant-tests.rst``
