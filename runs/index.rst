@@ -160,3 +160,13 @@ sign-off the deck's markers beyond those of a stock block.
      - not routed
      - not changed
      - ``top-09-mutant-tests.rst``
+   * - top-10
+     - cpr_top
+     - sign-off, PASS
+     - +42.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,893
+     - ``top-10-signoff-pass.rst``
