@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline from 58% starting utilization, fixed at RTL freeze: 115.56 x 57.78 um
+[[goal]]
+figure = "die_area_um2"
+min = 6674
+max = 6680

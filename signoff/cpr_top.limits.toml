@@ -65,3 +65,9 @@ min = 32
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 373.032 x 286.956 um
+[[goal]]
+figure = "die_area_um2"
+min = 107000
+max = 107090
