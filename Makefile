@@ -26,13 +26,13 @@ bench:
 
 # constraints and taps of both levels before routing; the top is placed on the routed
 # tile's views
-early: early-tile abstract-tile early-top
+early: early-tile abstract-tile early-top bump-map-check
 
 # what every landing runs
 check: model-test floorplan-check-test checks-test bench ci-flow-tile early
 
 floorplan-check-test:
-	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+	$(PYTHON) -m pytest -q tests/test_check_floorplan.py tests/test_bump_map.py
 
 # every level to GDS, the whole sign-off of each, then the project's own checks
 signoff: final-tile handoff-tile image-tile final-top image-top

@@ -190,3 +190,15 @@ $(TOP_BUILD)/cts_timing.txt $(TOP_BUILD)/grt_timing.txt $(TOP_BUILD)/final_timin
 $(TOP_BUILD)/cts_timing.txt: $(TOP_RESULTS)/4_cts.odb
 $(TOP_BUILD)/grt_timing.txt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_BUILD)/final_timing.txt: $(TOP_RESULTS)/6_final.odb
+
+# supply points of the drop analysis, from the die and the M9 straps of the placed top
+BUMP_MAP := signoff/cpr_top.bumps.toml
+.PHONY: bump-map bump-map-check
+
+bump-map: $(TOP_BUILD)/3_place.def flow/top/bump_map.py
+	python3 flow/top/bump_map.py --def $< --out $(BUMP_MAP)
+
+# the committed map must be the one that the placed top gives
+bump-map-check: $(TOP_BUILD)/3_place.def flow/top/bump_map.py
+	python3 flow/top/bump_map.py --def $< --out $(TOP_BUILD)/bumps.toml
+	diff -q $(BUMP_MAP) $(TOP_BUILD)/bumps.toml
