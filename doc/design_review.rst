@@ -103,9 +103,9 @@ README.
      - The kit's SRAM view charges 1.345 pJ on every clock edge, about
        6.6 mW at 1.125 GHz, and the sign-off adds the specified 3 mW.
      - major
-     - A run-time copy of the SRAM view with the kit's timing and no
-       internal power. SRAM power and drop figures are estimates.
-     - The top's power report, 3.0 mW for each SRAM instance.
+     - A run-time copy of the SRAM view with the kit's timing and neither
+       internal nor leakage power. SRAM power and drop figures are estimates.
+     - The project's power check: 3.0 mW of each SRAM's own.
    * - S1
      - After reset the laser phase is random. With a corners-only threshold
        (6724) and a start that turns (60, 60) to about (85, 6), the slicer

@@ -447,10 +447,14 @@ levels, because their drops add: 1% for the tile, from its M6 supply pins
 down, and 2% for the top, from its M9 supply pins to the tiles' M6 pins and
 its own cells. The drop is analysed at the power of the sustained workload.
 
-Each SRAM is charged 3 mW. The kit's SRAM view charges its own internal
-power on every clock edge (about 6.6 mW at 1.125 GHz), so the analysis reads
-a run-time copy of that view with the kit's timing and no internal power.
-Figures that rest on the SRAM view, which is typical-only, are estimates.
+Each SRAM is charged 3 mW of its own power. The kit's SRAM view charges
+internal power on every clock edge (about 6.6 mW at 1.125 GHz) and a leakage
+of 0.129 mW, so the analysis reads a run-time copy of that view with the
+kit's timing and neither internal nor leakage power. The switching of the
+nets that an SRAM drives belongs to the top's wiring. The power report books
+it to the SRAM that drives the net, so the drop analysis draws it at the
+SRAM's supply pins with the 3 mW (0.03 to 0.05 mW for each SRAM). Figures
+that rest on the SRAM view, which is typical-only, are estimates.
 
 The top's analysis charges each of the eight tiles the power of the tile's
 own sign-off run, drawn at the tile's supply pins. The top's power report

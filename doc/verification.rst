@@ -195,10 +195,15 @@ The check reads ``power/instances.tsv`` and ``report.json`` of the top's
 whole sign-off run, the tile run's ``report.json`` and the top's sign-off
 configuration.
 
-- The eight SRAMs are charged their row of the report plus the
-  configuration's ``power.macro_mw``. Each charge must show as 3.0 mW to one
-  decimal (within 0.05 mW), so a view that still carries the kit's internal
-  power (about 6.6 mW) fails.
+- Each of the eight SRAMs must have 3.0 mW of its own power, within the
+  report's rounding of 0.001 mW: the internal and leakage power of its row
+  plus the configuration's ``power.macro_mw``. A view that still carries the
+  kit's internal power (about 6.6 mW) or leakage (0.129 mW), or a
+  configuration that adds 2 or 4 mW, fails. The switching of the SRAM's
+  output nets is the top's wiring and is reported apart, although the drop
+  analysis charges it at the SRAM's pins with the rest of the row. The
+  internal, switching and leakage power of each row must add up to its
+  total.
 - Each of the eight ``u_tile_*`` instances is charged its row plus the power
   of the tile's own sign-off run, and must carry a load.
 - The top's total must not be below the sum of the tiles, the SRAMs and the
@@ -220,7 +225,8 @@ reset               a tile whose ``out_pilot`` has no reset, a netlist that does
 Vt mix              half the cells SLVT, an unknown master
 flat timing         a period too short for the paths, a missing SPEF of one corner
 clock skew          a tile whose clock buffer drives 30 fF more than its SPEF states
-power               a missing SRAM, an SRAM with the kit's internal power, a total below its
+power               a missing SRAM, an SRAM with the kit's internal power or leakage, an
+                    adder of 2 or 4 mW, a row whose parts do not add up, a total below its
                     parts, an unreadable row
 ==================  ==========================================================================
 

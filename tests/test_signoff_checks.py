@@ -178,8 +178,12 @@ def test_clock_skew_late_block_fails(tmp_path):
 
 
 # power per SRAM and tile
-def power(tmp_path, instances=None, total=None):
+def power(tmp_path, instances=None, total=None, sram_mw=None):
     case = CASES / "power"
+    config = "tests/cases/checks/power/top.toml"
+    if sram_mw is not None:
+        config = tmp_path / "top.toml"
+        config.write_text(f"[power.macro_mw]\nfakeregfile_128x64 = {sram_mw}\n")
     table = tmp_path / "instances.tsv"
     table.write_text(instances if instances is not None else (case / "instances.tsv").read_text())
     report = json.loads((case / "top_report.json").read_text())
@@ -188,7 +192,7 @@ def power(tmp_path, instances=None, total=None):
     report_file = tmp_path / "report.json"
     report_file.write_text(json.dumps(report))
     return run("sram_power.py", "--instances", table, "--report", report_file, "--block-report",
-               case / "tile_report.json", "--config", "tests/cases/checks/power/top.toml", "--srams", 2, "--blocks", 2)
+               case / "tile_report.json", "--config", config, "--srams", 2, "--blocks", 2)
 
 
 def test_power_passes(tmp_path):
@@ -205,11 +209,36 @@ def test_power_missing_sram_fails(tmp_path):
 
 def test_power_sram_with_kit_internal_power_fails(tmp_path):
     text = (CASES / "power" / "instances.tsv").read_text().replace(
-        "u_buffer/u_mem\tfakeregfile_128x64\t0.0\t1.5e-05\t5e-06\t2e-05",
-        "u_buffer/u_mem\tfakeregfile_128x64\t0.0066\t1.5e-05\t5e-06\t0.00662")
+        "u_buffer/u_mem\tfakeregfile_128x64\t0.0\t1.5e-05\t0.0\t1.5e-05",
+        "u_buffer/u_mem\tfakeregfile_128x64\t0.0066\t1.5e-05\t0.0\t0.006615")
     status, line = power(tmp_path, instances=text)
     assert status == 1
-    assert "u_buffer/u_mem is charged 9.620 mW" in line
+    assert "u_buffer/u_mem has 9.600 mW of its own" in line
+
+
+def test_power_sram_with_kit_leakage_fails(tmp_path):
+    text = (CASES / "power" / "instances.tsv").read_text().replace(
+        "u_buffer/u_mem_1\tfakeregfile_128x64\t0.0\t1.5e-05\t0.0\t1.5e-05",
+        "u_buffer/u_mem_1\tfakeregfile_128x64\t0.0\t1.5e-05\t0.0001289\t0.0001439")
+    status, line = power(tmp_path, instances=text)
+    assert status == 1
+    assert "u_buffer/u_mem_1 has 3.129 mW of its own" in line
+
+
+@pytest.mark.parametrize("sram_mw", [2.0, 4.0])
+def test_power_sram_charged_other_than_specified_fails(tmp_path, sram_mw):
+    status, line = power(tmp_path, sram_mw=sram_mw)
+    assert status == 1
+    assert f"has {sram_mw:.3f} mW of its own" in line
+
+
+def test_power_row_parts_that_do_not_add_up_fail(tmp_path):
+    text = (CASES / "power" / "instances.tsv").read_text().replace(
+        "u_buffer/u_mem\tfakeregfile_128x64\t0.0\t1.5e-05\t0.0\t1.5e-05",
+        "u_buffer/u_mem\tfakeregfile_128x64\t0.0\t1.5e-05\t0.0\t0.000015")
+    status, line = power(tmp_path, instances=text.replace("0.000015", "0.000515"))
+    assert status == 1
+    assert "do not add up" in line
 
 
 def test_power_total_below_parts_fails(tmp_path):

@@ -10,8 +10,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 from verdict import CheckFailed, judge, require  # noqa: E402
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-# rounding of a figure shown to 0.1 mW
-SHOWN_MW = 0.05
+# float rounding of the report's figures
+ROUNDING_MW = 0.001
 
 
 def configured_adders(path):
@@ -79,11 +79,17 @@ def check(args):
     if strays := [name for name in blocks if not re.fullmatch(args.block_pattern, name)]:
         bad.append(f"{args.block_master} instances off the pattern {args.block_pattern}: {', '.join(strays[:3])}")
 
-    # Sign-off adds power.macro_mw to the row of each SRAM, whose run-time view has no internal power.
+    # The specification's 3 mW is the SRAM's own power: the configured adder on a view with no
+    # internal or leakage power. The nets that the SRAM drives are the top's wiring, although the
+    # drop analysis charges their switching at the SRAM's pins together with the adder.
+    sram_own = {name: row[2] + row[4] + sram_adder for name, row in srams.items()}
     sram_charges = {name: row[5] + sram_adder for name, row in srams.items()}
-    for name, charge in sorted(sram_charges.items()):
-        if abs(charge - args.sram_mw) > SHOWN_MW:
-            bad.append(f"{name} is charged {charge:.3f} mW ({srams[name][2]:.3f} internal), expected {args.sram_mw:g}")
+    for name, row in sorted(srams.items()):
+        if abs(row[2] + row[3] + row[4] - row[5]) > ROUNDING_MW:
+            bad.append(f"{name}: internal, switching and leakage do not add up to the total of {row[5]:.3f} mW")
+        if abs(sram_own[name] - args.sram_mw) > ROUNDING_MW:
+            bad.append(f"{name} has {sram_own[name]:.3f} mW of its own ({row[2]:.3f} internal, {row[4]:.3f} "
+                       f"leakage, {sram_adder:g} added), expected {args.sram_mw:g}")
 
     # A tile is charged its own run's power at its supply pins, on top of its Liberty row.
     block_charges = {name: row[5] + block_mw for name, row in blocks.items()}
@@ -94,8 +100,12 @@ def check(args):
     floor = own + sum(sram_charges.values()) + sum(block_charges.values())
     if total < floor * (1 - args.tolerance):
         bad.append(f"the total of {total:.2f} mW is below the {floor:.2f} mW of tiles, SRAMs and own cells")
-    figure = (f"{len(srams)} SRAMs at {min(sram_charges.values(), default=0):.3f} to "
-              f"{max(sram_charges.values(), default=0):.3f} mW, {len(blocks)} tiles at {block_mw:.2f} mW each, "
+    wiring = [row[3] for row in srams.values()]
+    figure = (f"{len(srams)} SRAMs at {min(sram_own.values(), default=0):.3f} to "
+              f"{max(sram_own.values(), default=0):.3f} mW of their own, charged "
+              f"{min(sram_charges.values(), default=0):.3f} to {max(sram_charges.values(), default=0):.3f} mW "
+              f"with {min(wiring, default=0):.3f} to {max(wiring, default=0):.3f} mW on their output nets, "
+              f"{len(blocks)} tiles at {block_mw:.2f} mW each, "
               f"own cells {own:.2f} mW, total {total:.2f} mW against a sum of {floor:.2f} mW")
     if bad:
         raise CheckFailed("; ".join(bad[:6]) + f" ({figure})")

@@ -1,7 +1,7 @@
-"""Copy a Liberty view without its internal_power groups.
+"""Copy a Liberty view without its internal and leakage power.
 
-The power analysis charges each SRAM a fixed 3 mW, so the kit's own
-per-edge energy must not be counted a second time.
+The power analysis charges each SRAM a fixed 3 mW, its whole own power, so
+the kit's per-edge energy and leakage must not be counted a second time.
 """
 
 import re
@@ -34,8 +34,13 @@ def main():
     with open(source) as handle:
         text = handle.read()
     stripped = strip_groups(text, "internal_power")
-    if "internal_power" in stripped:
-        sys.exit(f"{source}: internal_power left after stripping")
+    stripped = strip_groups(stripped, "leakage_power")
+    stripped, count = re.subn(r"\bcell_leakage_power\s*:\s*[-+0-9.eE]+\s*;", "cell_leakage_power : 0;", stripped)
+    if count != 1:
+        sys.exit(f"{source}: {count} cell_leakage_power attributes, expected 1")
+    for group in ("internal_power", "leakage_power ("):
+        if group in stripped:
+            sys.exit(f"{source}: {group.strip(' (')} left after stripping")
     with open(target, "w") as handle:
         handle.write(stripped)
 
