@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 
 .PHONY: all cases model-test floorplan-check-test bench early check signoff clean
 
-all: final-tile handoff-tile final-top
+all: final-tile final-top handoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -35,7 +35,7 @@ floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py tests/test_bump_map.py
 
 # every level to GDS, the whole sign-off of each, then the project's own checks
-signoff: final-tile handoff-tile image-tile final-top image-top
+signoff: final-tile final-top handoff image-tile image-top
 	$(SIGNOFF) run signoff/cpr_tile.toml
 	$(SIGNOFF) run signoff/cpr_top.toml
 	$(MAKE) signoff-checks

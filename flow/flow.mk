@@ -14,6 +14,8 @@ SS_LIBS := $(foreach vt,LVT SLVT,\
 # fast-corner libraries, in the same order
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+# libraries of one corner: $(call CORNER_LIBS,CORNER,SS,TT,FF)
+CORNER_LIBS = $(if $(filter ss,$(1)),$(2),$(if $(filter tt,$(1)),$(3),$(4)))
 TECH_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
   $(ASAP7_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -253,21 +255,42 @@ $(TILE_VIEWS)/cpr_tile.lef: $(TILE_RESULTS)/6_final.odb $(BLOCK_VIEW)
 $(TILE_VIEWS)/cpr_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/cpr_tile.sdc $(BLOCK_VIEW)
 	LAYOUT_DB=$< LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef LAYOUT_SDC=$(TILE_VIEWS)/cpr_tile.sdc \
 	  VIEW_LIB=$@ VIEW_LIBRARY=cpr_tile_$* \
-	  LAYOUT_LIBS='$(if $(filter ss,$*),$(SS_LIBS),$(if $(filter tt,$*),$(TT_LIBS),$(FF_LIBS)))' \
+	  LAYOUT_LIBS='$(call CORNER_LIBS,$*,$(SS_LIBS),$(TT_LIBS),$(FF_LIBS))' \
 	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-# hand-off of the routed tile: GDS, LEF, Liberty, netlist, parasitics and the sign-off
-# constraints of each mode
-handoff-tile: abstract-tile $(TILE_BUILD)/final.gds $(TILE_VIEWS)/cpr_tile.v $(TILE_VIEWS)/cpr_tile.spef \
+# hand-off of the routed tile: GDS, LEF, Liberty, netlist, parasitics at each corner and a
+# stand-alone SDC of each mode
+TILE_HANDOFF := $(TILE_VIEWS)/cpr_tile.gds $(TILE_VIEWS)/cpr_tile.v \
+  $(foreach corner,ss tt ff,$(TILE_VIEWS)/cpr_tile_$(corner).spef) \
   $(TILE_VIEWS)/cpr_tile.func.sdc $(TILE_VIEWS)/cpr_tile.shift.sdc
+handoff-tile: abstract-tile $(TILE_HANDOFF)
 
-$(TILE_VIEWS)/cpr_tile.v $(TILE_VIEWS)/cpr_tile.spef: $(TILE_VIEWS)/cpr_tile.%: $(TILE_RESULTS)/6_final.odb
-	mkdir -p $(TILE_VIEWS)
-	cp $(TILE_RESULTS)/6_final.$* $@
-
-$(TILE_VIEWS)/cpr_tile.%.sdc: constraints/cpr_tile.%.sdc
+$(TILE_VIEWS)/cpr_tile.gds: $(TILE_BUILD)/final.gds
 	mkdir -p $(TILE_VIEWS)
 	cp $< $@
+
+$(TILE_VIEWS)/cpr_tile.v: $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_RESULTS)/6_final.v $@
+
+# The kit has one set of extraction rules, so the three corners share one extraction.
+$(TILE_VIEWS)/cpr_tile_%.spef: $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_RESULTS)/6_final.spef $@
+
+# mean clock arrival at the registers, at the corners that bound the port budgets
+CLOCK_MEANS := flow/common/clock_means.tcl
+$(TILE_BUILD)/clock_means_%.txt: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) $(CLOCK_MEANS)
+	LAYOUT_DB=$< LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef LAYOUT_SDC=$(TILE_SDC) MEANS_FILE=$@ \
+	  MEANS_CLOCKS=clk LAYOUT_LIBS='$(call CORNER_LIBS,$*,$(SS_LIBS),$(TT_LIBS),$(FF_LIBS))' \
+	  $(LAYOUT) $(CLOCK_MEANS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+HANDOFF_SDC := flow/common/handoff_sdc.py
+$(TILE_VIEWS)/cpr_tile.%.sdc: constraints/cpr_tile.%.sdc $(TILE_BUILD)/clock_means_ss.txt \
+  $(TILE_BUILD)/clock_means_ff.txt $(HANDOFF_SDC)
+	mkdir -p $(TILE_VIEWS)
+	python3 $(HANDOFF_SDC) --sdc $< --slow $(TILE_BUILD)/clock_means_ss.txt \
+	  --fast $(TILE_BUILD)/clock_means_ff.txt --out $@
 
 # constraints and taps of the placed tile, before routing
 SIGNOFF ?= signoff
