@@ -32,7 +32,7 @@ early: early-tile abstract-tile early-top bump-map-check
 check: model-test floorplan-check-test checks-test bench ci-flow-tile early
 
 floorplan-check-test:
-	$(PYTHON) -m pytest -q tests/test_check_floorplan.py tests/test_bump_map.py
+	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
 # every level to GDS, the whole sign-off of each, then the project's own checks
 signoff: final-tile final-top handoff image-tile image-top
