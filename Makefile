@@ -2,6 +2,8 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# cores of each sign-off run
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all cases model-test floorplan-check-test bench early check signoff clean
 
@@ -35,9 +37,10 @@ floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
 # every level to GDS, the whole sign-off of each, then the project's own checks
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
 signoff: final-tile final-top handoff image-tile image-top
-	$(SIGNOFF) run signoff/cpr_tile.toml
-	$(SIGNOFF) run signoff/cpr_top.toml
+	$(SIGNOFF) run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks
 
 clean:
