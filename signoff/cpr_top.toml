@@ -31,7 +31,8 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# In scan shift every clock runs at 10 ns, and the tester takes 3 ns at each port.
+# In scan shift every clock runs at 10 ns. The tester takes at least 3 ns at each port, and the
+# shift SDC gives it half the period.
 [[timing.port]]
 name = "*"
 modes = ["shift"]

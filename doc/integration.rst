@@ -1,0 +1,402 @@
+Khadi-CPR integration
+=====================
+
+``cpr_top`` recovers the carrier phase of one polarization and is delivered
+to the chip as a hard macro of 373.032 x 286.956 um in ASAP7. It holds eight
+placements of the tile ``cpr_tile`` (115.56 x 57.78 um), the eight SRAMs of
+the delay buffer and the shared phase loop. Signals route inside it on M1 to
+M7, and M8 and M9 carry its supply mesh, whose M9 straps are its supply pins.
+The chip carries two instances, one per polarization.
+
+.. run to confirm
+
+The top passes the sign-off command in run top-10 and the tile in run
+both-08. Items still open are listed with their figures in
+``signoff/pending``.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from their final routed
+layouts. ``make handoff-tile`` writes the tile's alone and ``make
+handoff-top`` the top's. The top's views are written to ``build/top/views``
+and the tile's to ``build/tile/views``, where every name has ``cpr_tile`` in
+place of ``cpr_top``.
+
+============================================  ================================================
+file                                          content
+============================================  ================================================
+``cpr_top.gds``                               layout, with the tile's layout merged into its
+                                              eight placements
+``cpr_top.lef``                               abstract with pins and obstructions
+``cpr_top_ss.lib``, ``cpr_top_tt.lib``,       timing models at SS (0.63 V, 100 C), TT
+``cpr_top_ff.lib``                            (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``cpr_top.v``                                 final netlist, with the tiles and SRAMs as
+                                              instances
+``cpr_top_ss.spef``, ``cpr_top_tt.spef``,     parasitics of the final layout for each corner
+``cpr_top_ff.spef``
+``cpr_top.func.sdc``, ``cpr_top.shift.sdc``   constraints of the functional and scan shift
+                                              modes
+============================================  ================================================
+
+Each Liberty view is written in a session of its own at its corner, on the
+routed netlist and its extraction, from the flow's constraints without
+driving cells and without derates, because the chip applies its own derates
+to the block's arcs. The kit has one set of extraction rules, so the three
+SPEF files hold the same extraction. The constraints of each mode stand
+alone, with the port budgets counted from the clock at the block's pin. The
+top's netlist and SPEF stop at the tile's pins, so a flat analysis reads the
+tile's netlist and SPEF for each of the eight placements as well.
+
+The kit ships no layout of its SRAM (``fakeregfile_128x64``), so the GDS
+refers to that cell without holding it.
+
+Outline and pins
+----------------
+
+Both outlines were fixed at RTL freeze, 373.032 x 286.956 um for the top
+(1.300:1) and 115.56 x 57.78 um for the tile. Coordinates below are in um
+from the lower left corner of the die.
+
+The top's signal pins lie on the west, east and south edges, and none on the
+north edge. West and east pins are 0.240 x 0.024 um on M4, south pins are
+0.024 x 0.240 um on M5, and neighbouring pins are at least two routing tracks
+apart. The table was read from the PINS section of the routed DEF of run
+top-06. The span is measured along the edge, in y on the west and east edges
+and in x on the south edge.
+
+.. run to confirm
+
+=========================================  ======  =====  =====  ========================
+ports                                      edge    layer  count  span (um)
+=========================================  ======  =====  =====  ========================
+``eq_data[319:256]`` (tile 4)              west    M4     64     1.068 to 11.052
+``eq_data[63:0]`` (tile 0)                 west    M4     64     14.124 to 67.932
+``eq_data[383:320]`` (tile 5)              west    M4     64     71.004 to 80.748
+``eq_data[127:64]`` (tile 1)               west    M4     64     83.772 to 137.580
+``eq_valid``, ``eq_pilot``                 west    M4     2      145.020, 146.028
+``eq_data[191:128]`` (tile 2)              west    M4     64     153.468 to 207.276
+``eq_data[447:384]`` (tile 6)              west    M4     64     210.348 to 220.044
+``eq_data[255:192]`` (tile 3)              west    M4     64     223.116 to 276.924
+``eq_data[511:448]`` (tile 7)              west    M4     64     279.948 to 285.996
+``fec_data[63:0]`` (tile 0)                east    M4     64     12.396 to 40.812
+``fec_data[319:256]`` (tile 4)             east    M4     64     41.244 to 69.708
+``fec_data[127:64]`` (tile 1)              east    M4     64     82.044 to 110.460
+``fec_data[383:320]`` (tile 5)             east    M4     64     110.940 to 139.356
+``fec_valid``, ``fec_pilot``,              east    M4     3      144.540, 145.548,
+``fec_slip``                                                     146.508
+``fec_data[191:128]`` (tile 2)             east    M4     64     151.692 to 180.156
+``fec_data[447:384]`` (tile 6)             east    M4     64     180.588 to 209.004
+``fec_data[255:192]`` (tile 3)             east    M4     64     221.340 to 249.804
+``fec_data[511:448]`` (tile 7)             east    M4     64     250.236 to 278.700
+``scan_in``, ``scan_out`` 0 to 3           south   M5     8      11.532 to 33.324
+``scan_in``, ``scan_out`` 4 to 7           south   M5     8      40.428 to 62.220
+``scan_in``, ``scan_out`` 8 to 11          south   M5     8      69.324 to 91.116
+``scan_in``, ``scan_out`` 12 to 15         south   M5     8      98.220 to 120.012
+``ring_clk``, ``ring_rst_n``               south   M5     2      128.700, 131.004
+``ring_in_valid``                          south   M5     1      133.356
+``ring_in_data``                           south   M5     8      135.660 to 151.884
+``ring_out_valid``                         south   M5     1      154.188
+``ring_out_data``                          south   M5     8      156.492 to 172.716
+``scan_in[34]``, ``scan_out[34]``          south   M5     2      175.020, 177.372
+``scan_en``, ``clk``, ``rst_n``            south   M5     3      184.524, 186.492,
+                                                                 188.508
+``scan_in[32]``, ``scan_out[32]``          south   M5     2      196.620, 200.892
+``scan_in[33]``, ``scan_out[33]``          south   M5     2      205.116, 209.340
+``scan_in``, ``scan_out`` 16 to 19         south   M5     8      219.036 to 240.780
+``scan_in``, ``scan_out`` 20 to 23         south   M5     8      247.884 to 269.676
+``scan_in``, ``scan_out`` 24 to 27         south   M5     8      276.780 to 298.572
+``scan_in``, ``scan_out`` 28 to 31         south   M5     8      305.676 to 327.468
+=========================================  ======  =====  =====  ========================
+
+That makes 514 pins on the west edge, 515 on the east edge and 93 on the
+south edge. Each chain's ``scan_in`` pin lies just west of its ``scan_out``
+pin.
+
+The tile's pins are 0.084 x 0.024 um on M4 (west and east) and
+0.024 x 0.084 um on M5 (north). The table was read from the routed DEF of
+run tile-04, with ``TEST_PHASES`` at 3. Lane j of ``in_data`` and
+``out_data`` occupies bits 16j+15:16j, and lane 0 is at the south.
+
+.. run to confirm
+
+====================================  ======  =====  =====  =====================
+ports                                 edge    layer  count  span (um)
+====================================  ======  =====  =====  =====================
+``in_data``                           west    M4     64     1.980 to 55.788
+``in_valid``, ``in_pilot``            west    M4     2      29.772, 30.540
+``out_data``                          east    M4     64     1.980 to 55.788
+``out_valid``, ``out_pilot``          east    M4     2      29.772, 30.540
+``scan_in``                           north   M5     4      2.220 to 4.188
+``scan_en``, ``rst_n``                north   M5     2      4.668, 5.148
+``cfg_threshold``                     north   M5     16     6.156 to 15.372
+``cfg_test_cos``                      north   M5     30     15.852 to 34.428
+``cfg_acquire``                       north   M5     1      34.860
+``phase_cos``                         north   M5     10     35.340 to 41.244
+``choice_index``                      north   M5     2      41.676 to 42.156
+``clk``                               north   M5     1      43.164
+``phase_sin``                         north   M5     10     43.644 to 49.500
+``cfg_test_sin``                      north   M5     30     49.980 to 67.980
+``err_count``                         north   M5     3      68.988 to 69.948
+``err_sum``                           north   M5     17     70.956 to 80.700
+``dist_sum``                          north   M5     48     81.132 to 110.892
+``scan_out``                          north   M5     4      111.372 to 113.340
+====================================  ======  =====  =====  =====================
+
+Supply
+------
+
+The top's supply pins are its M9 straps, 34 of VDD and 34 of VSS. Each strap
+is 1.6 um wide and runs north and south from y = 1.071 to 285.669 um. The
+straps of each rail stand 10.8 um apart, VDD at x = 7.68 + 10.8k and VSS at
+x = 5.08 + 10.8k (k from 0 to 33). The M8 mesh below them has the same pitch.
+The chip feeds the block from above, through these straps. The tile's supply
+pins are its M6 straps, 21 of each rail, 0.288 um wide and running from
+x = 1.08 to 114.48 um, VDD at y = 1.977 + 2.7k (k from 0 to 20) and VSS
+0.384 um below each.
+
+The static drop was analysed with supply bumps on an array of 21.6 x 25 um,
+17 columns by 11 rows, with VDD and VSS in turn along each column and each
+row. Each rail therefore has a bump every 21.6 x 50 um, 94 of VDD and 93 of
+VSS. Column c stands over the M9 straps k = 2c and 2c + 1 of each rail, and
+row r at y = 15 + 25r um, with VDD where c + r is even. A bump's 16 um pad
+feeds the two straps of its rail at three points 6 um apart along each, so
+every M9 strap is fed. ``make bump-map`` derives these points from the die
+and the M9 straps of the placed top and writes them into the top's sign-off
+configuration.
+
+.. run to confirm
+
+==========  =========================================  =======  ======  ======  =======
+level       measured from                              limit    VDD     VSS     run
+==========  =========================================  =======  ======  ======  =======
+cpr_top     its M9 pins to the tiles' M6 pins and its  2%       1.14%   1.06%   top-06
+            own cells
+cpr_tile    its M6 pins to its cells                   1%       0.16%   0.14%   tile-05
+==========  =========================================  =======  ======  ======  =======
+
+The drops of the two levels add, within the 3% per rail of the
+specification, section Power and static drop. The top's figures are
+estimates, since they rest on 3 mW per SRAM, and they hold for this bump map
+only. A package whose bumps land elsewhere must be analysed again.
+
+Keep-out
+--------
+
+The chip's process and thermal monitor goes in a keep-out of 30 x 30 um
+that spans x = 171.516 to 201.516 um and y = 185.869 to 215.869 um. Its
+center lies 40% of the way from the block's center to its north edge (the
+floorplan, section Keep-out). The top places no cell in it, and its cell
+rows stop 1.08 um short of it in x and 0.54 um in y. No wire or via of any
+net enters it on M1 to M5.
+
+.. run to confirm
+
+Above M5 the block crosses it. In the routed DEF of run top-06, 118 signal
+nets pass over it on M6 and M7 (131 wire segments on M6, 78 on M7 and 85
+vias between them), two of them nets of the clock tree. Three supply
+straps of each rail cross it on each of M6, M7, M8 and M9, with their vias.
+
+The top's LEF obstructs M6 to M9 over the whole die and leaves the keep-out
+open on every layer below M6, so the chip can place the monitor there. Note
+that the obstructions surround the keep-out on M1 to M5 and cover it on M6 to
+M9, so the abstract leaves no way for a wire from the monitor to the rest of
+the chip.
+
+Clocks
+------
+
+============  ========  =====  ==================================================
+clock         period    mode   use
+============  ========  =====  ==================================================
+``clk``       888.8 ps  func   core clock, 1.125 GHz
+``ring_clk``  10 ns     func   register ring, asynchronous to ``clk``
+both          10 ns     shift  scan shift at 100 MHz, with ``scan_en`` high
+============  ========  =====  ==================================================
+
+The two clocks meet only in the ring's handshakes, through two-flop
+synchronizers, so the chip needs no phase relation between them. The block
+was timed with a clock uncertainty of 27 ps for setup and 8 ps for hold on
+both clocks in both modes, with 5% OCV, and with 10% on the SRAM's own
+delays.
+
+.. run to confirm
+
+The Liberty views give the insertion delay from the clock pin to the
+registers, here from the earliest to the latest register for a rising edge
+with a 20 ps transition at the pin. The top's views were written from the
+layout of run top-06 and the tile's from that of run tile-04.
+
+==========  ============  ===============  ===============  ===============
+level       clock         SS (ps)          TT (ps)          FF (ps)
+==========  ============  ===============  ===============  ===============
+cpr_top     ``clk``       333 to 442       252 to 334       206 to 273
+cpr_top     ``ring_clk``  132 to 141       101 to 108       83 to 88
+cpr_tile    ``clk``       152 to 183       114 to 137       93 to 111
+==========  ============  ===============  ===============  ===============
+
+Port budgets
+------------
+
+The block assumes the delays below of its neighbours, counted from the mean
+clock arrival at its own registers. Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_L`` and every output to carry 10 fF. The hand-off
+constraints restate each budget from the clock at the block's pin. They add
+the mean arrival at SS to a maximum delay and the mean arrival at FF to a
+minimum delay, at inputs, and subtract them at outputs.
+
+.. run to confirm
+
+For the layout of run top-06 the mean arrival of ``clk`` is 381.9 ps at SS
+and 232.6 ps at FF, and that of ``ring_clk`` 151.5 ps and 90.2 ps.
+
+=================================  =====  ============  ======  ================  =====================
+ports                              mode   clock         dir     budget max / min  at the pin max / min
+=================================  =====  ============  ======  ================  =====================
+``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        737.9 / 232.6 ps
+``eq_data``
+``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        18.1 / -232.6 ps
+``fec_slip``, ``fec_data``
+``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5151.5 / 90.2 ps
+``ring_in_data``
+``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4848.5 / -90.2 ps
+``ring_out_data``
+``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        581.9 / 232.6 ps
+``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -181.9 / -232.6 ps
+``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        351.5 / 90.2 ps
+``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        48.5 / -90.2 ps
+streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5381.9 / 232.6 ps
+streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4618.1 / -232.6 ps
+ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5151.5 / 90.2 ps
+ring ports, chain 34               shift  ``ring_clk``  out     5 / 0 ns          4848.5 / -90.2 ps
+=================================  =====  ============  ======  ================  =====================
+
+The chains hold still in the functional mode, and their budgets there leave
+room for a tester beside the south edge. ``scan_en`` is held low in the
+functional mode and high in shift. ``rst_n`` and ``ring_rst_n`` are
+asynchronous, so the chip needs no timing relation between a reset and its
+clock.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is taken
+through a two-flop synchronizer into its own clock domain (the
+specification, section Clocks, resets and modes). What each reset does alone
+is given in the interface, section Resets.
+
+==============  ============  =======================  ===================================
+reset           clock         minimum length           first transfer certain to be taken
+==============  ============  =======================  ===================================
+``rst_n``       ``clk``       4 ``clk`` cycles         the ``eq_*`` beat in the fourth
+                                                       ``clk`` cycle
+``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles    the ring byte in the fourth
+                              (40 ns)                  ``ring_clk`` cycle
+==============  ============  =======================  ===================================
+
+The cycles are counted from the one in which the reset pin rises, as the
+first. The beat or byte one cycle earlier is taken or ignored, as the
+synchronizer resolves. After ``rst_n``, ``fec_valid`` stays low until 100
+cycles after the first valid beat.
+
+At power-up both resets must be applied with both clocks running, and
+``rst_n`` must stay low until ``ring_rst_n`` has been low for its 4
+``ring_clk`` cycles. The ring's commit request is undefined until the ring's
+reset clears it, and a core that left reset first could take it as a commit.
+Later, either reset can be applied alone. The core keeps running through a
+ring reset, and the ring keeps forwarding through a core reset.
+
+Scan
+----
+
+Scan is full, with one clock domain to a chain. In mode shift ``scan_en`` is
+high, both clocks run at 10 ns, and each chain shifts one bit per cycle from
+``scan_in[c]`` to ``scan_out[c]``. ``scan_en`` is also the test enable of
+every clock gate. The ASAP7 scan flop has only an inverted output, so a chain
+may invert. The flow writes each chain's length and output inversion with
+the layout, to ``build/top/scan_chains.json`` and
+``build/tile/scan_chains.json``. Chain 4t + c of the top runs through chain c
+of tile t and takes its length and inversion from the tile.
+
+.. run to confirm
+
+=================  ============  ======================  ==============================
+chains             clock         flops each              through
+=================  ============  ======================  ==============================
+4t to 4t+3         ``clk``       833, 834, 833, 834      chains 0 to 3 of tile t
+32                 ``clk``       1,804                   the top's core registers
+33                 ``clk``       1,805                   the top's core registers
+34                 ``ring_clk``  424                     the ring domain
+=================  ============  ======================  ==============================
+
+The lengths are those of the layouts of runs tile-04 and top-06, 30,705 scan
+flops in all. Chain 33 sets the shift length of one load, at 1,805 cycles.
+The project's scan shift simulation passed through all 35 chains of the
+routed top in run both-08.
+
+Register ring
+-------------
+
+The register ring is a byte-wide, valid-qualified daisy chain on
+``ring_clk`` with positional addressing, and the block is one node on it (the
+interface, section The register ring). The node forwards every byte two
+``ring_clk`` cycles after it arrives. A frame is four bytes on consecutive
+cycles (hop count, command, data and status), and the node answers it in
+place when the hop count reads 0. Settings written over the ring reach the
+core only when COMMIT (0x20) is written, and the status registers show the
+core's values at most 70 ns old. ID (0x7F) reads 0xC7.
+
+The chip provides ``ring_clk``, the ring master and the wiring from the
+previous node's ``ring_out_*`` to ``ring_in_*`` and from ``ring_out_*`` to
+the next node, within the budgets of the ring ports above.
+
+Two instances
+-------------
+
+The two instances share nothing inside the block, and no port of one
+connects to the other. Each recovers the phase of its own polarization from
+its own equalizer stream. Each instance needs the following.
+
+- Its own ``eq_*`` stream on its west edge and ``fec_*`` stream on its east
+  edge, on the ``clk`` of that instance and within the budgets above.
+- A ``clk`` of 888.8 ps. The block sets no phase relation between the
+  ``clk`` of the two instances, so they can share one clock or not.
+- Both resets, each at its minimum length and in the power-up order above.
+  The instances may share their reset sources.
+- A place on a register ring. Both can sit on one ring on one ``ring_clk``,
+  with the ``ring_out_*`` of the first feeding the ``ring_in_*`` of the
+  second. ID reads 0xC7 in both, so they are told apart only by their hop
+  count.
+- Its own 35 scan chains.
+- Its own bumps over its M9 straps, and its own monitor keep-out.
+
+.. run to confirm
+
+Each instance draws about 190 mW at TT on the sustained workload (run
+top-07), an estimate for the reason given below.
+
+Estimates
+---------
+
+The kit's SRAM has a typical view only, so every figure that rests on it is
+an estimate. Timing uses that view at SS and FF alike, with 10% on the SRAM's
+own delays each way. Power charges each SRAM a fixed 3 mW (the
+specification, section Power and static drop), and the static drop rests on
+that power. The top's Liberty views rest on the same typical view at every
+corner.
+
+.. run to confirm
+
+================================================  ==========================  =======
+figure                                            value                       run
+================================================  ==========================  =======
+setup slack of the top, func at SS                +42.4 ps                    top-07
+hold slack of the top, both modes at FF           +9.7 ps                     top-07
+flat timing across both levels, setup and hold    +24.4 ps, +8.2 ps           both-08
+power on the sustained workload at TT             189.9 mW, 24 mW of it       top-07
+                                                  charged to the SRAMs
+static drop of the top, VDD and VSS               1.14%, 1.06%                top-06
+================================================  ==========================  =======
+
+The kit ships no layout of its SRAM, so DRC and LVS did not look inside the
+SRAMs.
