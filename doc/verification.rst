@@ -65,6 +65,9 @@ target                             inputs                           passes when
 ``check-flat-timing``              the same, both modes             no negative setup or hold slack
 ``check-sram-power``               the top's power report           3.0 mW on each SRAM, a load on each tile, a
                                                                     total no lower than its parts
+``check-views-tile``,              hand-off views, final netlist,   each Liberty's boundary arcs within 5 ps of
+``check-views-top``                SPEF and DEF of the level        the level's timing, each LEF's size and
+                                                                    pins equal to its DEF
 =================================  ===============================  ===========================================
 
 The tile netlist is ``build/tile/views/cpr_tile.v`` from ``make
@@ -211,6 +214,24 @@ configuration.
 
 The SRAM view is typical only, so these figures are estimates.
 
+Hand-off views
+--------------
+
+The check times each level twice at each of SS, TT and FF, with an input
+slew of 20 ps, a load of 10 fF, input and output delays of 0, no uncertainty
+and no derate. One session holds the level's Liberty model in a wrapper, the
+other the level's final netlist with its SPEF and propagated clocks. For
+every port it compares the setup and hold requirements at the inputs and the
+longest and shortest clock-to-output delay at the outputs, rise and fall, and
+fails where the two differ by more than 5 ps or a port is timed on one side
+only. The top's model is written with the tiles as their Liberty view, so
+its other side holds them the same way. The clocks are timed apart, and of
+the view SDC's exceptions only the false paths are read, so a port whose
+only paths cross clocks, or that the SDC bounds by a maximum delay, is
+compared against the clock period alone. The clock pin's own arcs, the
+output slews and the pin capacitances are not compared. The LEF's size and
+every pin shape must equal the final DEF's, to the database unit.
+
 Tests of the checks
 -------------------
 
@@ -228,6 +249,8 @@ clock skew          a tile whose clock buffer drives 30 fF more than its SPEF st
 power               a missing SRAM, an SRAM with the kit's internal power or leakage, an
                     adder of 2 or 4 mW, a row whose parts do not add up, a total below its
                     parts, an unreadable row
+views               a model arc 6.1 ps off the timing, a missing hold arc, a moved LEF pin, a
+                    missing SPEF
 ==================  ==========================================================================
 
 The flat cases link two copies of a block of two flops under a small top,

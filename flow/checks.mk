@@ -18,7 +18,7 @@ CHECK_TOP_CHAINS := $(TOP_BUILD)/scan_chains.json
 
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
-  check-flat-timing check-sram-power
+  check-flat-timing check-sram-power check-views-tile check-views-top
 
 .PHONY: signoff-checks checks-test $(PROJECT_CHECKS)
 
@@ -94,3 +94,21 @@ check-sram-power:
 	@$(PYTHON) $(CHECKS_DIR)/sram_power.py --label "power per SRAM and tile" \
 	  --instances $(SIGNOFF_OUT)/cpr_top/power/instances.tsv --report $(SIGNOFF_OUT)/cpr_top/report.json \
 	  --block-report $(SIGNOFF_OUT)/cpr_tile/report.json --config signoff/cpr_top.toml
+
+# hand-off views of each level against its flat timing at every corner and its final DEF
+VIEW_ARGS = --layout "$(LAYOUT)" --slew 20 --load 10 --tolerance 5
+
+check-views-tile:
+	@$(PYTHON) $(CHECKS_DIR)/view_check.py --label "views cpr_tile" $(VIEW_ARGS) --top cpr_tile \
+	  --views $(TILE_VIEWS) --def $(TILE_BUILD)/final.def \
+	  --libs ss $(SS_LIBS) --libs tt $(TT_LIBS) --libs ff $(FF_LIBS) --work $(CHECKS_BUILD)/views_tile
+
+# The top's model was written with the tiles as their Liberty view, so its flat side holds them
+# the same way and the comparison rests on that view.
+check-views-top:
+	@$(PYTHON) $(CHECKS_DIR)/view_check.py --label "views cpr_top" $(VIEW_ARGS) --top cpr_top \
+	  --views $(TOP_VIEWS) --def $(CHECK_TOP_DEF) \
+	  --note "The flat side holds cpr_tile as its Liberty view at each corner, as the model does." \
+	  $(foreach corner,ss tt ff,--libs $(corner) $(call CORNER_LIBS,$(corner),$(SS_LIBS),$(TT_LIBS),$(FF_LIBS)) \
+	    $(call TOP_TILE_LIB,$(corner)) $(TOP_SRAM_VIEW)) \
+	  --work $(CHECKS_BUILD)/views_top

@@ -252,3 +252,55 @@ def test_power_unparsed_row_fails(tmp_path):
     status, line = power(tmp_path, instances=text)
     assert status == 1
     assert "unparsed" in line
+
+
+# hand-off views of a small block against its flat timing and its DEF
+def views(tmp_path, lib_text=None, lef_text=None, drop=None):
+    folder = tmp_path / "views"
+    shutil.copytree(CASES / "views", folder)
+    if lib_text is not None:
+        (folder / "view_small_ss.lib").write_text(lib_text)
+    if lef_text is not None:
+        (folder / "view_small.lef").write_text(lef_text)
+    if drop:
+        (folder / drop).unlink()
+    libs = KIT / "lib" / "NLDM"
+    ss = [libs / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", libs / "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+          libs / "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz"]
+    return run("view_check.py", "--layout", tool("CHECKS_LAYOUT"), "--top", "view_small", "--views", folder,
+               "--def", folder / "view_small.def", "--libs", "ss", *ss, "--slew", 20, "--load", 10,
+               "--work", tmp_path / "work")
+
+
+def test_views_pass(tmp_path):
+    status, line = views(tmp_path)
+    assert status == 0, line
+    assert "ready (driven by TIEHIx1_ASAP7_75t_L); rst_n (set false)" in line
+
+
+def test_views_arc_off_fails(tmp_path):
+    text = (CASES / "views" / "view_small_ss.lib").read_text().replace('values("-16.33")', 'values("-10.2")')
+    status, line = views(tmp_path, lib_text=text)
+    assert status == 1
+    assert "d[1] clk rise setup is -10.20 ps in the model, -16.33 ps flat" in line
+
+
+def test_views_missing_arc_fails(tmp_path):
+    hold = 'related_pin : "{}";\n          timing_type : hold_rising;'
+    text = (CASES / "views" / "view_small_ss.lib").read_text().replace(hold.format("clk"), hold.format("rst_n"), 1)
+    status, line = views(tmp_path, lib_text=text)
+    assert status == 1
+    assert "d[0] clk fall hold has no path in the model" in line
+
+
+def test_views_moved_pin_fails(tmp_path):
+    lef = (CASES / "views" / "view_small.lef").read_text()
+    status, line = views(tmp_path, lef_text=lef.replace("10.716 1.608 10.8 1.632", "10.716 1.632 10.8 1.656"))
+    assert status == 1
+    assert "pin q[0] has M4 10.716 1.632 10.8 1.656 in the LEF" in line
+
+
+def test_views_missing_parasitics_fail(tmp_path):
+    status, line = views(tmp_path, drop="view_small.spef")
+    assert status == 1
+    assert "missing" in line
