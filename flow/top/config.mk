@@ -54,7 +54,10 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 10
+# Before routing the estimates put hold slack 10 to 50 ps below extraction's, so those repairs
+# aim at -10 ps, and the repair on the routed and extracted wires at +5 ps.
+export HOLD_SLACK_MARGIN ?= -10
+export ROUTE_HOLD_SLACK_MARGIN ?= 5
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use_hook.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -64,8 +67,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
-# routing
+# routing, with hold repaired again on the extracted wires
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/sram_access.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -1,3 +1,4 @@
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -19,8 +20,8 @@ proc input_of {inst} {
   return "NULL"
 }
 
-# leaf drivers of the free-running register tree, behind an even number of inverters
-set leaves {}
+# buffers of the free-running register tree whose output is not inverted
+set taps {}
 set visited [dict create]
 set pending [list [list [[$block findBTerm clk] getNet] 0]]
 while {[llength $pending]} {
@@ -28,51 +29,63 @@ while {[llength $pending]} {
   lassign $entry net inverted
   if {[dict exists $visited [$net getName]]} continue
   dict set visited [$net getName] 1
-  set registers 0
-  set driver "NULL"
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      set output [output_of $inst]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] [expr {$inverted ^ [string match *INV* $master]}]]
-      }
-    } elseif {[string match *DF* $master]} {
-      incr registers
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
+    set output [output_of $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set output_inverted [expr {$inverted ^ [string match *INV* $master]}]
+    if {!$output_inverted} {
+      lappend taps $inst
     }
-  }
-  if {$registers && !$inverted && $driver ne "NULL"} {
-    lappend leaves $driver
+    lappend pending [list [$output getNet] $output_inverted]
   }
 }
-if {![llength $leaves]} {
-  utl::error FLW 952 "no leaf of the register tree found"
+if {![llength $taps]} {
+  utl::error FLW 952 "no buffer of the register tree found"
 }
 
-# Each SRAM gets a copy of the nearest leaf driver, on that driver's own input net, so it is
-# clocked from the register tree. Its two clock pins (25 fF each) would slow a shared leaf.
+# clock arrival on the built tree, at the slow corner
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+set slow [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+set mean [mean_clock_arrival clk $slow]
+
+# Each SRAM is clocked by its own strong buffer beside its clock pins, on the input net of the
+# tree buffer whose output comes nearest 20 ps ahead of the registers' mean, less 0.2 ps for
+# each um of the new wire. A copy of the nearest leaf clocked the SRAMs 46 to 68 ps late at SS,
+# and each SRAM input then needed hold buffers for the gap and the SRAM's 50 ps hold time. The
+# SRAM inputs keep over 100 ps of setup slack at SS, so an early clock costs nothing there.
+set sram_buffer BUFx12f_ASAP7_75t_L
+set sram_lead 20.0
+set wire_ps_per_um 0.2
 set added 0
 foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]] {
   set inst [$block findInst $sram]
   lassign [[$inst findITerm wclk] getAvgXY] found pin_x pin_y
-  set nearest ""
+  set chosen ""
   set best 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
+  foreach tap $taps {
+    set output_pin [get_pins [$tap getName]/[[[output_of $tap] getMTerm] getName]]
+    set arrival [get_property $output_pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lassign [$tap getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {abs($arrival - ($mean - $sram_lead)) + $wire_ps_per_um * $distance}]
+    if {$chosen eq "" || $cost < $best} {
+      set chosen $tap
+      set best $cost
+      set chosen_arrival $arrival
+      set chosen_distance $distance
     }
   }
   set name [regsub -all {[^A-Za-z0-9]+} $sram _]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_clkbuf]
-  [input_of $buffer] connect [[input_of $nearest] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] ${name}_clkbuf]
+  [input_of $buffer] connect [[input_of $chosen] getNet]
   [output_of $buffer] connect $net
   foreach pin {wclk rclk} {
     [$inst findITerm $pin] connect $net
@@ -80,8 +93,9 @@ foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
   $buffer setLocation [expr {round($pin_x - 2.0 * $dbu)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
   incr added
-  utl::info FLW 953 "$sram clocked from a copy of [$nearest getName],\
-    [format %.1f [expr {$best / double($dbu)}]] um away"
+  utl::info FLW 953 "$sram clocked beside the input of [$chosen getName],\
+    [format %.1f $chosen_distance] um away, whose output arrives at [format %.1f $chosen_arrival] ps\
+    against a mean of [format %.1f $mean] ps"
 }
 utl::info FLW 954 "$added SRAMs on the register tree"
 

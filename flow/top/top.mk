@@ -20,13 +20,19 @@ TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
 
 # The tree's skew bound keeps the port registers near the mean clock arrival, as in the tile.
 TOP_CTS_MAX_SKEW := 30
+
+# The top's hold repairs may use the delay cells, each of which gives the delay of several
+# buffers. The platform bars them with the other fractional drives, which stay barred.
+XP_NOT_DELAY := *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
+TOP_LAYOUT_DONT_USE := $(subst *xp*_ASAP7*,$(XP_NOT_DELAY),$(LAYOUT_DONT_USE))
 TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(abspath $(TOP_BUILD))/orfs TOP_BUILD=$(abspath $(TOP_BUILD)) \
   TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
-  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(call layout_cts_args,$(TOP_CTS_MAX_SKEW))
+  DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' $(call layout_cts_args,$(TOP_CTS_MAX_SKEW))
 
 .PHONY: synth-top floorplan-top place-top early-top check-floorplan-top cts-top global-route-top \
-  route-top final-top image-top
+  route-top final-top image-top buffer-classes-top
 
 $(TOP_SRAM_VIEW): $(ASAP7_LIBS)/fakeregfile_128x64.lib flow/top/sram_view.py
 	mkdir -p $(dir $@)
@@ -116,7 +122,7 @@ $(TOP_BUILD)/check_floorplan.txt: flow/check_floorplan.py flow/top/floorplan_rul
 cts-top: $(TOP_BUILD)/cts_timing.txt
 
 $(TOP_RESULTS)/4_cts.odb: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_wires.tcl flow/top/cts_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_wires.tcl flow/top/cts_repair.tcl flow/top/config.mk
 	$(TOP_ORFS) do-cts
 
 # global route, judged for overflow, congestion and timing before detailed routing
@@ -131,7 +137,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl
 route-top: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_hold.tcl
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF and GDS with the kit's cells and the tile's GDS
@@ -261,3 +267,27 @@ $(TOP_VIEWS)/cpr_top.%.sdc: constraints/cpr_top.%.sdc $(TOP_BUILD)/clock_means_s
 	mkdir -p $(TOP_VIEWS)
 	python3 $(HANDOFF_SDC) --sdc $< --slow $(TOP_BUILD)/clock_means_ss.txt \
 	  --fast $(TOP_BUILD)/clock_means_ff.txt --out $@
+
+# added buffers of the routed top by kind and path class, with the SRAM clock timing; the
+# earlier stages give only their cell census
+TOP_BUFFER_DATA := $(TOP_BUILD)/buffer_classes
+TOP_BUFFER_STAGES := 1_synth 3_3_place_gp 3_place 4_cts 5_1_grt
+
+buffer-classes-top: $(TOP_BUILD)/buffer_classes.txt
+
+$(TOP_BUILD)/buffer_classes.txt: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/buffer_classes.txt: $(TOP_RESULTS)/6_final.odb flow/top/buffer_classes.tcl \
+  flow/top/buffer_classes.py $(TOP_SDC) $(TILE_SS_LIB) $(TILE_FF_LIB) $(TOP_SRAM_VIEW)
+	mkdir -p $(TOP_BUFFER_DATA)
+	@for stage in $(TOP_BUFFER_STAGES); do \
+	  LAYOUT_DB=$(TOP_RESULTS)/$$stage.odb OUTPUT_PREFIX=$(TOP_BUFFER_DATA)/$$stage \
+	    $(LAYOUT) flow/top/buffer_classes.tcl > $(TOP_BUFFER_DATA)/$$stage.log 2>&1 \
+	    || { tail -20 $(TOP_BUFFER_DATA)/$$stage.log; exit 1; }; \
+	done
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef LAYOUT_SDC=$(TOP_SDC) \
+	  SS_LIBS='$(TOP_SS_LIBS)' FF_LIBS='$(TOP_FF_LIBS)' OUTPUT_PREFIX=$(TOP_BUFFER_DATA)/6_final \
+	  $(TIMED) $(TOP_BUFFER_DATA)/6_final.log $(LAYOUT) flow/top/buffer_classes.tcl \
+	  > $(TOP_BUFFER_DATA)/6_final.log 2>&1 || { tail -20 $(TOP_BUFFER_DATA)/6_final.log; exit 1; }
+	python3 flow/top/buffer_classes.py --data $(TOP_BUFFER_DATA) --final 6_final \
+	  --stages $(TOP_BUFFER_STAGES) 6_final --tile-ss-lib $(TILE_SS_LIB) --tile-ff-lib $(TILE_FF_LIB) > $@.tmp
+	mv $@.tmp $@

@@ -1,0 +1,50 @@
+# Hold is repaired once more on the routed wires, since the estimates before routing put the
+# hold slack 10 to 50 ps below what extraction gives (run top-11). The repairs before routing
+# aim below zero, and this one brings every endpoint to the flow's margin on extracted wires.
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+
+proc extract_routed {rules spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+}
+
+# cells and places before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+extract_routed $rules $spef
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+
+# nets of new, moved or resized cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 960 "[dict size $touched] nets routed again after the hold repair"
+global_route -end_incremental
+detailed_route {*}$::all_args
+check_placement -verbose
