@@ -57,7 +57,8 @@ $(TOP_BUILD)/floorplan/floorplan.mk: flow/top/floorplan.py $(TILE_LEF)
 	  --sram-lef $(ASAP7_LEFS)/fakeregfile_128x64.lef --out $(dir $@) | tee $(dir $@)summary.txt
 
 $(TOP_RESULTS)/1_synth.odb: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk $(TILE_SS_LIB) \
+  $(TILE_FF_LIB) $(TILE_LEF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
