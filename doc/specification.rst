@@ -439,6 +439,31 @@ Synthesis trials of the tile at SS gave 21,428 cells at two test phases,
 nearest the tile's planned 28,000 and the 240,000 cells placed in all, and
 ``TEST_PHASES`` is 3.
 
+The top was planned at about 16,000 cells of its own. Synthesis gives 17,993,
+and the routed top holds 36,997 (run top-12), so the block places about
+252,000 cells with its eight tiles. The difference is buffering that the
+floorplan and the constraints call for, not logic:
+
+==============================  =======  ==================================================
+kind                            cells    cause
+==============================  =======  ==================================================
+logic from synthesis            18,557   the top's units, 948 of them rebuilt by the repairs
+tie cells                       515      512 hold the SRAMs' write masks high
+port buffers                    805      input and output buffers at the ports
+clock tree                      565      the tree of ``clk`` and ``ring_clk``, SRAM drivers
+repair buffers                  13,309   long wires: 5,419 on the feeds across a column,
+                                         3,767 on the sums and broadcast of the phase loop,
+                                         4,123 on the ring, settings, scan enable and output
+hold buffers                    3,246    2,468 behind ``eq_data`` and the tiles' ``out_data``,
+                                         518 on scan inputs, 225 on SRAM inputs, 35 others
+==============================  =======  ==================================================
+
+The long-wire buffers follow from the star at the center and the two
+512-bit streams that cross the columns. The hold buffers behind ``eq_data``
+and ``out_data`` follow from the minimum input delay of 0 ps, which the
+constraints take against the registers' mean clock arrival, so OCV counts
+on nearly the whole insertion delay of the capturing register.
+
 Power and static drop
 ---------------------
 

@@ -262,21 +262,25 @@ Results
 =============================  ========================================================  ==================
 check                          figure                                                    run
 =============================  ========================================================  ==================
-scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      tile-05
+scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      both-14
                                as expected
-scan shift, top                35 chains, 30,705 flops, lengths 424 to 1,805, every      both-08
+scan shift, top                35 chains, 30,705 flops, lengths 424 to 1,805, every      both-14
                                bit as expected
-reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-08
+reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-14
                                8 ring bytes
-reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      tile-05
-Vt mix, tile                   SLVT 4,507 of 26,879 cells (16.8%)                        tile-05
-Vt mix, top                    SLVT 2,340 of 41,673 cells (5.6%)                         both-08
-clock skew                     clk at SS: 380 ps latency, 54.2 ps skew over 30,281       both-08
-                               flops, port registers within 21.5 of 44.4 ps
-flat timing                    setup +24.4 ps (func, SS), hold +8.2 ps (func, FF)        both-08
-power per SRAM and tile        fails: each SRAM 3.158 to 3.179 mW against 3.0 within     both-08
-                               0.05 mW (internal 0, the rest is output-net switching);
-                               each tile 18.56 mW, total 189.94 mW equal to the sum
+reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      both-14
+Vt mix, tile                   SLVT 4,507 of 26,879 cells (16.8%)                        both-14
+Vt mix, top                    SLVT 3,662 of 36,997 cells (9.9%)                         both-14
+clock skew                     clk at SS: 404 ps latency, 44.9 ps skew over 30,281       both-14
+                               flops, port registers within 19.1 of 44.4 ps
+flat timing                    setup +24.4 ps (func, SS), hold +8.2 ps (func, FF)        both-14
+power per SRAM and tile        each SRAM 3.000 mW of its own, charged 3.028 to 3.046     both-14
+                               mW with its output nets; each tile 18.56 mW, total
+                               186.68 mW equal to the sum
+views, tile                    worst arc 1.25 ps from the tile's timing (FF), LEF        both-14
+                               equal to the DEF
+views, top                     worst arc 1.89 ps from the top's timing, LEF equal to     both-14
+                               the DEF
 =============================  ========================================================  ==================
 
 On the tile alone the clock skew script reads the same 308 port registers as

@@ -170,3 +170,43 @@ sign-off the deck's markers beyond those of a stock block.
      - 0
      - 4,893
      - ``top-10-signoff-pass.rst``
+   * - top-11
+     - cpr_top
+     - analysis of the layout of top-06 (added cells, SRAM clock)
+     - +35.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,893
+     - ``top-11-buffer-classes.rst``
+   * - top-12
+     - cpr_top
+     - GDS, SRAM clock drivers, delay cells, hold repair on routed wires
+     - +31.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,393
+     - ``top-12-sram-clock-and-hold.rst``
+   * - both-13
+     - cpr_tile, cpr_top
+     - clean ``make signoff``, FAIL (top flow ahead of the tile's views)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+     - ``both-13-clean-dependency.rst``
+   * - both-14
+     - cpr_tile, cpr_top
+     - clean ``make signoff`` at ``4d112cb``, PASS at both levels and every project check, recorded
+     - +21.4 / +38.4
+     - 0 / 0
+     - +8.2 / +8.9
+     - 0 / 0
+     - 0 / 0
+     - 3,950 / 4,393
+     - ``both-14-clean-signoff.rst``

@@ -18,16 +18,16 @@ cpr_top,bench_sustained_end_ns,3370.4
 cpr_top,bench_sustained_start_ns,1208.9
 cpr_top,bench_symbol_errors,0
 cpr_top,bench_symbols_per_cycle,32
-cpr_top,cell_area_um2,4892.65
+cpr_top,cell_area_um2,4393.45
 cpr_top,core_area_um2,105543
 cpr_top,die_area_um2,107044
 cpr_top,excepted_endpoints,884
 cpr_top,exceptions,18
-cpr_top,hold_slack_ns,0.009683
+cpr_top,hold_slack_ns,0.008934
 cpr_top,max_delays_ns,10.8888
 cpr_top,period_ns,0.8888
-cpr_top,power_mw,189.944
-cpr_top,setup_slack_ns,0.042424
+cpr_top,power_mw,186.68
+cpr_top,setup_slack_ns,0.038374
 cpr_top,synth_cells,17993
 cpr_top,timed_endpoints,21342
-cpr_top,wire_length_um,485349
+cpr_top,wire_length_um,457387
