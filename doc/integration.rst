@@ -8,11 +8,9 @@ the delay buffer and the shared phase loop. Signals route inside it on M1 to
 M7, and M8 and M9 carry its supply mesh, whose M9 straps are its supply pins.
 The chip carries two instances, one per polarization.
 
-.. run to confirm
-
-The top passes the sign-off command in run top-10 and the tile in run
-both-08. Items still open are listed with their figures in
-``signoff/pending``.
+Both levels pass the sign-off command in run both-14, which built them from
+a clean checkout, and every one of the project's own checks passes on the
+same build. Nothing is listed as open in ``signoff/pending``.
 
 Views
 -----
@@ -48,8 +46,9 @@ alone, with the port budgets counted from the clock at the block's pin. The
 top's netlist and SPEF stop at the tile's pins, so a flat analysis reads the
 tile's netlist and SPEF for each of the eight placements as well.
 
-The kit ships no layout of its SRAM (``fakeregfile_128x64``), so the GDS
-refers to that cell without holding it.
+The top's GDS holds no layout for the SRAM macro (``fakeregfile_128x64``),
+because the kit ships none. It places the eight SRAMs by reference to that
+cell name only, so the chip's GDS merge must supply the macro's layout.
 
 Outline and pins
 ----------------
@@ -62,10 +61,8 @@ The top's signal pins lie on the west, east and south edges, and none on the
 north edge. West and east pins are 0.240 x 0.024 um on M4, south pins are
 0.024 x 0.240 um on M5, and neighbouring pins are at least two routing tracks
 apart. The table was read from the PINS section of the routed DEF of run
-top-06. The span is measured along the edge, in y on the west and east edges
+both-14. The span is measured along the edge, in y on the west and east edges
 and in x on the south edge.
-
-.. run to confirm
 
 =========================================  ======  =====  =====  ========================
 ports                                      edge    layer  count  span (um)
@@ -115,10 +112,8 @@ pin.
 
 The tile's pins are 0.084 x 0.024 um on M4 (west and east) and
 0.024 x 0.084 um on M5 (north). The table was read from the routed DEF of
-run tile-04, with ``TEST_PHASES`` at 3. Lane j of ``in_data`` and
+run both-14, with ``TEST_PHASES`` at 3. Lane j of ``in_data`` and
 ``out_data`` occupies bits 16j+15:16j, and lane 0 is at the south.
-
-.. run to confirm
 
 ====================================  ======  =====  =====  =====================
 ports                                 edge    layer  count  span (um)
@@ -133,7 +128,7 @@ ports                                 edge    layer  count  span (um)
 ``cfg_test_cos``                      north   M5     30     15.852 to 34.428
 ``cfg_acquire``                       north   M5     1      34.860
 ``phase_cos``                         north   M5     10     35.340 to 41.244
-``choice_index``                      north   M5     2      41.676 to 42.156
+``choice_index``                      north   M5     2      41.676, 42.156
 ``clk``                               north   M5     1      43.164
 ``phase_sin``                         north   M5     10     43.644 to 49.500
 ``cfg_test_sin``                      north   M5     30     49.980 to 67.980
@@ -165,14 +160,12 @@ every M9 strap is fed. ``make bump-map`` derives these points from the die
 and the M9 straps of the placed top and writes them into the top's sign-off
 configuration.
 
-.. run to confirm
-
 ==========  =========================================  =======  ======  ======  =======
 level       measured from                              limit    VDD     VSS     run
 ==========  =========================================  =======  ======  ======  =======
-cpr_top     its M9 pins to the tiles' M6 pins and its  2%       1.14%   1.06%   top-06
+cpr_top     its M9 pins to the tiles' M6 pins and its  2%       1.25%   1.25%   both-14
             own cells
-cpr_tile    its M6 pins to its cells                   1%       0.16%   0.14%   tile-05
+cpr_tile    its M6 pins to its cells                   1%       0.16%   0.14%   both-14
 ==========  =========================================  =======  ======  ======  =======
 
 The drops of the two levels add, within the 3% per rail of the
@@ -184,24 +177,24 @@ Keep-out
 --------
 
 The chip's process and thermal monitor goes in a keep-out of 30 x 30 um
-that spans x = 171.516 to 201.516 um and y = 185.869 to 215.869 um. Its
+that spans x = 171.516 to 201.516 um and y = 185.869 to 215.870 um. Its
 center lies 40% of the way from the block's center to its north edge (the
-floorplan, section Keep-out). The top places no cell in it, and its cell
-rows stop 1.08 um short of it in x and 0.54 um in y. No wire or via of any
-net enters it on M1 to M5.
+floorplan, section Keep-out). The figures below were read from the routed
+DEF of run both-14. The top places no cell in it. Its cell rows stop
+1.092 um short of it on the west and east sides, 0.649 um below it and
+0.670 um above it, which is the halo of 1.08 um and 0.54 um rounded out to
+whole sites and rows. No wire or via of any net enters it on M1 to M5.
 
-.. run to confirm
-
-Above M5 the block crosses it. In the routed DEF of run top-06, 118 signal
-nets pass over it on M6 and M7 (131 wire segments on M6, 78 on M7 and 85
-vias between them), two of them nets of the clock tree. Three supply
-straps of each rail cross it on each of M6, M7, M8 and M9, with their vias.
+Above M5 the block crosses it. On M6 and M7, 121 nets pass over it (113 wire
+segments on M6, 72 on M7 and 64 vias between them), and one of them is a net
+of the clock tree. Three supply straps of each rail cross it on each of M6,
+M7, M8 and M9, with their vias.
 
 The top's LEF obstructs M6 to M9 over the whole die and leaves the keep-out
-open on every layer below M6, so the chip can place the monitor there. Note
-that the obstructions surround the keep-out on M1 to M5 and cover it on M6 to
-M9, so the abstract leaves no way for a wire from the monitor to the rest of
-the chip.
+open on every layer below M6, so the chip can place the monitor there. The
+monitor cannot be wired out through the block's abstract, however. The LEF
+obstructs M1 to M5 all around the keep-out and M6 to M9 over it, so the
+monitor's connections must be planned with the block.
 
 Clocks
 ------
@@ -220,18 +213,16 @@ was timed with a clock uncertainty of 27 ps for setup and 8 ps for hold on
 both clocks in both modes, with 5% OCV, and with 10% on the SRAM's own
 delays.
 
-.. run to confirm
-
 The Liberty views give the insertion delay from the clock pin to the
 registers, here from the earliest to the latest register for a rising edge
-with a 20 ps transition at the pin. The top's views were written from the
-layout of run top-06 and the tile's from that of run tile-04.
+with a 20 ps transition at the pin. The views of both levels were written
+from the layouts of run both-14.
 
 ==========  ============  ===============  ===============  ===============
 level       clock         SS (ps)          TT (ps)          FF (ps)
 ==========  ============  ===============  ===============  ===============
-cpr_top     ``clk``       333 to 442       252 to 334       206 to 273
-cpr_top     ``ring_clk``  132 to 141       101 to 108       83 to 88
+cpr_top     ``clk``       350 to 409       266 to 308       216 to 251
+cpr_top     ``ring_clk``  129 to 139       99 to 107        80 to 87
 cpr_tile    ``clk``       152 to 183       114 to 137       93 to 111
 ==========  ============  ===============  ===============  ===============
 
@@ -245,30 +236,28 @@ constraints restate each budget from the clock at the block's pin. They add
 the mean arrival at SS to a maximum delay and the mean arrival at FF to a
 minimum delay, at inputs, and subtract them at outputs.
 
-.. run to confirm
-
-For the layout of run top-06 the mean arrival of ``clk`` is 381.9 ps at SS
-and 232.6 ps at FF, and that of ``ring_clk`` 151.5 ps and 90.2 ps.
+For the layout of run both-14 the mean arrival of ``clk`` is 403.8 ps at SS
+and 241.4 ps at FF, and that of ``ring_clk`` 148.1 ps and 88.2 ps.
 
 =================================  =====  ============  ======  ================  =====================
 ports                              mode   clock         dir     budget max / min  at the pin max / min
 =================================  =====  ============  ======  ================  =====================
-``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        737.9 / 232.6 ps
+``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        759.8 / 241.4 ps
 ``eq_data``
-``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        18.1 / -232.6 ps
+``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        -3.8 / -241.4 ps
 ``fec_slip``, ``fec_data``
-``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5151.5 / 90.2 ps
+``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5148.1 / 88.2 ps
 ``ring_in_data``
-``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4848.5 / -90.2 ps
+``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4851.9 / -88.2 ps
 ``ring_out_data``
-``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        581.9 / 232.6 ps
-``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -181.9 / -232.6 ps
-``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        351.5 / 90.2 ps
-``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        48.5 / -90.2 ps
-streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5381.9 / 232.6 ps
-streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4618.1 / -232.6 ps
-ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5151.5 / 90.2 ps
-ring ports, chain 34               shift  ``ring_clk``  out     5 / 0 ns          4848.5 / -90.2 ps
+``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        603.8 / 241.4 ps
+``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -203.8 / -241.4 ps
+``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        348.1 / 88.2 ps
+``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        51.9 / -88.2 ps
+streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5403.8 / 241.4 ps
+streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4596.2 / -241.4 ps
+ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5148.1 / 88.2 ps
+ring ports, chain 34               shift  ``ring_clk``  out     5 / 0 ns          4851.9 / -88.2 ps
 =================================  =====  ============  ======  ================  =====================
 
 The chains hold still in the functional mode, and their budgets there leave
@@ -318,8 +307,6 @@ the layout, to ``build/top/scan_chains.json`` and
 ``build/tile/scan_chains.json``. Chain 4t + c of the top runs through chain c
 of tile t and takes its length and inversion from the tile.
 
-.. run to confirm
-
 =================  ============  ======================  ==============================
 chains             clock         flops each              through
 =================  ============  ======================  ==============================
@@ -329,10 +316,10 @@ chains             clock         flops each              through
 34                 ``ring_clk``  424                     the ring domain
 =================  ============  ======================  ==============================
 
-The lengths are those of the layouts of runs tile-04 and top-06, 30,705 scan
-flops in all. Chain 33 sets the shift length of one load, at 1,805 cycles.
+The lengths are those of the layouts of run both-14, 30,705 scan flops in
+all. Chain 33 sets the shift length of one load, at 1,805 cycles.
 The project's scan shift simulation passed through all 35 chains of the
-routed top in run both-08.
+routed top in run both-14.
 
 Register ring
 -------------
@@ -370,10 +357,8 @@ its own equalizer stream. Each instance needs the following.
 - Its own 35 scan chains.
 - Its own bumps over its M9 straps, and its own monitor keep-out.
 
-.. run to confirm
-
-Each instance draws about 190 mW at TT on the sustained workload (run
-top-07), an estimate for the reason given below.
+Each instance draws about 187 mW at TT on the sustained workload (run
+both-14), an estimate for the reason given below.
 
 Estimates
 ---------
@@ -385,17 +370,15 @@ specification, section Power and static drop), and the static drop rests on
 that power. The top's Liberty views rest on the same typical view at every
 corner.
 
-.. run to confirm
-
 ================================================  ==========================  =======
 figure                                            value                       run
 ================================================  ==========================  =======
-setup slack of the top, func at SS                +42.4 ps                    top-07
-hold slack of the top, both modes at FF           +9.7 ps                     top-07
-flat timing across both levels, setup and hold    +24.4 ps, +8.2 ps           both-08
-power on the sustained workload at TT             189.9 mW, 24 mW of it       top-07
+setup slack of the top, func at SS                +38.4 ps                    both-14
+hold slack of the top, both modes at FF           +8.9 ps                     both-14
+flat timing across both levels, setup and hold    +24.4 ps, +8.2 ps           both-14
+power on the sustained workload at TT             186.7 mW, 24 mW of it       both-14
                                                   charged to the SRAMs
-static drop of the top, VDD and VSS               1.14%, 1.06%                top-06
+static drop of the top, VDD and VSS               1.25%, 1.25%                both-14
 ================================================  ==========================  =======
 
 The kit ships no layout of its SRAM, so DRC and LVS did not look inside the

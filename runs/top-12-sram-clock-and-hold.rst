@@ -62,6 +62,10 @@ cell area of the top's own         4,893 um2   4,393 um2
 setup WNS at SS (flow)             +35.5 ps    +31.7 ps
 hold WNS at SS (flow)              +16.8 ps    +27.1 ps
 hold WNS at FF (flow)              +9.1 ps     +10.3 ps
+setup WNS at FF (flow)             +283.3 ps   +261.2 ps
+setup slack at SS (sign-off)       +42.4 ps    +38.4 ps
+hold slack at FF (sign-off)        +9.7 ps     +8.9 ps
+power of the top's own cells, TT   16.08 mW    13.87 mW
 SRAM read setup slack at SS        114 ps      228 ps
 SRAM input setup slack at SS       118 ps      119 ps
 SLVT share                         5.6%        9.9%
@@ -83,6 +87,8 @@ average between 7.8 ps before and 10.8 ps after the registers' mean at FF. These
 buffers are the long wires of the star and the column feeds, which the
 floorplan sets, and were left too.
 
-Not checked here: the sign-off of this layout is that of run both-14. The
-change of the power figure comes with the SRAM view of both-14 and is given
-there.
+The sign-off figures are those of runs both-08 (top-06's layout) and
+both-14 (this layout). The power of the top's own cells comes from the
+project's power check of those runs, at the sustained workload. The tiles'
+power is the same in both, and the SRAMs' changed with their view (run
+both-14).
