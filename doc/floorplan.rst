@@ -278,15 +278,22 @@ tile.
 The SRAMs' clock pins are taken off the clock net before the tree is built,
 because the tree builder would hang them on the tiles' early branch, about
 180 ps ahead of the registers that they exchange data with. Once the tree
-stands, each SRAM is driven by a copy of the nearest leaf buffer of the
-free-running tree, on that leaf's input net, placed beside the SRAM's clock
-pins. Their two clock pins load the copy with 50 fF, so the SRAMs are clocked
-about 50 to 80 ps after the mean of the registers, which the read paths and
-the hold repair at the SRAM inputs absorb.
+stands, each SRAM gets its own ``BUFx12f`` beside its clock pins, which load
+it with 50 fF. Its input joins the input net of the tree buffer whose output
+arrives nearest 20 ps ahead of the registers' mean at SS, less 0.2 ps for
+each um of the new wire. The SRAMs are then clocked about 20 ps ahead of the
+registers at SS (run top-12). The SRAM inputs keep over 100 ps of setup
+slack, the read paths gain the same amount, and the write data needs little
+hold padding against the SRAM's hold time of 50 ps.
 
 The constraints are read again once the tree stands, so that the port budgets
 count from the mean clock arrival, and timing is repaired at SS and FF
-together with a hold margin of 10 ps.
+together. The estimates before routing put the hold slack 10 to 50 ps below
+what extraction gives, so the hold repairs up to global routing aim at
+-10 ps, and a last repair after detailed routing brings every endpoint to
++5 ps on the extracted wires before the changed nets are routed again. The
+top's hold repairs may use the kit's delay cells, which the platform bars
+with the other fractional drives.
 
 Routing
 ~~~~~~~
