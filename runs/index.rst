@@ -210,3 +210,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,950 / 4,393
      - ``both-14-clean-signoff.rst``
+   * - both-15
+     - cpr_tile, cpr_top
+     - release bars on the build of both-14, at ``ac213e3``, PASS
+     - +21.4 / +38.4
+     - 0 / 0
+     - +8.2 / +8.9
+     - 0 / 0
+     - 0 / 0
+     - 3,950 / 4,393
+     - ``both-15-release.rst``
