@@ -37,6 +37,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The layout tool's tree builder spends skew on data paths unless -max_skew bounds it.
 layout_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(1)'
 
+# stage hook that turns off the repairs against crosstalk (see the hook)
+LAYOUT_NOISE_HOOK := $(abspath $(TOOLS_DIR)/noise_cures_off.tcl)
+
 # overflow and fullest area of a global route, from its stage log: $(call route_congestion,LOG)
 route_congestion = grep -h -E 'GRT-9011|GRT-9038.*Overflow:' $(1) | tail -2
 
