@@ -53,6 +53,10 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+# The timing-driven placer's own repairs buffer the rough placements of its early passes. Left
+# to the repairs after placement, the top took 346 fewer cells and kept 11 ps more setup slack
+# (run top-18).
+export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
 # Before routing the estimates put hold slack 10 to 50 ps below extraction's, so those repairs
 # aim at -10 ps, and the repair on the routed and extracted wires at +5 ps.

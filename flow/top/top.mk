@@ -29,7 +29,8 @@ TOP_LAYOUT_DONT_USE := $(subst *xp*_ASAP7*,$(XP_NOT_DELAY),$(LAYOUT_DONT_USE))
 TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(abspath $(TOP_BUILD))/orfs TOP_BUILD=$(abspath $(TOP_BUILD)) \
   TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
-  DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' $(call layout_cts_args,$(TOP_CTS_MAX_SKEW))
+  DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' $(call layout_cts_args,$(TOP_CTS_MAX_SKEW)) \
+  PRE_GLOBAL_PLACE_TCL=$(LAYOUT_NOISE_HOOK)
 
 .PHONY: synth-top floorplan-top place-top early-top check-floorplan-top cts-top global-route-top \
   route-top final-top image-top buffer-classes-top
@@ -74,7 +75,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/top/config.mk \
 # scan stitched after the first global placement
 $(TOP_RESULTS)/3_3_place_gp.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/stitch_hook.tcl \
-  flow/common/scan_stitch.tcl flow/top/keepout_hook.tcl
+  flow/common/scan_stitch.tcl flow/top/keepout_hook.tcl $(LAYOUT_NOISE_HOOK)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The star paths need their repeaters and sizes at placement to show what the floorplan
@@ -292,3 +293,20 @@ $(TOP_BUILD)/buffer_classes.txt: $(TOP_RESULTS)/6_final.odb flow/top/buffer_clas
 	python3 flow/top/buffer_classes.py --data $(TOP_BUFFER_DATA) --final 6_final \
 	  --stages $(TOP_BUFFER_STAGES) 6_final --tile-ss-lib $(TILE_SS_LIB) --tile-ff-lib $(TILE_FF_LIB) > $@.tmp
 	mv $@.tmp $@
+
+# the tile's cells by kind with their area, at each stage whose database is kept
+TILE_CELL_DATA ?= $(CHECKS_BUILD)/cell_classes_tile
+TILE_CELL_STAGES := 3_3_place_gp 3_place 4_cts 5_1_grt 6_final
+TILE_CELL_KEPT = $(basename $(notdir $(wildcard $(TILE_CELL_STAGES:%=$(TILE_RESULTS)/%.odb))))
+.PHONY: cell-classes-tile
+
+cell-classes-tile:
+	@mkdir -p $(TILE_CELL_DATA)
+	@for stage in $(TILE_CELL_KEPT); do \
+	  LAYOUT_DB=$(TILE_RESULTS)/$$stage.odb OUTPUT_PREFIX=$(TILE_CELL_DATA)/$$stage \
+	    $(LAYOUT) flow/top/buffer_classes.tcl > $(TILE_CELL_DATA)/$$stage.log 2>&1 \
+	    || { tail -20 $(TILE_CELL_DATA)/$$stage.log; exit 1; }; \
+	done
+	@python3 flow/top/buffer_classes.py --level tile --data $(TILE_CELL_DATA) --final 6_final \
+	  --stages $(TILE_CELL_KEPT) > $(TILE_CELL_DATA)/cell_classes.txt
+	@cat $(TILE_CELL_DATA)/cell_classes.txt
