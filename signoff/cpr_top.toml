@@ -100,3 +100,13 @@ scheme = "static"
 from = ["u_tile_*.err_sum"]
 to = ["u_error_sum.error_total"]
 reason = "constant low bits of the tiles' error sums"
+
+# release 1.1: block power at TT on the sustained workload (186.68 mW in 1.0), and the top's own
+# routed cells (36,997 in 1.0)
+[[goal]]
+figure = "power_mw"
+max = 175
+
+[[goal]]
+figure = "placed_cells"
+max = 28000
