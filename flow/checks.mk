@@ -112,3 +112,46 @@ check-views-top:
 	  $(foreach corner,ss tt ff,--libs $(corner) $(call CORNER_LIBS,$(corner),$(SS_LIBS),$(TT_LIBS),$(FF_LIBS)) \
 	    $(call TOP_TILE_LIB,$(corner)) $(TOP_SRAM_VIEW)) \
 	  --work $(CHECKS_BUILD)/views_top
+
+# power at TT by group on the workload of the sign-off run; any layout can take the activity
+# of an older run
+POWER_SESSION := $(CHECKS_DIR)/power_groups.tcl
+POWER_READER := $(CHECKS_DIR)/power_groups.py
+POWER_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
+POWER_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+POWER_TILE_LIBS ?= $(TT_LIBS)
+POWER_TILE_ACTIVITY ?= $(SIGNOFF_OUT)/cpr_tile/activity/activity.tcl
+POWER_TILE_REPORT ?= $(SIGNOFF_OUT)/cpr_tile/report.json
+POWER_TILE_OUT ?= $(CHECKS_BUILD)/power_groups_tile
+POWER_TILE_SDC := $(TILE_SDC)
+POWER_TILE_DESIGN := cpr_tile
+POWER_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+POWER_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+POWER_TOP_LIBS ?= $(TT_LIBS) $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)
+POWER_TOP_ACTIVITY ?= $(SIGNOFF_OUT)/cpr_top/activity/activity.tcl
+POWER_TOP_REPORT ?= $(SIGNOFF_OUT)/cpr_top/report.json
+POWER_TOP_OUT ?= $(CHECKS_BUILD)/power_groups_top
+POWER_TOP_SDC := $(TOP_SDC)
+POWER_TOP_DESIGN := cpr_top
+# The tiles count with the tile's own groups, as sign-off counts them with the tile's own run.
+POWER_TOP_MACROS = --block cpr_tile=$(POWER_TILE_OUT)/groups.json --config signoff/cpr_top.toml
+
+.PHONY: power-groups-tile power-groups-top
+
+power-groups-tile: POWER_LEVEL = TILE
+power-groups-top: POWER_LEVEL = TOP
+power-groups-top: power-groups-tile
+
+power-groups-tile power-groups-top:
+	@mkdir -p $(POWER_$(POWER_LEVEL)_OUT)
+	@LAYOUT_DB=$(POWER_$(POWER_LEVEL)_DB) LAYOUT_SPEF=$(POWER_$(POWER_LEVEL)_SPEF) \
+	  LAYOUT_LIBS='$(POWER_$(POWER_LEVEL)_LIBS)' LAYOUT_SDC=$(POWER_$(POWER_LEVEL)_SDC) \
+	  ACTIVITY_FILE=$(POWER_$(POWER_LEVEL)_ACTIVITY) POWER_PREFIX=$(POWER_$(POWER_LEVEL)_OUT)/power \
+	  $(LAYOUT) $(POWER_SESSION) > $(POWER_$(POWER_LEVEL)_OUT)/power.log 2>&1 \
+	  || { tail -20 $(POWER_$(POWER_LEVEL)_OUT)/power.log; \
+	  echo "FAIL power groups $(POWER_$(POWER_LEVEL)_DESIGN): the layout session failed"; exit 1; }
+	@$(PYTHON) $(POWER_READER) --label "power groups $(POWER_$(POWER_LEVEL)_DESIGN)" \
+	  --design $(POWER_$(POWER_LEVEL)_DESIGN) --data $(POWER_$(POWER_LEVEL)_OUT)/power \
+	  --signoff-report $(POWER_$(POWER_LEVEL)_REPORT) --json $(POWER_$(POWER_LEVEL)_OUT)/groups.json \
+	  $(POWER_$(POWER_LEVEL)_MACROS) > $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; \
+	  status=$$?; cat $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; exit $$status

@@ -220,3 +220,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,950 / 4,393
      - ``both-15-release.rst``
+   * - both-16
+     - cpr_tile, cpr_top
+     - analysis of the layouts of both-14 (power by group at TT, the tile's cells by kind)
+     - +21.4 / +38.4
+     - 0 / 0
+     - +8.2 / +8.9
+     - 0 / 0
+     - 0 / 0
+     - 3,950 / 4,393
+     - ``both-16-baseline.rst``

@@ -304,3 +304,46 @@ def test_views_missing_parasitics_fail(tmp_path):
     status, line = views(tmp_path, drop="view_small.spef")
     assert status == 1
     assert "missing" in line
+
+
+# power by group, from a small layout session's tables
+def power_groups(tmp_path, instances=None, summary=None):
+    case = CASES / "power_groups"
+    for name, text in (("instances", instances), ("summary", summary)):
+        table = tmp_path / f"power.{name}.tsv"
+        table.write_text(text if text is not None else (case / f"power.{name}.tsv").read_text())
+    return run("power_groups.py", "--data", tmp_path / "power", "--design", "small")
+
+
+def test_power_groups_pass(tmp_path):
+    status, line = power_groups(tmp_path)
+    assert status == 0, line
+    assert "12.906 mW in groups that add up with the macros to 13.206 mW" in line
+
+
+def test_power_groups_missing_a_cell_fail(tmp_path):
+    rows = (CASES / "power_groups" / "power.instances.tsv").read_text().splitlines(keepends=True)
+    status, line = power_groups(tmp_path, instances="".join(row for row in rows if not row.startswith("_0412_")))
+    assert status == 1
+    assert "the groups add up to 11.906 mW against 13.206 mW of report_power (-9.85%, at most 0.5%)" in line
+
+
+def test_power_groups_within_rounding_pass(tmp_path):
+    text = (CASES / "power_groups" / "power.summary.tsv").read_text().replace("1.32059e-02", "1.3260e-02")
+    status, line = power_groups(tmp_path, summary=text)
+    assert status == 0, line
+
+
+def test_power_groups_clock_share_above_internal_fails(tmp_path):
+    text = (CASES / "power_groups" / "power.instances.tsv").read_text().replace("1.8e-03\t1.0e-04\t2.0e-06\t1.2e-03",
+                                                                               "1.8e-03\t1.0e-04\t2.0e-06\t1.9e-03")
+    status, line = power_groups(tmp_path, instances=text)
+    assert status == 1
+    assert "1 registers have a pin whose share is negative, such as count[1]$_DFF_P_" in line
+
+
+def test_power_groups_unannotated_pins_fail(tmp_path):
+    text = (CASES / "power_groups" / "power.summary.tsv").read_text() + "pins\tpropagated\t3\n"
+    status, line = power_groups(tmp_path, summary=text)
+    assert status == 1
+    assert "3 of 203 pins have no annotated activity (1.48%, at most 1%)" in line

@@ -44,17 +44,18 @@ def run_power(path):
     return total
 
 
-def read_instances(path):
+def read_instances(path, columns=COLUMNS, names=2):
+    """Rows of a table of watts per instance, with the watts in mW after the first names columns."""
     lines = pathlib.Path(path).read_text().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
-        raise CheckFailed(f"{path} does not start with the columns {' '.join(COLUMNS)}")
+    if not lines or lines[0].split("\t") != columns:
+        raise CheckFailed(f"{path} does not start with the columns {' '.join(columns)}")
     rows = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         try:
-            if len(fields) != len(COLUMNS):
+            if len(fields) != len(columns):
                 raise ValueError(f"{len(fields)} fields")
-            rows.append((fields[0], fields[1], *(float(field) * 1e3 for field in fields[2:])))
+            rows.append((*fields[:names], *(float(field) * 1e3 for field in fields[names:])))
         except ValueError as error:
             raise CheckFailed(f"unparsed line {number} of {path}: {line[:60]} ({error})")
     return rows

@@ -26,6 +26,10 @@ HOLD_CLASSES = ["SRAM inputs", "tile ports", "top outputs", "the rest", "scan sh
 NET_CLASSES = ["feeds across a column", "phase loop", "output side", "ring, scan and the rest"]
 KINDS = ["logic from synthesis", "logic rebuilt by the repair", "tie cells", "port buffers",
          "repair buffers", "hold buffers", "clock tree"]
+# the tile's census also counts its flops and clock gates apart from the other logic
+FLOP = re.compile(r"(SDF|DFF)")
+CLOCK_GATE = re.compile(r"ICG")
+TILE_KINDS = ["logic from synthesis", "flops", "clock gates"] + KINDS[1:]
 
 
 class FormatError(Exception):
@@ -64,7 +68,11 @@ def read_cells(path):
     return cells
 
 
-def cell_kind(name, master, kind):
+def cell_kind(name, master, kind, sequential=False):
+    if sequential and FLOP.match(master):
+        return "flops"
+    if sequential and CLOCK_GATE.match(master):
+        return "clock gates"
     if kind == "BLOCK":
         return "macro"
     if kind in EXCLUDED_TYPES:
@@ -92,11 +100,11 @@ def repair_prefix(name):
     return next(prefix for prefix in REPAIR_PREFIXES if name.startswith(prefix))
 
 
-def census(cells):
+def census(cells, sequential=False):
     counts = collections.Counter()
     areas = collections.Counter()
     for name, (master, kind, area, _) in cells.items():
-        found = cell_kind(name, master, kind)
+        found = cell_kind(name, master, kind, sequential)
         counts[found] += 1
         areas[found] += area
     return counts, areas
@@ -438,21 +446,19 @@ def spread(values):
     return [f"{statistics.mean(values):.1f}", f"{min(values):.1f}", f"{max(values):.1f}"]
 
 
-def report(args):
-    out = []
-    data = Path(args.data)
-    cells = read_cells(data / f"{args.final}.cells.tsv")
-    netlist = Netlist(cells, data / f"{args.final}.nets.tsv")
-    region_names, region = regions(cells)
-
-    # cells by kind
-    counts, areas = census(cells)
+def census_tables(args, data, cells, out):
+    tile = args.level == "tile"
+    kinds = TILE_KINDS if tile else KINDS
+    counts, areas = census(cells, tile)
     out.append(f"cells of {args.final} by kind (area in um2)")
-    rows = [[kind, f"{counts[kind]:,}", f"{areas[kind]:,.1f}"] for kind in KINDS]
-    own = sum(counts[kind] for kind in KINDS)
-    rows.append(["all of the top's own", f"{own:,}", f"{sum(areas[kind] for kind in KINDS):,.1f}"])
+    rows = [[kind, f"{counts[kind]:,}", f"{areas[kind]:,.1f}"] for kind in kinds]
+    own = sum(counts[kind] for kind in kinds)
+    rows.append([f"all of the {args.level}'s own", f"{own:,}", f"{sum(areas[kind] for kind in kinds):,.1f}"])
     rows.append(["fill and taps, not counted", f"{counts['fill and taps']:,}", f"{areas['fill and taps']:,.1f}"])
-    rows.append(["tiles and SRAMs", f"{counts['macro']:,}", f"{areas['macro']:,.1f}"])
+    if not tile:
+        rows.append(["tiles and SRAMs", f"{counts['macro']:,}", f"{areas['macro']:,.1f}"])
+    elif counts["macro"]:
+        raise FormatError(f"the tile holds {counts['macro']} macros")
     table(["kind", "cells", "area"], rows, out)
 
     prefixes = collections.Counter()
@@ -466,13 +472,29 @@ def report(args):
           [[p, f"{prefixes[p]:,}", f"{prefix_area[p]:,.1f}"] for p in REPAIR_PREFIXES], out)
 
     if args.stages:
+        by_stage = {stage: census(read_cells(data / f"{stage}.cells.tsv"), tile) for stage in args.stages}
         out.append("cells by kind at each stage")
-        rows = []
-        for stage in args.stages:
-            stage_counts, _ = census(read_cells(data / f"{stage}.cells.tsv"))
-            rows.append([stage] + [f"{stage_counts[kind]:,}" for kind in KINDS]
-                        + [f"{sum(stage_counts[kind] for kind in KINDS):,}"])
-        table(["stage"] + KINDS + ["all"], rows, out)
+        table(["stage"] + kinds + ["all"],
+              [[stage] + [f"{found[kind]:,}" for kind in kinds] + [f"{sum(found[kind] for kind in kinds):,}"]
+               for stage, (found, _) in by_stage.items()], out)
+        if tile:
+            out.append("area in um2 by kind at each stage")
+            table(["stage"] + kinds + ["all"],
+                  [[stage] + [f"{area[kind]:,.1f}" for kind in kinds] + [f"{sum(area[kind] for kind in kinds):,.1f}"]
+                   for stage, (_, area) in by_stage.items()], out)
+
+
+def report(args):
+    out = []
+    data = Path(args.data)
+    cells = read_cells(data / f"{args.final}.cells.tsv")
+
+    # cells by kind
+    census_tables(args, data, cells, out)
+    if args.level == "tile":
+        return out
+    netlist = Netlist(cells, data / f"{args.final}.nets.tsv")
+    region_names, region = regions(cells)
 
     buffers_by_region = collections.defaultdict(collections.Counter)
     for name, (master, kind, _, box) in cells.items():
@@ -710,14 +732,18 @@ def report(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Classify the added buffers of the routed top and "
-                                     "summarize its SRAM clock timing.")
+                                     "summarize its SRAM clock timing, or count the tile's cells by kind.")
+    parser.add_argument("--level", choices=["top", "tile"], default="top",
+                        help="the tile gets the census of its cells alone")
     parser.add_argument("--data", required=True, help="folder of the layout session's tables")
     parser.add_argument("--final", required=True, help="name of the routed database's tables")
     parser.add_argument("--stages", nargs="*", default=[], help="names of earlier stages' cell tables")
-    parser.add_argument("--tile-ss-lib", required=True)
-    parser.add_argument("--tile-ff-lib", required=True)
+    parser.add_argument("--tile-ss-lib")
+    parser.add_argument("--tile-ff-lib")
     parser.add_argument("--groups", type=int, default=12, help="rows per group table")
     args = parser.parse_args()
+    if args.level == "top" and not (args.tile_ss_lib and args.tile_ff_lib):
+        parser.error("the top needs --tile-ss-lib and --tile-ff-lib")
     try:
         print("\n".join(report(args)))
     except FormatError as error:
