@@ -28,9 +28,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
   *DF*_ASAP7_75t_SL BUF*_ASAP7_75t_SL
 
-# ORFS on one level, one stage after the other: $(call orfs_level,LEVEL,BUILD)
+# ORFS on one level, one stage after the other: $(call orfs_level,LEVEL,BUILD,DONT_USE)
 orfs_level = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(2)/orfs DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+  WORK_HOME=$(2)/orfs DONT_USE_CELLS='$(3)'
 # results of ORFS: $(call orfs_results,BUILD,TOP)
 orfs_results = $(1)/orfs/results/asap7/$(2)/base
 
@@ -54,7 +54,17 @@ TILE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv
 # The bound on the tree's skew keeps the port registers near the mean clock arrival, from
 # which the port budgets count (5% of the period, 44 ps).
 TILE_CTS_MAX_SKEW := 30
-ORFS_TILE = $(call orfs_level,tile,$(TILE_BUILD)) TILE_BUILD=$(TILE_BUILD) \
+# From the clock tree on, the tile's repairs may use the delay cells HB2xp67 to HB4xp67,
+# which take the place of BUFx4 hold buffers at a fraction of their internal power. HB1xp67
+# stays barred with the other fractional drives, because the repairs strung it into chains of
+# 200 to 600 more cells. Up to placement all of them stay barred, so that the port buffers
+# and the scan chains that the floorplan check traces are plain buffers.
+TILE_LAYOUT_DONT_USE := $(subst *xp*_ASAP7*,*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* \
+  *xp75_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
+  HB1xp67_ASAP7*,$(LAYOUT_DONT_USE))
+ORFS_TILE_PLACE = $(call orfs_level,tile,$(TILE_BUILD),$(LAYOUT_DONT_USE)) TILE_BUILD=$(TILE_BUILD) \
+  $(call layout_cts_args,$(TILE_CTS_MAX_SKEW))
+ORFS_TILE = $(call orfs_level,tile,$(TILE_BUILD),$(TILE_LAYOUT_DONT_USE)) TILE_BUILD=$(TILE_BUILD) \
   $(call layout_cts_args,$(TILE_CTS_MAX_SKEW))
 
 # outline from the first synthesis: cells with scan flops at 58% utilization, twice as
@@ -90,20 +100,20 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST) $(TILE_SDC) $(TILE_BUILD)/floorplan
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
-	$(ORFS_TILE) do-1_synth
+	$(ORFS_TILE_PLACE) do-1_synth
 
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/floorplan.tcl \
   flow/tile/config.mk flow/tile/floorplan_hook.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl
-	$(ORFS_TILE) do-floorplan
+	$(ORFS_TILE_PLACE) do-floorplan
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/stitch_hook.tcl \
-  flow/common/scan_stitch.tcl
-	$(ORFS_TILE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+  flow/common/scan_stitch.tcl tools/tile_layout_options.tcl
+	$(ORFS_TILE_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
-	$(ORFS_TILE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_TILE_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 place-tile: $(TILE_BUILD)/place_timing.txt
 

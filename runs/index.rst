@@ -230,3 +230,23 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,950 / 4,393
      - ``both-16-baseline.rst``
+   * - tile-17
+     - cpr_tile
+     - GDS and sign-off checks, power settings, density 0.73, delay cells
+     - +24.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,897
+     - ``tile-17-power.rst``
+   * - top-18
+     - cpr_top
+     - GDS, trials of the added cells (crosstalk repairs off kept)
+     - +54.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,504
+     - ``top-18-added-cells.rst``
