@@ -3,3 +3,5 @@ include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
 
 export POPPY
 SIMULATE_RUN = $(TOOLS_DIR)/simulate.sh
+# option of a run that also dumps every signal: $(call simulate_dump,FILE)
+simulate_dump = -vcd $(1)
