@@ -81,12 +81,31 @@ TILE_M5_STRAPS := 0.300 0.120 0.072 2.16
 
 synth-tile: $(TILE_NETLIST)
 
+# Synthesis prices switching power, one percent of it against TILE_POWER_WEIGHT percent of
+# area, on the ports' activity of the sustained workload, which the testbench plays on the RTL
+# (run both-19).
+TILE_POWER_WEIGHT := 1
+TILE_WORKLOAD := $(TILE_BUILD)/workload
+TILE_BENCH := tb/cpr_tile_tb.sv
+
+$(TILE_WORKLOAD)/workload.vcd: $(TILE_RTL) $(TILE_BENCH) flow/checks/cell_models.py
+	mkdir -p $(TILE_WORKLOAD)
+	python3 flow/checks/cell_models.py --kit $(CELL_MODEL_DIR) --out $(TILE_WORKLOAD)/cells.v $(TILE_RTL)
+	{ echo $(TILE_WORKLOAD)/cells.v; ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v; \
+	  for file in $(TILE_RTL) $(TILE_BENCH); do echo $(CURDIR)/$$file; done; } > $(TILE_WORKLOAD)/files.f
+	$(SIMULATE_RUN) $(TILE_WORKLOAD)/files.f cpr_tile_tb $(call simulate_dump,$@) +test=tile_random \
+	  +period_ns=0.8888 > $(TILE_WORKLOAD)/simulation.log 2>&1 || { tail -20 $(TILE_WORKLOAD)/simulation.log; exit 1; }
+	grep -q 'BENCH PASS' $(TILE_WORKLOAD)/simulation.log || { tail -20 $(TILE_WORKLOAD)/simulation.log; exit 1; }
+
 $(TILE_NETLIST): SYNTH_TOP = cpr_tile
 $(TILE_NETLIST): SYNTH_OUT = $(TILE_BUILD)/synth
 $(TILE_NETLIST): SYNTH_SOURCES = $(TILE_RTL)
 $(TILE_NETLIST): SYNTH_SDC = $(TILE_SDC)
 $(TILE_NETLIST): SYNTH_LIBS = $(SS_LIBS)
-$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(TILE_NETLIST): SYNTH_POWER_WEIGHT = $(TILE_POWER_WEIGHT)
+$(TILE_NETLIST): SYNTH_ACTIVITY = $(TILE_WORKLOAD)/workload.vcd
+$(TILE_NETLIST): SYNTH_ACTIVITY_SCOPE = cpr_tile_tb/dut
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(TILE_WORKLOAD)/workload.vcd
 	$(SYNTHESIZE)
 
 $(TILE_BUILD)/floorplan.mk: flow/tile/floorplan.py $(TILE_NETLIST) flow/flow.mk

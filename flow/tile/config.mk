@@ -56,3 +56,6 @@ export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
 # The top reads the tile's hold from its views, and flat timing across the levels can lose
 # a few picoseconds of it, so the repair leaves 10 ps.
 export HOLD_SLACK_MARGIN = 10
+# Synthesis that prices power leaves the tile's paths nearer the clock, and the repairs kept
+# only +9.8 ps of setup at sign-off. Aiming at 15 ps gives +26.7 ps for 0.06 mW (run both-19).
+export SETUP_SLACK_MARGIN = 15
