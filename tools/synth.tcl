@@ -40,14 +40,17 @@ set_clock_latency 0 [all_clocks]
 
 # a price on switching power, 1% of power against SYNTH_POWER_WEIGHT% of area, judged on the
 # ports' activity of a workload where SYNTH_ACTIVITY gives it
-set power_options {}
+set synth_options {}
 if {[setting SYNTH_POWER_WEIGHT 0] > 0} {
-  set power_options [list -power [setting SYNTH_POWER_WEIGHT]]
+  set synth_options [list -power [setting SYNTH_POWER_WEIGHT]]
   if {[setting SYNTH_ACTIVITY] ne ""} {
     read_activity -scope [setting SYNTH_ACTIVITY_SCOPE] [setting SYNTH_ACTIVITY]
   }
 }
-synthesize -stages $out/stages {*}$power_options
+if {[setting SYNTH_EFFORT] ne ""} {
+  lappend synth_options -effort [setting SYNTH_EFFORT]
+}
+synthesize -stages $out/stages {*}$synth_options
 
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
