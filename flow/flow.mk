@@ -82,9 +82,10 @@ TILE_M5_STRAPS := 0.300 0.120 0.072 2.16
 synth-tile: $(TILE_NETLIST)
 
 # Synthesis prices switching power, one percent of it against TILE_POWER_WEIGHT percent of
-# area, on the ports' activity of the sustained workload, which the testbench plays on the RTL
-# (run both-19).
-TILE_POWER_WEIGHT := 1
+# area, on the ports' activity of the sustained workload, which the testbench plays on the RTL.
+# At its high effort a low price keeps the starting utilization under 59% (run both-19).
+TILE_POWER_WEIGHT := 0.1
+TILE_SYNTH_EFFORT := high
 TILE_WORKLOAD := $(TILE_BUILD)/workload
 TILE_BENCH := tb/cpr_tile_tb.sv
 
@@ -105,6 +106,7 @@ $(TILE_NETLIST): SYNTH_LIBS = $(SS_LIBS)
 $(TILE_NETLIST): SYNTH_POWER_WEIGHT = $(TILE_POWER_WEIGHT)
 $(TILE_NETLIST): SYNTH_ACTIVITY = $(TILE_WORKLOAD)/workload.vcd
 $(TILE_NETLIST): SYNTH_ACTIVITY_SCOPE = cpr_tile_tb/dut
+$(TILE_NETLIST): SYNTH_EFFORT = $(TILE_SYNTH_EFFORT)
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(TILE_WORKLOAD)/workload.vcd
 	$(SYNTHESIZE)
 

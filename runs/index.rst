@@ -251,12 +251,12 @@ sign-off the deck's markers beyond those of a stock block.
      - 3,504
      - ``top-18-added-cells.rst``
    * - both-19
-     - cpr_tile, cpr_top
+     - cpr_tile
      - GDS and sign-off power, slack and clocks, synthesis that prices power
-     - +26.7 / +48.9
-     - 0 / 0
-     - +8.6 / +9.1
-     - 0 / 0
-     - 0 / 0
-     - 4,018 / 3,539
+     - +31.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,896
      - ``both-19-power-synthesis.rst``
