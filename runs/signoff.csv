@@ -1,33 +1,33 @@
 name,figure,value
 cpr_tile,bench_cycles,3000
-cpr_tile,cell_area_um2,3949.65
+cpr_tile,cell_area_um2,3895.57
 cpr_tile,core_area_um2,6307.31
 cpr_tile,die_area_um2,6677.06
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.008197
+cpr_tile,hold_slack_ns,0.009563
 cpr_tile,period_ns,0.8888
-cpr_tile,power_mw,18.5645
-cpr_tile,setup_slack_ns,0.021438
-cpr_tile,synth_cells,24346
+cpr_tile,power_mw,17.2156
+cpr_tile,setup_slack_ns,0.031537
+cpr_tile,synth_cells,23858
 cpr_tile,timed_endpoints,13728
-cpr_tile,wire_length_um,122799
+cpr_tile,wire_length_um,108708
 cpr_top,bench_cycles,4015
 cpr_top,bench_loop_latency_cycles,14
 cpr_top,bench_sustained_end_ns,3370.4
 cpr_top,bench_sustained_start_ns,1208.9
 cpr_top,bench_symbol_errors,0
 cpr_top,bench_symbols_per_cycle,32
-cpr_top,cell_area_um2,4393.45
+cpr_top,cell_area_um2,3613.73
 cpr_top,core_area_um2,105543
 cpr_top,die_area_um2,107044
 cpr_top,excepted_endpoints,884
 cpr_top,exceptions,18
-cpr_top,hold_slack_ns,0.008934
+cpr_top,hold_slack_ns,0.00932
 cpr_top,max_delays_ns,10.8888
 cpr_top,period_ns,0.8888
-cpr_top,power_mw,186.68
-cpr_top,setup_slack_ns,0.038374
-cpr_top,synth_cells,17993
+cpr_top,power_mw,174.785
+cpr_top,setup_slack_ns,0.068055
+cpr_top,synth_cells,18117
 cpr_top,timed_endpoints,21342
-cpr_top,wire_length_um,457387
+cpr_top,wire_length_um,456958
