@@ -260,3 +260,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0
      - 3,896
      - ``both-19-power-synthesis.rst``
+   * - both-20
+     - cpr_tile, cpr_top
+     - clean ``make signoff``, PASS (release 1.1 candidate)
+     - +31.5 / +68.1
+     - 0 / 0
+     - +9.6 / +9.3
+     - 0 / 0
+     - 0 / 0
+     - 3,896 / 3,614
+     - ``both-20-clean-signoff.rst``
