@@ -8,9 +8,15 @@ the delay buffer and the shared phase loop. Signals route inside it on M1 to
 M7, and M8 and M9 carry its supply mesh, whose M9 straps are its supply pins.
 The chip carries two instances, one per polarization.
 
-Both levels pass the sign-off command in run both-14, which built them from
-a clean checkout, and every one of the project's own checks passes on the
-same build. Nothing is listed as open in ``signoff/pending``.
+These notes describe release 1.1. Both levels pass the sign-off command in
+run both-20, which built them from a clean checkout of commit ``0342cec``,
+every one of the project's own checks passes on the same build, and the
+release bars passed on it (run both-21). Nothing is listed as open in
+``signoff/pending``. Release 1.1 changes the layout's flow, not the function,
+the outline, the pins or the supply of either level, so the tables of
+outline, pins, supply and resets hold for release 1.0 (commit ``ac213e3``,
+run both-14) as well; clock insertion delays, port budgets at the pin,
+power and drop differ and are given for 1.1.
 
 Views
 -----
@@ -61,8 +67,9 @@ The top's signal pins lie on the west, east and south edges, and none on the
 north edge. West and east pins are 0.240 x 0.024 um on M4, south pins are
 0.024 x 0.240 um on M5, and neighbouring pins are at least two routing tracks
 apart. The table was read from the PINS section of the routed DEF of run
-both-14. The span is measured along the edge, in y on the west and east edges
-and in x on the south edge.
+both-14; that of run both-20 has the same pins at the same places. The span
+is measured along the edge, in y on the west and east edges and in x on the
+south edge.
 
 =========================================  ======  =====  =====  ========================
 ports                                      edge    layer  count  span (um)
@@ -112,7 +119,8 @@ pin.
 
 The tile's pins are 0.084 x 0.024 um on M4 (west and east) and
 0.024 x 0.084 um on M5 (north). The table was read from the routed DEF of
-run both-14, with ``TEST_PHASES`` at 3. Lane j of ``in_data`` and
+run both-14, with ``TEST_PHASES`` at 3; that of run both-20 has the same pins
+at the same places. Lane j of ``in_data`` and
 ``out_data`` occupies bits 16j+15:16j, and lane 0 is at the south.
 
 ====================================  ======  =====  =====  =====================
@@ -163,13 +171,14 @@ configuration.
 ==========  =========================================  =======  ======  ======  =======
 level       measured from                              limit    VDD     VSS     run
 ==========  =========================================  =======  ======  ======  =======
-cpr_top     its M9 pins to the tiles' M6 pins and its  2%       1.25%   1.25%   both-14
+cpr_top     its M9 pins to the tiles' M6 pins and its  2%       1.05%   0.98%   both-20
             own cells
-cpr_tile    its M6 pins to its cells                   1%       0.16%   0.14%   both-14
+cpr_tile    its M6 pins to its cells                   1%       0.12%   0.14%   both-20
 ==========  =========================================  =======  ======  ======  =======
 
-The drops of the two levels add, within the 3% per rail of the
-specification, section Power and static drop. The top's figures are
+Release 1.0 read 1.25% on both rails of the top and 0.16% and 0.14% in the
+tile (run both-14). The drops of the two levels add, within the 3% per rail
+of the specification, section Power and static drop. The top's figures are
 estimates, since they rest on 3 mW per SRAM, and they hold for this bump map
 only. A package whose bumps land elsewhere must be analysed again.
 
@@ -180,15 +189,15 @@ The chip's process and thermal monitor goes in a keep-out of 30 x 30 um
 that spans x = 171.516 to 201.516 um and y = 185.869 to 215.870 um. Its
 center lies 40% of the way from the block's center to its north edge (the
 floorplan, section Keep-out). The figures below were read from the routed
-DEF of run both-14. The top places no cell in it. Its cell rows stop
+DEF of run both-20. The top places no cell in it. Its cell rows stop
 1.092 um short of it on the west and east sides, 0.649 um below it and
 0.670 um above it, which is the halo of 1.08 um and 0.54 um rounded out to
 whole sites and rows. No wire or via of any net enters it on M1 to M5.
 
-Above M5 the block crosses it. On M6 and M7, 121 nets pass over it (113 wire
-segments on M6, 72 on M7 and 64 vias between them), and one of them is a net
-of the clock tree. Three supply straps of each rail cross it on each of M6,
-M7, M8 and M9, with their vias.
+Above M5 the block crosses it. On M6 and M7, 104 nets pass over it (99 wire
+segments on M6, 57 on M7 and 51 vias between them), and one of them is a net
+of the clock tree (121 nets in release 1.0). Three supply straps of each rail
+cross it on each of M6, M7, M8 and M9, with their vias.
 
 The top's LEF obstructs M6 to M9 over the whole die and leaves the keep-out
 open on every layer below M6, so the chip can place the monitor there. The
@@ -216,15 +225,27 @@ delays.
 The Liberty views give the insertion delay from the clock pin to the
 registers, here from the earliest to the latest register for a rising edge
 with a 20 ps transition at the pin. The views of both levels were written
-from the layouts of run both-14.
+from the layouts of run both-20; release 1.0's (run both-14) are in brackets.
 
-==========  ============  ===============  ===============  ===============
-level       clock         SS (ps)          TT (ps)          FF (ps)
-==========  ============  ===============  ===============  ===============
-cpr_top     ``clk``       350 to 409       266 to 308       216 to 251
-cpr_top     ``ring_clk``  129 to 139       99 to 107        80 to 87
-cpr_tile    ``clk``       152 to 183       114 to 137       93 to 111
-==========  ============  ===============  ===============  ===============
+==========  ============  =======================  =======================  =======================
+level       clock         SS (ps)                  TT (ps)                  FF (ps)
+==========  ============  =======================  =======================  =======================
+cpr_top     ``clk``       279 to 400 (350 to 409)  213 to 296 (266 to 308)  175 to 238 (216 to 251)
+cpr_top     ``ring_clk``  131 to 140 (129 to 139)  100 to 107 (99 to 107)   81 to 88 (80 to 87)
+cpr_tile    ``clk``       141 to 169 (152 to 183)  106 to 127 (114 to 137)  84 to 103 (93 to 111)
+==========  ============  =======================  =======================  =======================
+
+In release 1.1 the earliest ``clk`` figure of the top lies further from the
+rest than in 1.0. It is an SRAM's read clock: a session on the top's final
+layout at SS with the view's constraints, no derates and an ideal clock edge
+at the pin put the read clock of the SRAM of tile 6 at 274 ps and those of
+tiles 7, 4 and 1 at 282 to 287 ps, and the top's earliest flops (the
+feeder's second stage) at 294 ps. The layout's own report of the top, with
+derates, puts the top's own flops at 325.7 to 401.7 ps at SS and 196.2 to
+236.5 ps at FF, and the SRAMs' clock pins at 301.4 to 370.6 ps and 185.3 to
+221.9 ps, each midway between the early and the late arrival (run both-20).
+The SRAMs are inside the block, so the chip sees only the ports' budgets
+below.
 
 Port budgets
 ------------
@@ -236,28 +257,29 @@ constraints restate each budget from the clock at the block's pin. They add
 the mean arrival at SS to a maximum delay and the mean arrival at FF to a
 minimum delay, at inputs, and subtract them at outputs.
 
-For the layout of run both-14 the mean arrival of ``clk`` is 403.8 ps at SS
-and 241.4 ps at FF, and that of ``ring_clk`` 148.1 ps and 88.2 ps.
+For the layout of run both-20 the mean arrival of ``clk`` is 344.6 ps at SS
+and 210.6 ps at FF, and that of ``ring_clk`` 148.0 ps and 88.8 ps (in release
+1.0, 403.8 and 241.4 ps, and 148.1 and 88.2 ps).
 
 =================================  =====  ============  ======  ================  =====================
 ports                              mode   clock         dir     budget max / min  at the pin max / min
 =================================  =====  ============  ======  ================  =====================
-``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        759.8 / 241.4 ps
+``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        700.6 / 210.6 ps
 ``eq_data``
-``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        -3.8 / -241.4 ps
+``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        55.4 / -210.6 ps
 ``fec_slip``, ``fec_data``
-``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5148.1 / 88.2 ps
+``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5148.0 / 88.8 ps
 ``ring_in_data``
-``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4851.9 / -88.2 ps
+``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4852.0 / -88.8 ps
 ``ring_out_data``
-``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        603.8 / 241.4 ps
-``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -203.8 / -241.4 ps
-``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        348.1 / 88.2 ps
-``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        51.9 / -88.2 ps
-streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5403.8 / 241.4 ps
-streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4596.2 / -241.4 ps
-ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5148.1 / 88.2 ps
-ring ports, chain 34               shift  ``ring_clk``  out     5 / 0 ns          4851.9 / -88.2 ps
+``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        544.6 / 210.6 ps
+``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -144.6 / -210.6 ps
+``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        348.0 / 88.8 ps
+``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        52.0 / -88.8 ps
+streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5344.6 / 210.6 ps
+streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4655.4 / -210.6 ps
+ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5148.0 / 88.8 ps
+ring ports, chain 34               shift  ``ring_clk``  out     5 / 0 ns          4852.0 / -88.8 ps
 =================================  =====  ============  ======  ================  =====================
 
 The chains hold still in the functional mode, and their budgets there leave
@@ -316,10 +338,10 @@ chains             clock         flops each              through
 34                 ``ring_clk``  424                     the ring domain
 =================  ============  ======================  ==============================
 
-The lengths are those of the layouts of run both-14, 30,705 scan flops in
-all. Chain 33 sets the shift length of one load, at 1,805 cycles.
-The project's scan shift simulation passed through all 35 chains of the
-routed top in run both-14.
+The lengths are those of the layouts of run both-20, the same as in release
+1.0, 30,705 scan flops in all. Chain 33 sets the shift length of one load, at
+1,805 cycles. The project's scan shift simulation passed through all 35
+chains of the routed top in run both-20.
 
 Register ring
 -------------
@@ -357,8 +379,9 @@ its own equalizer stream. Each instance needs the following.
 - Its own 35 scan chains.
 - Its own bumps over its M9 straps, and its own monitor keep-out.
 
-Each instance draws about 187 mW at TT on the sustained workload (run
-both-14), an estimate for the reason given below.
+Each instance draws about 175 mW at TT on the sustained workload (174.8 mW
+in run both-20, 186.7 mW in release 1.0), an estimate for the reason given
+below.
 
 Estimates
 ---------
@@ -373,12 +396,12 @@ corner.
 ================================================  ==========================  =======
 figure                                            value                       run
 ================================================  ==========================  =======
-setup slack of the top, func at SS                +38.4 ps                    both-14
-hold slack of the top, both modes at FF           +8.9 ps                     both-14
-flat timing across both levels, setup and hold    +24.4 ps, +8.2 ps           both-14
-power on the sustained workload at TT             186.7 mW, 24 mW of it       both-14
+setup slack of the top, func at SS                +68.1 ps                    both-20
+hold slack of the top, both modes at FF           +9.3 ps                     both-20
+flat timing across both levels, setup and hold    +35.8 ps, +9.3 ps           both-20
+power on the sustained workload at TT             174.8 mW, 24 mW of it       both-20
                                                   charged to the SRAMs
-static drop of the top, VDD and VSS               1.25%, 1.25%                both-14
+static drop of the top, VDD and VSS               1.05%, 0.98%                both-20
 ================================================  ==========================  =======
 
 The kit ships no layout of its SRAM, so DRC and LVS did not look inside the

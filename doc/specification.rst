@@ -434,29 +434,36 @@ accepted 2 to 4). It moves the tile's size and leaves throughput unchanged.
 The hardened tile is instantiated with no parameter override.
 
 Synthesis trials of the tile at SS gave 21,428 cells at two test phases,
-26,415 at three and 31,969 at four. The flow's synthesis at three gives
-24,346 cells and the routed tile 26,879 (run tile-04), so three comes
-nearest the tile's planned 28,000 and the 240,000 cells placed in all, and
-``TEST_PHASES`` is 3.
+26,415 at three and 31,969 at four. The flow's synthesis at three gave
+24,346 cells and the routed tile 26,879 in release 1.0 (run tile-04), so
+three comes nearest the tile's planned 28,000 and the 240,000 cells placed in
+all, and ``TEST_PHASES`` is 3. Release 1.1 synthesizes the tile with
+switching power priced on the sustained workload, which gives 23,858 cells,
+and the routed tile holds 26,292 (run both-20).
 
-The top was planned at about 16,000 cells of its own. Synthesis gives 17,993,
-and the routed top holds 36,997 (run top-12), so the block places about
-252,000 cells with its eight tiles. The difference is buffering that the
-floorplan and the constraints call for, not logic:
+The top was planned at about 16,000 cells of its own. Synthesis gives 18,117,
+and the routed top of release 1.1 holds 27,326 (run both-20), so the block
+places 237,662 cells with its eight tiles. Release 1.0 held 36,997 of its own
+(run top-12), 252,029 in all; most of the difference was buffering against
+crosstalk on the nets over and into the tiles, which the 1.1 flow no longer
+inserts (run top-18). The rest of the difference to synthesis is buffering
+that the floorplan and the constraints call for, not logic. The table counts
+the cells of the final top of run both-20, with 1.0's in brackets:
 
-==============================  =======  ==================================================
-kind                            cells    cause
-==============================  =======  ==================================================
-logic from synthesis            18,557   the top's units, 948 of them rebuilt by the repairs
-tie cells                       515      512 hold the SRAMs' write masks high
-port buffers                    805      input and output buffers at the ports
-clock tree                      565      the tree of ``clk`` and ``ring_clk``, SRAM drivers
-repair buffers                  13,309   long wires: 5,419 on the feeds across a column,
-                                         3,767 on the sums and broadcast of the phase loop,
-                                         4,123 on the ring, settings, scan enable and output
-hold buffers                    3,246    2,468 behind ``eq_data`` and the tiles' ``out_data``,
-                                         518 on scan inputs, 225 on SRAM inputs, 35 others
-==============================  =======  ==================================================
+==============================  ================  ==================================================
+kind                            cells (1.0)       cause
+==============================  ================  ==================================================
+logic from synthesis            18,428 (18,557)   the top's units, 715 of them rebuilt by the repairs
+tie cells                       515 (515)         512 hold the SRAMs' write masks high
+port buffers                    1,108 (805)       input and output buffers at the ports
+clock tree                      481 (565)         the tree of ``clk`` and ``ring_clk``, SRAM drivers
+repair buffers                  2,798 (13,309)    long wires: 1,023 on the feeds across a column,
+                                                  908 on the sums and broadcast of the phase loop,
+                                                  867 on the ring, settings, scan enable and the rest
+hold buffers                    3,996 (3,246)     2,353 behind ``eq_data`` and the tiles'
+                                                  ``out_data``, 587 on scan inputs, 495 on SRAM
+                                                  inputs, 561 others
+==============================  ================  ==================================================
 
 The long-wire buffers follow from the star at the center and the two
 512-bit streams that cross the columns. The hold buffers behind ``eq_data``

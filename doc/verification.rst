@@ -232,6 +232,25 @@ compared against the clock period alone. The clock pin's own arcs, the
 output slews and the pin capacitances are not compared. The LEF's size and
 every pin shape must equal the final DEF's, to the database unit.
 
+Power by group
+--------------
+
+``make power-groups-tile`` and ``make power-groups-top`` are reports, not
+part of ``make signoff-checks``. Each reads the level's final layout and
+extraction at TT with the switching activity of the level's sign-off run,
+and splits the power of the level's own cells into the clock tree, the
+registers' clock pins, the registers' other internal power, combinational
+cells and leakage, with the tiles (at the top, from the tile's own report)
+and the SRAMs apart. The registers' clock-pin share is the flops' internal
+power in a second pass with their data pins held steady. The report fails
+where the groups and the macros miss the layout tool's total by more than
+0.5%, where a register's clock-pin share comes out negative, or where more
+than 1% of the pins carry no annotated activity. It lists its groups beside
+the sign-off report's clock, sequential and combinational power, and the
+block total beside the sign-off's, without judging the difference. Its
+figures describe the layout; the sign-off's own power figure is the one that
+counts.
+
 Tests of the checks
 -------------------
 
@@ -251,6 +270,8 @@ power               a missing SRAM, an SRAM with the kit's internal power or lea
                     parts, an unreadable row
 views               a model arc 6.1 ps off the timing, a missing hold arc, a moved LEF pin, a
                     missing SPEF
+power groups        a cell missing from the per-cell table, a register whose clock-pin share
+                    exceeds its internal power, activity missing on more than 1% of the pins
 ==================  ==========================================================================
 
 The flat cases link two copies of a block of two flops under a small top,
@@ -262,24 +283,24 @@ Results
 =============================  ========================================================  ==================
 check                          figure                                                    run
 =============================  ========================================================  ==================
-scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      both-14
+scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      both-20
                                as expected
-scan shift, top                35 chains, 30,705 flops, lengths 424 to 1,805, every      both-14
+scan shift, top                35 chains, 30,705 flops, lengths 424 to 1,805, every      both-20
                                bit as expected
-reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-14
+reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-20
                                8 ring bytes
-reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      both-14
-Vt mix, tile                   SLVT 4,507 of 26,879 cells (16.8%)                        both-14
-Vt mix, top                    SLVT 3,662 of 36,997 cells (9.9%)                         both-14
-clock skew                     clk at SS: 404 ps latency, 44.9 ps skew over 30,281       both-14
-                               flops, port registers within 19.1 of 44.4 ps
-flat timing                    setup +24.4 ps (func, SS), hold +8.2 ps (func, FF)        both-14
-power per SRAM and tile        each SRAM 3.000 mW of its own, charged 3.028 to 3.046     both-14
-                               mW with its output nets; each tile 18.56 mW, total
-                               186.68 mW equal to the sum
-views, tile                    worst arc 1.25 ps from the tile's timing (FF), LEF        both-14
-                               equal to the DEF
-views, top                     worst arc 1.89 ps from the top's timing, LEF equal to     both-14
+reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      both-20
+Vt mix, tile                   SLVT 2,994 of 26,292 cells (11.4%)                        both-20
+Vt mix, top                    SLVT 2,276 of 27,326 cells (8.3%)                         both-20
+clock skew                     clk at SS: 350 ps latency, 74.3 ps skew over 30,281       both-20
+                               flops, port registers within 15.1 of 44.4 ps
+flat timing                    setup +35.8 ps (func, SS), hold +9.3 ps (func, FF)        both-20
+power per SRAM and tile        each SRAM 3.000 mW of its own, charged 3.028 to 3.049     both-20
+                               mW with its output nets; each tile 17.22 mW, total
+                               174.78 mW equal to the sum
+views, tile                    worst arc 1.48 ps from the tile's timing, LEF equal to    both-20
+                               the DEF
+views, top                     worst arc 1.89 ps from the top's timing, LEF equal to     both-20
                                the DEF
 =============================  ========================================================  ==================
 
