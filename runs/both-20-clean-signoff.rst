@@ -51,3 +51,6 @@ The release bars (``--release``) and the DRC runs with three further seeds
 were started on this build and stopped unfinished when the session ran out,
 so release 1.1 is not yet made. The integration notes still give the figures
 of both-14.
+
+Both were done afterwards on this build, in run both-21, which made release
+1.1.

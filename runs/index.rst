@@ -270,3 +270,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,896 / 3,614
      - ``both-20-clean-signoff.rst``
+   * - both-21
+     - cpr_tile, cpr_top
+     - release bars on the build of both-20, PASS (release 1.1); DRC on three further seeds
+     - +31.5 / +68.1
+     - 0 / 0
+     - +9.6 / +9.3
+     - 0 / 0
+     - 0 / 0
+     - 3,896 / 3,614
+     - ``both-21-release.rst``
