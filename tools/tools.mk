@@ -42,6 +42,9 @@ layout_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew
 # stage hook that turns off the repairs against crosstalk (see the hook)
 LAYOUT_NOISE_HOOK := $(abspath $(TOOLS_DIR)/noise_cures_off.tcl)
 
+# procedure that brings a routed layout to a patched netlist (ECO, see the hook)
+ECO_NETLIST_HOOK := $(abspath $(TOOLS_DIR)/eco_netlist.tcl)
+
 # overflow and fullest area of a global route, from its stage log: $(call route_congestion,LOG)
 route_congestion = grep -h -E 'GRT-9011|GRT-9038.*Overflow:' $(1) | tail -2
 
