@@ -12,6 +12,7 @@ all: final-tile final-top handoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/top/top.mk
+include flow/eco/eco.mk
 include flow/checks.mk
 
 # reference model and generated test cases

@@ -1,0 +1,126 @@
+# release 1.2 ECO of the routed top: the patches in eco/ applied to a copy of the sources,
+# the patched top synthesized, and a scripted round on the base top's routed database.
+# Needs tools/tools.mk, flow/flow.mk and flow/top/top.mk.
+
+ECO_BUILD ?= build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/eco
+ECO_NETLIST := $(ECO_BUILD)/synth/cpr_top.v
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_LEFS := $(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef
+ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+ECO_FLOW := $(CURDIR)/flow/eco
+# setup slack that repairs of the new logic aim at, in ps
+ECO_SETUP_MARGIN := 10
+
+.PHONY: eco-src synth-eco final-eco
+
+# the sources of release 1.2: a copy of the released ones with the patches applied
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) $(ECO_FLOW)/eco.mk
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/applied
+
+synth-eco: $(ECO_NETLIST)
+
+$(ECO_NETLIST): SYNTH_TOP = cpr_top
+$(ECO_NETLIST): SYNTH_OUT = $(ECO_BUILD)/synth
+$(ECO_NETLIST): SYNTH_SOURCES = $(ECO_RTL)
+$(ECO_NETLIST): SYNTH_SDC = $(TOP_SDC)
+$(ECO_NETLIST): SYNTH_LIBS = $(SS_LIBS) $(TOP_SRAM_VIEW) $(TILE_SS_LIB)
+$(ECO_NETLIST): SYNTH_BLACKBOXES = cpr_tile
+$(ECO_NETLIST): FLOW_THREADS = $(TOP_THREADS)
+$(ECO_NETLIST): $(ECO_SRC)/applied $(TOP_SDC) $(TOP_SRAM_VIEW) $(TILE_SS_LIB) tools/synth.tcl
+	$(SYNTHESIZE)
+
+# registers' masters and chain order of the base top
+$(ECO_BUILD)/base/masters.txt: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_BUILD)/base/masters.txt: $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/base_masters.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DB=$< ECO_BASE_MASTERS=$@ $(LAYOUT) $(ECO_FLOW)/base_masters.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+$(ECO_BUILD)/base/chains.txt: $(TOP_BUILD)/scan_chains.json $(ECO_FLOW)/chain_table.py
+	mkdir -p $(dir $@)
+	python3 $(ECO_FLOW)/chain_table.py --chains $< --out $@
+
+# the patched netlist with the base's scan flops and chains
+$(ECO_BUILD)/target.v: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_BUILD)/target.v: $(ECO_NETLIST) $(ECO_BUILD)/base/masters.txt $(ECO_BUILD)/base/chains.txt \
+  $(ECO_FLOW)/target.tcl
+	LAYOUT_LIBS='$(TOP_SS_LIBS)' LAYOUT_LEFS='$(ECO_LEFS)' ECO_SYNTH_NETLIST=$(ECO_NETLIST) \
+	  ECO_BASE_MASTERS=$(ECO_BUILD)/base/masters.txt ECO_BASE_CHAINS=$(ECO_BUILD)/base/chains.txt \
+	  ECO_TARGET_NETLIST=$@ $(LAYOUT) $(ECO_FLOW)/target.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep FLW-0930 $@.log | cut -c1-200
+
+# the ECO round on the routed base
+$(ECO_RESULTS)/6_1_fill.odb: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(ECO_BUILD)/base/chains.txt \
+  $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/stitch_new.tcl $(ECO_NETLIST_HOOK)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	ECO_FLOW=$(ECO_FLOW) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_TARGET_NETLIST=$(abspath $(ECO_BUILD)/target.v) \
+	  ECO_BASE_CHAINS=$(abspath $(ECO_BUILD)/base/chains.txt) ECO_CHAIN_FILE=$(abspath $(ECO_BUILD)/scan_chains.json) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
+	  $(TIMED) $(ECO_BUILD)/eco.log.time $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+	test -f $@
+
+$(ECO_BUILD)/scan_chains.json: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_final.odb: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/top/final_rc.tcl
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS)
+	$(ECO_ORFS) do-gds
+
+# final database, DEF and GDS of the ECO top, and its timing at both corners
+final-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_timing.txt
+
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_BUILD)/final.gds: $(ECO_RESULTS)/6_final.gds
+	cp $< $@
+
+$(ECO_BUILD)/final_timing.txt: TIMING_DB = $(ECO_RESULTS)/6_final.odb
+$(ECO_BUILD)/final_timing.txt: TIMING_PARASITICS = extraction
+$(ECO_BUILD)/final_timing.txt: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_BUILD)/final_timing.txt: $(ECO_RESULTS)/6_final.odb $(TIMING_REPORT)
+	@rm -f $@ $@.tmp
+	@for corner in ss ff; do \
+	  LAYOUT_DB=$(TIMING_DB) LAYOUT_SDC=$(TOP_SDC) LAYOUT_PROPAGATED=1 \
+	    LAYOUT_PARASITICS=$(TIMING_PARASITICS) \
+	    LAYOUT_LIBS="$$(if [ $$corner = ss ]; then echo '$(TOP_SS_LIBS)'; else echo '$(TOP_FF_LIBS)'; fi)" \
+	    REPORT_FILE=$@.$$corner $(TIMED) $@.$$corner.log $(LAYOUT) $(TIMING_REPORT) \
+	    > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; exit 1; }; \
+	  sed "s/^/$$corner /" $@.$$corner | head -6 >> $@.tmp; \
+	done
+	cat $@.tmp
+	mv $@.tmp $@
+
+# the frozen check's exceptions, from the ECO round's record; the committed table must be the
+# one that the build gives
+ECO_FROZEN := signoff/cpr_top_eco.frozen.toml
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FLOW)/frozen_table.py
+	python3 $(ECO_FLOW)/frozen_table.py --changes $(ECO_BUILD)/changes.txt --start $(TOP_BUILD)/final.def \
+	  --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FLOW)/frozen_table.py
+	python3 $(ECO_FLOW)/frozen_table.py --changes $(ECO_BUILD)/changes.txt --start $(TOP_BUILD)/final.def \
+	  --out $(ECO_BUILD)/frozen.toml
+	diff -q $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml

@@ -1,0 +1,124 @@
+# The patched netlist is brought to the base layout's scan structure: every register that the
+# base holds gets its base master and its place in the base chains, and each new register
+# becomes a scan flop whose SI waits on a tie cell until it is stitched by location.
+foreach lib $::env(LAYOUT_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(ECO_SYNTH_NETLIST)
+link_design cpr_top
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set enable_net [[$block findBTerm scan_en] getNet]
+
+# base masters of the registers
+set base_master {}
+set masters [open $::env(ECO_BASE_MASTERS)]
+while {[gets $masters line] >= 0} {
+  dict set base_master [lindex $line 0] [lindex $line 1]
+}
+close $masters
+
+# every DFFHQN becomes a scan flop; new ones take the scan twin of their own drive
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set tie [odb::dbInst_create $block $tie_master eco_scan_tie]
+set tie_net [odb::dbNet_create $block eco_scan_tie_low]
+odb::dbITerm_connect [$tie findITerm L] $tie_net
+set new_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set plain [string map {\\ ""} $name]
+  if {[dict exists $base_master $plain]} {
+    set twin [$db findMaster [dict get $base_master $plain]]
+  } else {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    lappend new_flops $plain
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isSpecial]} {
+      lappend nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $nets {
+    odb::dbITerm_connect [$scan findITerm $pin] $net
+  }
+  odb::dbITerm_connect [$scan findITerm SE] $enable_net
+  odb::dbITerm_connect [$scan findITerm SI] $tie_net
+}
+utl::info FLW 930 "[llength $new_flops] new registers: [join $new_flops { }]"
+
+# base chains: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
+proc finish_chain {block by_name in_port out_port flops} {
+  set in_net [[$block findBTerm $in_port] getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block $in_port]
+    [$block findBTerm $in_port] connect $in_net
+  }
+  set previous $in_net
+  foreach name $flops {
+    if {![dict exists $by_name $name]} {
+      utl::error FLW 931 "chain register $name is not in the patched netlist"
+    }
+    set flop [dict get $by_name $name]
+    odb::dbITerm_connect [$flop findITerm SI] $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set out_bterm [$block findBTerm $out_port]
+  set old [$out_bterm getNet]
+  $out_bterm disconnect
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $out_bterm connect $previous
+}
+
+set by_name {}
+foreach inst [$block getInsts] {
+  dict set by_name [string map {\\ ""} [$inst getName]] $inst
+}
+set chains [open $::env(ECO_BASE_CHAINS)]
+set current {}
+while {[gets $chains line] >= 0} {
+  if {[lindex $line 0] eq "chain"} {
+    if {$current ne ""} {
+      finish_chain $block $by_name {*}$current
+    }
+    set current [list [lindex $line 2] [lindex $line 3] {}]
+  } else {
+    lset current 2 end+1 [lindex $line 1]
+  }
+}
+finish_chain $block $by_name {*}$current
+close $chains
+
+# Synthesis numbers its gates afresh, so a number can name another gate in the base layout.
+# The patched gates take names of their own; registers and instances of the RTL keep theirs.
+foreach inst [$block getInsts] {
+  if {[regexp {^_[0-9]+_$} [$inst getName]]} {
+    $inst rename "eco[$inst getName]"
+  }
+}
+
+write_verilog $::env(ECO_TARGET_NETLIST)
