@@ -45,6 +45,10 @@ LAYOUT_NOISE_HOOK := $(abspath $(TOOLS_DIR)/noise_cures_off.tcl)
 # procedure that brings a routed layout to a patched netlist (ECO, see the hook)
 ECO_NETLIST_HOOK := $(abspath $(TOOLS_DIR)/eco_netlist.tcl)
 
+# timing states of the crosstalk analysis: plain, and the coupling model without and with
+# crosstalk (see the hook)
+LAYOUT_CROSSTALK_HOOK := $(abspath $(TOOLS_DIR)/crosstalk_hook.tcl)
+
 # overflow and fullest area of a global route, from its stage log: $(call route_congestion,LOG)
 route_congestion = grep -h -E 'GRT-9011|GRT-9038.*Overflow:' $(1) | tail -2
 
