@@ -383,6 +383,37 @@ Each instance draws about 175 mW at TT on the sustained workload (174.8 mW
 in run both-20, 186.7 mW in release 1.0), an estimate for the reason given
 below.
 
+Crosstalk
+---------
+
+Neither sign-off nor the chip's other views count crosstalk, and release 1.1
+builds the top without the layout tool's repairs against it. The delay that
+switching neighbours add was timed on both final layouts under the layout
+tool's coupling model, in the functional mode with setup at SS and hold at FF
+(run top-22). These are the tool's forecasts, not sign-off figures:
+
+=========  =====================  =====================
+level      setup at SS (ps),      hold at FF (ps),
+           without / with         without / with
+=========  =====================  =====================
+cpr_tile   +27.5 / -22.6          +9.7 / -0.2
+cpr_top    +59.5 / -79.2          +9.3 / -20.6
+=========  =====================  =====================
+
+The largest additions are on long wires from weak drivers: the feeder's
+wires to the first-stage registers, the delay buffer's capture wires and the
+star between the hub and the tiles (up to +99 ps on a star net of the top).
+The model leaves the clock arrivals unchanged.
+
+Not analysed:
+
+- glitches on nets that hold their value, such as ``scan_en``, the resets
+  between their edges and the configuration copies;
+- noise at the SRAMs' and the tiles' inputs beyond its effect on delay;
+- the shift mode, the TT corner and hold at SS;
+- coupling between the tiles' wires below M6 and the top's wires over them,
+  since each level's extraction sees the other only as a block.
+
 Estimates
 ---------
 

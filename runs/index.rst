@@ -280,3 +280,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,896 / 3,614
      - ``both-21-release.rst``
+   * - top-22
+     - cpr_tile, cpr_top
+     - analysis of the layouts of both-20 under the layout tool's coupling model (report only); trials of repairs on copies
+     - -22.6 / -79.2 (coupled; +27.5 / +59.5 without)
+     - -395 / -2,205 (coupled)
+     - -0.2 / -20.6 (coupled, FF; +9.7 / +9.3 without)
+     - 0 / 0
+     - 0 / 0
+     - 3,896 / 3,614
+     - ``top-22-crosstalk.rst``

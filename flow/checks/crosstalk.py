@@ -1,0 +1,162 @@
+"""Summary of a crosstalk session pair (setup at SS, hold at FF) of one level."""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+CLASSES = ("clock", "reset", "scan_en", "star")
+
+
+class Failure(Exception):
+    pass
+
+
+def number(text, where):
+    if text == "none":
+        return None
+    try:
+        value = float(text)
+    except ValueError as error:
+        raise Failure(f"unparsed value {text!r} in {where}") from error
+    if not math.isfinite(value):
+        raise Failure(f"value {text!r} in {where}")
+    return value
+
+
+def read_summary(prefix):
+    path = Path(f"{prefix}.summary")
+    if not path.is_file():
+        raise Failure(f"missing {path}")
+    figures = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise Failure(f"unparsed line {line!r} in {path}")
+        figures[fields[0]] = number(fields[1], path)
+    for key in ("wire_ff", "coupled_ff", "plain_wns", "quiet_wns", "coupled_wns"):
+        if figures.get(key) is None:
+            raise Failure(f"no {key} in {path}")
+    return figures
+
+
+def read_table(path, width):
+    if not path.is_file():
+        raise Failure(f"missing {path}")
+    rows = []
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != width:
+            raise Failure(f"unparsed line {line!r} in {path}")
+        rows.append(fields)
+    if not rows:
+        raise Failure(f"{path} is empty")
+    return rows
+
+
+def read_side(prefix, side):
+    summary = read_summary(prefix)
+    ends = read_table(Path(f"{prefix}.ends.tsv"), 4)
+    gaps = []
+    for pin, plain, quiet, _coupled in ends:
+        plain = number(plain, pin)
+        quiet = number(quiet, pin)
+        if plain is None or quiet is None:
+            raise Failure(f"endpoint {pin} is timed with coupling only ({prefix})")
+        gaps.append(abs(quiet - plain))
+    nets = []
+    for name, group, _plain, quiet, coupled in read_table(Path(f"{prefix}.nets.tsv"), 5):
+        quiet = number(quiet, name)
+        coupled = number(coupled, name)
+        delta = None if quiet is None or coupled is None else coupled - quiet
+        nets.append((name, group, quiet, coupled, delta))
+    paths = Path(f"{prefix}.paths.txt")
+    if not paths.is_file() or "slack" not in paths.read_text():
+        raise Failure(f"no paths in {paths}")
+    return {"side": side, "summary": summary, "endpoints": len(ends), "gap": max(gaps), "nets": nets}
+
+
+def signed(value):
+    return "none" if value is None else f"{value:+.1f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--label", required=True)
+    parser.add_argument("--setup", required=True, help="prefix of the SS session")
+    parser.add_argument("--hold", required=True, help="prefix of the FF session")
+    parser.add_argument("--setup-floor", type=float, required=True)
+    parser.add_argument("--hold-floor", type=float, required=True)
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="ps that quiet timing may differ from plain timing at an endpoint")
+    parser.add_argument("--worst", type=int, default=20)
+    args = parser.parse_args()
+
+    try:
+        sides = [read_side(args.setup, "setup"), read_side(args.hold, "hold")]
+        for data, corner in zip(sides, ("SS", "FF")):
+            figures = data["summary"]
+            if figures["coupled_ff"] <= 0:
+                raise Failure(f"the parasitics at {corner} hold no couplings")
+            if data["gap"] > args.tolerance:
+                raise Failure(f"quiet timing at {corner} differs from plain timing by {data['gap']:.2f} ps "
+                              f"at an endpoint, over {args.tolerance} ps")
+    except Failure as error:
+        print(f"FAIL {args.label}: {error}")
+        return 1
+
+    print(f"{args.label}: coupling model of the layout tool, fitted terms off, on the routed database")
+    print()
+    print("corner  check  plain      quiet      coupled    crosstalk  floor   endpoints  quiet vs plain  coupled/wire fF")
+    below = []
+    floors = {"setup": args.setup_floor, "hold": args.hold_floor}
+    for data, corner in zip(sides, ("SS", "FF")):
+        figures = data["summary"]
+        side = data["side"]
+        loss = figures["coupled_wns"] - figures["quiet_wns"]
+        print(f"{corner:6}  {side:5}  {signed(figures['plain_wns']):9}  {signed(figures['quiet_wns']):9}  "
+              f"{signed(figures['coupled_wns']):9}  {signed(loss):9}  {signed(floors[side]):6}  "
+              f"{data['endpoints']:9}  {data['gap']:.2f} ps{'':7}  "
+              f"{figures['coupled_ff']:.0f}/{figures['wire_ff']:.0f}")
+        if figures["coupled_wns"] < floors[side]:
+            below.append(f"{side} {signed(figures['coupled_wns'])} ps at {corner}")
+
+    for data, corner in zip(sides, ("SS", "FF")):
+        worse = 1 if data["side"] == "setup" else -1
+        timed = [net for net in data["nets"] if net[4] is not None]
+        timed.sort(key=lambda net: -worse * net[4])
+        print()
+        print(f"{args.worst} worst nets by delta at {corner} ({data['side']}), stage delay in ps")
+        print(f"  {'net':44} {'class':8} {'quiet':>8} {'coupled':>8} {'delta':>7}")
+        for name, group, quiet, coupled, delta in timed[:args.worst]:
+            print(f"  {name:44} {group:8} {quiet:8.1f} {coupled:8.1f} {delta:+7.1f}")
+
+    print()
+    print("net class  nets   worst delta SS (net)                        worst delta FF (net)")
+    for group in CLASSES:
+        cells = []
+        count = 0
+        for data in sides:
+            worse = 1 if data["side"] == "setup" else -1
+            members = [net for net in data["nets"] if net[1] == group]
+            count = max(count, len(members))
+            timed = [net for net in members if net[4] is not None]
+            if not members:
+                cells.append("no such nets")
+            elif not timed:
+                cells.append("not timed (constant or on no timed path)")
+            else:
+                worst = max(timed, key=lambda net: worse * net[4])
+                cells.append(f"{worst[4]:+.1f} ({worst[0]})")
+        print(f"{group:9}  {count:5}  {cells[0]:42}  {cells[1]}")
+
+    print()
+    if below:
+        print(f"BELOW FLOOR {args.label}: {', '.join(below)} under coupling; reported only, because the "
+              "project's sign-off times without coupling")
+    print(f"PASS {args.label}: analysis complete (report only, not a sign-off figure)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
