@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all cases model-test floorplan-check-test bench early check signoff clean
 
-all: final-tile final-top handoff
+all: final-tile final-top final-eco handoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -23,9 +23,12 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # testbenches on the RTL with their coverage and mutants
-bench:
+# (the release 1.2 top's bench, a patched copy of the 1.1 bench, runs on the patched RTL)
+bench: eco-src
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_tile
 	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_top
+	$(SIGNOFF) run signoff/cpr_top_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-ci/cpr_top_eco
 
 # constraints and taps of both levels before routing; the top is placed on the routed
 # tile's views
@@ -37,11 +40,15 @@ check: model-test floorplan-check-test checks-test bench ci-flow-tile early
 floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
-# every level to GDS, the whole sign-off of each, then the project's own checks
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
-signoff: final-tile final-top handoff image-tile image-top
+# every level to GDS, the ECO of the top on the base top's routed database, the whole
+# sign-off of the tile, the base top and the released (ECO) top, then the project's own checks
+# on the released top (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release
+# applies the release bars)
+signoff: final-tile final-top final-eco handoff image-tile image-top image-eco
+	$(MAKE) eco-frozen-check
 	$(SIGNOFF) run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/cpr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks
 
 clean:

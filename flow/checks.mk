@@ -9,12 +9,16 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODEL := models/fakeregfile_128x64.sv
 SIGNOFF_OUT := build/signoff
 
-# final netlists of both levels
+# final netlists of both levels; the released top is the ECO's layout of the base top, with
+# its patched RTL and testbench
 CHECK_TILE_NETLIST := $(TILE_VIEWS)/cpr_tile.v
 CHECK_TILE_CHAINS := $(TILE_BUILD)/scan_chains.json
-CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-CHECK_TOP_DEF := $(TOP_BUILD)/final.def
-CHECK_TOP_CHAINS := $(TOP_BUILD)/scan_chains.json
+CHECK_TOP_NETLIST ?= $(ECO_RESULTS)/6_final.v
+CHECK_TOP_DEF := $(ECO_BUILD)/final.def
+CHECK_TOP_CHAINS := $(ECO_BUILD)/scan_chains.json
+CHECK_TOP_DESIGN := designs/cpr_top_eco.json
+CHECK_TOP_RESET_BENCH := $(ECO_SRC)/tb/cpr_top_reset_tb.sv
+CHECK_TOP_SIGNOFF := cpr_top_eco
 
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
@@ -49,8 +53,8 @@ check-scan-top:
 RESET_ARGS = --kit $(CELL_MODEL_DIR) --simulator "$(SIMULATE_RUN)"
 
 check-reset-top-rtl:
-	@$(PYTHON) $(CHECKS_DIR)/reset_x.py --label "reset cpr_top RTL" --design designs/cpr_top.json \
-	  --source $(SRAM_MODEL) --bench tb/cpr_top_reset_tb.sv --top cpr_top_reset_tb $(RESET_ARGS) \
+	@$(PYTHON) $(CHECKS_DIR)/reset_x.py --label "reset cpr_top RTL" --design $(CHECK_TOP_DESIGN) \
+	  --source $(SRAM_MODEL) --bench $(CHECK_TOP_RESET_BENCH) --top cpr_top_reset_tb $(RESET_ARGS) \
 	  --work $(CHECKS_BUILD)/reset_top_rtl
 
 check-reset-tile-rtl:
@@ -65,7 +69,7 @@ check-reset-tile-netlist:
 check-reset-top-netlist:
 	@$(PYTHON) $(CHECKS_DIR)/reset_x.py --label "reset cpr_top netlist" --package rtl/cpr_pkg.sv \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) --source $(SRAM_MODEL) \
-	  --bench tb/cpr_top_reset_tb.sv --top cpr_top_reset_tb $(RESET_ARGS) --work $(CHECKS_BUILD)/reset_top_netlist
+	  --bench $(CHECK_TOP_RESET_BENCH) --top cpr_top_reset_tb $(RESET_ARGS) --work $(CHECKS_BUILD)/reset_top_netlist
 
 # Vt mix of each level
 check-vt-tile:
@@ -77,7 +81,7 @@ check-vt-top:
 	  --macro cpr_tile --macro fakeregfile_128x64 --max-pct $(SLVT_MAX_PCT)
 
 # both levels linked flat, from the netlists and parasitics of their sign-off runs
-FLAT_ARGS = --layout "$(LAYOUT)" --top cpr_top --level $(SIGNOFF_OUT)/cpr_top --block $(SIGNOFF_OUT)/cpr_tile \
+FLAT_ARGS = --layout "$(LAYOUT)" --top cpr_top --level $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF) --block $(SIGNOFF_OUT)/cpr_tile \
   --blocks 8 --ss-libs $(SS_LIBS) $(TOP_SRAM_VIEW) --ff-libs $(FF_LIBS) $(TOP_SRAM_VIEW)
 
 check-clock-skew:
@@ -92,8 +96,9 @@ check-flat-timing:
 # power of each SRAM and tile in the top's sign-off run
 check-sram-power:
 	@$(PYTHON) $(CHECKS_DIR)/sram_power.py --label "power per SRAM and tile" \
-	  --instances $(SIGNOFF_OUT)/cpr_top/power/instances.tsv --report $(SIGNOFF_OUT)/cpr_top/report.json \
-	  --block-report $(SIGNOFF_OUT)/cpr_tile/report.json --config signoff/cpr_top.toml
+	  --instances $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/power/instances.tsv \
+	  --report $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/report.json \
+	  --block-report $(SIGNOFF_OUT)/cpr_tile/report.json --config signoff/$(CHECK_TOP_SIGNOFF).toml
 
 # hand-off views of each level against its flat timing at every corner and its final DEF
 VIEW_ARGS = --layout "$(LAYOUT)" --slew 20 --load 10 --tolerance 5
@@ -125,16 +130,16 @@ POWER_TILE_REPORT ?= $(SIGNOFF_OUT)/cpr_tile/report.json
 POWER_TILE_OUT ?= $(CHECKS_BUILD)/power_groups_tile
 POWER_TILE_SDC := $(TILE_SDC)
 POWER_TILE_DESIGN := cpr_tile
-POWER_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-POWER_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+POWER_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
+POWER_TOP_SPEF ?= $(ECO_RESULTS)/6_final.spef
 POWER_TOP_LIBS ?= $(TT_LIBS) $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)
-POWER_TOP_ACTIVITY ?= $(SIGNOFF_OUT)/cpr_top/activity/activity.tcl
-POWER_TOP_REPORT ?= $(SIGNOFF_OUT)/cpr_top/report.json
+POWER_TOP_ACTIVITY ?= $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/activity/activity.tcl
+POWER_TOP_REPORT ?= $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/report.json
 POWER_TOP_OUT ?= $(CHECKS_BUILD)/power_groups_top
 POWER_TOP_SDC := $(TOP_SDC)
 POWER_TOP_DESIGN := cpr_top
 # The tiles count with the tile's own groups, as sign-off counts them with the tile's own run.
-POWER_TOP_MACROS = --block cpr_tile=$(POWER_TILE_OUT)/groups.json --config signoff/cpr_top.toml
+POWER_TOP_MACROS = --block cpr_tile=$(POWER_TILE_OUT)/groups.json --config signoff/$(CHECK_TOP_SIGNOFF).toml
 
 .PHONY: power-groups-tile power-groups-top
 
@@ -155,3 +160,51 @@ power-groups-tile power-groups-top:
 	  --signoff-report $(POWER_$(POWER_LEVEL)_REPORT) --json $(POWER_$(POWER_LEVEL)_OUT)/groups.json \
 	  $(POWER_$(POWER_LEVEL)_MACROS) > $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; \
 	  status=$$?; cat $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; exit $$status
+
+# crosstalk on the routed database of each level, by the layout tool's coupling model, setup at
+# SS and hold at FF; the floors are printed against, not judged, since sign-off times without
+# coupling
+CROSSTALK_SESSION := $(CHECKS_DIR)/crosstalk.tcl
+CROSSTALK_READER := $(CHECKS_DIR)/crosstalk.py
+CROSSTALK_ARGS = --setup-floor 10 --hold-floor 5 --tolerance 0.5
+CROSSTALK_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
+CROSSTALK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+CROSSTALK_TILE_SDC := constraints/cpr_tile.func.sdc
+CROSSTALK_TILE_SS_LIBS = $(SS_LIBS)
+CROSSTALK_TILE_FF_LIBS = $(FF_LIBS)
+CROSSTALK_TILE_OUT ?= $(CHECKS_BUILD)/crosstalk_tile
+CROSSTALK_TILE_DESIGN := cpr_tile
+CROSSTALK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+CROSSTALK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CROSSTALK_TOP_SDC := constraints/cpr_top.func.sdc
+CROSSTALK_TOP_SS_LIBS = $(TOP_SS_LIBS)
+CROSSTALK_TOP_FF_LIBS = $(TOP_FF_LIBS)
+CROSSTALK_TOP_OUT ?= $(CHECKS_BUILD)/crosstalk_top
+CROSSTALK_TOP_DESIGN := cpr_top
+
+.PHONY: crosstalk crosstalk-tile crosstalk-top
+
+crosstalk: crosstalk-tile crosstalk-top
+
+crosstalk-tile: CROSSTALK_LEVEL = TILE
+crosstalk-top: CROSSTALK_LEVEL = TOP
+
+crosstalk-tile crosstalk-top:
+	@rm -rf $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)
+	@mkdir -p $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)
+	@for corner in ss ff; do \
+	  if [ $$corner = ss ]; then side=max; libs='$(CROSSTALK_$(CROSSTALK_LEVEL)_SS_LIBS)'; \
+	  else side=min; libs='$(CROSSTALK_$(CROSSTALK_LEVEL)_FF_LIBS)'; fi; \
+	  LAYOUT_DB=$(CROSSTALK_$(CROSSTALK_LEVEL)_DB) LAYOUT_SPEF=$(CROSSTALK_$(CROSSTALK_LEVEL)_SPEF) \
+	    LAYOUT_SDC=$(CROSSTALK_$(CROSSTALK_LEVEL)_SDC) LAYOUT_LIBS="$$libs" \
+	    CROSSTALK_HOOK=$(LAYOUT_CROSSTALK_HOOK) CROSSTALK_SIDE=$$side \
+	    CROSSTALK_PREFIX=$(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/$$corner \
+	    $(TIMED) $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/$$corner.log $(LAYOUT) $(CROSSTALK_SESSION) \
+	    > $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/$$corner.log 2>&1 \
+	    || { tail -20 $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/$$corner.log; \
+	    echo "FAIL crosstalk $(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN): the layout session at $$corner failed"; exit 1; }; \
+	done
+	@$(PYTHON) $(CROSSTALK_READER) --label "crosstalk $(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN)" $(CROSSTALK_ARGS) \
+	  --setup $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ss --hold $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ff \
+	  > $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; \
+	  status=$$?; cat $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; exit $$status

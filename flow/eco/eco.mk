@@ -2,10 +2,8 @@
 # the patched top synthesized, and a scripted round on the base top's routed database.
 # Needs tools/tools.mk, flow/flow.mk and flow/top/top.mk.
 
-ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/eco
 ECO_NETLIST := $(ECO_BUILD)/synth/cpr_top.v
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_LEFS := $(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef
@@ -14,7 +12,7 @@ ECO_FLOW := $(CURDIR)/flow/eco
 # setup slack that repairs of the new logic aim at, in ps
 ECO_SETUP_MARGIN := 10
 
-.PHONY: eco-src synth-eco final-eco
+.PHONY: eco-src synth-eco final-eco image-eco
 
 # the sources of release 1.2: a copy of the released ones with the patches applied
 eco-src: $(ECO_SRC)/applied
@@ -124,3 +122,13 @@ eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FLOW)/frozen_table.py
 	python3 $(ECO_FLOW)/frozen_table.py --changes $(ECO_BUILD)/changes.txt --start $(TOP_BUILD)/final.def \
 	  --out $(ECO_BUILD)/frozen.toml
 	diff -q $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml
+
+# picture of the routed ECO top for the documents
+image-eco: doc/images/cpr_top_eco.png
+
+doc/images/cpr_top_eco.png: $(ECO_BUILD)/final.def $(LAYOUT_IMAGE) $(TILE_LEF)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef' \
+	  IMAGE_DEF=$< IMAGE_WIDTH=600 IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_splash $(LAYOUT_IMAGE) > $(ECO_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/image.log; exit 1; }

@@ -211,8 +211,13 @@ bump-map-check: $(TOP_BUILD)/3_place.def flow/top/bump_map.py
 	python3 flow/top/bump_map.py --def $< --out $(TOP_BUILD)/bumps.toml
 	diff -q $(BUMP_MAP) $(TOP_BUILD)/bumps.toml
 
-# hand-off of the routed top, as of the tile: GDS with the tiles merged, LEF, Liberty at each
-# corner from a session of its own, netlist, parasitics and a stand-alone SDC of each mode
+# hand-off of the released top, as of the tile: GDS with the tiles merged, LEF, Liberty at each
+# corner from a session of its own, netlist, parasitics and a stand-alone SDC of each mode.
+# From release 1.2 the released top is the ECO's layout of the base top (flow/eco/eco.mk).
+ECO_BUILD ?= build/eco
+ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/eco
+HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
+HANDOFF_TOP_GDS := $(ECO_BUILD)/final.gds
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_HANDOFF := $(TOP_VIEWS)/cpr_top.gds $(TOP_VIEWS)/cpr_top.lef $(TOP_VIEWS)/cpr_top.v \
   $(foreach corner,ss tt ff,$(TOP_VIEWS)/cpr_top_$(corner).lib $(TOP_VIEWS)/cpr_top_$(corner).spef) \
@@ -224,21 +229,21 @@ handoff-top: $(TOP_HANDOFF)
 
 handoff: handoff-tile handoff-top
 
-$(TOP_VIEWS)/cpr_top.gds: $(TOP_BUILD)/final.gds
+$(TOP_VIEWS)/cpr_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(TOP_VIEWS)
 	cp $< $@
 
-$(TOP_VIEWS)/cpr_top.v: $(TOP_RESULTS)/6_final.odb
+$(TOP_VIEWS)/cpr_top.v: $(HANDOFF_TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_VIEWS)
-	cp $(TOP_RESULTS)/6_final.v $@
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $@
 
-$(TOP_VIEWS)/cpr_top_%.spef: $(TOP_RESULTS)/6_final.odb
+$(TOP_VIEWS)/cpr_top_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_VIEWS)
-	cp $(TOP_RESULTS)/6_final.spef $@
+	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $@
 
 # The keep-out holds nothing below M6, so the abstract leaves it free on those layers.
 $(TOP_VIEWS)/cpr_top.lef: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_VIEWS)/cpr_top.lef: $(TOP_RESULTS)/6_final.odb $(BLOCK_VIEW) flow/top/lef_keepout.py
+$(TOP_VIEWS)/cpr_top.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(BLOCK_VIEW) flow/top/lef_keepout.py
 	mkdir -p $(TOP_VIEWS)
 	LAYOUT_DB=$< VIEW_LEF=$(TOP_BUILD)/abstract.lef $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
@@ -251,15 +256,15 @@ $(TOP_VIEWS)/cpr_top.sdc: $(TOP_SDC)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
 $(TOP_VIEWS)/cpr_top_%.lib: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_VIEWS)/cpr_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/cpr_top.sdc $(BLOCK_VIEW)
-	LAYOUT_DB=$< LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef LAYOUT_SDC=$(TOP_VIEWS)/cpr_top.sdc \
+$(TOP_VIEWS)/cpr_top_%.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/cpr_top.sdc $(BLOCK_VIEW)
+	LAYOUT_DB=$< LAYOUT_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef LAYOUT_SDC=$(TOP_VIEWS)/cpr_top.sdc \
 	  VIEW_LIB=$@ VIEW_LIBRARY=cpr_top_$* \
 	  LAYOUT_LIBS='$(call CORNER_LIBS,$*,$(SS_LIBS),$(TT_LIBS),$(FF_LIBS)) $(call TOP_TILE_LIB,$*) $(TOP_SRAM_VIEW)' \
 	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(TOP_BUILD)/clock_means_%.txt: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/clock_means_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(CLOCK_MEANS)
-	LAYOUT_DB=$< LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef LAYOUT_SDC=$(TOP_SDC) MEANS_FILE=$@ \
+$(TOP_BUILD)/clock_means_%.txt: $(HANDOFF_TOP_RESULTS)/6_final.odb $(TOP_SDC) $(CLOCK_MEANS)
+	LAYOUT_DB=$< LAYOUT_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef LAYOUT_SDC=$(TOP_SDC) MEANS_FILE=$@ \
 	  MEANS_CLOCKS='clk ring_clk' \
 	  LAYOUT_LIBS='$(call CORNER_LIBS,$*,$(SS_LIBS),$(TT_LIBS),$(FF_LIBS)) $(call TOP_TILE_LIB,$*) $(TOP_SRAM_VIEW)' \
 	  $(LAYOUT) $(CLOCK_MEANS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
