@@ -290,3 +290,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,896 / 3,614
      - ``top-22-crosstalk.rst``
+   * - top-24
+     - cpr_top
+     - trial ECO round of release 1.2 on the top of both-20; sign-off of logic, timing and layout, PASS
+     - +24.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,671
+     - ``top-24-eco-trial.rst``
