@@ -8,6 +8,14 @@ power plans, and the design's own hazards. Every fault below has a failing
 case, and the plan was fixed before the RTL was written. A second reading of
 the plan gave the cases S1 to S3. No requirement was eased.
 
+The release 1.2 change (the pilot vote threshold VOTES and the WEAK count,
+made as an ECO of the 1.1 layout) had the same review against the
+requirements, the released specification, interface and RTL, which gave E1
+and E2. That review also worked through a weak pilot on the read side,
+relock included, the VOTES copy at hub cycle 6, the new bits in the commit
+and status crossings, and the new flops in the existing scan chains, and
+found them sound.
+
 The last column names the bench run (``+test=NAME`` of the top-level
 testbench), model test or flow run that covers the case. A run that is named
 here but is not yet built or not yet passing is listed as open in the
@@ -142,3 +150,31 @@ README.
        and the drop limit is split 1% for the tile and 2% for the top.
      - The top's power report with a load for each ``u_tile_*``; not run
        yet.
+   * - E1
+     - The request said that VOTES = 0 gives exactly the behaviour of
+       release 1.1. That holds for the data path but not for the ring. The
+       1.1 testbench's ring sweep expects the error bit from every unmapped
+       address, and 0x1D, 0x4A and 0x4B now answer without it, so the
+       unchanged testbench fails three reads on the patched RTL and
+       netlist.
+     - major
+     - The claim is limited to the data path. The unchanged 1.1 testbench
+       stays with the 1.1 build. The ECO has its own copy of the testbench,
+       patched so that its only change to the 1.1 cases is the register
+       map, which runs every 1.1 case with VOTES = 0 and adds the directed
+       cases of the change.
+     - The ECO testbench on the patched RTL and on the ECO netlist, and the
+       unchanged 1.1 testbench on the 1.1 build.
+   * - E2
+     - Goals for the cells added and the nets rerouted, taken from the
+       patch's synthesis alone, miss by design. The routed 1.1 top holds
+       1.51 times its synthesized cells (hold and long-wire buffers), the
+       new nets run 150 to 300 um from the hub to the east strip and the
+       ring, and synthesis gives no figure for rerouted nets.
+     - minor
+     - The cells added are bounded by the patch's synthesis times 1.51 plus
+       the scan and hold allowance, and the nets rerouted by a trial ECO
+       route. Both are derived in the ECO's document and fixed before the
+       sign-off layout.
+     - The goals of the ECO's sign-off configuration and the record of its
+       run.

@@ -3,6 +3,8 @@ Khadi-CPR interface
 
 This document gives what is seen at the ports and in the registers of
 ``cpr_top`` and ``cpr_tile``. The data path itself is in the specification.
+It describes release 1.2. Release 1.1 differs only in its register map, in
+which 0x1D, 0x4A and 0x4B are unmapped and answer with the error bit.
 
 Top ports
 ---------
@@ -131,6 +133,8 @@ address    name            rw    reset    function
 0x1A       KI_ACQ          rw    0        integral gain in acquisition
 0x1B       LOCK_LO         rw    0x00     lock threshold on M, bits 7:0
 0x1C       LOCK_HI         rw    0x04     lock threshold on M, bits 12:8 (reset 1024)
+0x1D       VOTES           rw    0        least votes of the winning offset for a pilot decision,
+                                          bits 5:0
 0x20       COMMIT          rw    0        write: send the settings to the core; read: bit 0 is
                                           set while a commit is in flight
 0x40       COMMITS         r     0        pilot beats that applied a new set, modulo 256
@@ -144,6 +148,8 @@ address    name            rw    reset    function
 0x47       MISSED_HI       r     0        missing pilots, bits 15:8
 0x48       OFFSLOT_LO      r     0        pilots off their slot, bits 7:0; latches OFFSLOT_HI
 0x49       OFFSLOT_HI      r     0        pilots off their slot, bits 15:8
+0x4A       WEAK_LO         r     0        weak pilots, bits 7:0; latches WEAK_HI
+0x4B       WEAK_HI         r     0        weak pilots, bits 15:8
 0x7F       ID              r     0xC7     block identifier
 =========  ==============  ====  =======  ========================================================
 

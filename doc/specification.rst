@@ -14,6 +14,10 @@ lanes and is hardened once and placed eight times (``u_tile_0`` to
 the search reduction, the pilot comparator, the delay buffer with its eight
 SRAMs and the register ring.
 
+This document describes release 1.2. Release 1.1 has neither the vote
+threshold VOTES nor the WEAK count, and decides every pilot as VOTES = 0
+does.
+
 The Python model in ``model/cpr_model.py`` is the reference for every width,
 table and rounding point. This document and the model agree; where they
 differ, that is a fault to be fixed in one of them.
@@ -292,8 +296,11 @@ present state clears the count, and missing pilots leave it alone.
 The comparator's registers in cycles 16 to 18 load only for an accepted
 pilot. Cycle 16 holds the offset of each symbol and
 ``abs(abs(rI) - abs(rQ))``, cycle 17 the count of each offset and partial
-sums of M, and cycle 18 the decision and M. The acquisition state and its
-count of disagreeing pilots update at the end of cycle 18. The hub's
+sums of M, and cycle 18 the decision and M. The decision register of a weak
+pilot keeps its value (see the pilot comparator), while its M loads as for
+any other pilot. A weak pilot counts toward the acquisition state like every
+accepted pilot. The acquisition state and its count of disagreeing pilots
+update at the end of cycle 18. The hub's
 acquisition register (set by reset) drives ``cfg_acquire`` of every tile, and
 the loop filter reads it as it forms the gains in cycle 7.
 
@@ -334,10 +341,54 @@ Pilot comparator
 
 For every accepted pilot beat the comparator takes the 32 finally rotated
 symbols r_k in the capture register (cycle 15) and forms the offset
-``(quad(r_k) - quad(p_k)) mod 4`` against the known pilot p_k. The decision is
-the offset that occurs most often; on a tie the lowest offset wins. The
-decision register holds it from cycle 18 of that pilot beat. A change of the
-decision counts in SLIPS. A missing pilot makes no decision.
+``(quad(r_k) - quad(p_k)) mod 4`` against the known pilot p_k. Each symbol is
+one vote for its offset. The winning offset is the one with the most votes.
+On a tie the lowest offset wins, and its vote count is the one compared with
+VOTES. When the winning offset has at least VOTES votes, it becomes the
+decision, which the decision register holds from cycle 18 of that pilot beat.
+A change of the decision counts in SLIPS. A missing pilot makes no decision.
+
+A pilot whose winning offset has fewer than VOTES votes is weak. It makes no
+decision, as a missing pilot does. The decision register keeps its value, so
+the active correction A stays, S is not set and SLIPS does not count. WEAK
+counts one instead and holds the new count from cycle 18 of that pilot beat.
+A weak pilot keeps its frame mark and is accepted in every other respect. VOTES = 0 decides every pilot, and any value above 32 makes every
+pilot weak. WEAK is 16 bits, wraps and is cleared by the core reset, like
+SLIPS.
+
+VOTES is read from its own copy, which loads with the loop filter's settings
+as the error sum of the pilot beat that applies the set (the one that COMMITS
+counts) enters the hub's cycle-6 register (see Configuration). The decision
+register of that pilot loads at the end of its cycle 17, twelve cycles after
+the copy, while the pilot before it was decided 52 cycles before the copy
+changed. So the applying pilot is the first whose decision uses a new VOTES,
+as it is for LOCK.
+
+The recommended VOTES is 28, and the reset value stays 0 so that a block
+that is not configured decides as release 1.1 does. The value comes from the
+false-slip study (``eco/false_slips.py``, whose output is
+``eco/false_slips.txt``), which runs the model over 3,000 pilot periods of
+random 256QAM for each setting. In tracking (Es/N0 of 14 dB at 10 kHz and
+100 kHz of combined linewidth, and 8 dB at 10 kHz) no slip is counted at any
+VOTES and no winner has fewer than 31 votes, so 28 leaves every such pilot
+decided. At 300 kHz, beyond the loop's tracking range, the loop itself slips
+by quarter turns and split pilots are common. There the study gives:
+
+================  =====  ===========  ===========  =============
+setting           VOTES  false slips  weak pilots  wrong periods
+                         per pilot    per pilot    per pilot
+================  =====  ===========  ===========  =============
+14 dB, 300 kHz    0      0.0208       0            0.0195
+14 dB, 300 kHz    28     0.0111       0.0161       0.0141
+8 dB, 300 kHz     0      0.0188       0            0.0171
+8 dB, 300 kHz     28     0.0057       0.0409       0.0104
+================  =====  ===========  ===========  =============
+
+A false slip is a counted slip that does not follow a change of the quarter
+turn that most beats of its pilot period need without noise, and a wrong
+period is one whose decision differs from that quarter turn. Above 28 the
+weak pilots delay true corrections, and at 8 dB the wrong periods rise again
+to 0.0114 at 30 and 0.0168 at 32.
 
 Delay buffer and quadrant correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,6 +428,7 @@ outer threshold                tile cycle 0 (from ``cfg_*``)
 search constants               tile cycle 2 (from the cycle-0 copy)
 final rotation constants       tile cycle 11 (from the search copy)
 loop filter settings           hub cycle 6 (from the pending set)
+vote threshold (VOTES)         hub cycle 6 (from the pending set)
 =============================  ===========================================
 
 The core takes a commit into its received set at the end of a cycle and

@@ -132,3 +132,13 @@ doc/images/cpr_top_eco.png: $(ECO_BUILD)/final.def $(LAYOUT_IMAGE) $(TILE_LEF)
 	  IMAGE_DEF=$< IMAGE_WIDTH=600 IMAGE_FILE=$@ \
 	  $(OPENROAD) -exit -no_splash $(LAYOUT_IMAGE) > $(ECO_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/image.log; exit 1; }
+
+# the patched model's tests, and its study of false slips at low SNR, which writes
+# eco/false_slips.txt (about 8 minutes on 8 cores)
+.PHONY: eco-model-test false-slips
+
+eco-model-test: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q model/test_model.py
+
+false-slips: $(ECO_SRC)/applied
+	$(PYTHON) eco/false_slips.py --model $(ECO_SRC)/model > eco/false_slips.txt
