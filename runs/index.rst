@@ -290,6 +290,16 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,896 / 3,614
      - ``top-22-crosstalk.rst``
+   * - top-23
+     - cpr_top
+     - final database, SRAM clock sources timed with their load, power recovery at the clock tree
+     - +35.2
+     - 0
+     - +9.7
+     - 2 tracks at global route
+     - 0
+     - 3,565
+     - ``top-23-sram-hold.rst``
    * - top-24
      - cpr_top
      - trial ECO round of release 1.2 on the top of both-20; sign-off of logic, timing and layout, PASS

@@ -53,20 +53,24 @@ estimate_parasitics -placement
 set slow [lindex [lmap scene [sta::scenes] { $scene name }] 0]
 set mean [mean_clock_arrival clk $slow]
 
-# Each SRAM is clocked by its own strong buffer beside its clock pins, on the input net of the
-# tree buffer whose output comes nearest 20 ps ahead of the registers' mean, less 0.2 ps for
-# each um of the new wire. A copy of the nearest leaf clocked the SRAMs 46 to 68 ps late at SS,
-# and each SRAM input then needed hold buffers for the gap and the SRAM's 50 ps hold time. The
-# SRAM inputs keep over 100 ps of setup slack at SS, so an early clock costs nothing there.
+# Each SRAM is clocked by its own strong buffer beside its clock pins, on the input net of a
+# tree buffer, so that its clock pin arrives 20 ps ahead of the registers' mean at SS. The SRAM
+# inputs keep over 100 ps of setup slack at SS, so an early clock costs nothing there.
+# The new buffer and its wire slow the net that they join, by 25 to 30 ps where a BUFx2 or a
+# BUFx4 drives it, and the registers behind that net with it. The twelve nearest candidates are
+# therefore timed with the SRAM's buffer in place, and each is charged its miss of the target,
+# the delay that it adds to the tree buffer and 0.2 ps for each um of new wire.
 set sram_buffer BUFx12f_ASAP7_75t_L
 set sram_lead 20.0
 set wire_ps_per_um 0.2
+set candidates 12
 set added 0
 foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]] {
   set inst [$block findInst $sram]
   lassign [[$inst findITerm wclk] getAvgXY] found pin_x pin_y
-  set chosen ""
-  set best 0
+
+  # candidates by their arrival before the SRAM joins
+  set ranked {}
   foreach tap $taps {
     set output_pin [get_pins [$tap getName]/[[[output_of $tap] getMTerm] getName]]
     set arrival [get_property $output_pin arrival_max_rise]
@@ -74,30 +78,58 @@ foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
     lassign [$tap getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set cost [expr {abs($arrival - ($mean - $sram_lead)) + $wire_ps_per_um * $distance}]
-    if {$chosen eq "" || $cost < $best} {
-      set chosen $tap
-      set best $cost
-      set chosen_arrival $arrival
-      set chosen_distance $distance
-    }
+    lappend ranked [list $cost $tap $distance $output_pin $arrival]
   }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$candidates - 1}]]
+
   set name [regsub -all {[^A-Za-z0-9]+} $sram _]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] ${name}_clkbuf]
-  [input_of $buffer] connect [[input_of $chosen] getNet]
   [output_of $buffer] connect $net
   foreach pin {wclk rclk} {
     [$inst findITerm $pin] connect $net
   }
   $buffer setLocation [expr {round($pin_x - 2.0 * $dbu)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
+  set clock_pin [get_pins -of_objects [get_cells $sram] -filter "name == wclk"]
+
+  # each candidate timed with the buffer on its input net
+  set chosen ""
+  foreach entry $ranked {
+    lassign $entry - tap distance output_pin unloaded
+    [input_of $buffer] connect [[input_of $tap] getNet]
+    estimate_parasitics -placement
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set shift [expr {[get_property $output_pin arrival_max_rise] - $unloaded}]
+    set target [expr {[mean_clock_arrival clk $slow] - $sram_lead}]
+    set cost [expr {abs($arrival - $target) + abs($shift) + $wire_ps_per_um * $distance}]
+    [input_of $buffer] disconnect
+    if {$chosen eq "" || $cost < $best} {
+      set chosen $tap
+      set best $cost
+      set chosen_arrival $arrival
+      set chosen_target $target
+      set chosen_shift $shift
+      set chosen_distance $distance
+    }
+  }
+  [input_of $buffer] connect [[input_of $chosen] getNet]
+  estimate_parasitics -placement
   incr added
   utl::info FLW 953 "$sram clocked beside the input of [$chosen getName],\
-    [format %.1f $chosen_distance] um away, whose output arrives at [format %.1f $chosen_arrival] ps\
-    against a mean of [format %.1f $mean] ps"
+    [format %.1f $chosen_distance] um away, at [format %.1f $chosen_arrival] ps against a target of\
+    [format %.1f $chosen_target] ps, delaying that buffer by [format %.1f $chosen_shift] ps"
 }
 utl::info FLW 954 "$added SRAMs on the register tree"
+
+# SRAMs that share a net move each other, so their arrivals are given once all are on the tree
+set mean [mean_clock_arrival clk $slow]
+foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]] {
+  set arrival [get_property [get_pins -of_objects [get_cells $sram] -filter "name == wclk"] arrival_max_rise]
+  utl::info FLW 955 "$sram clock pin at [format %.1f $arrival] ps, [format %+.1f [expr {$arrival - $mean}]] ps\
+    from the registers' mean"
+}
 
 # Port budgets count from the mean clock arrival at the registers, which exists only once
 # the tree is built, so the constraints are read again before the repair.
@@ -105,6 +137,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
+# The repair's sizing leaves between 8 and 11% of the cells SLVT, depending on the paths that
+# it takes on. A power recovery ahead of it, which keeps 60 ps of setup slack, first returns
+# the cells of short paths to LVT.
+repair_timing -recover_power 100 -setup_margin 60
 repair_timing_helper
 detailed_placement
 check_placement -verbose
