@@ -279,12 +279,20 @@ The SRAMs' clock pins are taken off the clock net before the tree is built,
 because the tree builder would hang them on the tiles' early branch, about
 180 ps ahead of the registers that they exchange data with. Once the tree
 stands, each SRAM gets its own ``BUFx12f`` beside its clock pins, which load
-it with 50 fF. Its input joins the input net of the tree buffer whose output
-arrives nearest 20 ps ahead of the registers' mean at SS, less 0.2 ps for
-each um of the new wire. The SRAMs are then clocked about 20 ps ahead of the
-registers at SS (run top-12). The SRAM inputs keep over 100 ps of setup
-slack, the read paths gain the same amount, and the write data needs little
-hold padding against the SRAM's hold time of 50 ps.
+it with 50 fF. Its input joins the input net of a tree buffer, chosen so
+that the SRAM's clock pin arrives 20 ps ahead of the registers' mean at SS.
+The new buffer and its wire slow the net that they join, by 25 to 30 ps where
+a BUFx2 or BUFx4 drives it, so the twelve nearest candidates are timed with
+the SRAM's buffer in place. Each is charged its miss of the target, the delay
+that it adds to its tree buffer and 0.2 ps for each um of new wire. The SRAMs
+are then clocked 31 to 50 ps ahead of the registers at SS (run top-23). The
+SRAM inputs keep over 100 ps of setup slack, the read paths gain the same
+amount, and the write data needs little hold padding against the SRAM's hold
+time of 50 ps.
+
+Before that repair, a power recovery that keeps 60 ps of setup slack returns
+the cells of short paths to LVT, which holds the SLVT share below that of
+release 1.1.
 
 The constraints are read again once the tree stands, so that the port budgets
 count from the mean clock arrival, and timing is repaired at SS and FF
