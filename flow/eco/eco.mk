@@ -142,3 +142,26 @@ eco-model-test: $(ECO_SRC)/applied
 
 false-slips: $(ECO_SRC)/applied
 	$(PYTHON) eco/false_slips.py --model $(ECO_SRC)/model > eco/false_slips.txt
+
+# Two runs of the ECO bench that the sign-off's bench does not hold: the case "votes" of the
+# patched model, which the twelve runs of the bench leave no room for, and WEAK through its
+# wrap, 65,536 weak pilots (4.2 million cycles, about four minutes). Both run on the patched RTL
+# from the patched copy, where the bench finds its cases.
+ECO_EXTRA_RUNS := votes weak_wrap
+.PHONY: check-eco-extra-runs
+
+check-eco-extra-runs: $(ECO_SRC)/applied
+	@cd $(ECO_SRC) && $(PYTHON) model/cpr_stimulus.py --case votes --out tests/cases > /dev/null
+	@mkdir -p $(ECO_BUILD)/extra_runs
+	@$(PYTHON) $(CHECKS_DIR)/cell_models.py --kit $(CELL_MODEL_DIR) --out $(ECO_BUILD)/extra_runs/cells.v \
+	  $(ECO_RTL) > /dev/null
+	@{ echo $(CURDIR)/$(ECO_BUILD)/extra_runs/cells.v; ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v; \
+	  for file in $(ECO_RTL) $(SRAM_MODEL) $(ECO_SRC)/tb/cpr_top_tb.sv; do echo $(CURDIR)/$$file; done; } \
+	  > $(ECO_BUILD)/extra_runs/files.f
+	@failed=0; for run in $(ECO_EXTRA_RUNS); do \
+	  (cd $(ECO_SRC) && $(CURDIR)/$(SIMULATE_RUN) $(abspath $(ECO_BUILD))/extra_runs/files.f cpr_top_tb \
+	    +test=$$run) > $(ECO_BUILD)/extra_runs/$$run.log 2>&1; \
+	  if grep -q 'BENCH PASS' $(ECO_BUILD)/extra_runs/$$run.log; then \
+	    echo "PASS ECO bench +test=$$run: $$(grep summary: $(ECO_BUILD)/extra_runs/$$run.log)"; \
+	  else tail -5 $(ECO_BUILD)/extra_runs/$$run.log; echo "FAIL ECO bench +test=$$run"; failed=1; fi; \
+	done; exit $$failed
