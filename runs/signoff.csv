@@ -18,16 +18,35 @@ cpr_top,bench_sustained_end_ns,3370.4
 cpr_top,bench_sustained_start_ns,1208.9
 cpr_top,bench_symbol_errors,0
 cpr_top,bench_symbols_per_cycle,32
-cpr_top,cell_area_um2,3613.73
+cpr_top,cell_area_um2,3565.42
 cpr_top,core_area_um2,105543
 cpr_top,die_area_um2,107044
 cpr_top,excepted_endpoints,884
 cpr_top,exceptions,18
-cpr_top,hold_slack_ns,0.00932
+cpr_top,hold_slack_ns,0.009744
 cpr_top,max_delays_ns,10.8888
 cpr_top,period_ns,0.8888
-cpr_top,power_mw,174.785
-cpr_top,setup_slack_ns,0.068055
+cpr_top,power_mw,174.601
+cpr_top,setup_slack_ns,0.035166
 cpr_top,synth_cells,18117
 cpr_top,timed_endpoints,21342
-cpr_top,wire_length_um,456958
+cpr_top,wire_length_um,453130
+cpr_top_eco,bench_cycles,4015
+cpr_top_eco,bench_loop_latency_cycles,14
+cpr_top_eco,bench_sustained_end_ns,3370.4
+cpr_top_eco,bench_sustained_start_ns,1208.9
+cpr_top_eco,bench_symbol_errors,0
+cpr_top_eco,bench_symbols_per_cycle,32
+cpr_top_eco,cell_area_um2,3622.78
+cpr_top_eco,core_area_um2,105543
+cpr_top_eco,die_area_um2,107044
+cpr_top_eco,excepted_endpoints,972
+cpr_top_eco,exceptions,18
+cpr_top_eco,hold_slack_ns,0.009778
+cpr_top_eco,max_delays_ns,10.8888
+cpr_top_eco,period_ns,0.8888
+cpr_top_eco,power_mw,174.533
+cpr_top_eco,setup_slack_ns,0.032706
+cpr_top_eco,synth_cells,18266
+cpr_top_eco,timed_endpoints,21686
+cpr_top_eco,wire_length_um,460503
