@@ -95,18 +95,24 @@ layout.
 Figures
 -------
 
-========================  ==================  ==================  ==============
-figure                    base (1.1 layout)   trial top-24        goal or floor
-========================  ==================  ==================  ==============
-cells added / removed     none                432 / 50            465 / none
-cells moved or resized    none                0 / 0               none
-nets rerouted             none                892                 1,000
-top's own cells           27,326              27,708              28,000
-setup at SS               +68.1 ps            +24.4 ps            +10 ps
-hold at FF                +9.3 ps             +9.0 ps             +5 ps
-========================  ==================  ==================  ==============
+The trial round top-24 ran on the 1.1 top; the sign-off layout is the ECO of
+the release 1.2 base top (clock sources of run top-23), from the clean run
+both-25.
 
-The trial's figures come from a sign-off run of the groups logic, timing and
-layout on the trial layout, in which the tiles' power was not charged, so it
-gives no block power and no drop. Its own cells drew 12.85 mW against 12.75 mW in the
-base, which puts the block at about 174.89 mW against the goal of 175 mW.
+========================  ================  ================  =================  ==============
+figure                    base (1.1)        trial top-24      1.2, both-25       goal or floor
+========================  ================  ================  =================  ==============
+cells added / removed     none              432 / 50          436 / 52           465 / none
+cells moved or resized    none              0 / 0             0 / 0              none
+nets rerouted             none              892               895                1,000
+top's own cells           27,326            27,708            27,572             28,000
+block power at TT         174.78 mW         not charged       174.53 mW          175 mW
+setup at SS               +68.1 ps          +24.4 ps          +32.7 ps           +10 ps
+hold at FF                +9.3 ps           +9.0 ps           +9.8 ps            +5 ps
+SLVT share of the top     8.3%              8.2%              7.8%               8.3%
+========================  ================  ================  =================  ==============
+
+In the trial the tiles' power was not charged, so it gives no block power.
+The base of release 1.2 itself reads 174.60 mW, 27,188 cells and +35.2 ps of
+setup. The worst setup path of the ECO top is new: from the loop filter's
+copy of VOTES through the weak test to the SLIPS count.

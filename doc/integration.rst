@@ -8,15 +8,19 @@ the delay buffer and the shared phase loop. Signals route inside it on M1 to
 M7, and M8 and M9 carry its supply mesh, whose M9 straps are its supply pins.
 The chip carries two instances, one per polarization.
 
-These notes describe release 1.1. Both levels pass the sign-off command in
-run both-20, which built them from a clean checkout of commit ``0342cec``,
-every one of the project's own checks passes on the same build, and the
-release bars passed on it (run both-21). Nothing is listed as open in
-``signoff/pending``. Release 1.1 changes the layout's flow, not the function,
-the outline, the pins or the supply of either level, so the tables of
-outline, pins, supply and resets hold for release 1.0 (commit ``ac213e3``,
-run both-14) as well; clock insertion delays, port budgets at the pin,
-power and drop differ and are given for 1.1.
+These notes describe release 1.2, which adds the pilot vote threshold VOTES
+and the WEAK count (see Register ring) as an ECO of the routed top of release
+1.1 (the ECO's document). The tile, the outlines, the pins and the supply are
+those of release 1.1. All three configurations pass the sign-off command in
+run both-25, which built them from a clean checkout of commit ``70c003e``:
+the tile, the base top (the 1.1 RTL) and the released top (the ECO). Every
+one of the project's own checks passes on the released top in the same
+build, and the release bars passed on it (run both-26). Nothing is listed as
+open in ``signoff/pending``. The hand-off views of the top come from the ECO's
+database. Clock insertion delays, port budgets at the pin, power and drop
+are given for 1.2; release 1.1 (commit ``0342cec``, run both-20) and release
+1.0 (commit ``ac213e3``, run both-14) differ only in those and in the
+register map.
 
 Views
 -----
@@ -171,13 +175,15 @@ configuration.
 ==========  =========================================  =======  ======  ======  =======
 level       measured from                              limit    VDD     VSS     run
 ==========  =========================================  =======  ======  ======  =======
-cpr_top     its M9 pins to the tiles' M6 pins and its  2%       1.05%   0.98%   both-20
+cpr_top     its M9 pins to the tiles' M6 pins and its  2%       1.05%           both-25
             own cells
-cpr_tile    its M6 pins to its cells                   1%       0.12%   0.14%   both-20
+cpr_tile    its M6 pins to its cells                   1%       0.14%           both-25
 ==========  =========================================  =======  ======  ======  =======
 
-Release 1.0 read 1.25% on both rails of the top and 0.16% and 0.14% in the
-tile (run both-14). The drops of the two levels add, within the 3% per rail
+Run both-25 gives the worse rail of each level. Release 1.1 read 1.05% and
+0.98% at the top and 0.12% and 0.14% in the tile (run both-20), and release
+1.0 1.25% on both rails of the top and 0.16% and 0.14% in the tile (run
+both-14). The drops of the two levels add, within the 3% per rail
 of the specification, section Power and static drop. The top's figures are
 estimates, since they rest on 3 mW per SRAM, and they hold for this bump map
 only. A package whose bumps land elsewhere must be analysed again.
@@ -189,15 +195,15 @@ The chip's process and thermal monitor goes in a keep-out of 30 x 30 um
 that spans x = 171.516 to 201.516 um and y = 185.869 to 215.870 um. Its
 center lies 40% of the way from the block's center to its north edge (the
 floorplan, section Keep-out). The figures below were read from the routed
-DEF of run both-20. The top places no cell in it. Its cell rows stop
+DEF of the released top of run both-25. The top places no cell in it. Its cell rows stop
 1.092 um short of it on the west and east sides, 0.649 um below it and
 0.670 um above it, which is the halo of 1.08 um and 0.54 um rounded out to
 whole sites and rows. No wire or via of any net enters it on M1 to M5.
 
-Above M5 the block crosses it. On M6 and M7, 104 nets pass over it (99 wire
-segments on M6, 57 on M7 and 51 vias between them), and one of them is a net
-of the clock tree (121 nets in release 1.0). Three supply straps of each rail
-cross it on each of M6, M7, M8 and M9, with their vias.
+Above M5 the block crosses it. On M6 and M7, 104 nets pass over it (98 wire
+segments on M6, 53 on M7 and 46 vias between them), and one of them is a net
+of the clock tree (104 nets in release 1.1, 121 in release 1.0). Three
+supply straps of each rail cross it on each of M6, M7, M8 and M9, with their vias.
 
 The top's LEF obstructs M6 to M9 over the whole die and leaves the keep-out
 open on every layer below M6, so the chip can place the monitor there. The
@@ -225,18 +231,20 @@ delays.
 The Liberty views give the insertion delay from the clock pin to the
 registers, here from the earliest to the latest register for a rising edge
 with a 20 ps transition at the pin. The views of both levels were written
-from the layouts of run both-20; release 1.0's (run both-14) are in brackets.
+from the layouts of run both-25; release 1.1's (run both-20) are in brackets.
 
 ==========  ============  =======================  =======================  =======================
 level       clock         SS (ps)                  TT (ps)                  FF (ps)
 ==========  ============  =======================  =======================  =======================
-cpr_top     ``clk``       279 to 400 (350 to 409)  213 to 296 (266 to 308)  175 to 238 (216 to 251)
-cpr_top     ``ring_clk``  131 to 140 (129 to 139)  100 to 107 (99 to 107)   81 to 88 (80 to 87)
-cpr_tile    ``clk``       141 to 169 (152 to 183)  106 to 127 (114 to 137)  84 to 103 (93 to 111)
+cpr_top     ``clk``       176 to 362 (279 to 400)  135 to 275 (213 to 296)  111 to 226 (175 to 238)
+cpr_top     ``ring_clk``  131 to 145 (131 to 140)  101 to 110 (100 to 107)  82 to 90 (81 to 88)
+cpr_tile    ``clk``       141 to 169 (141 to 169)  106 to 127 (106 to 127)  84 to 103 (84 to 103)
 ==========  ============  =======================  =======================  =======================
 
-In release 1.1 the earliest ``clk`` figure of the top lies further from the
-rest than in 1.0. It is an SRAM's read clock: a session on the top's final
+In release 1.2 the earliest ``clk`` figure of the top moved from 279 to
+176 ps at SS, with the SRAMs' clock sources of run top-23, which clock the
+SRAMs 31 to 50 ps ahead of the registers' mean; the pin that it belongs to
+was not traced in this release. In release 1.1 it was an SRAM's read clock: a session on the top's final
 layout at SS with the view's constraints, no derates and an ideal clock edge
 at the pin put the read clock of the SRAM of tile 6 at 274 ps and those of
 tiles 7, 4 and 1 at 282 to 287 ps, and the top's earliest flops (the
@@ -257,29 +265,29 @@ constraints restate each budget from the clock at the block's pin. They add
 the mean arrival at SS to a maximum delay and the mean arrival at FF to a
 minimum delay, at inputs, and subtract them at outputs.
 
-For the layout of run both-20 the mean arrival of ``clk`` is 344.6 ps at SS
-and 210.6 ps at FF, and that of ``ring_clk`` 148.0 ps and 88.8 ps (in release
-1.0, 403.8 and 241.4 ps, and 148.1 and 88.2 ps).
+For the released top of run both-25 the mean arrival of ``clk`` is 344.9 ps
+at SS and 210.7 ps at FF, and that of ``ring_clk`` 149.3 ps and 89.5 ps (in
+release 1.1, 344.6 and 210.6 ps, and 148.0 and 88.8 ps).
 
 =================================  =====  ============  ======  ================  =====================
 ports                              mode   clock         dir     budget max / min  at the pin max / min
 =================================  =====  ============  ======  ================  =====================
-``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        700.6 / 210.6 ps
+``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        700.9 / 210.7 ps
 ``eq_data``
-``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        55.4 / -210.6 ps
+``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        55.1 / -210.7 ps
 ``fec_slip``, ``fec_data``
-``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5148.0 / 88.8 ps
+``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5149.3 / 89.5 ps
 ``ring_in_data``
-``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4852.0 / -88.8 ps
+``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4850.7 / -89.5 ps
 ``ring_out_data``
-``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        544.6 / 210.6 ps
-``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -144.6 / -210.6 ps
-``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        348.0 / 88.8 ps
-``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        52.0 / -88.8 ps
-streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5344.6 / 210.6 ps
-streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4655.4 / -210.6 ps
-ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5148.0 / 88.8 ps
-ring ports, chain 34               shift  ``ring_clk``  out     5 / 0 ns          4852.0 / -88.8 ps
+``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        544.9 / 210.7 ps
+``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -144.9 / -210.7 ps
+``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        349.3 / 89.5 ps
+``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        50.7 / -89.5 ps
+streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5344.9 / 210.7 ps
+streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4655.1 / -210.7 ps
+ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5149.3 / 89.5 ps
+ring ports, chain 34               shift  ``ring_clk``  out     5 / 0 ns          4850.7 / -89.5 ps
 =================================  =====  ============  ======  ================  =====================
 
 The chains hold still in the functional mode, and their budgets there leave
@@ -333,15 +341,18 @@ of tile t and takes its length and inversion from the tile.
 chains             clock         flops each              through
 =================  ============  ======================  ==============================
 4t to 4t+3         ``clk``       833, 834, 833, 834      chains 0 to 3 of tile t
-32                 ``clk``       1,804                   the top's core registers
-33                 ``clk``       1,805                   the top's core registers
-34                 ``ring_clk``  424                     the ring domain
+32                 ``clk``       1,836                   the top's core registers
+33                 ``clk``       1,823                   the top's core registers
+34                 ``ring_clk``  460                     the ring domain
 =================  ============  ======================  ==============================
 
-The lengths are those of the layouts of run both-20, the same as in release
-1.0, 30,705 scan flops in all. Chain 33 sets the shift length of one load, at
-1,805 cycles. The project's scan shift simulation passed through all 35
-chains of the routed top in run both-20.
+The lengths are those of the released top of release 1.2, 30,791 scan flops
+in all. The ECO stitched its 50 new core registers into chains 32 and 33 and
+its 36 new ring registers into chain 34, each beside the nearest register of
+its chain, so every chain keeps the first and last flop that it had in 1.1,
+when its lengths were 1,804, 1,805 and 424.
+Chain 32 sets the shift length of one load, at 1,836 cycles. The chain file
+of the released top is ``build/eco/scan_chains.json``.
 
 Register ring
 -------------
@@ -354,6 +365,23 @@ cycles (hop count, command, data and status), and the node answers it in
 place when the hop count reads 0. Settings written over the ring reach the
 core only when COMMIT (0x20) is written, and the status registers show the
 core's values at most 70 ns old. ID (0x7F) reads 0xC7.
+
+Release 1.2 maps three more addresses, which answer with the error bit in
+release 1.1:
+
+=======  =========  ====  =====  ============================================================
+address  name       mode  reset  content
+=======  =========  ====  =====  ============================================================
+0x1D     VOTES      rw    0      least votes of the winning offset for a pilot decision,
+                                 bits 5:0; 28 recommended, 0 decides as release 1.1
+0x4A     WEAK_LO    r     0      pilots that made no decision for too few votes, bits 7:0;
+                                 its read latches WEAK_HI
+0x4B     WEAK_HI    r     0      the same count, bits 15:8
+=======  =========  ====  =====  ============================================================
+
+VOTES is carried by COMMIT like every setting and applies from the pilot that
+applies the set (the interface, section Register map, and the specification,
+section Pilot comparator).
 
 The chip provides ``ring_clk``, the ring master and the wiring from the
 previous node's ``ring_out_*`` to ``ring_in_*`` and from ``ring_out_*`` to
@@ -379,9 +407,9 @@ its own equalizer stream. Each instance needs the following.
 - Its own 35 scan chains.
 - Its own bumps over its M9 straps, and its own monitor keep-out.
 
-Each instance draws about 175 mW at TT on the sustained workload (174.8 mW
-in run both-20, 186.7 mW in release 1.0), an estimate for the reason given
-below.
+Each instance draws about 175 mW at TT on the sustained workload (174.5 mW
+in run both-25, 174.8 mW in release 1.1, 186.7 mW in release 1.0), an
+estimate for the reason given below.
 
 Crosstalk
 ---------
@@ -390,15 +418,23 @@ Neither sign-off nor the chip's other views count crosstalk, and release 1.1
 builds the top without the layout tool's repairs against it. The delay that
 switching neighbours add was timed on both final layouts under the layout
 tool's coupling model, in the functional mode with setup at SS and hold at FF
-(run top-22). These are the tool's forecasts, not sign-off figures:
+(runs top-22 and both-25, the flow's extraction). Release 1.2 builds the
+top the same way. These are the tool's forecasts, not sign-off figures:
 
-=========  =====================  =====================
-level      setup at SS (ps),      hold at FF (ps),
-           without / with         without / with
-=========  =====================  =====================
-cpr_tile   +27.5 / -22.6          +9.7 / -0.2
-cpr_top    +59.5 / -79.2          +9.3 / -20.6
-=========  =====================  =====================
+=================  =====================  =====================
+level              setup at SS (ps),      hold at FF (ps),
+                   without / with         without / with
+=================  =====================  =====================
+cpr_tile           +27.5 / -22.6          +9.7 / -0.2
+cpr_top, 1.1       +59.5 / -79.2          +9.3 / -20.6
+cpr_top, 1.2 ECO   +18.0 / -245.3         +10.1 / -6.0
+=================  =====================  =====================
+
+At the released top the largest addition is on a net of the ECO (+186 ps),
+and the reset and star nets reach +79.6 and +110.4 ps at SS. Repairs under
+the model closed the tile on a copy of its database but cost more cells than
+the release's goals allow, and left the top's hold short, so no fix is in
+this release (the README, section Known weaknesses).
 
 The largest additions are on long wires from weak drivers: the feeder's
 wires to the first-stage registers, the delay buffer's capture wires and the
@@ -427,12 +463,12 @@ corner.
 ================================================  ==========================  =======
 figure                                            value                       run
 ================================================  ==========================  =======
-setup slack of the top, func at SS                +68.1 ps                    both-20
-hold slack of the top, both modes at FF           +9.3 ps                     both-20
-flat timing across both levels, setup and hold    +35.8 ps, +9.3 ps           both-20
-power on the sustained workload at TT             174.8 mW, 24 mW of it       both-20
+setup slack of the top, func at SS                +32.7 ps                    both-25
+hold slack of the top, both modes at FF           +9.8 ps                     both-25
+flat timing across both levels, setup and hold    +23.2 ps, +9.6 ps           both-25
+power on the sustained workload at TT             174.5 mW, 24 mW of it       both-25
                                                   charged to the SRAMs
-static drop of the top, VDD and VSS               1.05%, 0.98%                both-20
+static drop of the top, worse rail                1.05%                       both-25
 ================================================  ==========================  =======
 
 The kit ships no layout of its SRAM, so DRC and LVS did not look inside the

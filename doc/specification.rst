@@ -493,28 +493,31 @@ all, and ``TEST_PHASES`` is 3. Release 1.1 synthesizes the tile with
 switching power priced on the sustained workload, which gives 23,858 cells,
 and the routed tile holds 26,292 (run both-20).
 
-The top was planned at about 16,000 cells of its own. Synthesis gives 18,117,
-and the routed top of release 1.1 holds 27,326 (run both-20), so the block
-places 237,662 cells with its eight tiles. Release 1.0 held 36,997 of its own
-(run top-12), 252,029 in all; most of the difference was buffering against
-crosstalk on the nets over and into the tiles, which the 1.1 flow no longer
-inserts (run top-18). The rest of the difference to synthesis is buffering
-that the floorplan and the constraints call for, not logic. The table counts
-the cells of the final top of run both-20, with 1.0's in brackets:
+The top was planned at about 16,000 cells of its own. Synthesis of the 1.1
+RTL gives 18,117, and the routed base top of release 1.2 holds 27,188 (run
+both-25; 27,326 in release 1.1). The ECO of release 1.2 adds 436 cells and
+removes 52, so the released top holds 27,572 and the block places 237,908
+cells with its eight tiles. Release 1.0 held 36,997 of its own (run top-12),
+252,029 in all; most of the difference was buffering against crosstalk on
+the nets over and into the tiles, which the later flow no longer inserts (run
+top-18). The rest of the difference to synthesis is buffering that the
+floorplan and the constraints call for, not logic. The table counts the
+cells of the base top of run both-25, with release 1.1's (run both-20) in
+brackets:
 
 ==============================  ================  ==================================================
-kind                            cells (1.0)       cause
+kind                            cells (1.1)       cause
 ==============================  ================  ==================================================
-logic from synthesis            18,428 (18,557)   the top's units, 715 of them rebuilt by the repairs
+logic from synthesis            18,410 (18,428)   the top's units, 603 of them rebuilt by the repairs
 tie cells                       515 (515)         512 hold the SRAMs' write masks high
-port buffers                    1,108 (805)       input and output buffers at the ports
-clock tree                      481 (565)         the tree of ``clk`` and ``ring_clk``, SRAM drivers
-repair buffers                  2,798 (13,309)    long wires: 1,023 on the feeds across a column,
-                                                  908 on the sums and broadcast of the phase loop,
-                                                  867 on the ring, settings, scan enable and the rest
-hold buffers                    3,996 (3,246)     2,353 behind ``eq_data`` and the tiles'
-                                                  ``out_data``, 587 on scan inputs, 495 on SRAM
-                                                  inputs, 561 others
+port buffers                    1,109 (1,108)     input and output buffers at the ports
+clock tree                      481 (481)         the tree of ``clk`` and ``ring_clk``, SRAM drivers
+repair buffers                  2,776 (2,798)     long wires on the feeds across a column, the sums
+                                                  and broadcast of the phase loop, the ring,
+                                                  settings and scan enable
+hold buffers                    3,897 (3,996)     2,708 behind ``eq_data`` and the tiles'
+                                                  ``out_data``, 578 on scan inputs, 132 on SRAM
+                                                  inputs, 479 others
 ==============================  ================  ==================================================
 
 The long-wire buffers follow from the star at the center and the two
