@@ -310,3 +310,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0
      - 3,671
      - ``top-24-eco-trial.rst``
+   * - both-25
+     - cpr_tile, cpr_top, cpr_top_eco
+     - clean ``make signoff`` of base and ECO tops, PASS (release 1.2 candidate)
+     - +31.5 / +35.2 / +32.7
+     - 0 / 0 / 0
+     - +9.6 / +9.7 / +9.8
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,896 / 3,565 / 3,623
+     - ``both-25-clean-signoff.rst``
