@@ -77,5 +77,5 @@ weakness.
 Not done
 --------
 
-The release bars ran on this build afterwards (run both-26). DRC checks 221
+The release bars passed on this build afterwards (run both-26). DRC checks 221
 of 1,102 windows at each top, as in every run.

@@ -320,3 +320,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,896 / 3,565 / 3,623
      - ``both-25-clean-signoff.rst``
+   * - both-26
+     - cpr_tile, cpr_top, cpr_top_eco
+     - release bars on the build of both-25, PASS (release 1.2)
+     - +31.5 / +35.2 / +32.7
+     - 0 / 0 / 0
+     - +9.6 / +9.7 / +9.8
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,896 / 3,565 / 3,623
+     - ``both-26-release.rst``
