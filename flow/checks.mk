@@ -22,7 +22,8 @@ CHECK_TOP_SIGNOFF := cpr_top_eco
 
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
-  check-flat-timing check-sram-power check-views-tile check-views-top check-eco-extra-runs
+  check-flat-timing check-sram-power check-views-tile check-views-top check-eco-extra-runs \
+  check-crosstalk
 
 .PHONY: signoff-checks checks-test $(PROJECT_CHECKS)
 
@@ -161,12 +162,13 @@ power-groups-tile power-groups-top:
 	  $(POWER_$(POWER_LEVEL)_MACROS) > $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; \
 	  status=$$?; cat $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; exit $$status
 
-# crosstalk on the routed database of each level, by the layout tool's coupling model, setup at
-# SS and hold at FF; the floors are printed against, not judged, since sign-off times without
-# coupling
+# crosstalk on the routed database of each level under the layout tool's coupling model, setup
+# at SS and hold at FF: the project's bar is 0 ps under coupling, with the plain floors kept. The
+# released top is the ECO's, timed with the tile's views made under the same model; the base
+# top is timed too for the records.
 CROSSTALK_SESSION := $(CHECKS_DIR)/crosstalk.tcl
 CROSSTALK_READER := $(CHECKS_DIR)/crosstalk.py
-CROSSTALK_ARGS = --setup-floor 10 --hold-floor 5 --tolerance 0.5
+CROSSTALK_ARGS = --setup-floor 10 --hold-floor 5 --bar 0 --tolerance 0.5
 CROSSTALK_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 CROSSTALK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 CROSSTALK_TILE_SDC := constraints/cpr_tile.func.sdc
@@ -174,22 +176,39 @@ CROSSTALK_TILE_SS_LIBS = $(SS_LIBS)
 CROSSTALK_TILE_FF_LIBS = $(FF_LIBS)
 CROSSTALK_TILE_OUT ?= $(CHECKS_BUILD)/crosstalk_tile
 CROSSTALK_TILE_DESIGN := cpr_tile
-CROSSTALK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-CROSSTALK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CROSSTALK_TILE_BOUNDARY := the tile's ports
+CROSSTALK_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
+CROSSTALK_TOP_SPEF ?= $(ECO_RESULTS)/6_final.spef
 CROSSTALK_TOP_SDC := constraints/cpr_top.func.sdc
-CROSSTALK_TOP_SS_LIBS = $(TOP_SS_LIBS)
-CROSSTALK_TOP_FF_LIBS = $(TOP_FF_LIBS)
+CROSSTALK_TOP_SS_LIBS = $(SS_LIBS) $(TILE_SS_XT_LIB) $(TOP_SRAM_VIEW)
+CROSSTALK_TOP_FF_LIBS = $(FF_LIBS) $(TILE_FF_XT_LIB) $(TOP_SRAM_VIEW)
 CROSSTALK_TOP_OUT ?= $(CHECKS_BUILD)/crosstalk_top
-CROSSTALK_TOP_DESIGN := cpr_top
+CROSSTALK_TOP_DESIGN := cpr_top_eco
+CROSSTALK_TOP_BOUNDARY := the tiles' pins, with the tile's views under coupling
+CROSSTALK_BASE_DB ?= $(TOP_RESULTS)/6_final.odb
+CROSSTALK_BASE_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CROSSTALK_BASE_SDC := $(CROSSTALK_TOP_SDC)
+CROSSTALK_BASE_SS_LIBS = $(CROSSTALK_TOP_SS_LIBS)
+CROSSTALK_BASE_FF_LIBS = $(CROSSTALK_TOP_FF_LIBS)
+CROSSTALK_BASE_OUT ?= $(CHECKS_BUILD)/crosstalk_base
+CROSSTALK_BASE_DESIGN := cpr_top
+CROSSTALK_BASE_BOUNDARY := $(CROSSTALK_TOP_BOUNDARY)
 
-.PHONY: crosstalk crosstalk-tile crosstalk-top
+.PHONY: crosstalk crosstalk-tile crosstalk-top crosstalk-base check-crosstalk
 
 crosstalk: crosstalk-tile crosstalk-top
 
+# the project check: both levels are analysed, and it fails if either does
+check-crosstalk:
+	@failed=0; for level in tile top; do \
+	  $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) crosstalk-$$level || failed=1; \
+	done; exit $$failed
+
 crosstalk-tile: CROSSTALK_LEVEL = TILE
 crosstalk-top: CROSSTALK_LEVEL = TOP
+crosstalk-base: CROSSTALK_LEVEL = BASE
 
-crosstalk-tile crosstalk-top:
+crosstalk-tile crosstalk-top crosstalk-base:
 	@rm -rf $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)
 	@mkdir -p $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)
 	@for corner in ss ff; do \
@@ -205,6 +224,8 @@ crosstalk-tile crosstalk-top:
 	    echo "FAIL crosstalk $(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN): the layout session at $$corner failed"; exit 1; }; \
 	done
 	@$(PYTHON) $(CROSSTALK_READER) --label "crosstalk $(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN)" $(CROSSTALK_ARGS) \
+	  --boundary "$(CROSSTALK_$(CROSSTALK_LEVEL)_BOUNDARY)" \
+	  --pending signoff/pending --key $(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN):crosstalk \
 	  --setup $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ss --hold $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ff \
 	  > $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; \
 	  status=$$?; cat $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; exit $$status

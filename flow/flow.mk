@@ -65,6 +65,7 @@ TILE_LAYOUT_DONT_USE := $(subst *xp*_ASAP7*,*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7
 ORFS_TILE_PLACE = $(call orfs_level,tile,$(TILE_BUILD),$(LAYOUT_DONT_USE)) TILE_BUILD=$(TILE_BUILD) \
   $(call layout_cts_args,$(TILE_CTS_MAX_SKEW))
 ORFS_TILE = $(call orfs_level,tile,$(TILE_BUILD),$(TILE_LAYOUT_DONT_USE)) TILE_BUILD=$(TILE_BUILD) \
+  LAYOUT_CROSSTALK_HOOK=$(LAYOUT_CROSSTALK_HOOK) \
   $(call layout_cts_args,$(TILE_CTS_MAX_SKEW))
 
 # outline from the first synthesis: cells with scan flops at 58% utilization, twice as
@@ -159,7 +160,8 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 # detailed route and fill cells
 route-tile: $(TILE_RESULTS)/5_route.odb
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb flow/common/route_crosstalk.tcl \
+  flow/common/vt_recover.tcl $(LAYOUT_CROSSTALK_HOOK)
 	$(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF and GDS with the kit's cells
@@ -188,7 +190,8 @@ doc/images/cpr_tile.png: $(TILE_BUILD)/final.def $(LAYOUT_IMAGE)
 	  || { tail -20 $(TILE_BUILD)/image.log; exit 1; }
 
 # timing of a stage at both corners, and the Vt mix of the specification
-SLVT_MAX_PCT := 25
+# release 1.3: at most 12% SLVT at each level
+SLVT_MAX_PCT := 12
 $(TILE_BUILD)/cts_timing.txt: TIMING_DB = $(TILE_RESULTS)/4_cts.odb
 $(TILE_BUILD)/cts_timing.txt: TIMING_PARASITICS = placement
 $(TILE_BUILD)/grt_timing.txt: TIMING_DB = $(TILE_RESULTS)/5_1_grt.odb
@@ -286,6 +289,19 @@ $(TILE_VIEWS)/cpr_tile.lef: $(TILE_RESULTS)/6_final.odb $(BLOCK_VIEW)
 $(TILE_VIEWS)/cpr_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/cpr_tile.sdc $(BLOCK_VIEW)
 	LAYOUT_DB=$< LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef LAYOUT_SDC=$(TILE_VIEWS)/cpr_tile.sdc \
 	  VIEW_LIB=$@ VIEW_LIBRARY=cpr_tile_$* \
+	  LAYOUT_LIBS='$(call CORNER_LIBS,$*,$(SS_LIBS),$(TT_LIBS),$(FF_LIBS))' \
+	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# views of the tile under the layout tool's coupling model, at SS and FF, each from a session
+# of its own: the top's layout and its crosstalk analysis read them, so that paths through the
+# tile's pins carry the tile's own crosstalk behind the pin (method in the floorplan document)
+TILE_XT_VIEWS := $(TILE_VIEWS)/cpr_tile_ss_xt.lib $(TILE_VIEWS)/cpr_tile_ff_xt.lib
+abstract-tile: $(TILE_XT_VIEWS)
+
+$(TILE_XT_VIEWS): $(TILE_VIEWS)/cpr_tile_%_xt.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/cpr_tile.sdc \
+  $(BLOCK_VIEW) $(LAYOUT_CROSSTALK_HOOK)
+	LAYOUT_DB=$< LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef LAYOUT_SDC=$(TILE_VIEWS)/cpr_tile.sdc \
+	  VIEW_LIB=$@ VIEW_LIBRARY=cpr_tile_$* VIEW_CROSSTALK_HOOK=$(LAYOUT_CROSSTALK_HOOK) \
 	  LAYOUT_LIBS='$(call CORNER_LIBS,$*,$(SS_LIBS),$(TT_LIBS),$(FF_LIBS))' \
 	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 

@@ -101,12 +101,13 @@ from = ["u_tile_*.err_sum"]
 to = ["u_error_sum.error_total"]
 reason = "constant low bits of the tiles' error sums"
 
-# release 1.1: block power at TT on the sustained workload (186.68 mW in 1.0), and the top's own
-# routed cells (36,997 in 1.0)
+# release 1.3: block power at TT on the sustained workload, and the base's share of the
+# released top's 31,500 own routed cells (the ECO's share is its cells_added goal), derived in
+# the floorplan document from the repair trials
 [[goal]]
 figure = "power_mw"
-max = 175
+max = 178
 
 [[goal]]
 figure = "placed_cells"
-max = 28000
+max = 30500

@@ -28,8 +28,17 @@ def test_frozen_table_names_new_registers_and_removed_gates(tmp_path):
     assert 'start = "build/top/final.def"' in text
 
 
+def test_frozen_table_names_resized_and_moved_start_gates(tmp_path):
+    text = (CASES / "changes.txt").read_text() + "resized _1_ INVx2_ASAP7_75t_L\nmoved _2_ INVx1_ASAP7_75t_L\n"
+    result, out = frozen(tmp_path, text)
+    assert result.returncode == 0, result.stderr
+    table = out.read_text()
+    assert '"_1_"' in table and '"_2_"' in table
+    assert "2 start gates that drive the patch's nets" in table
+
+
 def test_frozen_table_unparsed_line_fails(tmp_path):
-    text = (CASES / "changes.txt").read_text() + "moved _1_ INVx1_ASAP7_75t_L\n"
+    text = (CASES / "changes.txt").read_text() + "swapped _1_ INVx1_ASAP7_75t_L\n"
     result, _ = frozen(tmp_path, text)
     assert result.returncode != 0
     assert "unparsed" in result.stderr

@@ -347,3 +347,73 @@ def test_power_groups_unannotated_pins_fail(tmp_path):
     status, line = power_groups(tmp_path, summary=text)
     assert status == 1
     assert "3 of 203 pins have no annotated activity (1.48%, at most 1%)" in line
+
+
+# crosstalk reader, on the files of two small sessions
+def crosstalk_session(prefix, coupled, plain=20.0, quiet=None):
+    quiet = plain if quiet is None else quiet
+    Path(f"{prefix}.summary").write_text(
+        f"wire_ff 100\ncoupled_ff 20\nplain_wns {plain}\nplain_tns 0\nplain_boundary {plain}\n"
+        f"quiet_wns {quiet}\nquiet_tns 0\nquiet_boundary {quiet}\n"
+        f"coupled_wns {coupled}\ncoupled_tns 0\ncoupled_boundary {coupled}\n")
+    Path(f"{prefix}.ends.tsv").write_text(f"r1/D\t{plain}\t{quiet}\t{coupled}\n")
+    Path(f"{prefix}.nets.tsv").write_text(
+        f"n1\tstar\t30.0\t30.0\t{30.0 + plain - coupled}\tBUFx2_ASAP7_75t_L\tb1\t{coupled}\n"
+        "n2\tother\t20.0\t20.0\t21.0\tHB1xp67_ASAP7_75t_L\thold1\t15.0\n")
+    Path(f"{prefix}.paths.txt").write_text("  1.0 slack (MET)\n")
+
+
+def crosstalk(tmp_path, setup, hold, pending=None):
+    crosstalk_session(tmp_path / "ss", setup)
+    crosstalk_session(tmp_path / "ff", hold, plain=9.0)
+    arguments = ["--label", "crosstalk small", "--setup", tmp_path / "ss", "--hold", tmp_path / "ff",
+                 "--setup-floor", 10, "--hold-floor", 5, "--bar", 0, "--tolerance", 0.5]
+    if pending is not None:
+        (tmp_path / "pending").write_text(pending)
+        arguments += ["--pending", tmp_path / "pending", "--key", "small:crosstalk"]
+    result = subprocess.run([sys.executable, str(CHECKS / "crosstalk.py"), *map(str, arguments)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout
+
+
+def test_crosstalk_above_bar_passes(tmp_path):
+    status, output = crosstalk(tmp_path, 2.0, 1.0)
+    assert status == 0, output
+    assert "PASS crosstalk small" in output
+
+
+def test_crosstalk_setup_below_bar_fails(tmp_path):
+    status, output = crosstalk(tmp_path, -3.0, 1.0)
+    assert status == 1
+    assert "FAIL crosstalk small: setup -3.0 ps at SS" in output
+
+
+def test_crosstalk_hold_below_bar_fails(tmp_path):
+    status, output = crosstalk(tmp_path, 2.0, -0.2)
+    assert status == 1
+    assert "FAIL crosstalk small: hold -0.2 ps at FF" in output
+
+
+def test_crosstalk_listed_miss_is_open(tmp_path):
+    status, output = crosstalk(tmp_path, -3.0, 1.0, pending="small:crosstalk  not closed yet\n")
+    assert status == 0, output
+    assert "OPEN crosstalk small" in output and "FAIL" not in output
+
+
+def test_crosstalk_listed_item_that_passes_fails(tmp_path):
+    status, output = crosstalk(tmp_path, 2.0, 1.0, pending="small:crosstalk  not closed yet\n")
+    assert status == 1
+    assert "whose row must go" in output
+
+
+def test_crosstalk_unparsed_line_fails(tmp_path):
+    crosstalk_session(tmp_path / "ss", 2.0)
+    crosstalk_session(tmp_path / "ff", 1.0, plain=9.0)
+    with open(tmp_path / "ss.summary", "a") as summary:
+        summary.write("coupled_wns\n")
+    result = subprocess.run([sys.executable, str(CHECKS / "crosstalk.py"), "--label", "crosstalk small",
+                             "--setup", str(tmp_path / "ss"), "--hold", str(tmp_path / "ff"),
+                             "--setup-floor", "10", "--hold-floor", "5", "--bar", "0", "--tolerance", "0.5"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "unparsed line" in result.stdout

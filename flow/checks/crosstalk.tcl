@@ -201,10 +201,33 @@ proc endpoint_slacks {side} {
   return $slacks
 }
 
+# boundary: the worst slack through the level's ports, or through the tiles' pins at the top
+if {[llength $block_pins] > 0} {
+  set boundary_pins $block_pins
+} else {
+  set boundary_pins [get_ports -quiet *]
+}
+
+proc boundary_slack {side} {
+  global boundary_pins
+  set worst ""
+  foreach pin $boundary_pins {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed path through the boundary"
+  }
+  return $worst
+}
+
 proc record {state} {
   global side summary
   puts $summary "${state}_wns [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]"
   puts $summary "${state}_tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]"
+  puts $summary "${state}_boundary [format %.2f [boundary_slack $side]]"
   return [list [endpoint_slacks $side] [stage_delays $side]]
 }
 
@@ -227,17 +250,44 @@ dict for {pin slack} $coupled_slacks {
 }
 close $table
 
+# each net's driver, its cell and its slack under coupling
+set driver_of {}
+foreach entry $drivers {
+  lassign $entry name driver loads
+  dict set driver_of $name $driver
+}
+proc driver_fields {net} {
+  global driver_of side
+  if {![dict exists $driver_of $net]} {
+    return "none\tnone\tnone"
+  }
+  set driver [dict get $driver_of $net]
+  if {[get_property $driver is_port]} {
+    set cell port
+    set name [get_full_name $driver]
+  } else {
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    set name [get_full_name $inst]
+  }
+  set slack [get_property $driver slack_$side]
+  if {$slack eq "" || abs($slack) > 1e6} {
+    set slack none
+  }
+  return "$cell\t$name\t$slack"
+}
+
 set table [open $prefix.nets.tsv w]
 dict for {net stage} $coupled_stages {
   set class [expr {[dict exists $classes $net] ? [dict get $classes $net] : "other"}]
   set quiet [expr {[dict exists $quiet_stages $net] ? [dict get $quiet_stages $net] : "none"}]
   set plain [expr {[dict exists $plain_stages $net] ? [dict get $plain_stages $net] : "none"}]
-  puts $table "$net\t$class\t$plain\t$quiet\t$stage"
+  puts $table "$net\t$class\t$plain\t$quiet\t$stage\t[driver_fields $net]"
 }
 # class members without a stage delay
 dict for {net class} $classes {
   if {![dict exists $coupled_stages $net]} {
-    puts $table "$net\t$class\tnone\tnone\tnone"
+    puts $table "$net\t$class\tnone\tnone\tnone\t[driver_fields $net]"
   }
 }
 close $table

@@ -15,6 +15,14 @@ if {[info exists ::env(VIEW_LIB)]} {
   read_sdc $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  read_spef $::env(LAYOUT_SPEF)
+  if {[info exists ::env(VIEW_CROSSTALK_HOOK)]} {
+    # a view for the level above's crosstalk analysis: the block's own paths timed under the
+    # coupling model, in the state that the crosstalk check times (see flow/checks/crosstalk.tcl)
+    read_spef -keep_capacitive_coupling $::env(LAYOUT_SPEF)
+    source $::env(VIEW_CROSSTALK_HOOK)
+    crosstalk_timing coupled
+  } else {
+    read_spef $::env(LAYOUT_SPEF)
+  }
   write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 }

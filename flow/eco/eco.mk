@@ -63,7 +63,8 @@ $(ECO_BUILD)/target.v: $(ECO_NETLIST) $(ECO_BUILD)/base/masters.txt $(ECO_BUILD)
 # the ECO round on the routed base
 $(ECO_RESULTS)/6_1_fill.odb: FLOW_THREADS = $(TOP_THREADS)
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(ECO_BUILD)/base/chains.txt \
-  $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/stitch_new.tcl $(ECO_NETLIST_HOOK)
+  $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/stitch_new.tcl $(ECO_FLOW)/clock_leaves.tcl $(ECO_NETLIST_HOOK) \
+  $(LAYOUT_CROSSTALK_HOOK)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb

@@ -50,14 +50,72 @@ set changed [eco_take_netlist $::env(ECO_TARGET_NETLIST)]
 utl::info FLW 951 "$changed nets with other pins"
 set stitched [eco_stitch $::env(ECO_BASE_CHAINS) {} $::env(ECO_CHAIN_FILE)]
 utl::info FLW 952 "$stitched new scan flops stitched"
+source $::env(ECO_FLOW)/clock_leaves.tcl
+utl::info FLW 958 "[move_new_registers $block $start] new registers moved to a leaf of the register tree"
 
 # Start cells are held while the new ones are legalized and repaired, so that no start cell
 # moves or changes its master.
 # Nets whose pins stayed are held too, so that repairs buffer only the patched logic.
+# Start gates that drive the patch's nets stay free to be resized and legalized: the patch can
+# give a weak gate of the base a long wire to its new loads, which nothing else can mend.
+proc release_drivers {block start} {
+  set ::released [dict create]
+
+# gates of the base on the paths that still miss the setup margin, which run through the patch
+proc release_late_paths {block start} {
+  set added 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set names {}
+    set through_patch 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      if {![dict exists $start [$inst getName]]} {
+        set through_patch 1
+      } else {
+        lappend names [$inst getName]
+      }
+    }
+    if {!$through_patch} {
+      continue
+    }
+    foreach name $names {
+      set master [[$block findInst $name] getMaster]
+      if {![dict exists $::released $name] && ![$master isBlock]
+          && ![regexp {^(SDF|DFF|ICG|DHL|DLL|BUFx(12|16|24)f?_)} [$master getName]]} {
+        dict set ::released $name 1
+        incr added
+      }
+    }
+  }
+  return $added
+}
+  dict for {name net} [touched_nets $block $start] {
+    if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [$inst getMaster]
+    if {[dict exists $start [$inst getName]] && ![$master isBlock]
+        && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+      dict set ::released [$inst getName] 1
+    }
+  }
+  return [dict size $::released]
+}
+set ::released [dict create]
+
 proc hold_start_cells {block start hold} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start $name]} {
+    if {![dict exists $start $name] || [dict exists $::released $name]} {
       continue
     }
     if {$hold} {
@@ -86,6 +144,7 @@ proc hold_start_cells {block start hold} {
 
 # Timing is repaired only once the new nets are routed and extracted: estimates of the start
 # wires would call for buffers on paths that meet on the extracted layout.
+utl::info FLW 959 "[release_drivers $block $start] start gates drive nets of the patch and may be resized"
 hold_start_cells $block $start 1
 detailed_placement
 check_placement -verbose
@@ -129,6 +188,42 @@ detailed_placement
 hold_start_cells $block $start 0
 route_again $block $routed
 
+# repair under the layout tool's coupling model, as at the end of the base's routing; start
+# cells and their untouched nets stay held, so that only the patch's nets get new cells
+source $::env(LAYOUT_CROSSTALK_HOOK)
+set_case_analysis 0 [get_ports scan_en]
+hold_start_cells $block $start 1
+crosstalk_repair $rules $::env(CROSSTALK_SETUP_MARGIN) $::env(CROSSTALK_HOLD_MARGIN) $::env(CROSSTALK_CURES_OFF) \
+  $::env(CROSSTALK_AREA_PER_PERIOD) $::env(CROSSTALK_ROUNDS)
+hold_start_cells $block $start 0
+crosstalk_plain $::env(CROSSTALK_CURES_OFF)
+unset_case_analysis [get_ports scan_en]
+if {![design_is_routed]} {
+  utl::error FLW 955 "the repair under the coupling model left nets unrouted"
+}
+
+# the repair under the model may cost plain slack on held paths: plain limits, setup and hold
+# are repaired once more on the wires as they are now
+extract_routed $rules $::env(RESULTS_DIR)/5_eco_final.spef
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+hold_start_cells $block $start 1
+repair_price $::env(CROSSTALK_AREA_PER_PERIOD)
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+hold_start_cells $block $start 0
+utl::info FLW 963 "[release_late_paths $block $start] more start gates on late paths through the patch may be resized"
+hold_start_cells $block $start 1
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
+repair_price 1.2
+detailed_placement
+hold_start_cells $block $start 0
+route_again $block $routed
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -145,6 +240,10 @@ foreach inst [$block getInsts] {
 dict for {name state} $start {
   if {![dict exists $now $name]} {
     puts $changes "removed [list [string map {\\ ""} $name]] [lindex $state 1]"
+  } elseif {[dict get $now $name] ne [lindex $state 1]} {
+    puts $changes "resized [list [string map {\\ ""} $name]] [dict get $now $name]"
+  } elseif {[[$block findInst $name] getLocation] ne [lindex $state 0]} {
+    puts $changes "moved [list [string map {\\ ""} $name]] [dict get $now $name]"
   }
 }
 dict for {name master} $now {

@@ -59,3 +59,13 @@ export HOLD_SLACK_MARGIN = 10
 # Synthesis that prices power leaves the tile's paths nearer the clock, and the repairs kept
 # only +9.8 ps of setup at sign-off. Aiming at 15 ps gives +26.7 ps for 0.06 mW (run both-19).
 export SETUP_SLACK_MARGIN = 15
+
+# final repair against crosstalk on the routed and extracted tile, under the layout tool's
+# coupling model, then power recovery with SLVT barred (release 1.3)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/route_crosstalk.tcl
+export CROSSTALK_SETUP_MARGIN ?= 8
+export CROSSTALK_RECOVER_GUARD ?= 10
+export CROSSTALK_HOLD_MARGIN ?= 1
+export CROSSTALK_CURES_OFF = 0
+export CROSSTALK_AREA_PER_PERIOD ?= 1.2
+export CROSSTALK_ROUNDS ?= 3

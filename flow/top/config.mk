@@ -20,8 +20,11 @@ export CORNER = WC
 export CORNERS = ss ff
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/cpr_tile.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export SRAM_VIEW = $(TOP_BUILD)/lib/fakeregfile_128x64.lib
-export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ss.lib $(SRAM_VIEW)
-export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ff.lib $(SRAM_VIEW)
+# The tile's views are those made under the coupling model (release 1.3), so that the top's
+# repairs see the tile's own crosstalk behind its pins; sign-off and the hand-off read the
+# plain views.
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ss_xt.lib $(SRAM_VIEW)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cpr_tile_ff_xt.lib $(SRAM_VIEW)
 export ADDITIONAL_GDS = $(TILE_GDS)
 # the kit ships no GDS of its SRAM
 export GDS_ALLOW_EMPTY = fake.*
@@ -73,7 +76,19 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # routing, with hold repaired again on the extracted wires
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/sram_access.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_hold.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold.tcl
+# hold cells farther than this from their loads are moved there (um)
+export HOLD_AT_LOAD_DISTANCE ?= 10
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+# then the final repair against crosstalk under the layout tool's coupling model, with the
+# blanket cures left off, and the power recovery by threshold voltage (release 1.3)
+export CROSSTALK_SETUP_MARGIN ?= 10
+export CROSSTALK_RECOVER_GUARD ?= 10
+export CROSSTALK_HOLD_MARGIN ?= 0
+export CROSSTALK_CURES_OFF = 1
+export CROSSTALK_AREA_PER_PERIOD ?= 30
+export CROSSTALK_ROUNDS ?= 6
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

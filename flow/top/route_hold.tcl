@@ -24,6 +24,8 @@ extract_routed $rules $spef
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
+source $::env(FLOW_COMMON)/hold_at_load.tcl
+utl::info FLW 961 "[move_hold_cells $block $::env(HOLD_AT_LOAD_DISTANCE)] hold cells moved to their loads"
 detailed_placement
 
 # nets of new, moved or resized cells lose their wires and are routed again
@@ -48,3 +50,6 @@ utl::info FLW 960 "[dict size $touched] nets routed again after the hold repair"
 global_route -end_incremental
 detailed_route {*}$::all_args
 check_placement -verbose
+
+# final repair against crosstalk (flow/common/route_crosstalk.tcl)
+source $::env(FLOW_COMMON)/route_crosstalk.tcl

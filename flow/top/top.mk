@@ -9,6 +9,9 @@ TOP_TILE_VIEWS ?= $(TILE_VIEWS)
 TILE_LEF := $(TOP_TILE_VIEWS)/cpr_tile.lef
 TILE_SS_LIB := $(TOP_TILE_VIEWS)/cpr_tile_ss.lib
 TILE_FF_LIB := $(TOP_TILE_VIEWS)/cpr_tile_ff.lib
+# the tile's views under the coupling model, which the top's layout reads (release 1.3)
+TILE_SS_XT_LIB := $(TOP_TILE_VIEWS)/cpr_tile_ss_xt.lib
+TILE_FF_XT_LIB := $(TOP_TILE_VIEWS)/cpr_tile_ff_xt.lib
 
 # the top's own units; the tile is a hardened block
 TOP_RTL := rtl/cpr_pkg.sv $(filter-out rtl/cpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -23,14 +26,16 @@ TOP_CTS_MAX_SKEW := 30
 
 # The top's hold repairs may use the delay cells, each of which gives the delay of several
 # buffers. The platform bars them with the other fractional drives, which stay barred.
+# HB1xp67 stays barred too (release 1.3): as a hold cell, a port buffer or a repeater it was
+# the weak driver of most of the long wires that crosstalk slowed (run top-22).
 XP_NOT_DELAY := *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-  AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
+  AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* HB1xp67_ASAP7*
 TOP_LAYOUT_DONT_USE := $(subst *xp*_ASAP7*,$(XP_NOT_DELAY),$(LAYOUT_DONT_USE))
 TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(abspath $(TOP_BUILD))/orfs TOP_BUILD=$(abspath $(TOP_BUILD)) \
   TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
   DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' $(call layout_cts_args,$(TOP_CTS_MAX_SKEW)) \
-  PRE_GLOBAL_PLACE_TCL=$(LAYOUT_NOISE_HOOK)
+  PRE_GLOBAL_PLACE_TCL=$(LAYOUT_NOISE_HOOK) LAYOUT_CROSSTALK_HOOK=$(LAYOUT_CROSSTALK_HOOK)
 
 .PHONY: synth-top floorplan-top place-top early-top check-floorplan-top cts-top global-route-top \
   route-top final-top image-top buffer-classes-top
@@ -59,7 +64,7 @@ $(TOP_BUILD)/floorplan/floorplan.mk: flow/top/floorplan.py $(TILE_LEF)
 
 $(TOP_RESULTS)/1_synth.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk $(TILE_SS_LIB) \
-  $(TILE_FF_LIB) $(TILE_LEF)
+  $(TILE_FF_LIB) $(TILE_SS_XT_LIB) $(TILE_FF_XT_LIB) $(TILE_LEF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -131,7 +136,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_wires.tcl flow
 global-route-top: $(TOP_BUILD)/grt_timing.txt
 
 $(TOP_RESULTS)/5_1_grt.odb: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl flow/top/global_route_hold.tcl \
+  flow/common/hold_at_load.tcl
 	$(TOP_ORFS) do-5_1_grt
 	$(call route_congestion,$(TOP_BUILD)/orfs/logs/asap7/cpr_top/base/5_1_grt.log)
 
@@ -139,7 +145,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl
 route-top: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_hold.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_hold.tcl flow/common/route_crosstalk.tcl \
+  flow/common/hold_at_load.tcl \
+  flow/common/vt_recover.tcl $(LAYOUT_CROSSTALK_HOOK)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF and GDS with the kit's cells and the tile's GDS
