@@ -11,6 +11,8 @@ ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 ECO_FLOW := $(CURDIR)/flow/eco
 # setup slack that repairs of the new logic aim at, in ps
 ECO_SETUP_MARGIN := 10
+# how far start gates may shift to make room for new cells beside their logic (sites)
+ECO_MAX_DISPLACEMENT := 20
 
 .PHONY: eco-src synth-eco final-eco image-eco
 
@@ -71,7 +73,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	ECO_FLOW=$(ECO_FLOW) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_TARGET_NETLIST=$(abspath $(ECO_BUILD)/target.v) \
 	  ECO_BASE_CHAINS=$(abspath $(ECO_BUILD)/base/chains.txt) ECO_CHAIN_FILE=$(abspath $(ECO_BUILD)/scan_chains.json) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
 	  $(TIMED) $(ECO_BUILD)/eco.log.time $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	test -f $@

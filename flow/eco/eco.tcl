@@ -145,8 +145,52 @@ proc hold_start_cells {block start hold} {
 # Timing is repaired only once the new nets are routed and extracted: estimates of the start
 # wires would call for buffers on paths that meet on the extracted layout.
 utl::info FLW 959 "[release_drivers $block $start] start gates drive nets of the patch and may be resized"
+
+# New cells start at the middle of the pins that they join. Where the rows there are full, the
+# start gates around them may shift a little, so that the new cells stay beside their logic;
+# registers, clock cells and the tiles stay where they are.
+proc pin_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || [llength [$net getITerms]] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lassign [[$other getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] || [$inst isFixed]} {
+    continue
+  }
+  set centre [pin_centre $inst]
+  if {$centre ne ""} {
+    $inst setLocation {*}$centre
+  }
+}
 hold_start_cells $block $start 1
-detailed_placement
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $start [$inst getName]] && ![$master isBlock] && [$inst getPlacementStatus] eq "LOCKED"
+      && ![regexp {^(SDF|DFF|ICG|DHL|DLL|TAP)} [$master getName]] && ![string match clk* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
 check_placement -verbose
 
 
