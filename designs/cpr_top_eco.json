@@ -59,7 +59,8 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases/top"
+      "build/eco/src/tests/cases/top",
+      "build/eco/src/tests/cases/eco/acquire_step"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -72,7 +73,7 @@
       "+test=reset_core",
       "+test=quadrant",
       "+test=search_zero",
-      "+test=acquire",
+      "+test=acquire +then=acquire_step",
       "+test=ring",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"

@@ -1,6 +1,6 @@
 diff -ruN a/model/cpr_model.py b/model/cpr_model.py
---- a/model/cpr_model.py	2026-12-24 17:30:07.654218553 +0000
-+++ b/model/cpr_model.py	2026-12-24 17:38:05.271229194 +0000
+--- a/model/cpr_model.py	2026-12-25 01:15:23.773172410 +0000
++++ b/model/cpr_model.py	2026-12-25 01:15:27.153435931 +0000
 @@ -193,6 +193,7 @@
      kp_acq: int
      ki_acq: int
@@ -50,7 +50,15 @@ diff -ruN a/model/cpr_model.py b/model/cpr_model.py
          )
  
  
-@@ -594,7 +598,7 @@
+@@ -549,6 +553,7 @@
+         self.f2_known = False
+ 
+         self.received = Settings.reset(package)
++        self.held = None
+         self.normalized = 0
+         self.count7 = 0
+         self.proportional = 0
+@@ -594,7 +599,7 @@
              "distance_totals": (0,) * package.TEST_PHASES,
              "w_valid": 0, "w_pilot": 0, "w_mark": 0,
              "compare_valid": (0, 0, 0),
@@ -59,7 +67,7 @@ diff -ruN a/model/cpr_model.py b/model/cpr_model.py
              "acquire": 1 if self.force_acquire is None else self.force_acquire,
              "disagreements": 0,
              "write_address": 0,
-@@ -611,6 +615,7 @@
+@@ -611,6 +616,7 @@
              "SLIPS": self.slips & 0xFFFF,
              "MISSED": self.missed & 0xFFFF,
              "OFFSLOT": self.offslot & 0xFFFF,
@@ -67,7 +75,24 @@ diff -ruN a/model/cpr_model.py b/model/cpr_model.py
          }
  
      def outputs(self):
-@@ -749,12 +754,15 @@
+@@ -667,6 +673,16 @@
+         n["mark_delay"] = (self.f2_mark,) + self.mark_delay[:14]
+ 
+         # configuration
++        # A commit that arrives in reset waits for the reset to end, since the acknowledge is
++        # held low and the ring keeps its request up.
++        n["held"] = self.held
++        if in_reset:
++            if commit is not None:
++                n["held"] = commit
++            commit = None
++        elif commit is None and self.held is not None:
++            commit = self.held
++            n["held"] = None
+         busy = accept or self.f2_pilot or any(self.pilot_delay[0:5])
+         load_pending = self.fresh and not busy
+         n["pending"] = self.received if load_pending else self.pending
+@@ -749,12 +765,15 @@
          n["compare17_known"] = ((self.compare16_known if self.compare_valid[0] else self.compare17_known)
                                  if self.core_known else False)
          n["compare_valid"] = (self.w_pilot,) + self.compare_valid[:2]
@@ -87,9 +112,72 @@ diff -ruN a/model/cpr_model.py b/model/cpr_model.py
          # acquisition
          n["acquire"], n["disagreements"] = self.acquire, self.disagreements
 diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
---- a/model/cpr_stimulus.py	2026-12-24 17:30:07.655528770 +0000
-+++ b/model/cpr_stimulus.py	2026-12-24 17:40:29.907501109 +0000
-@@ -522,6 +522,53 @@
+--- a/model/cpr_stimulus.py	2026-12-25 01:15:23.773271666 +0000
++++ b/model/cpr_stimulus.py	2026-12-25 01:16:57.669748727 +0000
+@@ -15,6 +15,8 @@
+ LATENCY = 100
+ SAFE_OFFSET = 31
+ SAFE_MARGIN = 15
++# core cycles of one ring frame (4 ring_clk cycles of 10 ns), rounded up
++RING_FRAME_CYCLES = 46
+ 
+ 
+ def qam_symbols(rng, count):
+@@ -109,23 +111,49 @@
+             else:
+                 self.random_beat()
+ 
+-    def commit(self, offset=SAFE_OFFSET, margin=SAFE_MARGIN, **changes):
+-        """Schedules a commit offset cycles after the pilot just sent, by default in the middle of the safe window."""
++    def commit(self, offset=SAFE_OFFSET, margin=SAFE_MARGIN, in_flight=None, **changes):
++        """Schedules a commit offset cycles after the pilot just sent, by default in the middle of the safe window.
++
++        in_flight gives settings written right behind the COMMIT, which change only the ring's pending copies."""
+         cycle = self.cycle - 1 + offset
+         assert self.pilot[self.cycle - 1], "a commit is placed after a pilot beat"
++        assert cycle - self.last_reset >= 400, "first commit too close to the reset"
++        return self._schedule(cycle, margin, changes, in_flight)
++
++    def _schedule(self, cycle, margin, changes, in_flight):
+         settings = replace(self.ring.settings(), **changes)
+         writes = self.ring.writes_for(settings)
+         for address, value in writes:
+             self.ring.write(address, value)
+         writes.append((model.ADDRESS["COMMIT"], 1))
++        committed = self.ring.settings()
++        if in_flight:
++            trailing = self.ring.writes_for(replace(committed, **in_flight))
++            for address, value in trailing:
++                self.ring.write(address, value)
++            writes += trailing
+         assert len(writes) <= 8, "a commit has at most 8 register writes"
+-        assert cycle - self.last_reset >= 400, "first commit too close to the reset"
+         if self.commits:
+             assert cycle - self.commits[-1][0] >= 600, "commits too close together"
+-        self.commits.append((cycle, writes, self.ring.settings()))
++        self.commits.append((cycle, writes, committed))
+         self.margins.append(margin)
+         return cycle
+ 
++    def held_reset(self, length, at, margin, in_flight=None, settle=3, **changes):
++        """A core reset of length cycles with a commit timed for cycle at of the reset, which the core takes
++        in the first cycle after the reset. The writes in flight must reach the holding register before then."""
++        start = self.cycle
++        for _ in range(length):
++            self._append(0, 0, 0, self.zero, self.zero, None)
++        cycle = self._schedule(start + at, margin, changes, in_flight)
++        writes = self.commits[-1][1]
++        trailing = len(writes) - writes.index((model.ADDRESS["COMMIT"], 1))
++        assert at - margin >= 16, "the COMMIT must arrive after the core has seen the reset"
++        assert at + margin + RING_FRAME_CYCLES * trailing <= length, "the writes in flight end after the reset"
++        self.last_reset = self.cycle
++        self.bubble(settle)
++        return cycle
++
+     def arrays(self):
+         return (np.array(self.rst_n), np.array(self.valid), np.array(self.pilot),
+                 np.array(self.data_i), np.array(self.data_q))
+@@ -522,6 +550,83 @@
      return stream
  
  
@@ -140,18 +228,53 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
 +    return stream
 +
 +
++def build_acquire_step(package, seed=23):
++    stream = Stream(package, seed)
++    reset = model.Settings.reset(package)
++    stream.reset(8)
++
++    # LOCK of 0 holds the loop in acquisition, where a carrier step of 30 degrees leaves an error at
++    # every pilot until the loop has followed it, so KI_ACQ builds the integrator
++    for frame in range(22):
++        stream.pilot_beat()
++        if frame == 6:
++            stream.commit(lock=0, ki_acq=64)
++        for slot in range(1, package.FRAME):
++            if frame == 10 and slot == 20:
++                stream.carrier = np.deg2rad(30.0)
++            stream.random_beat()
++
++    # The core takes this commit as its reset ends, and KP is written again while the commit is in
++    # flight. Acquisition from phase 0 hands the loop over to tracking with the integrator still
++    # charged, and a step of 6 degrees follows, so the tracking gain shapes every later beat.
++    stream.held_reset(160, 32, 12, in_flight={"kp": 24}, lock=reset.lock, kp=96)
++    for frame in range(20):
++        stream.pilot_beat()
++        for slot in range(1, package.FRAME):
++            if frame == 8 and slot == 20:
++                stream.carrier += np.deg2rad(6.0)
++            stream.random_beat()
++    stream.bubble(400)
++    return stream
++
++
  TOP_CASES = {
      "workload": build_workload,
      "static_phase": build_static_phase,
-@@ -532,6 +579,7 @@
+@@ -532,6 +637,12 @@
      "quadrant": build_quadrant,
      "search_zero": build_search_zero,
      "acquire": build_acquire,
 +    "votes": build_votes,
++}
++
++# cases of release 1.2 that the bench runs after a top case, kept under eco/
++ECO_CASES = {
++    "acquire_step": build_acquire_step,
  }
  
  
-@@ -707,6 +755,8 @@
+@@ -707,6 +818,8 @@
          meta["kick_cycle"] = stream.kick_cycle
          meta["kick_latency"] = kick_latency(stream, out_i, out_q)
      widths = {"COMMITS": 2, "STATE": 1, "PHASE": 3, "SLIPS": 4, "MISSED": 4, "OFFSLOT": 4}
@@ -160,9 +283,26 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
      for key, width in widths.items():
          meta[f"final_{key}"] = f"{final[key]:0{width}x}"
      meta["status_stable_from"] = stable
+@@ -745,11 +858,12 @@
+     parser.add_argument("--no-window-check", action="store_true", help="skip the reruns with shifted commits")
+     args = parser.parse_args(argv)
+     package = model.Package(args.package)
+-    names = args.case or list(TOP_CASES)
++    names = args.case or list(TOP_CASES) + list(ECO_CASES)
+     for name in names:
+-        stream = TOP_CASES[name](package)
+-        meta = write_top_case(args.out / "top" / name, name, stream, not args.no_window_check)
+-        print(f"top/{name}: {meta['cycles']} cycles")
++        folder = "eco" if name in ECO_CASES else "top"
++        stream = {**TOP_CASES, **ECO_CASES}[name](package)
++        meta = write_top_case(args.out / folder / name, name, stream, not args.no_window_check)
++        print(f"{folder}/{name}: {meta['cycles']} cycles")
+     if not args.case:
+         write_tile_case(args.out / "tile" / "tile_random", package)
+         print("tile/tile_random: written")
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 17:30:07.655528770 +0000
-+++ b/model/test_model.py	2026-12-24 17:40:29.907011070 +0000
+--- a/model/test_model.py	2026-12-25 01:15:23.773403393 +0000
++++ b/model/test_model.py	2026-12-25 01:26:44.035341979 +0000
 @@ -1,5 +1,6 @@
  import math
  import sys
@@ -170,7 +310,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  from pathlib import Path
  
  import numpy as np
-@@ -264,3 +265,94 @@
+@@ -264,3 +265,146 @@
      assert 50 not in kp
      assert kp[-1] == 60
      assert top.commits == 1
@@ -265,3 +405,55 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "top" / case
 +    for name in ("stim.hex", "expect.hex", "commits.txt", "meta.txt"):
 +        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
++
++
++# commits around a core reset, and the acquisition step case
++
++def test_commit_in_reset_waits_for_the_reset_to_end():
++    stream = stimulus.Stream(PACKAGE, 7)
++    stream.reset(8)
++    for _ in range(8):
++        stream.frame()
++    stream.held_reset(160, 32, 12, in_flight={"kp": 24}, kp=96)
++    pilots = []
++    for _ in range(3):
++        pilots.append(stream.cycle)
++        stream.frame()
++    stream.bubble(120)
++    history = []
++    top, _, _, _ = stimulus.simulate(stream, probe=lambda cycle, top: history.append((top.fresh, top.loop_settings.kp)))
++    # two cycles of the reset synchronizer, then the take
++    fresh = [fresh for fresh, _ in history]
++    assert fresh.index(1) == stream.last_reset + 3
++    assert history[pilots[0]][1] == 48 and history[pilots[1]][1] == 96
++    assert top.loop_settings.kp == 96 and stream.ring.settings().kp == 24
++    assert top.status()["COMMITS"] == 1
++
++
++def test_commit_in_reset_needs_room_for_the_writes_in_flight():
++    stream = stimulus.Stream(PACKAGE, 7)
++    stream.reset(8)
++    with pytest.raises(AssertionError):
++        stream.held_reset(80, 32, 12, in_flight={"kp": 24}, kp=96)
++
++
++def test_acquire_step_matches_its_committed_case(tmp_path):
++    stream = stimulus.ECO_CASES["acquire_step"](PACKAGE)
++    stimulus.write_top_case(tmp_path, "acquire_step", stream)
++    committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco" / "acquire_step"
++    for name in ("stim.hex", "expect.hex", "commits.txt", "meta.txt"):
++        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
++
++
++@pytest.mark.parametrize("change", ["ki_acq never applied", "kp written in flight"])
++def test_acquire_step_shows_each_gain(change):
++    stream = stimulus.ECO_CASES["acquire_step"](PACKAGE)
++    _, flags, out_i, out_q = stimulus.simulate(stream)
++    first, held = stream.commits
++    if change == "ki_acq never applied":
++        stream.commits = [(cycle, writes, replace(settings, ki_acq=0)) for cycle, writes, settings in stream.commits]
++    else:
++        stream.commits = [first, (held[0], held[1], replace(held[2], kp=stream.ring.settings().kp))]
++    _, other_flags, other_i, other_q = stimulus.simulate(stream)
++    differ = (out_i != other_i).any(axis=1) | (out_q != other_q).any(axis=1) | (flags != other_flags).any(axis=1)
++    assert differ.sum() > 1000

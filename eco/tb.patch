@@ -24,7 +24,15 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
  
    typedef struct packed {
      logic reset_n;
-@@ -129,8 +138,8 @@
+@@ -108,6 +117,7 @@
+   real clock_start;
+   real ring_phase;
+   int preroll;
++  int case_base;
+   int core_cycle;
+   int core_driven_cycle;
+   int ring_cycle;
+@@ -129,11 +139,12 @@
    int kick_latency;
    int sustained_start;
    int sustained_end;
@@ -35,7 +43,11 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    int commit_total;
    int commit_cycle [MAX_COMMITS];
    int commit_writes [MAX_COMMITS];
-@@ -172,6 +181,12 @@
++  int commit_position [MAX_COMMITS];
+   int commit_address [MAX_COMMITS][MAX_WRITES];
+   int commit_value [MAX_COMMITS][MAX_WRITES];
+   int commit_start [MAX_COMMITS];
+@@ -172,6 +183,12 @@
    int model_slips;
    bit pilot_metric;
    int offslot_cycle;
@@ -48,7 +60,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    int plan_count;
    int plan_address [16];
    int plan_value [16];
-@@ -351,11 +366,11 @@
+@@ -351,11 +368,11 @@
        return 1;
      if (address >= 4 && address < 4 + 4 * TEST_PHASES)
        return 1;
@@ -62,7 +74,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        return 3;
      return 0;
    endfunction
-@@ -390,6 +405,8 @@
+@@ -390,6 +407,8 @@
        return 8'h3F;
      if (address == ADDRESS_LOCK_HI)
        return 8'h1F;
@@ -71,7 +83,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      return 8'hFF;
    endfunction
  
-@@ -403,6 +420,8 @@
+@@ -403,6 +422,8 @@
        'h47: return 8'(model_missed >> 8);
        'h48: return 8'(model_offslot);
        'h49: return 8'(model_offslot >> 8);
@@ -80,7 +92,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        'h7F: return RING_ID;
        default: return 8'h00;
      endcase
-@@ -532,6 +551,9 @@
+@@ -532,6 +553,9 @@
      read_correction = 0;
      last_decision = 0;
      model_slips = 0;
@@ -90,7 +102,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      beat_group.delete();
    endfunction
  
-@@ -582,6 +604,67 @@
+@@ -582,6 +606,67 @@
      last_decision = decision;
    endfunction
  
@@ -158,7 +170,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    function automatic void kill_beats(int fall);
      int index;
      for (int cycle = fall + 1; cycle < fall + LATENCY; cycle++) begin
-@@ -602,9 +685,13 @@
+@@ -602,9 +687,13 @@
      bit valid;
      bit pilot;
      bit accepted;
@@ -172,7 +184,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
  
      // reset pin
      if (core_reset_left > 0) begin
-@@ -644,6 +731,7 @@
+@@ -644,6 +733,7 @@
            end else begin
              valid = 1'b1;
              pilot = 1'b1;
@@ -180,7 +192,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
            end
          end else if (wrap(cycle - frame_origin, FRAME) == 0) begin
            if (skip_left > 0) begin
-@@ -654,6 +742,7 @@
+@@ -654,6 +744,7 @@
            end else begin
              valid = 1'b1;
              pilot = 1'b1;
@@ -188,7 +200,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
            end
          end else if (offslot_left > 0) begin
            offslot_left--;
-@@ -670,6 +759,12 @@
+@@ -670,6 +761,12 @@
      end
      if (pilot)
        data = pilot_metric ? metric_pilot_beat() : pilot_beat();
@@ -201,7 +213,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      eq_valid = valid;
      eq_pilot = pilot;
      eq_data = data;
-@@ -677,6 +772,8 @@
+@@ -677,6 +774,8 @@
      index = wrap(cycle + LATENCY, HISTORY);
      if (cycle == turn_at)
        tile_turn = turn_next;
@@ -210,7 +222,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      beat_kind[index] = kind;
      beat_pilot[index] = accepted;
      beat_tile[index] = turn_beat(data, tile_turn);
-@@ -684,14 +781,24 @@
+@@ -684,14 +783,24 @@
      beat_slip[index] = 1'b0;
      if (kind != BEAT_FREE && kind != BEAT_IDLE)
        beat_group.push_back(index);
@@ -238,7 +250,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        end
        3: close_group(last_decision);
        default: ;
-@@ -959,10 +1066,10 @@
+@@ -959,10 +1068,10 @@
    endtask
  
    task automatic expect_status(string label);
@@ -252,7 +264,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        expect_value(frames[i], status_expected(ADDRESS_COMMITS + i), $sformatf("%s, status %h", label, ADDRESS_COMMITS + i));
    endtask
  
-@@ -1029,10 +1136,21 @@
+@@ -1029,10 +1138,21 @@
    // the expected turn is scheduled before the answers come back, since the applying pilot may pass first
    task automatic send_planned(int quarters, int apply_at, string label);
      int frames [16];
@@ -274,7 +286,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      commits_applied++;
      for (int i = 0; i < plan_count; i++) begin
        expect_answer(frames[i], 1'b0, $sformatf("%s, write %0d", label, i));
-@@ -1044,8 +1162,20 @@
+@@ -1044,8 +1164,20 @@
    // sends the planned writes so that the core takes the COMMIT a given
    // number of cycles after a pilot at least two frames ahead
    task automatic send_planned_at(int offset, int quarters, int frames_later, output int pilot, input string label);
@@ -296,7 +308,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      int error;
      bit found;
      found = 1'b0;
-@@ -1058,15 +1188,8 @@
+@@ -1058,15 +1190,8 @@
        if (error >= -1 && error <= 1 && data_cycle - 2 - 4 * (plan_count - 1) > ring_driven_cycle + 1)
          found = 1'b1;
      end
@@ -314,6 +326,18 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
  
    task automatic wait_commit_done(string label);
      logic [7:0] value;
+@@ -1122,10 +1247,8 @@
+ 
+   // model case files
+ 
+-  task automatic load_case();
+-    string folder;
++  task automatic load_case(string folder);
+     int descriptor;
+-    folder = {"tests/cases/top/", test_name, "/"};
+     foreach (stim_memory[i]) begin
+       stim_memory[i] = '1;
+       expect_memory[i] = '1;
 @@ -1137,7 +1260,7 @@
      end
      if (case_phases != TEST_PHASES)
@@ -343,7 +367,104 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
          if (key == names[i]) begin
            final_value[i] = 16'(value.atohex());
            final_given[i] = 1'b1;
-@@ -1346,23 +1469,23 @@
+@@ -1268,8 +1391,14 @@
+         writes++;
+       end
+       commit_writes[commit_total] = writes;
+-      if (writes == 0 || commit_address[commit_total][writes - 1] != ADDRESS_COMMIT || commit_value[commit_total][writes - 1] != 1)
+-        report({"commits.txt line does not end with the COMMIT: ", line});
++      commit_position[commit_total] = -1;
++      for (int i = 0; i < writes; i++)
++        if (commit_address[commit_total][i] == ADDRESS_COMMIT && commit_value[commit_total][i] == 1 && commit_position[commit_total] < 0)
++          commit_position[commit_total] = i;
++      if (commit_position[commit_total] < 0) begin
++        report({"commits.txt line without a COMMIT: ", line});
++        commit_position[commit_total] = writes - 1;
++      end
+       if (commit_total > 0 && commit_cycle[commit_total] <= commit_cycle[commit_total - 1])
+         report("commits.txt is not in cycle order");
+       commit_total++;
+@@ -1283,7 +1412,7 @@
+   // core's take in the commit's cycle. The ring phase is chosen to keep every
+   // commit of the case close to that target.
+   function automatic real commit_target(int index);
+-    return clock_start + (preroll + commit_cycle[index] - 1.5) * period_ns - RING_PERIOD;
++    return clock_start + (case_base + preroll + commit_cycle[index] - 1.5) * period_ns - RING_PERIOD;
+   endfunction
+ 
+   function automatic int commit_edge(int index, real phase);
+@@ -1317,19 +1446,64 @@
+           ring_phase = phase;
+         end
+       end
+-      for (int i = 0; i < commit_total; i++) begin
+-        commit_start[i] = commit_edge(i, ring_phase) - 1 - 2 - 4 * (commit_writes[i] - 1);
+-        commit_offset[i] = (commit_target(i) - (ring_phase + commit_edge(i, ring_phase) * RING_PERIOD)) / period_ns;
+-      end
++      place_commits();
+       if (commit_start[0] >= RING_READY + 1)
+         break;
+       preroll += 16;
+     end
++    check_commit_spacing();
++    $display("ring phase %0.1f ns, preroll %0d cycles, commit take within %0.2f core cycles of its target", ring_phase, preroll,
++             best / period_ns);
++  endtask
++
++  function automatic void place_commits();
++    for (int i = 0; i < commit_total; i++) begin
++      commit_start[i] = commit_edge(i, ring_phase) - 1 - 2 - 4 * commit_position[i];
++      commit_offset[i] = (commit_target(i) - (ring_phase + commit_edge(i, ring_phase) * RING_PERIOD)) / period_ns;
++    end
++  endfunction
++
++  function automatic void check_commit_spacing();
+     for (int i = 1; i < commit_total; i++)
+       if (commit_start[i] < commit_start[i - 1] + 4 * commit_writes[i - 1] + 4)
+         report($sformatf("commits %0d and %0d are too close to send over the ring", i - 1, i));
+-    $display("ring phase %0.1f ns, preroll %0d cycles, commit take within %0.2f core cycles of its target", ring_phase, preroll,
+-             best / period_ns);
++  endfunction
++
++  // With the clocks running, a following case keeps the ring phase, so its first cycle is
++  // chosen to bring its commits close to their targets.
++  task automatic plan_next_commits(int base, int first_ring_cycle);
++    real best;
++    real worst;
++    real offset;
++    int chosen;
++    case_base = base;
++    preroll = 96;
++    if (commit_total == 0)
++      return;
++    best = 1.0e9;
++    chosen = preroll;
++    for (int candidate = 96; candidate < 96 + 64; candidate++) begin
++      preroll = candidate;
++      worst = 0.0;
++      for (int i = 0; i < commit_total; i++) begin
++        offset = commit_target(i) - (ring_phase + commit_edge(i, ring_phase) * RING_PERIOD);
++        if (offset < 0.0)
++          offset = -offset;
++        if (offset > worst)
++          worst = offset;
++      end
++      place_commits();
++      if (worst < best && commit_start[0] >= first_ring_cycle) begin
++        best = worst;
++        chosen = candidate;
++      end
++    end
++    preroll = chosen;
++    place_commits();
++    if (commit_start[0] < first_ring_cycle)
++      report("bench schedule: no first cycle fits the commits of the following case");
++    check_commit_spacing();
++    $display("following case: preroll %0d cycles, commit take within %0.2f core cycles of its target", preroll, best / period_ns);
+   endtask
+ 
+   task automatic send_commits();
+@@ -1346,23 +1520,23 @@
    endtask
  
    task automatic read_finals();
@@ -374,7 +495,77 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
          report($sformatf("final %s %h, model %h", names[i], value, final_value[i]));
      end
    endtask
-@@ -1836,6 +1959,298 @@
+@@ -1370,7 +1544,7 @@
+   // figures of the sustained workload
+ 
+   function automatic real port_time(int cycle);
+-    return clock_start + (preroll + cycle) * period_ns;
++    return clock_start + (case_base + preroll + cycle) * period_ns;
+   endfunction
+ 
+   task automatic workload_figures();
+@@ -1580,7 +1754,11 @@
+   // runs
+ 
+   task automatic run_model();
+-    load_case();
++    string next_name;
++    bit next_given;
++    int total_cycles;
++    next_given = $value$plusargs("then=%s", next_name);
++    load_case({"tests/cases/top/", test_name, "/"});
+     if (case_cycles == 0)
+       return;
+     plan_commits();
+@@ -1590,7 +1768,7 @@
+       ring_loop();
+       core_clock();
+       ring_clock();
+-      watchdog(port_time(case_cycles) + 5000.0);
++      watchdog(port_time(case_cycles) + 5000.0 + (next_given ? (MAX_CYCLES + 1000) * period_ns : 0.0));
+     join_none
+     ring_idle(1);
+     ring_idle(4, 1'b0);
+@@ -1602,7 +1780,37 @@
+       workload_figures();
+     if (test_name == "static_phase" || test_name == "acquire")
+       symbol_errors();
+-    $display("FIGURE cycles %0d", case_cycles);
++    total_cycles = case_cycles;
++    if (next_given) begin
++      run_next_case(next_name);
++      total_cycles += case_cycles;
++    end
++    $display("FIGURE cycles %0d", total_cycles);
++  endtask
++
++  // a release 1.2 case after the first one, in the same run: both resets together, as at the start
++  task automatic run_next_case(string name);
++    int base;
++    $display("following case %s", name);
++    // the core is held in reset from the next cycle on, which is cycle -preroll of this case
++    @(core_driven);
++    base = core_cycle + case_base + preroll + 1;
++    commit_total = 0;
++    foreach (final_given[i]) begin
++      final_given[i] = 1'b0;
++      final_value[i] = 16'h0;
++    end
++    load_case({"tests/cases/eco/", name, "/"});
++    if (case_cycles == 0)
++      return;
++    plan_next_commits(base, ring_cycle + RING_READY + 2);
++    core_cycle = -preroll - 1;
++    ring_idle(1);
++    ring_idle(4, 1'b0);
++    ring_idle(4);
++    register_model_reset();
++    send_commits();
++    read_finals();
+   endtask
+ 
+   task automatic run_ring();
+@@ -1836,6 +2044,298 @@
      expect_register(ADDRESS_OFFSLOT_HI, 8'(model_offslot >> 8), "OFFSLOT_HI after the next low read");
      expect_status("end");
      sweep_registers(1'b1, "end");
@@ -673,7 +864,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    endtask
  
    task automatic run_reset_ring();
-@@ -1902,6 +2317,7 @@
+@@ -1902,6 +2402,7 @@
        expect_status($sformatf("commit after a ring reset at handshake cycle %0d", offset));
      end
      sweep_registers(1'b1, "end");
@@ -681,7 +872,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    endtask
  
    task automatic run_reset_both();
-@@ -1965,8 +2381,18 @@
+@@ -1965,8 +2466,18 @@
        expect_status($sformatf("commit after a core reset at offset %0d", offset));
      end
      sweep_registers(1'b1, "end");
@@ -700,7 +891,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    task automatic run_own(real limit_ns);
      fork
        core_loop();
-@@ -1978,6 +2404,7 @@
+@@ -1978,6 +2489,7 @@
      case (test_name)
        "ring": run_ring();
        "reset_ring": run_reset_ring();
@@ -708,7 +899,15 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        default: run_reset_both();
      endcase
      $display("FIGURE cycles %0d", core_cycle);
-@@ -2059,13 +2486,13 @@
+@@ -2000,6 +2512,7 @@
+     ring_cycle = -1;
+     ring_driven_cycle = -1;
+     preroll = 0;
++    case_base = 0;
+     clock_start = 1.0;
+     ring_phase = 3.3;
+     case_cycles = 0;
+@@ -2059,13 +2572,13 @@
        random_state = random_state * 32'h9E37_79B1 + 1;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
