@@ -10,6 +10,8 @@ source $::env(ECO_FLOW)/stitch_new.tcl
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
+# the delay cells serve hold alone: as repeaters they are the weak drivers of long wires
+set delay_cells {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 proc cell_state {inst} {
   list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]
@@ -60,6 +62,7 @@ utl::info FLW 958 "[move_new_registers $block $start] new registers moved to a l
 # give a weak gate of the base a long wire to its new loads, which nothing else can mend.
 proc release_drivers {block start} {
   set ::released [dict create]
+set ::hold_nets 1
 
 # gates of the base on the paths that still miss the setup margin, which run through the patch
 proc release_late_paths {block start} {
@@ -130,7 +133,7 @@ proc hold_start_cells {block start hold} {
     set ::held_nets {}
     set touched [touched_nets $block $start]
     foreach net [$block getNets] {
-      if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      if {$::hold_nets && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
         set_dont_touch $net
         lappend ::held_nets $net
       }
@@ -225,8 +228,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 hold_start_cells $block $start 1
+set_dont_use $delay_cells
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 hold_start_cells $block $start 0
@@ -234,6 +239,9 @@ route_again $block $routed
 
 # repair under the layout tool's coupling model, as at the end of the base's routing; start
 # cells and their untouched nets stay held, so that only the patch's nets get new cells
+# From here on the repairs may buffer nets of the base too, for the misses that the patch's
+# routes and cells bring to base paths; start cells stay as they are.
+set ::hold_nets 0
 source $::env(LAYOUT_CROSSTALK_HOOK)
 set_case_analysis 0 [get_ports scan_en]
 hold_start_cells $block $start 1
@@ -256,12 +264,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 hold_start_cells $block $start 1
 repair_price $::env(CROSSTALK_AREA_PER_PERIOD)
+set_dont_use $delay_cells
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 hold_start_cells $block $start 0
 utl::info FLW 963 "[release_late_paths $block $start] more start gates on late paths through the patch may be resized"
 hold_start_cells $block $start 1
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
 repair_price 1.2
 detailed_placement

@@ -1,18 +1,19 @@
-# Port buffers that the repairs turned into delay cells drive the ports' long wires: they
-# become plain buffers again and are held, so that hold delay goes to the far end of the wire.
+# Port buffers and repeaters that the repairs turned into delay cells drive long wires: they
+# become plain buffers again, and the port buffers are held, so that hold delay goes to the
+# far end of the wire.
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set sized 0
 global_route -start_incremental
 foreach inst [$block getInsts] {
-  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-    continue
-  }
-  if {[string match HB* [[$inst getMaster] getName]]} {
+  set port_buffer [regexp {^(input|output)[0-9]+$} [$inst getName]]
+  if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
     $inst swapMaster $buffer
     incr sized
   }
-  set_dont_touch [get_cells [$inst getName]]
+  if {$port_buffer} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 
 # hold cells of the repairs before routing go to their loads (flow/common/hold_at_load.tcl)
@@ -20,5 +21,5 @@ source $::env(FLOW_COMMON)/hold_at_load.tcl
 set moved [move_hold_cells $block $::env(HOLD_AT_LOAD_DISTANCE)]
 detailed_placement
 global_route -end_incremental
-utl::info FLW 962 "$sized port buffers back to $::env(PORT_BUFFER_CELL), $moved hold cells moved to their loads"
+utl::info FLW 962 "$sized port buffers and repeaters back to $::env(PORT_BUFFER_CELL), $moved hold cells moved to their loads"
 write_guides $::env(RESULTS_DIR)/route.guide

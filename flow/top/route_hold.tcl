@@ -26,6 +26,17 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -verbose
 source $::env(FLOW_COMMON)/hold_at_load.tcl
 utl::info FLW 961 "[move_hold_cells $block $::env(HOLD_AT_LOAD_DISTANCE)] hold cells moved to their loads"
+
+# repeaters that the repairs made of delay cells become plain buffers, as before global routing
+set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+set sized 0
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
+    $inst swapMaster $buffer
+    incr sized
+  }
+}
+utl::info FLW 964 "$sized repeaters back to $::env(PORT_BUFFER_CELL)"
 detailed_placement
 
 # nets of new, moved or resized cells lose their wires and are routed again
