@@ -65,10 +65,13 @@ proc release_drivers {block start} {
 set ::hold_nets 1
 
 # gates of the base on the paths that still miss the setup margin, which run through the patch
-proc release_late_paths {block start} {
+proc release_late_paths {block start {margin ""} {patch_only 1}} {
+  if {$margin eq ""} {
+    set margin $::env(ECO_SETUP_MARGIN)
+  }
   set added 0
   foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_SETUP_MARGIN)] {
+      -slack_max $margin] {
     set names {}
     set through_patch 0
     foreach point [get_property $path points] {
@@ -86,7 +89,7 @@ proc release_late_paths {block start} {
         lappend names [$inst getName]
       }
     }
-    if {!$through_patch} {
+    if {$patch_only && !$through_patch} {
       continue
     }
     foreach name $names {
@@ -244,6 +247,11 @@ route_again $block $routed
 set ::hold_nets 0
 source $::env(LAYOUT_CROSSTALK_HOOK)
 set_case_analysis 0 [get_ports scan_en]
+
+# gates of the base on paths that the patch's routes push under the bar may be resized too
+extract_routed $rules $::env(RESULTS_DIR)/5_eco_coupled.spef
+crosstalk_coupled $::env(CROSSTALK_CURES_OFF)
+utl::info FLW 965 "[release_late_paths $block $start 0 0] start gates on paths under the bar may be resized"
 hold_start_cells $block $start 1
 crosstalk_repair $rules $::env(CROSSTALK_SETUP_MARGIN) $::env(CROSSTALK_HOLD_MARGIN) $::env(CROSSTALK_CURES_OFF) \
   $::env(CROSSTALK_AREA_PER_PERIOD) $::env(CROSSTALK_ROUNDS)
