@@ -28,13 +28,13 @@ def test_frozen_table_names_new_registers_and_removed_gates(tmp_path):
     assert 'start = "build/top/final.def"' in text
 
 
-def test_frozen_table_names_resized_and_moved_start_gates(tmp_path):
+def test_frozen_table_names_moved_start_gates(tmp_path):
     text = (CASES / "changes.txt").read_text() + "resized _1_ INVx2_ASAP7_75t_L\nmoved _2_ INVx1_ASAP7_75t_L\n"
     result, out = frozen(tmp_path, text)
     assert result.returncode == 0, result.stderr
     table = out.read_text()
-    assert '"_1_"' in table and '"_2_"' in table
-    assert "2 start gates that drive the patch's nets" in table
+    assert '"_1_"' not in table and '"_2_"' in table
+    assert "1 start gates shift" in table and "1 more take another master" in table
 
 
 def test_frozen_table_unparsed_line_fails(tmp_path):

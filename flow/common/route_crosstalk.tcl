@@ -46,6 +46,38 @@ source $::env(FLOW_COMMON)/vt_recover.tcl
 # a second repair under the model mends what the moved windows cost.
 lassign [recover_slvt [expr {$setup_margin + $::env(CROSSTALK_RECOVER_GUARD)}]] swapped tried
 utl::info FLW 971 "power recovery: $swapped of $tried SLVT cells back to LVT"
+# repeaters that the repair made of delay cells become plain buffers, and their nets are routed
+# again, before the second repair
+if {[info exists ::env(PORT_BUFFER_CELL)]} {
+  set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+  set swapped {}
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
+      $inst swapMaster $buffer
+      lappend swapped $inst
+    }
+  }
+  detailed_placement
+  set nets [dict create]
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  utl::info FLW 973 "[llength $swapped] repeaters back to $::env(PORT_BUFFER_CELL)"
+}
+
 set before [count_cells $block]
 crosstalk_repair $rules $setup_margin $hold_margin $cures_off $area_per_period \
   $::env(CROSSTALK_ROUNDS)

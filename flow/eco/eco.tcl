@@ -302,10 +302,10 @@ foreach inst [$block getInsts] {
 dict for {name state} $start {
   if {![dict exists $now $name]} {
     puts $changes "removed [list [string map {\\ ""} $name]] [lindex $state 1]"
-  } elseif {[dict get $now $name] ne [lindex $state 1]} {
-    puts $changes "resized [list [string map {\\ ""} $name]] [dict get $now $name]"
   } elseif {[[$block findInst $name] getLocation] ne [lindex $state 0]} {
     puts $changes "moved [list [string map {\\ ""} $name]] [dict get $now $name]"
+  } elseif {[dict get $now $name] ne [lindex $state 1]} {
+    puts $changes "resized [list [string map {\\ ""} $name]] [dict get $now $name]"
   }
 }
 dict for {name master} $now {
