@@ -104,24 +104,29 @@ from = ["u_tile_*.err_sum"]
 to = ["u_error_sum.error_total"]
 reason = "constant low bits of the tiles' error sums"
 
-# release 1.2 goals: block power and the top's own routed cells as in release 1.1, and the
-# ECO's own bounds, derived in the integration notes (section ECO of release 1.2) from the
-# patch's synthesis and a trial ECO round
+# release 1.3 goals, derived in the ECO's document (section Goals of release 1.3) from the trial
+# round on the 1.3 base: block power, the released top's own routed cells, and the round's
+# cells added, start gates moved and resized, and nets rerouted
 [[goal]]
 figure = "power_mw"
-max = 175
+max = 178
 
 [[goal]]
 figure = "placed_cells"
-max = 28000
+max = 31500
 
-# the patch brings 294 cells that the base layout lacks; times 1.51 (1.1's routed over
-# synthesized cells) is 444, and the scan-input hold allowance 21 (0.24 buffers a new scan flop)
 [[goal]]
 figure = "cells_added"
-max = 465
+max = 900
 
-# a trial ECO round on the 1.1 top rerouted 892 nets
+[[goal]]
+figure = "cells_moved"
+max = 90
+
+[[goal]]
+figure = "cells_resized"
+max = 90
+
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 2500
