@@ -72,6 +72,36 @@ eco-frozen-check`` before each sign-off): the new registers, which are new
 sinks of the clock tree, and the start gates of the changed cones that the
 patch replaces.
 
+Release 1.3 round
+-----------------
+
+Release 1.3 rebuilds the base top with the final repair against crosstalk
+(``doc/floorplan.rst``, Crosstalk), so the ECO is made again on the new base.
+The patches and the scan handling are those of 1.2. The round adds these
+steps:
+
+1. New registers that the netlist update joined to a clock net other than a
+   leaf of the register tree (the leaf of a tile or an SRAM, or a net of the
+   tree's upper levels) take the leaf of their nearest base flop. On the 1.3
+   base nine of them moved (``u_loop_filter.votes[5:0]`` from an upper net,
+   ``u_ring.u_commit.cfg_votes[2:0]`` from a tile's leaf).
+2. New cells start at the middle of the pins that they join, and the start
+   gates around them may shift by up to 20 sites while they are legalized;
+   registers, clock cells and the tiles stay locked. Without this the rows
+   beside the slip logic were full, the new gates landed 15 um away, and x1
+   gates of the base drove 12 to 16 fF to them (plain setup -52.7 ps).
+3. Start gates that drive the patch's nets, and those on paths through the
+   patch that still miss the setup margin, may be resized.
+4. After the first repair and routing, the repairs may buffer base nets too.
+   Start gates on paths that the patch's routes push under the crosstalk bar
+   may be resized. The round then repairs under the coupling model as the
+   base does, and repairs plain limits, setup and hold once more.
+5. Repairs other than hold leave the delay cells out.
+
+Every start gate that moved is an exception of the frozen table, generated
+from the round's record with its reason. Gates that only take another master
+in place stay out of it, since placement allows them.
+
 Goals
 -----
 
@@ -91,6 +121,21 @@ cells added.
 Nets rerouted. The trial round rerouted 892 nets. The goal is 1,000, which
 leaves about 10% for the differences between the trial and the sign-off
 layout.
+
+Goals of release 1.3. The goals were derived again from the trial round on
+a clean build of the 1.3 base (run top-27, round g) and fixed before the
+sign-off layout. The patch still brings 444 cells at 1.51 a synthesized cell
+and 21 scan-hold buffers (465). The repairs under the coupling model, on the
+patch's nets and on base nets that its routes push under the bar, added
+367 more in the trial, which gave 832 cells added. The round's record lists
+no removed start gate (52 on the 1.2 base) and 59 start gates that took
+another master in place; why the update replaced no gate on this base was
+not traced. The goal is 900 cells added, 8% over the trial.
+The trial moved 78 start gates (75 with another master, counting those moved)
+and rerouted 2,315 nets; the goals are 90, 90 and 2,500. The released top's
+own routed cells may reach 31,500 against the locked 32,000: the base's goal
+is 30,500 (27,984 in the trial), and the ECO's share is its goal of cells
+added. Block power may reach 178 mW.
 
 Figures
 -------

@@ -294,6 +294,37 @@ Before that repair, a power recovery that keeps 60 ps of setup slack returns
 the cells of short paths to LVT, which holds the SLVT share below that of
 release 1.1.
 
+The new registers of the ECO are joined by the layout tool's netlist update
+to the nearest clock net of any kind. In release 1.2 three of them,
+``u_ring.u_commit.cfg_votes[5:3]``, landed on ``clkbuf_leaf_8_clk``, the leaf
+that clocks tile 5 and runs about 150 ps ahead of the top's registers. They
+arrived at 197.6 ps against a mean of 350.0 ps at SS, which raised the skew of
+``clk`` over all flops of both levels from 74.3 ps (release 1.1, run both-20)
+to 177.0 ps (run both-25). This was not intended. The three are not port
+registers, their data come from the ring's held copy across the clock
+crossing, and the ECO's hold repair put eight buffers behind them, so every
+check passed. Without them the ECO top of 1.2 reads 46.3 ps, and its base
+44.8 ps. The fall from 74.3 ps at the base came from the SRAM clock sources
+of run top-23: in 1.1 the SRAM buffers of tiles 2 and 3 loaded
+``clkbuf_8_10__f_clk`` and delayed the 40 flops behind tile 7's pilot
+comparator gate to 405.0 ps. From release 1.3 the ECO round moves every new
+register that the update joined to the leaf of a tile or an SRAM onto the
+nearest leaf of the register tree (``flow/eco/clock_leaves.tcl``).
+
+===================  =====  ===============  ======================
+group of flops       flops  1.1 (ps)         1.2 ECO top (ps)
+===================  =====  ===============  ======================
+tile, port registers 2,440  334.5 to 354.8   336.8 to 359.0
+tile, other          24,232 333.0 to 358.4   335.4 to 362.7
+top, port registers  1,031  335.4 to 360.4   333.6 to 365.8
+top, other           2,578  330.7 to 405.0   328.2 to 374.6
+ECO registers        50     none             197.6 to 358.5
+skew                        74.3             177.0 (44.8 at the base)
+===================  =====  ===============  ======================
+
+Arrival is the mean of the early and late arrival at SS over both levels
+linked flat, as the clock skew check reads it.
+
 The constraints are read again once the tree stands, so that the port budgets
 count from the mean clock arrival, and timing is repaired at SS and FF
 together. The estimates before routing put the hold slack 10 to 50 ps below
@@ -311,3 +342,44 @@ pins are 24 nm squares on their west edges, beside the SRAMs' own M4 rails,
 and a via dropped onto one from M5 breaks the spacing to the rail. A thin M5
 obstruction along every SRAM's pin edge, from 0.1 um outside to 0.3 um inside,
 makes the router reach those pins along M4.
+
+Crosstalk
+~~~~~~~~~
+
+From release 1.3 both levels meet setup at SS and hold at FF under the layout
+tool's coupling model with at least 0 ps in the functional mode, as the
+crosstalk check reads it (``doc/verification.rst``). The plain floors of
++10 ps setup and +5 ps hold stay.
+
+The model needs a level's routed database, so the two levels can't be timed
+flat under it. The tile's Liberty views at SS and FF are therefore also
+written under the model, each in a session of its own, and the top's layout
+and its crosstalk analysis read those views in place of the plain ones. A
+path through a tile pin then carries the tile's own crosstalk behind the pin
+(up to 48 ps more on a late ``clk`` to ``dist_sum`` arc and 18 ps less on an
+early one, on the 1.2 tile) and the top's in front of it, so no boundary
+margin is needed on either side. Sign-off and the hand-off read the plain
+views. The coupling between the tile's wires and the top's wires over it is
+not analysed: the top's extraction sees the tiles as obstructions.
+
+After detailed routing, both levels run a final repair under the model on
+extracted wires, in the functional mode, with the blanket repairs against
+crosstalk left as the level has them (off at the top). The tile aims at
++8 ps of setup and +1 ps of hold, the top at +10 ps and 0 ps, with a price
+of area of 30 for one per cent of the period and six rounds. A hold margin
+is not padded under the model, because the model already holds what the
+neighbours take. A power recovery follows in the same state: SLVT cells
+return to LVT where the slack through them stays 10 ps above the margin, and
+a second repair mends what the moved timing windows cost.
+
+Most of the top's misses came from weak drivers of long wires (run top-27).
+The top bars ``HB1xp67``, and its port buffers and the repeaters that the
+repairs made of delay cells return to ``BUFx4`` before global routing and
+after the routed hold repair, with the port buffers held. Hold cells that
+stand more than 10 um from their loads move to them, so that a delay cell
+never drives the long wire. The ECO round repairs under the model too: its
+new cells start at the middle of the pins that they join, the start gates
+around them may shift by up to 20 sites, and the start gates that drive its
+nets or lie on paths that its routes push under the bar may be resized, each
+an exception of the frozen table (``doc/eco.rst``).
+

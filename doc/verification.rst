@@ -61,7 +61,7 @@ target                             inputs                           passes when
 ``check-reset-tile-rtl``                                            and data only where the interface allows
 ``check-reset-tile-netlist``,      final netlists, reset            the same, on the cell models
 ``check-reset-top-netlist``        testbench
-``check-vt-tile``,                 final netlist of the level       SLVT at most 25% of the cells
+``check-vt-tile``,                 final netlist of the level       SLVT at most 12% of the cells
 ``check-vt-top``
 ``check-clock-skew``               sign-off netlists and SPEF of    port registers of both levels within the
                                    both levels                      window around the flat mean arrival
@@ -71,6 +71,10 @@ target                             inputs                           passes when
 ``check-views-tile``,              hand-off views, final netlist,   each Liberty's boundary arcs within 5 ps of
 ``check-views-top``                SPEF and DEF of the level        the level's timing, each LEF's size and
                                                                     pins equal to its DEF
+``check-crosstalk``                routed databases and flow SPEF   setup at SS and hold at FF at least 0 ps
+                                   of the tile and the ECO top,     under the coupling model, plain setup and
+                                   the tile's views under the       hold at least +10 and +5 ps, at both
+                                   model                            levels
 =================================  ===============================  ===========================================
 
 The tile netlist is ``build/tile/views/cpr_tile.v`` from ``make
@@ -158,7 +162,7 @@ Vt mix
 
 ``flow/checks/vt_mix.py`` counts the kit cells of one level's final netlist
 by threshold voltage, taps, fill and decap cells aside, and fails when SLVT
-cells exceed 25% of the rest. Macros (the SRAMs and the tiles at the top) are
+cells exceed 12% of the rest (25% up to release 1.2). Macros (the SRAMs and the tiles at the top) are
 counted apart, and any other master or a statement that the script cannot
 read fails the check. Each level is held to the limit on its own, so the
 whole block keeps to it too.
@@ -317,6 +321,58 @@ to 3. Survivors in the patched modules are in 1.1 logic:
   that bound holds across a core reset, so no test from the specification
   can tell it apart.
 
+Crosstalk
+---------
+
+``make check-crosstalk`` times the tile's and the released top's routed
+databases with the flow's final SPEF under the layout tool's coupling model,
+in three states in one session per corner: plain, the model without its
+crosstalk terms (quiet) and with them (coupled). Both states of the model
+aim at sign-off with coupling as sign-off reads it and leave the fitted
+terms out, so quiet equals plain at every endpoint (the check fails where
+they differ by over 0.5 ps). Setup is timed at SS and hold at FF in the
+functional mode with the sign-off constraints. The top reads the tile's
+views made under the model, so that paths through the tile pins carry the
+tile's crosstalk (``doc/floorplan.rst``, Crosstalk). The check fails when
+coupled setup or hold is below 0 ps or plain timing below its floors, and
+prints the worst slack through the boundary (the tile's ports, the tiles'
+pins at the top), the worst nets by delta, the net classes and the nets on
+paths under the bar by cause. A miss listed in ``signoff/pending`` under
+``DESIGN:crosstalk`` is printed as open and passes; a listed item that no
+longer fails fails the check. ``make crosstalk-base`` times the base top the
+same way for the records. Sign-off itself has no crosstalk analysis, so the
+model's figures are the layout tool's forecast, not a measurement.
+
+Release 1.3 testbench change
+----------------------------
+
+The ``acquire`` run of the ECO's testbench runs a second case,
+``acquire_step``, written by the patched model, after both resets
+(``+then=acquire_step``), so the bench keeps its twelve runs. A commit of
+LOCK = 0 and KI_ACQ = 64 holds the loop in acquisition while the carrier
+steps by 30 degrees. A second commit arrives during a core reset of 160
+cycles and is taken as the reset ends, with KP = 96 committed and KP = 24
+written while it is in flight. The loop acquires again, leaves acquisition
+with its integrator charged and tracks a further step of 6 degrees. The run
+lasts 7,001 cycles. A KP written in flight can reach the core only while a
+reset holds the commit, because a running core takes the set about 3 ns
+after the COMMIT, so the case holds one there. The patched model now
+delivers a commit that arrives during a core reset in the first cycle after
+it, as the interface states.
+
+With this case the mutation check of seed 2 catches 18 of 20 mutants in
+control logic (16 before), the KI_ACQ that never reaches the core and the KP
+written in flight among them. Seeds 32 and 42, which draw one of the two
+each, catch them as well. Each mutation run went into a folder of its own
+(``signoff run signoff/cpr_top_eco.toml --only mutants``). The mutants of
+the commit crossing that still survive change only the cycle in which a held
+set is taken, which is not seen at the ports, and a mutant that holds the
+copy of THRESH at its reset value survives seed 32, because no case commits
+another THRESH. Seed 1 fails its bar on survivors in the rotator, the tile's
+settings, the status crossing, the ring node, the ring registers and the loop
+filter, unrelated to this change. Coverage and gate simulation of the new
+run were not run apart from the sign-off.
+
 Tests of the checks
 -------------------
 
@@ -338,6 +394,8 @@ views               a model arc 6.1 ps off the timing, a missing hold arc, a mov
                     missing SPEF
 power groups        a cell missing from the per-cell table, a register whose clock-pin share
                     exceeds its internal power, activity missing on more than 1% of the pins
+crosstalk           setup or hold below the bar, an unparsed summary line, an open item that
+                    no longer fails (and a listed miss, which passes as open)
 ==================  ==========================================================================
 
 The flat cases link two copies of a block of two flops under a small top,

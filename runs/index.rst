@@ -330,3 +330,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,896 / 3,565 / 3,623
      - ``both-26-release.rst``
+   * - top-27
+     - cpr_tile, cpr_top, cpr_top_eco
+     - release 1.3 flow: final repair under the coupling model, weak drivers, ECO round on the new base; trials (flow SPEF; under the model +6.7 / +9.1 / +7.4 setup, +9.0 / +1.4 / +1.4 hold)
+     - +27.6 / +43.7 / +45.6
+     - 0 / 0 / 0
+     - +10.3 / +10.7 / +10.7
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,901 / 3,730 / 3,828
+     - ``top-27-crosstalk-closure.rst``
