@@ -308,8 +308,13 @@ check passed. Without them the ECO top of 1.2 reads 46.3 ps, and its base
 of run top-23: in 1.1 the SRAM buffers of tiles 2 and 3 loaded
 ``clkbuf_8_10__f_clk`` and delayed the 40 flops behind tile 7's pilot
 comparator gate to 405.0 ps. From release 1.3 the ECO round moves every new
-register that the update joined to the leaf of a tile or an SRAM onto the
-nearest leaf of the register tree (``flow/eco/clock_leaves.tcl``).
+register that the update joined to a net other than a leaf of the register
+tree onto the leaf of its nearest base flop (``flow/eco/clock_leaves.tcl``). The skew over
+all flops is then 39.9 ps at the released top and 29.3 ps at its base (run
+both-28). The latest flops hang on one leaf, ``clkbuf_leaf_123_clk``, where
+the new ``u_config.pending_votes`` registers arrive at up to 389.8 ps and the
+base's ``mark_line`` and ``pilot_line`` registers at 384.9 ps; without the
+ECO's new registers the skew is 35.1 ps.
 
 ===================  =====  ===============  ======================
 group of flops       flops  1.1 (ps)         1.2 ECO top (ps)

@@ -231,20 +231,45 @@ delays.
 The Liberty views give the insertion delay from the clock pin to the
 registers, here from the earliest to the latest register for a rising edge
 with a 20 ps transition at the pin. The views of both levels were written
-from the layouts of run both-25; release 1.1's (run both-20) are in brackets.
+from the layouts of run both-28; release 1.2's (run both-25) are in brackets.
 
 ==========  ============  =======================  =======================  =======================
 level       clock         SS (ps)                  TT (ps)                  FF (ps)
 ==========  ============  =======================  =======================  =======================
-cpr_top     ``clk``       176 to 362 (279 to 400)  135 to 275 (213 to 296)  111 to 226 (175 to 238)
-cpr_top     ``ring_clk``  131 to 145 (131 to 140)  101 to 110 (100 to 107)  82 to 90 (81 to 88)
+cpr_top     ``clk``       283 to 376 (176 to 362)  217 to 285 (135 to 275)  179 to 234 (111 to 226)
+cpr_top     ``ring_clk``  122 to 145 (131 to 145)  92 to 109 (101 to 110)   74 to 88 (82 to 90)
 cpr_tile    ``clk``       141 to 169 (141 to 169)  106 to 127 (106 to 127)  84 to 103 (84 to 103)
 ==========  ============  =======================  =======================  =======================
 
-In release 1.2 the earliest ``clk`` figure of the top moved from 279 to
-176 ps at SS, with the SRAMs' clock sources of run top-23, which clock the
-SRAMs 31 to 50 ps ahead of the registers' mean; the pin that it belongs to
-was not traced in this release. In release 1.1 it was an SRAM's read clock: a session on the top's final
+In release 1.3 the earliest ``clk`` figure of the top, 282.6 ps at SS, is the
+read clock of the SRAM of tile 7 (``u_delay_buffer.g_tile[7].u_sram.u_mem/rclk``,
+through its own ``BUFx12f`` at 274.2 ps), as the SRAM clock sources of run
+top-23 intend; the earliest clock-to-output arc is ``fec_data[62]``, 454 ps
+early and 478 ps late, from ``u_delay_buffer.g_tile[0].output_group[62]``
+behind 336.0 ps of clock latency through tile 0's output clock gate, 64.2 ps
+from clock to output and 55.4 ps through an inverter and the output buffer
+(a session on the final layout at SS with the view's constraints, no
+derates and a 20 ps transition at ``clk``, run both-28).
+
+In release 1.2 the earliest ``clk`` figure of the top, 176 ps at SS, was the
+insertion delay to three registers that the ECO added,
+``u_ring.u_commit.cfg_votes[5:3]`` (the core's copy of VOTES). The ECO's
+netlist update joined them to ``clkbuf_leaf_8_clk``, the leaf that clocks
+tile 5 and belongs to the tiles' early branch. A session on the ECO top's
+final layout at SS, with the view's constraints, no derates and a 20 ps
+transition at ``clk``, put their clock pins at 176.0 ps, the read clock of
+the SRAM of tile 1 at 273.2 ps and the top's next flops (the feeder's second
+stage) at 297.0 ps (run both-25). The three are not port registers, so the
+chip saw no budget change. From release 1.3 the ECO round moves such
+registers to a leaf of the register tree (``doc/floorplan.rst``, Clock tree).
+The earliest clock-to-output arc is ``fec_data[23]``, 432 ps early and 458 ps
+late with a 20 ps clock transition and 10 fF: its register
+``u_delay_buffer.g_tile[0].output_group[23]`` stands 4.5 um from the pin,
+behind 320.9 ps of clock latency through tile 0's output clock gate, 60.0 ps
+from clock to output and 51.9 ps through an inverter and the output buffer.
+The other ``fec_*`` outputs have the same structure and differ mainly by
+their register's clock arrival. In release 1.1 the earliest figure was an
+SRAM's read clock: a session on the top's final
 layout at SS with the view's constraints, no derates and an ideal clock edge
 at the pin put the read clock of the SRAM of tile 6 at 274 ps and those of
 tiles 7, 4 and 1 at 282 to 287 ps, and the top's earliest flops (the
@@ -414,34 +439,33 @@ estimate for the reason given below.
 Crosstalk
 ---------
 
-Neither sign-off nor the chip's other views count crosstalk, and release 1.1
-builds the top without the layout tool's repairs against it. The delay that
-switching neighbours add was timed on both final layouts under the layout
-tool's coupling model, in the functional mode with setup at SS and hold at FF
-(runs top-22 and both-25, the flow's extraction). Release 1.2 builds the
-top the same way. These are the tool's forecasts, not sign-off figures:
+Sign-off does not count crosstalk. From release 1.3 the block is built and
+checked against the layout tool's coupling model (its sign-off aim with
+coupling as sign-off reads it, fitted terms off): setup at SS and hold at FF
+in the functional mode are at least 0 ps under the model at the tile and at
+the released top, as ``make check-crosstalk`` reads them on the flow's
+extraction (run both-28):
 
-=================  =====================  =====================
-level              setup at SS (ps),      hold at FF (ps),
-                   without / with         without / with
-=================  =====================  =====================
-cpr_tile           +27.5 / -22.6          +9.7 / -0.2
-cpr_top, 1.1       +59.5 / -79.2          +9.3 / -20.6
-cpr_top, 1.2 ECO   +18.0 / -245.3         +10.1 / -6.0
-=================  =====================  =====================
+=================  ==========================  ==========================
+level              setup at SS (ps),           hold at FF (ps),
+                   without / with crosstalk    without / with crosstalk
+=================  ==========================  ==========================
+cpr_tile           +27.6 / +6.7                     +10.3 / +9.0
+cpr_top, released  +45.6 / +7.4                      +10.7 / +1.4
+=================  ==========================  ==========================
 
-At the released top the largest addition is on a net of the ECO (+186 ps),
-and the reset and star nets reach +79.6 and +110.4 ps at SS. Repairs under
-the model closed the tile on a copy of its database but cost more cells than
-the release's goals allow, and left the top's hold short, so no fix is in
-this release (the README, section Known weaknesses).
+Release 1.2 read -22.6 ps (tile) and -245.3 ps (top) of setup and -0.2 and
+-6.0 ps of hold under the same model. The top is timed with the tile's views
+made under the model, so the paths through the tile pins carry the tile's
+crosstalk behind the pin; the worst of them reads +7.4 ps under the model (+67.7 ps without) at SS. The plain
+figures of the top in this table are those with those views, and the
+sign-off figures with the plain views are in the target table of the README.
+The chip team can time the block's boundary the same way: the tile's views
+under the model stand beside the plain ones in ``build/tile/views``
+(``cpr_tile_ss_xt.lib``, ``cpr_tile_ff_xt.lib``); the top's own views are
+plain.
 
-The largest additions are on long wires from weak drivers: the feeder's
-wires to the first-stage registers, the delay buffer's capture wires and the
-star between the hub and the tiles (up to +99 ps on a star net of the top).
-The model leaves the clock arrivals unchanged.
-
-Not analysed:
+These are the tool's forecasts, not sign-off figures. Not analysed:
 
 - glitches on nets that hold their value, such as ``scan_en``, the resets
   between their edges and the configuration copies;

@@ -407,37 +407,45 @@ the 1.1 base when the base changed (run top-23).
 Results
 -------
 
-The results below are those of run both-25, on the released (ECO) top and
+The results below are those of run both-28, on the released (ECO) top and
 the tile.
 
 =============================  ========================================================  ==================
 check                          figure                                                    run
 =============================  ========================================================  ==================
-scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      both-25
+scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      both-28
                                as expected
-scan shift, top                35 chains, 30,791 flops, lengths 460 to 1,836, every      both-25
+scan shift, top                35 chains, 30,791 flops, lengths 460 to 1,843, every      both-28
                                bit as expected
-reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-25
+reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-28
                                8 ring bytes (patched RTL, ECO netlist)
-reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      both-25
-Vt mix, tile                   SLVT 2,994 of 26,292 cells (11.4%)                        both-25
-Vt mix, top                    SLVT 2,152 of 27,572 cells (7.8%)                         both-25
-clock skew                     clk at SS: 350 ps latency, 177.0 ps skew over 30,331      both-25
-                               flops, port registers within 16.4 of 44.4 ps
-flat timing                    setup +23.2 ps (func, SS), hold +9.6 ps (func, FF)        both-25
-power per SRAM and tile        each SRAM 3.000 mW of its own, charged 3.027 to 3.048     both-25
-                               mW with its output nets; each tile 17.22 mW, total
-                               174.53 mW equal to the sum
-views, tile                    worst arc 1.48 ps from the tile's timing, LEF equal to    both-25
+reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      both-28
+Vt mix, tile                   SLVT 2,333 of 26,336 cells (8.9%, limit 12%)              both-28
+Vt mix, top                    SLVT 1,606 of 28,816 cells (5.6%, limit 12%)              both-28
+clock skew                     clk at SS: 364 ps latency, 39.9 ps skew over 30,331       both-28
+                               flops, port registers within 16.3 of 44.4 ps
+flat timing                    setup +34.4 ps (func, SS), hold +10.0 ps (func, FF)       both-28
+power per SRAM and tile        each SRAM 3.000 mW of its own, charged 3.025 to 3.045     both-28
+                               mW with its output nets; each tile 17.23 mW, total
+                               175.14 mW equal to the sum
+views, tile                    worst arc 1.49 ps from the tile's timing, LEF equal to    both-28
                                the DEF
-views, top                     worst arc 1.89 ps from the ECO top's timing, LEF equal    both-25
+views, top                     worst arc 1.89 ps from the ECO top's timing, LEF equal    both-28
                                to the DEF
-ECO bench, long runs           ``votes`` 7,788 checks and ``weak_wrap`` 4,571,433        both-25
+ECO bench, long runs           ``votes`` 7,788 checks and ``weak_wrap`` 4,571,433        both-28
                                checks on the patched RTL, no mismatch
-ECO bench in the sign-off      16 of 16 bench items on the patched RTL, gate             both-25
+ECO bench in the sign-off      16 of 16 bench items on the patched RTL, gate             both-28
                                simulation 24 of 24 on the synthesized and ECO netlists
+crosstalk, tile                setup +6.7 ps (SS), hold +9.0 ps (FF) under the model;    both-28
+                               plain +27.6 / +10.3 ps
+crosstalk, released top        setup +7.4 ps (SS), hold +1.4 ps (FF) under the model;    both-28
+                               plain +45.6 / +10.7 ps; through the tiles' pins +7.4 /
+                               +20.7 ps
 =============================  ========================================================  ==================
 
+Release 1.2 (run both-25) read setup +23.2 ps and hold +9.6 ps flat, a skew
+of 177.0 ps over 30,331 flops, 174.53 mW, and under the model -22.6 / -0.2 ps
+at the tile and -245.3 / -6.0 ps at the top.
 Release 1.1 (run both-20) read setup +35.8 ps and hold +9.3 ps flat, a skew
 of 74.3 ps over 30,281 flops and 174.78 mW; its scan chains held 30,705
 flops.

@@ -340,3 +340,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,901 / 3,730 / 3,828
      - ``top-27-crosstalk-closure.rst``
+   * - both-28
+     - cpr_tile, cpr_top, cpr_top_eco
+     - clean ``make signoff`` of base and ECO tops, PASS, crosstalk check passing (release 1.3 candidate)
+     - +31.9 / +49.1 / +51.0
+     - 0 / 0 / 0
+     - +10.0 / +10.5 / +10.5
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,901 / 3,730 / 3,827
+     - ``both-28-clean-signoff.rst``
