@@ -350,3 +350,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,901 / 3,730 / 3,827
      - ``both-28-clean-signoff.rst``
+   * - both-29
+     - cpr_tile, cpr_top, cpr_top_eco
+     - release bars on the build of both-28, PASS (release 1.3); three further DRC draws on the released top, PASS
+     - +31.9 / +49.1 / +51.0
+     - 0 / 0 / 0
+     - +10.0 / +10.5 / +10.5
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,901 / 3,730 / 3,827
+     - ``both-29-release.rst``
