@@ -131,7 +131,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/floor
 	$(ORFS_TILE_PLACE) do-floorplan
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/stitch_hook.tcl \
-  flow/common/scan_stitch.tcl tools/tile_layout_options.tcl
+  flow/common/scan_stitch.tcl flow/common/spares.tcl tools/tile_layout_options.tcl
 	$(ORFS_TILE_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb

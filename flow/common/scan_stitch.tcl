@@ -27,6 +27,19 @@ proc scan_clock_root {iterm} {
   return ""
 }
 
+# the net that carries a flop's scan data on: a spare flop's passes its own AND with the scan
+# enable
+proc scan_output {block flop} {
+  if {[regexp {^(spare_[0-9]+)_flop$} [$flop getName] -> cluster]} {
+    set gate [$block findInst ${cluster}_scan]
+    if {$gate eq "NULL"} {
+      utl::error FLW 915 "spare flop [$flop getName] has no scan output gate"
+    }
+    return [[$gate findITerm Y] getNet]
+  }
+  return [[$flop findITerm QN] getNet]
+}
+
 proc scan_location {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
@@ -129,7 +142,7 @@ proc scan_stitch {chains last_barred chain_file} {
     set previous $in_net
     foreach flop $flops {
       odb::dbITerm_connect [$flop findITerm SI] $previous
-      set previous [[$flop findITerm QN] getNet]
+      set previous [scan_output $block $flop]
     }
 
     set out_bterm [$block findBTerm $out_port]

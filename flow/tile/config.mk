@@ -35,6 +35,9 @@ export SCAN_CHAINS = {clk scan_in[0] scan_out[0]} {clk scan_in[1] scan_out[1]} \
 export SCAN_LAST_BARRED =
 export SCAN_CHAIN_FILE = $(TILE_BUILD)/scan_chains.json
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/stitch_hook.tcl
+# spare cells, about 1% of the routed cells in clusters of 13 (release 1.4)
+export SPARE_CLUSTERS ?= 20
+export SPARE_CLOCK_PORT = clk
 
 # power settings of the layout tool, read by placement, the clock tree step and global routing
 export TILE_LAYOUT_OPTIONS = $(PROJECT_DIR)/tools/tile_layout_options.tcl

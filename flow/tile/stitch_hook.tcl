@@ -1,3 +1,7 @@
+# spare cells, fixed ahead of every placement
+source $::env(FLOW_COMMON)/spares.tcl
+spare_cells $::env(SPARE_CLUSTERS) $::env(SPARE_CLOCK_PORT) $::env(SCAN_ENABLE_PORT)
+
 # The pins are fixed by the floorplan, so the flow skips this placement. A quick one
 # without timing gives the locations for stitching.
 set placed 0

@@ -48,6 +48,9 @@ export SCAN_CHAINS = {clk scan_in[32] scan_out[32]} {clk scan_in[33] scan_out[33
 export SCAN_LAST_BARRED = *stage1*
 export SCAN_CHAIN_FILE = $(TOP_BUILD)/scan_chains.json
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/stitch_hook.tcl
+# spare cells, about 2% of the own routed cells in clusters of 13, on the core clock (release 1.4)
+export SPARE_CLUSTERS ?= 44
+export SPARE_CLOCK_PORT = clk
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/keepout_hook.tcl
 
 # routing layers

@@ -1,3 +1,7 @@
+# spare cells, fixed ahead of every placement
+source $::env(FLOW_COMMON)/spares.tcl
+spare_cells $::env(SPARE_CLUSTERS) $::env(SPARE_CLOCK_PORT) $::env(SCAN_ENABLE_PORT)
+
 # Every pin is fixed by the floorplan, so the flow skips its placement without pins. A quick
 # placement without timing gives the locations that the chains are stitched by.
 set placed 0

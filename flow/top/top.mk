@@ -80,7 +80,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/top/config.mk \
 # scan stitched after the first global placement
 $(TOP_RESULTS)/3_3_place_gp.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/stitch_hook.tcl \
-  flow/common/scan_stitch.tcl flow/top/keepout_hook.tcl $(LAYOUT_NOISE_HOOK)
+  flow/common/scan_stitch.tcl flow/common/spares.tcl flow/top/keepout_hook.tcl $(LAYOUT_NOISE_HOOK)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The star paths need their repeaters and sizes at placement to show what the floorplan
