@@ -16,6 +16,7 @@ OUTLINE_RATIO = 1.3
 KEEPOUT_SIZE = 30.0
 KEEPOUT_TOWARD_NORTH = 0.4
 KEEPOUT_ROW_MARGIN = (1.08, 0.54)
+CORRIDOR_WIDTH = 6.0
 CORE_INSET = 1.08
 SRAM_FRONT_GAP = 5.0
 SRAM_PIN_GAP = 4.0
@@ -262,6 +263,10 @@ def write_outputs(geometry, plan, out):
     keepout = [
         "# monitor keep-out, no cells and no wires below M6",
         f"keep_out {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} {{M1 M2 M3 M4 M5}} "
+        f"{{{KEEPOUT_ROW_MARGIN[0]:.3f} {KEEPOUT_ROW_MARGIN[1]:.3f}}}",
+        "",
+        "# the monitor's corridor to the north edge, under the same rule",
+        f"corridor {CORRIDOR_WIDTH:.3f} {{M1 M2 M3 M4 M5}} "
         f"{{{KEEPOUT_ROW_MARGIN[0]:.3f} {KEEPOUT_ROW_MARGIN[1]:.3f}}}",
     ]
     (out / "keepout.tcl").write_text("\n".join(keepout) + "\n")

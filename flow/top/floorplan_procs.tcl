@@ -69,3 +69,24 @@ proc keep_out {area layers margin} {
     }
   }
 }
+
+# The monitor's corridor: a strip of the given width from the keep-out's north side to the
+# die's north edge, centred on the keep-out, under the keep-out's own rule.
+proc corridor {width layers margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set keepouts [lmap blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    $blockage getBBox
+  }]
+  if {[llength $keepouts] != 1} {
+    utl::error FLW 943 "the corridor needs one keep-out, found [llength $keepouts]"
+  }
+  set keepout [lindex $keepouts 0]
+  set centre [expr {([$keepout xMin] + [$keepout xMax]) / 2.0 / $dbu}]
+  set area [list [expr {$centre - $width / 2.0}] [expr {[$keepout yMax] / double($dbu)}] \
+    [expr {$centre + $width / 2.0}] [expr {[$die yMax] / double($dbu)}]]
+  keep_out $area $layers $margin
+  utl::info FLW 944 "corridor [format {%.3f %.3f %.3f %.3f} {*}$area]"
+}
