@@ -353,6 +353,9 @@ class Check:
                     pin = "A"
                 elif clock and master.startswith("ICG"):
                     pin = "CLK"
+                elif not clock and master.startswith("AND2") and re.fullmatch(r"spare_\d+_scan", inst):
+                    # a spare flop's scan output passes an AND with the scan enable
+                    pin = "A"
                 else:
                     return None if inverted else (inst, pin)
             return None

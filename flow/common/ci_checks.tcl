@@ -1,4 +1,5 @@
 set failures {}
+set listed {}
 proc fail {text} {
   lappend ::failures $text
   puts "FAIL: $text"
@@ -29,15 +30,55 @@ foreach query $queries {
 }
 
 # endpoints and registers without timing
+# A register whose clock pin the mode holds at a constant, such as a spare flop behind its
+# closed gate in the functional mode, has no clock to miss there, and its inputs capture
+# nothing, as in sign-off.
+proc held_register {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] == 0} {
+    return 0
+  }
+  foreach clock_pin $clock_pins {
+    if {[sta::pin_sim_logic_value $clock_pin] ni {0 1}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set setup_report $::env(CI_REPORT).setup
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set report [open $setup_report]
+set warning ""
+set held {}
 foreach line [split [read $report] "\n"] {
-  if {[string match Warning:* $line]} {
-    fail "[string range $line 9 end] ($::env(CI_SDC))"
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> warning]} {
+    dict set held $warning {}
+    dict set listed $warning {}
+  } elseif {[regexp {^Warning: (.*)$} $line -> text]} {
+    fail "$text ($::env(CI_SDC))"
+    set warning ""
+  } elseif {$warning ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    dict lappend listed $warning $name
+    if {[held_register $name]} {
+      dict lappend held $warning $name
+    }
   }
 }
 close $report
+dict for {warning names} $listed {
+  set open [expr {[llength $names] - [llength [dict get $held $warning]]}]
+  if {$open > 0 || [llength $names] == 0} {
+    fail "[expr {[llength $names] ? $open : "some"}] $warning, besides [llength [dict get $held $warning]]\
+      on registers whose clock the mode holds ($::env(CI_SDC))"
+  } elseif {[llength $names]} {
+    puts "held: [llength $names] $warning on registers whose clock the mode holds ($::env(CI_SDC))"
+  }
+}
 
 # macros: placed and fixed inside the core, on the grid, apart from each other
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
