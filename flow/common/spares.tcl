@@ -20,7 +20,7 @@ proc spare_most_used {counts pattern} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 951 "no master of the netlist matches $pattern"
+    utl::error FLW 981 "no master of the netlist matches $pattern"
   }
   return $best
 }
@@ -156,7 +156,7 @@ proc spare_points {block index spans pitch width} {
 proc spare_connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    utl::error FLW 952 "[[$inst getMaster] getName] has no pin $pin"
+    utl::error FLW 982 "[[$inst getMaster] getName] has no pin $pin"
   }
   odb::dbITerm_connect $iterm $net
 }
@@ -169,7 +169,7 @@ proc spare_cells {clusters clock_port enable_port} {
   dict for {kind name} $masters {
     set master [$db findMaster $name]
     if {$master eq "NULL"} {
-      utl::error FLW 953 "no master $name for the spare $kind"
+      utl::error FLW 983 "no master $name for the spare $kind"
     }
     dict set masters $kind $master
     incr width [$master getWidth]
@@ -185,11 +185,24 @@ proc spare_cells {clusters clock_port enable_port} {
   }
   set index [spare_row_index $block]
   set spans [spare_occupied $block $index]
-  set pitch [expr {1.2 * sqrt($area / $clusters)}]
-  for {set step 0} {$step < 40} {incr step} {
+  # The free rows cover only part of the core at the top, so the pitch is searched: coarser
+  # while too many points land on rows, finer while too few, each turn halving the step.
+  set pitch [expr {sqrt($area / $clusters)}]
+  set factor 1.08
+  set last 0
+  for {set step 0} {$step < 60} {incr step} {
     set points [spare_points $block $index $spans $pitch $width]
-    if {[llength $points] >= $clusters} break
-    set pitch [expr {$pitch * 0.97}]
+    set count [llength $points]
+    if {$count >= $clusters && $count <= 1.1 * $clusters} break
+    set way [expr {$count < $clusters ? -1 : 1}]
+    if {$last != 0 && $way != $last} {
+      set factor [expr {sqrt($factor)}]
+    }
+    set last $way
+    set pitch [expr {$way < 0 ? $pitch / $factor : $pitch * $factor}]
+  }
+  if {[llength $points] < $clusters} {
+    utl::error FLW 986 "no pitch puts $clusters spare clusters on free rows"
   }
 
   set dbu [$block getDefUnits]
@@ -266,9 +279,9 @@ proc spare_cells {clusters clock_port enable_port} {
   }
   global_connect
 
-  utl::info FLW 954 "[expr {$number * [dict size $masters]}] spare cells in $number clusters at a pitch of\
+  utl::info FLW 984 "[expr {$number * [dict size $masters]}] spare cells in $number clusters at a pitch of\
     [format %.2f [expr {$pitch / $dbu}]] um, each [format %.2f [expr {double($width) / $dbu}]] um wide"
   dict for {kind master} $masters {
-    utl::info FLW 955 "spare $kind: [$master getName]"
+    utl::info FLW 985 "spare $kind: [$master getName]"
   }
 }

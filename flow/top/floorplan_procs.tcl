@@ -81,12 +81,12 @@ proc corridor {width layers margin} {
     $blockage getBBox
   }]
   if {[llength $keepouts] != 1} {
-    utl::error FLW 943 "the corridor needs one keep-out, found [llength $keepouts]"
+    utl::error FLW 990 "the corridor needs one keep-out, found [llength $keepouts]"
   }
   set keepout [lindex $keepouts 0]
   set centre [expr {([$keepout xMin] + [$keepout xMax]) / 2.0 / $dbu}]
   set area [list [expr {$centre - $width / 2.0}] [expr {[$keepout yMax] / double($dbu)}] \
     [expr {$centre + $width / 2.0}] [expr {[$die yMax] / double($dbu)}]]
   keep_out $area $layers $margin
-  utl::info FLW 944 "corridor [format {%.3f %.3f %.3f %.3f} {*}$area]"
+  utl::info FLW 991 "corridor [format {%.3f %.3f %.3f %.3f} {*}$area]"
 }
