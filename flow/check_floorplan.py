@@ -26,9 +26,13 @@ class Layout:
         self.rows = self._rows(text, masters)
         self.components = self._components(self._section(text, "COMPONENTS"))
         self.pins, self.supply_pins = self._pins(self._section(text, "PINS"))
-        self.nets = self._nets(self._section(text, "NETS"))
+        self.masters = masters
+        self.vias = self._vias(self._section(text, "VIAS"))
+        self.net_text = self._section(text, "NETS")
+        self.nets = self._nets(self.net_text)
         self.blockages = self._blockages(self._section(text, "BLOCKAGES"))
         self.special_shapes = self._special(self._section(text, "SPECIALNETS"))
+        self._wires = None
 
     @staticmethod
     def _section(text, name):
@@ -97,22 +101,103 @@ class Layout:
                 blockages.append((kind, tuple(int(value) / self.scale for value in box)))
         return blockages
 
-    def _special(self, section):
-        shapes = []
+    def _vias(self, section):
+        """Metal shapes of each via that the DEF defines, about the via's origin."""
+        vias = {}
         for statement in self._statements(section):
-            for segment in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
-                head = segment.split()
-                layer, width = head[0], int(head[1]) / self.scale
-                points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(?:-?\d+\s*)?\)", segment)
-                previous = None
-                for x, y in points:
-                    x = previous[0] if x == "*" else int(x) / self.scale
-                    y = previous[1] if y == "*" else int(y) / self.scale
-                    if previous is not None:
-                        shapes.append((layer, (min(x, previous[0]) - width / 2, min(y, previous[1]) - width / 2,
-                                               max(x, previous[0]) + width / 2, max(y, previous[1]) + width / 2)))
-                    previous = (x, y)
+            name = statement.split()[1]
+            rects = re.findall(r"\+ RECT (\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            if rects:
+                vias[name] = [(layer, tuple(int(value) / self.scale for value in box)) for layer, *box in rects]
+                continue
+            fields = dict(re.findall(r"\+ (\w+) ([^+]*)", statement))
+            try:
+                bottom, _, top = fields["LAYERS"].split()
+                cut_x, cut_y = (int(value) for value in fields["CUTSIZE"].split())
+                space_x, space_y = (int(value) for value in fields["CUTSPACING"].split())
+                rows, columns = (int(value) for value in fields["ROWCOL"].split()) if "ROWCOL" in fields else (1, 1)
+                enclosure = [int(value) for value in fields["ENCLOSURE"].split()]
+            except (KeyError, ValueError):
+                raise SystemExit(f"unparsed via {name}: {statement[:120]}")
+            origin = [int(value) for value in fields.get("ORIGIN", "0 0").split()]
+            offset = [int(value) for value in fields.get("OFFSET", "0 0 0 0").split()]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            shapes = []
+            for layer, (grow_x, grow_y), (shift_x, shift_y) in ((bottom, enclosure[0:2], offset[0:2]),
+                                                                 (top, enclosure[2:4], offset[2:4])):
+                x, y = origin[0] + shift_x, origin[1] + shift_y
+                shapes.append((layer, tuple(value / self.scale for value in (
+                    x - half_x - grow_x, y - half_y - grow_y, x + half_x + grow_x, y + half_y + grow_y))))
+            vias[name] = shapes
+        return vias
+
+    def _routes(self, statement, special):
+        """(layer, box) of every wire, patch and via in the routing of one net."""
+        shapes = []
+        start = re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|SHIELD \S+)\b", statement)
+        if not start:
+            return shapes
+        for part in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|SHIELD \S+)\b|\bNEW\b", statement[start.start():])[1:]:
+            words = part.replace("(", " ( ").replace(")", " ) ").split()
+            layer, index = words[0], 1
+            width = self.masters.widths.get(layer, 0.0)
+            if special:
+                width, index = int(words[1]) / self.scale, 2
+            point, virtual = None, False
+            while index < len(words):
+                word = words[index]
+                if word == "+":
+                    if index + 1 < len(words) and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                        index += 3
+                        continue
+                    break
+                if word in ("MASK", "STYLE", "TAPERRULE"):
+                    index += 2
+                elif word == "TAPER" or word in ORIENTATIONS:
+                    index += 1
+                elif word == "VIRTUAL":
+                    virtual = True
+                    index += 1
+                elif word == "RECT":
+                    values = [int(value) / self.scale for value in words[index + 2:index + 6]]
+                    shapes.append((layer, (point[0] + values[0], point[1] + values[1],
+                                           point[0] + values[2], point[1] + values[3])))
+                    index += 7
+                elif word == "(":
+                    end = words.index(")", index)
+                    values = words[index + 1:end]
+                    x = point[0] if values[0] == "*" else int(values[0]) / self.scale
+                    y = point[1] if values[1] == "*" else int(values[1]) / self.scale
+                    extension = int(values[2]) / self.scale if len(values) > 2 else width / 2
+                    if point is not None and not virtual:
+                        grow_x = extension if y == point[1] else width / 2
+                        grow_y = extension if x == point[0] else width / 2
+                        shapes.append((layer, (min(x, point[0]) - grow_x, min(y, point[1]) - grow_y,
+                                               max(x, point[0]) + grow_x, max(y, point[1]) + grow_y)))
+                    point, virtual = (x, y), False
+                    index = end + 1
+                else:
+                    via = self.vias.get(word) or self.masters.vias.get(word)
+                    if via is None or point is None:
+                        raise SystemExit(f"unknown via {word} in {statement[:80]}")
+                    shapes += [(via_layer, (point[0] + box[0], point[1] + box[1], point[0] + box[2], point[1] + box[3]))
+                               for via_layer, box in via]
+                    index += 1
         return shapes
+
+    def _special(self, section):
+        return [shape for statement in self._statements(section) for shape in self._routes(statement, True)]
+
+    @property
+    def wires(self):
+        """(net, layer, box) of every signal wire and via."""
+        if self._wires is None:
+            self._wires = []
+            for statement in self._statements(self.net_text):
+                name = self._name(statement.split()[1])
+                self._wires += [(name, layer, box) for layer, box in self._routes(statement, False)]
+        return self._wires
 
     @property
     def core(self):
@@ -125,8 +210,19 @@ class Masters:
 
     def __init__(self, paths):
         self.sites, self.classes, self.sizes, self.directions = {}, {}, {}, {}
+        self.widths, self.vias = {}, {}
         for path in paths:
             text = Path(path).read_text()
+            for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1\b", text, re.MULTILINE | re.DOTALL):
+                width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.MULTILINE)
+                if re.search(r"TYPE\s+ROUTING", body) and width:
+                    self.widths[name] = float(width.group(1))
+            for name, body in re.findall(r"^VIA (\S+)[^\n]*\n(.*?)^END \1\b", text, re.MULTILINE | re.DOTALL):
+                shapes = []
+                for layer, rects in re.findall(r"LAYER (\S+) ;(.*?)(?=LAYER|\Z)", body, re.DOTALL):
+                    shapes += [(layer, tuple(float(value) for value in box))
+                               for box in re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", rects)]
+                self.vias[name] = shapes
             for name, body in re.findall(r"^SITE (\S+)(.*?)^END \1", text, re.MULTILINE | re.DOTALL):
                 size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
                 if size:
@@ -154,8 +250,41 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def covers(outer, inner):
-    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+def keepout_areas(die, rule):
+    """(label, box) of a keep-out and of each of its corridors, each corridor a strip of the given
+    width from the keep-out's side to the die's edge, centered on the keep-out."""
+    x0, y0, x1, y1 = die
+    center_x = x0 + rule["center"][0] * (x1 - x0)
+    center_y = y0 + rule["center"][1] * (y1 - y0)
+    width, height = rule["size_um"]
+    area = (center_x - width / 2, center_y - height / 2, center_x + width / 2, center_y + height / 2)
+    areas = [(f"keep-out at ({center_x:.1f}, {center_y:.1f})", area)]
+    for corridor in rule.get("corridors", []):
+        half = corridor["width_um"] / 2
+        box = {"north": (center_x - half, area[3], center_x + half, y1),
+               "south": (center_x - half, y0, center_x + half, area[1]),
+               "east": (area[2], center_y - half, x1, center_y + half),
+               "west": (x0, center_y - half, area[0], center_y + half)}[corridor["edge"]]
+        areas.append((f"corridor {corridor['edge']} ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})",
+                      box))
+    return areas
+
+
+def uncovered(area, boxes, grain):
+    """The parts of the area that no box covers, leaving out slivers thinner than the grain."""
+    pieces = [area]
+    for box in boxes:
+        remaining = []
+        for piece in pieces:
+            if not overlaps(piece, box):
+                remaining.append(piece)
+                continue
+            x0, y0, x1, y1 = piece
+            low_y, high_y = max(y0, box[1]), min(y1, box[3])
+            remaining += [(x0, y0, x1, low_y), (x0, high_y, x1, y1),
+                          (x0, low_y, max(x0, box[0]), high_y), (min(x1, box[2]), low_y, x1, high_y)]
+        pieces = [piece for piece in remaining if piece[2] - piece[0] > grain and piece[3] - piece[1] > grain]
+    return pieces
 
 
 class Check:
@@ -298,23 +427,43 @@ class Check:
         layout = self.layout("placed")
         if layout is None:
             return
-        x0, y0, x1, y1 = layout.die
         for rule in rules:
-            center_x = x0 + rule["center"][0] * (x1 - x0)
-            center_y = y0 + rule["center"][1] * (y1 - y0)
-            width, height = rule["size_um"]
-            area = (center_x - width / 2, center_y - height / 2, center_x + width / 2, center_y + height / 2)
-            label = f"keep-out at ({center_x:.1f}, {center_y:.1f})"
-            inside = [name for name in layout.components
-                      if layout.components[name][2] is not None and overlaps(self.box(layout, name), area)]
-            self.result(not inside, f"{label}: {len(inside)} cells inside {' '.join(sorted(inside)[:5])}")
-            placement = any(kind == "PLACEMENT" and covers(box, area) for kind, box in layout.blockages)
-            self.result(placement, f"{label}: placement blockage")
+            for label, area in keepout_areas(layout.die, rule):
+                self.keepout_area(rule, label, area)
+
+    def keepout_area(self, rule, label, area):
+        # The flow's final DEF has its routing obstructions deleted, so blockages are read on the placed DEF.
+        layout = self.layouts["placed"]
+        grain = 0.5 / layout.scale
+        core = layout.core
+        placed_part = (max(area[0], core[0]), max(area[1], core[1]), min(area[2], core[2]), min(area[3], core[3]))
+        placement = [box for kind, box in layout.blockages if kind == "PLACEMENT"]
+        self.result(not uncovered(placed_part, placement, grain), f"{label}: placement blockage")
+        for layer in rule["blocked_layers"]:
+            blocked = [box for kind, box in layout.blockages if kind == layer]
+            self.result(not uncovered(area, blocked, grain), f"{label}: routing blockage on {layer}")
+
+        blocked_layers = set(rule["blocked_layers"])
+        for stage, each in self.layouts.items():
+            inside = [name for name in each.components
+                      if each.components[name][2] is not None and overlaps(self.box(each, name), area)]
+            self.result(not inside, f"{label}, {stage}: {len(inside)} cells inside {' '.join(sorted(inside)[:5])}")
+            if "row_margin_um" in rule:
+                margin_x, margin_y = rule["row_margin_um"]
+                halo = (area[0] - margin_x, area[1] - margin_y, area[2] + margin_x, area[3] + margin_y)
+                rows = [row for row in each.rows if overlaps(row, halo)]
+                self.result(not rows, f"{label}, {stage}: {len(rows)} rows within {margin_x} x {margin_y} um")
             for layer in rule["blocked_layers"]:
-                blocked = any(kind == layer and covers(box, area) for kind, box in layout.blockages)
-                self.result(blocked, f"{label}: routing blockage on {layer}")
-                shapes = [box for kind, box in layout.special_shapes if kind == layer and overlaps(box, area)]
-                self.result(not shapes, f"{label}: {len(shapes)} supply shapes on {layer}")
+                shapes = [box for kind, box in each.special_shapes if kind == layer and overlaps(box, area)]
+                self.result(not shapes, f"{label}, {stage}: {len(shapes)} supply shapes on {layer}")
+            wires = {}
+            for net, layer, box in each.wires:
+                if layer in blocked_layers and overlaps(box, area):
+                    wires.setdefault(layer, set()).add(net)
+            for layer in rule["blocked_layers"]:
+                nets = sorted(wires.get(layer, ()))
+                self.result(not nets, f"{label}, {stage}: {len(nets)} signal nets on {layer} "
+                                      f"{' '.join(nets[:5])}{' ..' if len(nets) > 5 else ''}")
 
     def scan(self, rule):
         layout = self.layout("placed")

@@ -28,6 +28,12 @@ def test_good_layout_passes(tmp_path):
     assert result.returncode == 0, result.stdout
 
 
+def test_good_routed_layout_passes(tmp_path):
+    result = run(tmp_path, stages=("placed", "routed"))
+    assert result.returncode == 0, result.stdout
+    assert "FAIL" not in result.stdout
+
+
 def test_pin_on_the_wrong_edge_fails(tmp_path):
     text = (CASE / "placed.def").read_text().replace("+ FIXED ( 19958 4500 ) N", "+ FIXED ( 42 4500 ) N")
     result = run(tmp_path, def_text=text)
@@ -53,3 +59,40 @@ def test_missing_stage_fails(tmp_path):
     result = run(tmp_path, stages=("floorplan",))
     assert result.returncode == 1
     assert "no DEF of stage 'placed'" in result.stdout
+
+
+CORRIDOR = "corridor north (5.500, 7.000) to (6.500, 10.000)"
+
+
+def test_cell_in_corridor_fails(tmp_path):
+    text = (CASE / "placed.def").read_text().replace("out_buffer BUFx2_TEST + PLACED ( 17000 4000 )",
+                                                     "out_buffer BUFx2_TEST + PLACED ( 5800 8000 )")
+    result = run(tmp_path, def_text=text)
+    assert result.returncode == 1
+    assert f"FAIL: {CORRIDOR}, placed: 1 cells inside out_buffer" in result.stdout
+
+
+def test_signal_wire_in_corridor_fails(tmp_path):
+    text = (CASE / "placed.def").read_text().replace("NEW M6 ( 10000 8000 ) ( 3200 8000 )",
+                                                     "NEW M6 ( 10000 8000 ) ( 3200 8000 )\n      NEW M3 ( 6000 7600 ) ( * 9400 )")
+    result = run(tmp_path, def_text=text, stages=("placed", "routed"))
+    assert result.returncode == 1
+    assert f"FAIL: {CORRIDOR}, routed: 1 signal nets on M3 clk" in result.stdout
+
+
+def test_via_in_corridor_fails(tmp_path):
+    text = (CASE / "placed.def").read_text().replace("NEW M5 ( 9200 8000 ) VIA56 ;",
+                                                     "NEW M5 ( 9200 8000 ) VIA56\n      NEW M5 ( 6000 8000 ) VIA56 ;")
+    result = run(tmp_path, def_text=text, stages=("placed", "routed"))
+    assert result.returncode == 1
+    assert f"FAIL: {CORRIDOR}, routed: 1 signal nets on M5 clk" in result.stdout
+
+
+def test_corridor_open_on_a_layer_fails(tmp_path):
+    text = (CASE / "placed.def").read_text().replace(
+        "- LAYER M4 RECT ( 4000 5000 ) ( 8000 7000 ) RECT ( 5500 7000 ) ( 6500 10000 ) ;",
+        "- LAYER M4 RECT ( 4000 5000 ) ( 8000 7000 ) ;")
+    result = run(tmp_path, def_text=text)
+    assert result.returncode == 1
+    assert f"FAIL: {CORRIDOR}: routing blockage on M4" in result.stdout
+    assert "FAIL: keep-out" not in result.stdout

@@ -12,14 +12,22 @@ ROW ROW_4 coresite 1000 3000 N DO 180 BY 1 STEP 100 0 ;
 ROW ROW_5 coresite 1000 3500 FS DO 180 BY 1 STEP 100 0 ;
 ROW ROW_6 coresite 1000 4000 N DO 180 BY 1 STEP 100 0 ;
 ROW ROW_7 coresite 1000 4500 FS DO 180 BY 1 STEP 100 0 ;
-ROW ROW_8 coresite 1000 5000 N DO 180 BY 1 STEP 100 0 ;
-ROW ROW_9 coresite 1000 5500 FS DO 180 BY 1 STEP 100 0 ;
-ROW ROW_10 coresite 1000 6000 N DO 180 BY 1 STEP 100 0 ;
-ROW ROW_11 coresite 1000 6500 FS DO 180 BY 1 STEP 100 0 ;
-ROW ROW_12 coresite 1000 7000 N DO 180 BY 1 STEP 100 0 ;
-ROW ROW_13 coresite 1000 7500 FS DO 180 BY 1 STEP 100 0 ;
-ROW ROW_14 coresite 1000 8000 N DO 180 BY 1 STEP 100 0 ;
-ROW ROW_15 coresite 1000 8500 FS DO 180 BY 1 STEP 100 0 ;
+ROW ROW_8_west coresite 1000 5000 N DO 28 BY 1 STEP 100 0 ;
+ROW ROW_8_east coresite 8200 5000 N DO 108 BY 1 STEP 100 0 ;
+ROW ROW_9_west coresite 1000 5500 FS DO 28 BY 1 STEP 100 0 ;
+ROW ROW_9_east coresite 8200 5500 FS DO 108 BY 1 STEP 100 0 ;
+ROW ROW_10_west coresite 1000 6000 N DO 28 BY 1 STEP 100 0 ;
+ROW ROW_10_east coresite 8200 6000 N DO 108 BY 1 STEP 100 0 ;
+ROW ROW_11_west coresite 1000 6500 FS DO 28 BY 1 STEP 100 0 ;
+ROW ROW_11_east coresite 8200 6500 FS DO 108 BY 1 STEP 100 0 ;
+ROW ROW_12_west coresite 1000 7000 N DO 43 BY 1 STEP 100 0 ;
+ROW ROW_12_east coresite 6700 7000 N DO 123 BY 1 STEP 100 0 ;
+ROW ROW_13_west coresite 1000 7500 FS DO 43 BY 1 STEP 100 0 ;
+ROW ROW_13_east coresite 6700 7500 FS DO 123 BY 1 STEP 100 0 ;
+ROW ROW_14_west coresite 1000 8000 N DO 43 BY 1 STEP 100 0 ;
+ROW ROW_14_east coresite 6700 8000 N DO 123 BY 1 STEP 100 0 ;
+ROW ROW_15_west coresite 1000 8500 FS DO 43 BY 1 STEP 100 0 ;
+ROW ROW_15_east coresite 6700 8500 FS DO 123 BY 1 STEP 100 0 ;
 COMPONENTS 5 ;
     - flop\[0\] SDFHx1_TEST + PLACED ( 3000 2000 ) N ;
     - flop\[1\] SDFHx1_TEST + PLACED ( 9000 2000 ) N ;
@@ -57,6 +65,14 @@ PINS 7 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 16000 9958 ) N ;
 END PINS
+BLOCKAGES 6 ;
+    - PLACEMENT RECT ( 4000 5000 ) ( 8000 7000 ) RECT ( 5500 7000 ) ( 6500 10000 ) ;
+    - LAYER M1 RECT ( 4000 5000 ) ( 8000 7000 ) RECT ( 5500 7000 ) ( 6500 10000 ) ;
+    - LAYER M2 RECT ( 4000 5000 ) ( 8000 7000 ) RECT ( 5500 7000 ) ( 6500 10000 ) ;
+    - LAYER M3 RECT ( 4000 5000 ) ( 8000 7000 ) RECT ( 5500 7000 ) ( 6500 10000 ) ;
+    - LAYER M4 RECT ( 4000 5000 ) ( 8000 7000 ) RECT ( 5500 7000 ) ( 6500 10000 ) ;
+    - LAYER M5 RECT ( 4000 5000 ) ( 8000 7000 ) RECT ( 5500 7000 ) ( 6500 10000 ) ;
+END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
       + ROUTED M6 144 + SHAPE STRIPE ( 1000 5000 ) ( 19000 5000 ) ;
@@ -64,10 +80,17 @@ SPECIALNETS 2 ;
       + ROUTED M6 144 + SHAPE STRIPE ( 1000 7000 ) ( 19000 7000 ) ;
 END SPECIALNETS
 NETS 6 ;
-    - clk ( PIN clk ) ( flop\[0\] CLK ) ( flop\[1\] CLK ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( flop\[0\] CLK ) ( flop\[1\] CLK ) + USE SIGNAL
+      + ROUTED M5 ( 10000 9958 ) ( * 8000 ) VIA56
+      NEW M6 ( 10000 8000 ) ( 3200 8000 )
+      NEW M5 ( 3200 8000 ) ( * 2200 )
+      NEW M5 ( 9200 8000 ) ( * 2200 )
+      NEW M5 ( 3200 8000 ) VIA56
+      NEW M5 ( 9200 8000 ) VIA56 ;
     - in_a ( PIN in_a ) ( flop\[0\] D ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop\[0\] SI ) + USE SIGNAL ;
-    - first ( flop\[0\] QN ) ( flop\[1\] D ) ( flop\[1\] SI ) + USE SIGNAL ;
+    - first ( flop\[0\] QN ) ( flop\[1\] D ) ( flop\[1\] SI ) + USE SIGNAL
+      + ROUTED M2 ( 3800 2250 ) ( 9200 * ) ;
     - second ( flop\[1\] QN ) ( out_buffer A ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( out_buffer Y ) + USE SIGNAL ;
 END NETS
