@@ -37,8 +37,8 @@ TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' $(call layout_cts_args,$(TOP_CTS_MAX_SKEW)) \
   PRE_GLOBAL_PLACE_TCL=$(LAYOUT_NOISE_HOOK) LAYOUT_CROSSTALK_HOOK=$(LAYOUT_CROSSTALK_HOOK)
 
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top cts-top global-route-top \
-  route-top final-top image-top buffer-classes-top
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top check-floorplan-top-routed cts-top \
+  global-route-top route-top final-top image-top buffer-classes-top
 
 $(TOP_SRAM_VIEW): $(ASAP7_LIBS)/fakeregfile_128x64.lib flow/top/sram_view.py
 	mkdir -p $(dir $@)
@@ -115,13 +115,14 @@ $(TOP_BUILD)/%.def: $(TOP_RESULTS)/%.odb $(EXPORT_LAYOUT)
 $(TOP_BUILD)/settings.txt: flow/top/config.mk $(TOP_BUILD)/floorplan/floorplan.mk
 	$(TOP_ORFS) -s print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER > $@
 
+TOP_FLOORPLAN_CHECK = python3 flow/check_floorplan.py --rules flow/top/floorplan_rules.toml \
+  --def floorplan=$(TOP_BUILD)/2_floorplan.def --def placed=$(TOP_BUILD)/3_3_place_gp.def \
+  $(addprefix --lef ,$(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef) \
+  --settings $(TOP_BUILD)/settings.txt --chains $(TOP_BUILD)/scan_chains.json
+
 $(TOP_BUILD)/check_floorplan.txt: flow/check_floorplan.py flow/top/floorplan_rules.toml \
   $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_3_place_gp.def $(TOP_BUILD)/settings.txt
-	python3 flow/check_floorplan.py --rules flow/top/floorplan_rules.toml \
-	  --def floorplan=$(TOP_BUILD)/2_floorplan.def --def placed=$(TOP_BUILD)/3_3_place_gp.def \
-	  $(addprefix --lef ,$(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef) \
-	  --settings $(TOP_BUILD)/settings.txt --chains $(TOP_BUILD)/scan_chains.json > $@.tmp \
-	  || { cat $@.tmp; exit 1; }
+	$(TOP_FLOORPLAN_CHECK) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -1 $@
 
@@ -248,6 +249,18 @@ $(TOP_VIEWS)/cpr_top.v: $(HANDOFF_TOP_RESULTS)/6_final.odb
 $(TOP_VIEWS)/cpr_top_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_VIEWS)
 	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $@
+
+# floorplan rules on the routed base and released tops too, for the wires below M6 in the
+# keep-out and the corridor that the abstract leaves open
+check-floorplan-top-routed: $(TOP_BUILD)/check_floorplan_routed.txt
+
+$(TOP_BUILD)/check_floorplan_routed.txt: flow/check_floorplan.py flow/top/floorplan_rules.toml \
+  $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_3_place_gp.def $(TOP_BUILD)/settings.txt \
+  $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def
+	$(TOP_FLOORPLAN_CHECK) --def routed=$(TOP_BUILD)/final.def --def released=$(ECO_BUILD)/final.def \
+	  > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
 
 # The keep-out holds nothing below M6, so the abstract leaves it free on those layers.
 $(TOP_VIEWS)/cpr_top.lef: FLOW_THREADS = $(TOP_THREADS)
