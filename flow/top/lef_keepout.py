@@ -1,40 +1,54 @@
 #!/usr/bin/env python3
-"""Clear the monitor keep-out from the obstructions of the top's abstract.
+"""Open the monitor keep-out and its corridors in the obstructions of the top's abstract.
 
-The abstract covers every occupied layer with one obstruction over the die.
-Below M6 the keep-out holds no cell and no wire, so on those layers the
-obstruction is cut into the rectangles around it.
+The abstract covers every occupied layer with one obstruction over the die. Below M6 the
+keep-out and its corridors hold no cell and no wire, so on those layers the obstruction is
+cut into the rectangles around them. The areas come from the floorplan rules, which the
+floorplan check holds the layout to.
 """
 
 import argparse
+import math
 import re
 import sys
+import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from check_floorplan import keepout_areas, uncovered  # noqa: E402
 
 KEPT_LAYERS = {"M6", "M7", "M8", "M9", "V6", "V7", "V8", "Pad"}
+GRID = 1000
 
 
-def around(box, hole):
+def outward(box):
     x0, y0, x1, y1 = box
-    h0, h1, h2, h3 = hole
-    if h2 <= x0 or x1 <= h0 or h3 <= y0 or y1 <= h1:
-        return [box]
-    pieces = [
-        (x0, y0, x1, max(y0, h1)),
-        (x0, min(y1, h3), x1, y1),
-        (x0, max(y0, h1), max(x0, h0), min(y1, h3)),
-        (min(x1, h2), max(y0, h1), x1, min(y1, h3)),
-    ]
-    return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
+    return (math.floor(x0 * GRID + 1e-6) / GRID, math.floor(y0 * GRID + 1e-6) / GRID,
+            math.ceil(x1 * GRID - 1e-6) / GRID, math.ceil(y1 * GRID - 1e-6) / GRID)
+
+
+def number(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="keep-out in the top's LEF")
+    parser = argparse.ArgumentParser(description="keep-out and corridors in the top's LEF")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--keepout", required=True, nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--rules", required=True, help="floorplan rules with the level's keep-outs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    lines = open(args.lef).read().split("\n")
+    text = open(args.lef).read()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.MULTILINE)
+    if not size:
+        sys.exit(f"{args.lef}: no SIZE")
+    die = (0.0, 0.0, float(size.group(1)), float(size.group(2)))
+    rules = tomllib.loads(Path(args.rules).read_text())
+    holes = [(label, outward(box)) for rule in rules.get("keepouts", []) for label, box in keepout_areas(die, rule)]
+    if not holes:
+        sys.exit(f"{args.rules}: no keep-out")
+
+    lines = text.split("\n")
     try:
         start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
         end = next(index for index in range(start, len(lines)) if lines[index].strip() == "END")
@@ -56,13 +70,15 @@ def main():
         if layer in KEPT_LAYERS:
             body.append(line)
             continue
-        pieces = around(box, args.keepout)
+        pieces = uncovered(box, [hole for _, hole in holes], 0.5 / GRID)
         cut += pieces != [box]
-        body += [f"{match.group(1)}RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;" for x0, y0, x1, y1 in pieces]
+        body += [f"{match.group(1)}RECT  {' '.join(number(value) for value in piece)} ;" for piece in pieces]
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines[:start + 1] + body + lines[end:]))
-    print(f"{args.out}: keep-out cut from {cut} obstructions below M6")
+    for label, hole in holes:
+        print(f"{args.out}: {label} open below M6 at {' '.join(number(value) for value in hole)}")
+    print(f"{args.out}: {cut} obstructions below M6 cut")
 
 
 if __name__ == "__main__":

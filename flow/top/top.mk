@@ -262,15 +262,15 @@ $(TOP_BUILD)/check_floorplan_routed.txt: flow/check_floorplan.py flow/top/floorp
 	mv $@.tmp $@
 	tail -1 $@
 
-# The keep-out holds nothing below M6, so the abstract leaves it free on those layers.
+# The keep-out and its corridor hold nothing below M6, so the abstract leaves them free on
+# those layers.
 $(TOP_VIEWS)/cpr_top.lef: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_VIEWS)/cpr_top.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(BLOCK_VIEW) flow/top/lef_keepout.py
+$(TOP_VIEWS)/cpr_top.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(BLOCK_VIEW) flow/top/lef_keepout.py \
+  flow/check_floorplan.py flow/top/floorplan_rules.toml
 	mkdir -p $(TOP_VIEWS)
 	LAYOUT_DB=$< VIEW_LEF=$(TOP_BUILD)/abstract.lef $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
-	python3 flow/top/lef_keepout.py --lef $(TOP_BUILD)/abstract.lef --out $@ \
-	  --keepout $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["keepout"])' \
-	  $(TOP_BUILD)/floorplan/floorplan.json)
+	python3 flow/top/lef_keepout.py --lef $(TOP_BUILD)/abstract.lef --rules flow/top/floorplan_rules.toml --out $@
 
 $(TOP_VIEWS)/cpr_top.sdc: $(TOP_SDC)
 	mkdir -p $(TOP_VIEWS)
