@@ -172,6 +172,68 @@ keep-out are moved one site beyond its nearest edge before legalization.
 M6 and above cross it, so the supply straps on M6 to M9 and the star
 signals of rows 2 and 3 pass over it.
 
+Monitor corridor
+~~~~~~~~~~~~~~~~
+
+From release 1.4 a corridor joins the keep-out to the north edge, so that the
+chip can wire the monitor out on M1 to M5. It is 6 um wide and centered on
+the keep-out, and it runs from the keep-out's north side to the die's north
+edge, over x 183.516 to 189.516 um and y 215.870 to 286.956 um (71.09 um).
+The floorplan builds it as it builds the keep-out, from the keep-out and the
+die: a hard placement blockage, routing blockages on M1 to M5, and the cell
+rows cut 1.08 um beyond it in x and 0.54 um in y. The keep-out's rule holds
+in it, so the block has no cell, signal wire or supply shape below M6 there.
+M6 and M7 signals and the supply straps on M6 to M9 cross it.
+
+The corridor lies across three bands of the hub. The top's horizontal
+signals that pass its x can no longer use M2 and M4 there, so they cross it
+on M6. M7 runs north and south, along the corridor, and gives up nothing.
+The M6 straps stand in VSS and VDD pairs at a pitch of 8.64 um, and each
+strap of 0.288 um takes 6 of the 0.064 um tracks once a 0.032 um wire keeps
+its spacing to it. The table gives the M6 tracks that cross the corridor in
+each band and the top's nets that the 1.3 layout ran through its area. The
+nets on M1 to M5 are those that 1.4 must move, and those that crossed the
+whole width on M2 or M4 are the ones that need M6 tracks. The figures were
+read from the routed DEF of the base top of run both-28, whose released top
+has the same wires there.
+
+====================  ==================  ======  =====  =====  ========  ========  =======
+band                  y (um)              M6      under  free   nets on   of them   nets on
+                                          tracks  straps        M1 to M5  crossing  M6
+====================  ==================  ======  =====  =====  ========  ========  =======
+mouth of channel 2-3  215.870 to 221.130  82      12     70     36        30        20
+hub, north part       221.130 to 278.910  903     72     831    67        58        33
+north margin          278.910 to 286.956  126     12     114    25        12        10
+corridor              215.870 to 286.956  1,111   96     1,015  123       100       63
+====================  ==================  ======  =====  =====  ========  ========  =======
+
+A net that runs in two bands is counted in each, so the bands add up to more
+than the corridor's 123 nets. If the 100 crossing nets move to M6 in their
+own bands, M6 carries 163 nets across the corridor on 1,015 free tracks
+(16%). The mouth of channel 2-3 is the narrow band. It is the 5.26 um between
+the keep-out and the row 3 tiles, where the nets between that channel and
+the hub east of the keep-out pass, and its share rises to 50 of 70 free
+tracks (71%). The router can take some of them across the hub's north part
+or around the keep-out's south side instead.
+
+The corridor cuts 256 rows that the keep-out leaves whole, from the row
+above the keep-out's halo to the top of the core. Each loses 152 sites
+(8.208 um), so 567 um2 of rows are lost. In run both-28 the corridor and its
+halo held 8 of the top's cells (0.61 um2) after routing and one after global
+placement, besides 2,051 fill cells and taps, so the placement gives up
+almost nothing there.
+
+The M1 and M2 rails of a cut row end at the cut. The M5 straps stand in
+VDD and VSS pairs at a pitch of 5.4 um, and the pair at x 186.180 and
+186.372 um lies inside the corridor, so it ends at the keep-out. The west
+part of every cut row keeps the pair at x 180.780 and 180.972 um, 1.63 um
+from its end at x 182.412 um, and the east part keeps the pair at x 191.580
+and 191.772 um, 0.96 um from its start at x 190.620 um. No rail then reaches
+more than 1.63 um beyond its last strap, while midway between two straps
+elsewhere a rail is 2.7 um from either, so the cut adds no drop of its own.
+The M6 straps across the corridor lose their vias to the removed M5 pair and
+stay joined to the M5 straps on both sides and to the M7 pair above.
+
 Pins
 ~~~~
 
