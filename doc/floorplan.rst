@@ -185,27 +185,27 @@ rows cut 1.08 um beyond it in x and 0.54 um in y. The keep-out's rule holds
 in it, so the block has no cell, signal wire or supply shape below M6 there.
 M6 and M7 signals and the supply straps on M6 to M9 cross it.
 
-The corridor lies across three bands of the hub. The top's horizontal
-signals that pass its x can no longer use M2 and M4 there, so they cross it
-on M6. M7 runs north and south, along the corridor, and gives up nothing.
-The M6 straps stand in VSS and VDD pairs at a pitch of 8.64 um, and each
-strap of 0.288 um takes 6 of the 0.064 um tracks once a 0.032 um wire keeps
-its spacing to it. The table gives the M6 tracks that cross the corridor in
-each band and the top's nets that the 1.3 layout ran through its area. The
-nets on M1 to M5 are those that 1.4 must move, and those that crossed the
-whole width on M2 or M4 are the ones that need M6 tracks. The figures were
-read from the routed DEF of the base top of run both-28, whose released top
-has the same wires there.
+The corridor lies across three bands of the hub. The top's horizontal signals
+that pass its x can no longer use M2 and M4 there, so they cross it on M6. M7
+runs north and south, along the corridor, and gives up nothing. The M6 straps
+stand in pairs, one of each rail, at a pitch of 8.64 um, and each strap of
+0.288 um takes 6 of the 0.064 um tracks once a 0.032 um wire keeps its
+spacing to it. The table gives the M6 tracks that cross the corridor in each
+band and the top's nets that the 1.3 layout ran through its area. The nets on
+M1 to M5 are those that 1.4 must move, and those that crossed the whole width
+on M2 or M4 are the ones that need M6 tracks. The figures were read from the
+routed DEF of the base top of run both-28, whose released top has the same
+wires there.
 
-====================  ==================  ======  =====  =====  ========  ========  =======
-band                  y (um)              M6      under  free   nets on   of them   nets on
-                                          tracks  straps        M1 to M5  crossing  M6
-====================  ==================  ======  =====  =====  ========  ========  =======
-mouth of channel 2-3  215.870 to 221.130  82      12     70     36        30        20
-hub, north part       221.130 to 278.910  903     72     831    67        58        33
-north margin          278.910 to 286.956  126     12     114    25        12        10
-corridor              215.870 to 286.956  1,111   96     1,015  123       100       63
-====================  ==================  ======  =====  =====  ========  ========  =======
+====================  ==================  ======  ======  =====  ========  ========  =======
+band                  y (um)              M6      under   free   nets on   of them   nets on
+                                          tracks  straps         M1 to M5  crossing  M6
+====================  ==================  ======  ======  =====  ========  ========  =======
+mouth of channel 2-3  215.870 to 221.130  82      12      70     36        30        20
+hub, north part       221.130 to 278.910  903     72      831    67        58        33
+north margin          278.910 to 286.956  126     12      114    25        12        10
+corridor              215.870 to 286.956  1,111   96      1,015  123       100       63
+====================  ==================  ======  ======  =====  ========  ========  =======
 
 A net that runs in two bands is counted in each, so the bands add up to more
 than the corridor's 123 nets. If the 100 crossing nets move to M6 in their
@@ -216,15 +216,43 @@ the hub east of the keep-out pass, and its share rises to 50 of 70 free
 tracks (71%). The router can take some of them across the hub's north part
 or around the keep-out's south side instead.
 
-The corridor cuts 256 rows that the keep-out leaves whole, from the row
-above the keep-out's halo to the top of the core. Each loses 152 sites
-(8.208 um), so 567 um2 of rows are lost. In run both-28 the corridor and its
-halo held 8 of the top's cells (0.61 um2) after routing and one after global
-placement, besides 2,051 fill cells and taps, so the placement gives up
-almost nothing there.
+The first trial of the 1.4 top, routed with the corridor and the spare cells
+in place, bears this out. Its floorplan check passes on the floorplan, the
+first placement and the routed DEF, with no cell, row, supply shape or
+signal wire below M6 in the corridor. The router took the nets out of the
+mouth into the hub's north part, as the table shows, and 168 nets cross the
+corridor on M6.
+
+====================  =====  ==========  ===============  ==========  =====
+band                  free   1.3 on M6   if all stayed    1.4 trial   share
+                      M6                 in their band    on M6       of free
+====================  =====  ==========  ===============  ==========  =====
+mouth of channel 2-3  70     20          50               33          47%
+hub, north part       831    33          91               124         15%
+north margin          114    10          22               11          10%
+corridor              1,015  63          163              168         17%
+====================  =====  ==========  ===============  ==========  =====
+
+The global route of the trial ends without overflow, as in run both-28,
+although its first pass leaves 216 tracks of overflow against 72 and it
+needs ten extra rounds against five. The six gcell edges still one track
+over after the fifth round and the tightest area, (220.0, 137.9) to (222.3,
+140.2) um at 99% of what detailed routing can fill (96% in run both-28), all
+lie at the central channel's mouth at the east column (x 217.7 to 224.0 um,
+y 137.9 to 149.3 um), far from the corridor. Across the corridor the fullest
+gcell row (y 281.01 to 281.58 um) holds the M6 guides of 5 nets on its 8.9
+tracks, and no guide below M6 lies in a gcell wholly inside the corridor.
+
+The corridor cuts 256 rows that the keep-out leaves whole, from the row at
+y 216.540 um, the first above the keep-out's halo, to the top of the core.
+Each loses 152 sites (8.208 um), so 567 um2 of rows are lost. In run both-28
+the corridor and its halo held 8 of the top's cells (0.61 um2) after routing
+and one after global placement, besides 2,051 fill cells and taps, so the
+placement gives up almost nothing there. In the trial every cut row ends at
+x 182.412 um and starts again at x 190.620 um.
 
 The M1 and M2 rails of a cut row end at the cut. The M5 straps stand in
-VDD and VSS pairs at a pitch of 5.4 um, and the pair at x 186.180 and
+pairs, one of each rail, at a pitch of 5.4 um, and the pair at x 186.180 and
 186.372 um lies inside the corridor, so it ends at the keep-out. The west
 part of every cut row keeps the pair at x 180.780 and 180.972 um, 1.63 um
 from its end at x 182.412 um, and the east part keeps the pair at x 191.580
