@@ -206,10 +206,69 @@ of the clock tree (104 nets in release 1.1, 121 in release 1.0). Three
 supply straps of each rail cross it on each of M6, M7, M8 and M9, with their vias.
 
 The top's LEF obstructs M6 to M9 over the whole die and leaves the keep-out
-open on every layer below M6, so the chip can place the monitor there. The
-monitor cannot be wired out through the block's abstract, however. The LEF
-obstructs M1 to M5 all around the keep-out and M6 to M9 over it, so the
-monitor's connections must be planned with the block.
+open on every layer below M6, so the chip can place the monitor there. Up to
+release 1.3 the LEF obstructed M1 to M5 all around the keep-out, and the
+monitor could not be wired out through the abstract. From release 1.4 its
+wires leave through the corridor below.
+
+Monitor corridor
+----------------
+
+The corridor is 6 um wide and runs from the keep-out's north side straight
+to the block's north edge, centered on the keep-out. It spans x = 183.516 to
+189.516 um and y = 215.870 to 286.956 um (the floorplan, section Monitor
+corridor). The block places no cell in it and has no signal wire, via or
+supply shape below M6 there. Its cell rows stop 1.104 um short of the
+corridor's sides, at x = 182.412 and 190.620 um. The block has no pins on
+the north edge. ``make check-floorplan-top-routed`` holds the routed base
+and released tops to this rule.
+
+The top's LEF leaves the keep-out and the corridor open on every layer below
+M6 and obstructs M6 to M9 over the whole die. Below M6 the obstruction of
+each layer is the five rectangles below.
+
+===================  ===================
+x (um)               y (um)
+===================  ===================
+0 to 373.032         0 to 185.869
+0 to 171.516         185.869 to 215.870
+201.516 to 373.032   185.869 to 215.870
+0 to 183.516         215.870 to 286.956
+189.516 to 373.032   215.870 to 286.956
+===================  ===================
+
+Over the corridor the block keeps the layers below. The figures were read
+from the routed DEF of the base top of the first 1.4 trial, and the supply
+straps follow the block's grid (the floorplan, section Power grid).
+
+=====  ==============================  ==========================================
+layer  signal nets                     supply straps
+=====  ==============================  ==========================================
+M6     168 that cross it from west to  0.288 um wide, VSS at y = 218.580 + 8.64k
+       east and 12 that turn or end    um and VDD 0.384 um above (k = 0 to 7)
+       over it, 3 of them of the
+       clock tree
+M7     5                               VSS at x = 186.408 to 186.952 um and VDD
+                                       at x = 187.176 to 187.720 um, along it to
+                                       y = 279.5 and 279.9 um
+M8     none                            1.6 um wide, VSS at y = 221.08 + 10.8k um
+                                       and VDD at y = 223.68 + 10.8k um (k = 0
+                                       to 5)
+M9     none                            the VSS supply pin at x = 187.88 to
+                                       189.48 um, over its whole length
+=====  ==============================  ==========================================
+
+The chip routes the monitor's connections on M1 to M5 inside the keep-out
+and the corridor and takes them out through the north edge between x =
+183.516 and 189.516 um. They must not use V5 or any layer above it over the
+block, because M6 to M9 belong to the block there. The block's own wires
+below M6 stay at least 0.073 um outside the corridor's sides and the
+keep-out's edges (M4 on both), which is more than the spacing of any of
+those layers, so the monitor's wires can use the whole width of both areas.
+The block's M6 signals cross above them at right angles and its M7 strap
+pair runs along the corridor's middle. The block's extraction and its
+crosstalk analysis do not include the monitor's wires, so the chip's
+analysis must add them to the block's routed layout.
 
 Clocks
 ------
