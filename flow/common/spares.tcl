@@ -119,12 +119,12 @@ proc spare_fit {row spans x width reach} {
 }
 
 # the rows and starts for a cluster near a point, or "" where none fits within reach
-proc spare_spot {index spans x y width reach} {
+proc spare_spot {index spans x y width reach rise} {
   set rows {}
-  foreach row [spare_rows_between $index [expr {$y - $reach - [dict get $index height]}] [expr {$y + $reach}]] {
+  foreach row [spare_rows_between $index [expr {$y - $rise - [dict get $index height]}] [expr {$y + $rise}]] {
     set box [$row getBBox]
     set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {abs($centre - $y) <= $reach} {
+    if {abs($centre - $y) <= $rise} {
       lappend rows [list [expr {abs($centre - $y)}] [$row getName] $row]
     }
   }
@@ -139,14 +139,19 @@ proc spare_spot {index spans x y width reach} {
   return ""
 }
 
+# A grid point may take a row up to half a pitch above or below it, so that the channels
+# between macros, narrower than a pitch, get clusters too; along the row it stays within a
+# quarter pitch.
 proc spare_points {block index spans pitch width} {
   set core [$block getCoreArea]
   set points {}
   for {set y [expr {[$core yMin] + $pitch / 2.0}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
     for {set x [expr {[$core xMin] + $pitch / 2.0}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
-      set spot [spare_spot $index $spans $x $y $width [expr {$pitch / 4.0}]]
+      set spot [spare_spot $index $spans $x $y $width [expr {$pitch / 4.0}] [expr {$pitch / 2.0}]]
       if {$spot ne ""} {
         lappend points [list $x $y {*}$spot]
+        lassign $spot row start
+        dict lappend spans [$row getName] [list $start [expr {$start + $width}]]
       }
     }
   }
@@ -225,7 +230,7 @@ proc spare_cells {clusters clock_port enable_port} {
     }
     dict lappend spans [$row getName] [list $start $at]
 
-    # ties to every gate input, the flop's data and the gate's functional enable
+    # ties to every gate input and the flop's data
     set low [odb::dbNet_create $block spare_${cluster}_lo]
     set high [odb::dbNet_create $block spare_${cluster}_hi]
     spare_connect [dict get $cells tielo] L $low
