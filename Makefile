@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 # cores of each sign-off run
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all cases model-test floorplan-check-test eco-test bench early check signoff clean
+.PHONY: all cases model-test floorplan-check-test eco-test spare-list-test bench early check signoff clean
 
 all: final-tile final-top final-eco handoff
 
@@ -35,7 +35,7 @@ bench: eco-src
 early: early-tile abstract-tile early-top bump-map-check
 
 # what every landing runs
-check: model-test eco-model-test floorplan-check-test eco-test checks-test bench ci-flow-tile early
+check: model-test eco-model-test floorplan-check-test eco-test spare-list-test checks-test bench ci-flow-tile early
 
 floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
@@ -43,6 +43,10 @@ floorplan-check-test:
 # the ECO's frozen table generator on good and bad records
 eco-test:
 	$(PYTHON) -m pytest -q tests/test_eco.py
+
+# the hand-off's spare list on good and bad DEF excerpts
+spare-list-test:
+	$(PYTHON) -m pytest -q tests/test_spare_list.py
 
 # every level to GDS, the ECO of the top on the base top's routed database, the whole
 # sign-off of the tile, the base top and the released (ECO) top, then the project's own checks

@@ -305,12 +305,18 @@ $(TILE_XT_VIEWS): $(TILE_VIEWS)/cpr_tile_%_xt.lib: $(TILE_RESULTS)/6_final.odb $
 	  LAYOUT_LIBS='$(call CORNER_LIBS,$*,$(SS_LIBS),$(TT_LIBS),$(FF_LIBS))' \
 	  $(TIMED) $@.log $(LAYOUT) $(BLOCK_VIEW) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-# hand-off of the routed tile: GDS, LEF, Liberty, netlist, parasitics at each corner and a
-# stand-alone SDC of each mode
+# hand-off of the routed tile: GDS, LEF, Liberty, netlist, parasitics at each corner, a
+# stand-alone SDC of each mode and the list of spare cells
+SPARE_LIST := flow/common/spare_list.py
+TILE_SPARES := $(TILE_BUILD)/handoff/cpr_tile.spares.tsv
 TILE_HANDOFF := $(TILE_VIEWS)/cpr_tile.gds $(TILE_VIEWS)/cpr_tile.v \
   $(foreach corner,ss tt ff,$(TILE_VIEWS)/cpr_tile_$(corner).spef) \
-  $(TILE_VIEWS)/cpr_tile.func.sdc $(TILE_VIEWS)/cpr_tile.shift.sdc
+  $(TILE_VIEWS)/cpr_tile.func.sdc $(TILE_VIEWS)/cpr_tile.shift.sdc $(TILE_SPARES)
 handoff-tile: abstract-tile $(TILE_HANDOFF)
+
+$(TILE_SPARES): $(TILE_BUILD)/final.def $(SPARE_LIST)
+	mkdir -p $(dir $@)
+	python3 $(SPARE_LIST) --def $< --out $@
 
 $(TILE_VIEWS)/cpr_tile.gds: $(TILE_BUILD)/final.gds
 	mkdir -p $(TILE_VIEWS)

@@ -220,22 +220,28 @@ bump-map-check: $(TOP_BUILD)/3_place.def flow/top/bump_map.py
 	diff -q $(BUMP_MAP) $(TOP_BUILD)/bumps.toml
 
 # hand-off of the released top, as of the tile: GDS with the tiles merged, LEF, Liberty at each
-# corner from a session of its own, netlist, parasitics and a stand-alone SDC of each mode.
+# corner from a session of its own, netlist, parasitics, a stand-alone SDC of each mode and the
+# list of spare cells.
 # From release 1.2 the released top is the ECO's layout of the base top (flow/eco/eco.mk).
 ECO_BUILD ?= build/eco
 ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/eco
 HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
 HANDOFF_TOP_GDS := $(ECO_BUILD)/final.gds
 TOP_VIEWS := $(TOP_BUILD)/views
+TOP_SPARES := $(TOP_BUILD)/handoff/cpr_top.spares.tsv
 TOP_HANDOFF := $(TOP_VIEWS)/cpr_top.gds $(TOP_VIEWS)/cpr_top.lef $(TOP_VIEWS)/cpr_top.v \
   $(foreach corner,ss tt ff,$(TOP_VIEWS)/cpr_top_$(corner).lib $(TOP_VIEWS)/cpr_top_$(corner).spef) \
-  $(TOP_VIEWS)/cpr_top.func.sdc $(TOP_VIEWS)/cpr_top.shift.sdc
+  $(TOP_VIEWS)/cpr_top.func.sdc $(TOP_VIEWS)/cpr_top.shift.sdc $(TOP_SPARES)
 TOP_TILE_LIB = $(TOP_TILE_VIEWS)/cpr_tile_$(1).lib
 .PHONY: handoff-top handoff
 
 handoff-top: $(TOP_HANDOFF)
 
 handoff: handoff-tile handoff-top
+
+$(TOP_SPARES): $(ECO_BUILD)/final.def $(SPARE_LIST)
+	mkdir -p $(dir $@)
+	python3 $(SPARE_LIST) --def $< --out $@
 
 $(TOP_VIEWS)/cpr_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(TOP_VIEWS)
