@@ -6,6 +6,9 @@ import statistics
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "common"))
+from spare_list import KINDS as KINDS_OF_SPARE, SpareError, spare_kind  # noqa: E402
+
 TRANSPARENT = re.compile(r"(BUF|INV|HB[0-9]|CKINVDC)x")
 SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ICG)")
 SRAM = "fakeregfile_128x64"
@@ -25,7 +28,7 @@ SCAN = {"scan:SI", "scan:SE", "tile:scan_in", "tile:scan_en", "port:scan_out"}
 HOLD_CLASSES = ["SRAM inputs", "tile ports", "top outputs", "the rest", "scan shift"]
 NET_CLASSES = ["feeds across a column", "phase loop", "output side", "ring, scan and the rest"]
 KINDS = ["logic from synthesis", "logic rebuilt by the repair", "tie cells", "port buffers",
-         "repair buffers", "hold buffers", "clock tree"]
+         "repair buffers", "hold buffers", "clock tree", "spare cells"]
 # the tile's census also counts its flops and clock gates apart from the other logic
 FLOP = re.compile(r"(SDF|DFF)")
 CLOCK_GATE = re.compile(r"ICG")
@@ -68,7 +71,16 @@ def read_cells(path):
     return cells
 
 
+def spare(name):
+    try:
+        return spare_kind(name)
+    except SpareError as error:
+        raise FormatError(str(error)) from None
+
+
 def cell_kind(name, master, kind, sequential=False):
+    if spare(name):
+        return "spare cells"
     if sequential and FLOP.match(master):
         return "flops"
     if sequential and CLOCK_GATE.match(master):
@@ -443,7 +455,29 @@ def lib_tree_delay(path, slews):
 
 
 def spread(values):
+    if not values:
+        return ["", "", ""]
     return [f"{statistics.mean(values):.1f}", f"{min(values):.1f}", f"{max(values):.1f}"]
+
+
+def spare_tables(cells, out):
+    kinds = collections.defaultdict(collections.Counter)
+    areas = collections.Counter()
+    clusters = set()
+    for name, (master, _, area, _) in cells.items():
+        found = spare(name)
+        if found:
+            clusters.add(found[0])
+            kinds[found[1]][master] += 1
+            areas[found[1]] += area
+    if not clusters:
+        out.append("no spare cells")
+        out.append("")
+        return
+    out.append(f"spare cells by kind, {len(clusters)} clusters (area in um2)")
+    rows = [[kind, " ".join(sorted(kinds[kind])), f"{sum(kinds[kind].values()):,}", f"{areas[kind]:,.1f}"]
+            for kind in KINDS_OF_SPARE]
+    table(["kind", "master", "cells", "area"], rows, out)
 
 
 def census_tables(args, data, cells, out):
@@ -460,6 +494,7 @@ def census_tables(args, data, cells, out):
     elif counts["macro"]:
         raise FormatError(f"the tile holds {counts['macro']} macros")
     table(["kind", "cells", "area"], rows, out)
+    spare_tables(cells, out)
 
     prefixes = collections.Counter()
     prefix_area = collections.Counter()
@@ -593,7 +628,7 @@ def report(args):
         master = cells[inst][0] if inst in cells else None
         if master is None:
             raise FormatError(f"clock pin {name} is on no instance")
-        kind = "sram" if master == SRAM else "tile" if master == TILE else "flop"
+        kind = "sram" if master == SRAM else "tile" if master == TILE else "spare" if spare(inst) else "flop"
         try:
             arrivals[kind][name][scene] = tuple(float(v) for v in (early, late, slew_early, slew_late))
         except ValueError:
@@ -624,6 +659,7 @@ def report(args):
     rows = []
     for label, values in (
             (f"top's own flops ({len(arrivals['flop']):,})", lambda s: middle("flop", s)),
+            (f"spare flops ({len(arrivals['spare']):,})", lambda s: middle("spare", s)),
             ("tile clock pins (8)", lambda s: middle("tile", s)),
             ("tile registers, pin and the view's tree (8)", lambda s: list(tile_tree[s].values())),
             ("SRAM wclk (8)", lambda s: middle("sram", s, [n for n in arrivals["sram"] if n.endswith("/wclk")])),
