@@ -307,11 +307,10 @@ def test_views_missing_parasitics_fail(tmp_path):
 
 
 # power by group, from a small layout session's tables
-def power_groups(tmp_path, instances=None, summary=None):
-    case = CASES / "power_groups"
+def power_groups(tmp_path, instances=None, summary=None, case="power"):
     for name, text in (("instances", instances), ("summary", summary)):
         table = tmp_path / f"power.{name}.tsv"
-        table.write_text(text if text is not None else (case / f"power.{name}.tsv").read_text())
+        table.write_text(text if text is not None else (CASES / "power_groups" / f"{case}.{name}.tsv").read_text())
     return run("power_groups.py", "--data", tmp_path / "power", "--design", "small")
 
 
@@ -347,6 +346,45 @@ def test_power_groups_unannotated_pins_fail(tmp_path):
     status, line = power_groups(tmp_path, summary=text)
     assert status == 1
     assert "3 of 203 pins have no annotated activity (1.48%, at most 1%)" in line
+
+
+def spare_case(name):
+    return (CASES / "power_groups" / f"spares.{name}.tsv").read_text()
+
+
+def test_power_groups_with_a_spare_cluster_pass(tmp_path):
+    status, line = power_groups(tmp_path, case="spares")
+    assert status == 0, line
+    assert "12.908 mW in groups that add up with the macros to 13.208 mW" in line
+    assert "13 spare cells drawing 2.485 uW" in line
+
+
+def test_power_groups_spare_flop_clocked_in_function_fails(tmp_path):
+    text = spare_case("summary").replace("spare_clock_pins\t1\t0", "spare_clock_pins\t1\t1")
+    status, line = power_groups(tmp_path, summary=text, case="spares")
+    assert status == 1
+    assert "1 of 1 spare flops' clock pins toggle on the workload" in line
+
+
+def test_power_groups_spare_flops_without_clock_count_fail(tmp_path):
+    text = spare_case("summary").replace("spare_clock_pins\t1\t0\n", "")
+    status, line = power_groups(tmp_path, summary=text, case="spares")
+    assert status == 1
+    assert "does not count the clock pins of the 1 spare flops" in line
+
+
+def test_power_groups_unknown_spare_kind_fails(tmp_path):
+    text = spare_case("instances").replace("spare_00_aoi\t", "spare_00_xor2\t")
+    status, line = power_groups(tmp_path, instances=text, case="spares")
+    assert status == 1
+    assert "spare_00_xor2 looks like a spare cell" in line
+
+
+def test_power_groups_spare_in_another_class_fails(tmp_path):
+    text = spare_case("instances").replace("spare_00_buf\tBUFx4_ASAP7_75t_L\tspare", "spare_00_buf\tBUFx4_ASAP7_75t_L\tlogic")
+    status, line = power_groups(tmp_path, instances=text, case="spares")
+    assert status == 1
+    assert "puts spare_00_buf in the class logic" in line
 
 
 # crosstalk reader, on the files of two small sessions

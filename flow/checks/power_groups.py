@@ -6,11 +6,14 @@ import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "common"))
+from spare_list import SpareError, spare_kind  # noqa: E402
 from sram_power import configured_adders, read_instances  # noqa: E402
 from verdict import CheckFailed, judge, require  # noqa: E402
 
 COLUMNS = ["instance", "cell", "class", "internal_w", "switching_w", "leakage_w", "clock_pin_w", "output_pin_w"]
-CLASSES = {"clock", "register", "logic", "macro"}
+CLASSES = {"clock", "register", "logic", "macro", "spare"}
+SPARE_GROUPS = {"gate": "spare clock gates", "flop": "spare flops"}
 # pins whose activity comes from the workload or, on the clock's own tree, from the clock
 ANNOTATED = {"user", "clock"}
 # Holding a flop's pins shifts the weights of its tables' conditions a little, so a share of a
@@ -19,6 +22,9 @@ SHARE_ROUNDING = 1e-3
 SPLIT = ("The registers' clock pins are the flops' internal power in a second pass with D, SE, SI and QN "
          "held at density 0 and their own duty, so that only the clock pin's edges with the data steady draw "
          "it. A third pass lets QN move again for the output pin's share, and the data pins have the rest.")
+SPARES = ("The spare cells' row above holds their own leakage, which the leakage rows leave out. A spare clock "
+          "gate's internal power is drawn at its clock pin, since both of its enables stay low in the functional "
+          "mode.")
 
 
 def read_rows(path):
@@ -26,12 +32,19 @@ def read_rows(path):
     for number, row in enumerate(rows, 2):
         if row[2] not in CLASSES:
             raise CheckFailed(f"line {number} of {path} has the class {row[2]}")
+        try:
+            spare = spare_kind(row[0])
+        except SpareError as error:
+            raise CheckFailed(f"line {number} of {path}: {error}")
+        if (spare is not None) != (row[2] == "spare"):
+            raise CheckFailed(f"line {number} of {path} puts {row[0]} in the class {row[2]}")
     return rows
 
 
 def read_summary(path):
     design = None
     pins = collections.Counter()
+    spare_clock_pins = None
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         try:
@@ -39,6 +52,8 @@ def read_summary(path):
                 design = [float(field) * 1e3 for field in fields[1:]]
             elif fields[0] == "pins" and len(fields) == 3:
                 pins[fields[1]] += int(fields[2])
+            elif fields[0] == "spare_clock_pins" and len(fields) == 3:
+                spare_clock_pins = (int(fields[1]), int(fields[2]))
             else:
                 raise ValueError(f"{len(fields)} fields")
         except ValueError as error:
@@ -47,7 +62,7 @@ def read_summary(path):
         raise CheckFailed(f"{path} has no design_w line")
     if not pins:
         raise CheckFailed(f"{path} counts no pins")
-    return design, pins
+    return design, pins, spare_clock_pins
 
 
 def table(header, rows, out):
@@ -63,12 +78,28 @@ def mw(value):
     return "" if value is None else f"{value:.3f}"
 
 
+def uw(value):
+    return f"{value * 1e3:.3f}"
+
+
 def groups(rows):
     parts = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
     count = collections.Counter()
     negative = []
     for name, _, kind, internal, switching, leakage, clock_pin, output_pin in rows:
         count[kind] += 1
+        if kind == "spare":
+            spare = spare_kind(name)[1]
+            group = SPARE_GROUPS.get(spare, "spare gates and ties")
+            count[group] += 1
+            parts[group][0] += internal
+            parts[group][1] += switching
+            parts[group][2] += leakage
+            if spare == "flop":
+                if min(clock_pin, internal - clock_pin) < -SHARE_ROUNDING * internal:
+                    negative.append(name)
+                parts["spare flops' clock pins"][0] += clock_pin
+            continue
         if kind == "register":
             if min(clock_pin, output_pin, internal - clock_pin - output_pin) < -SHARE_ROUNDING * internal:
                 negative.append(name)
@@ -97,9 +128,19 @@ def check(args):
     summary = pathlib.Path(f"{args.data}.summary.tsv")
     require(instances, summary)
     rows = read_rows(instances)
-    design, pins = read_summary(summary)
+    design, pins, spare_clock_pins = read_summary(summary)
     parts, count, negative = groups(rows)
     bad = []
+    flops = count["spare flops"]
+    if flops and spare_clock_pins is None:
+        bad.append(f"{summary} does not count the clock pins of the {flops} spare flops")
+    elif flops:
+        connected, toggling = spare_clock_pins
+        if connected != flops:
+            bad.append(f"{connected} of {flops} spare flops have a clock pin on a net")
+        if toggling:
+            bad.append(f"{toggling} of {flops} spare flops' clock pins toggle on the workload, so their clock "
+                       "gates pass the clock in the functional mode")
     if not count["clock"]:
         bad.append("no cell drives a clock net, so the constraints defined no clock")
     if not count["register"]:
@@ -114,10 +155,13 @@ def check(args):
                  mw(sum(parts[name]))] for name in names]
     rows_out[3:3] = [[f"  of which {label}", mw(parts[f"register {label}"][0]), "", "", ""]
                      for label in ("data pins", "output pins")]
+    spare_names = ["spare clock gates", "spare flops", "spare gates and ties"]
+    spares = [sum(parts[name][i] for name in spare_names) for i in range(3)]
+    rows_out.append([f"spare cells ({count['spare']})", mw(spares[0]), mw(spares[1]), mw(spares[2]), mw(sum(spares))])
     rows_out.append(["leakage", "", "", mw(sum(leakage.values())), mw(sum(leakage.values()))])
     rows_out += [[f"  of which {label}", "", "", mw(leakage[kind]), ""]
                  for kind, label in (("clock", "clock tree"), ("register", "registers"), ("logic", "the rest"))]
-    own = sum(sum(parts[name]) for name in names) + sum(leakage.values())
+    own = sum(sum(parts[name]) for name in names) + sum(spares) + sum(leakage.values())
     rows_out.append(["own cells", "", "", "", mw(own)])
     if count["macro"]:
         rows_out.append([f"macros, their own rows ({count['macro']})", mw(parts["macros"][0]),
@@ -126,6 +170,17 @@ def check(args):
     rows_out.append(["report_power, whole design", mw(design[0]), mw(design[1]), mw(design[2]), mw(design[3])])
     table(["group", "internal", "switching", "leakage", "total"], rows_out, out)
     out.append(SPLIT)
+    out.append("")
+
+    out.append(f"spare cells at TT in uW on {args.design}")
+    rows_spare = []
+    for name, label in zip(spare_names, ("clock gates", "flops", "gates, buffers and ties")):
+        rows_spare.append([label, f"{count[name]:,}"] + [uw(value) for value in parts[name]] + [uw(sum(parts[name]))])
+        if name == "spare flops":
+            rows_spare.append(["  of which clock pins", "", uw(parts["spare flops' clock pins"][0]), "", "", ""])
+    rows_spare.append(["spare cells", f"{count['spare']:,}"] + [uw(value) for value in spares] + [uw(sum(spares))])
+    table(["group", "cells", "internal", "switching", "leakage", "total"], rows_spare, out)
+    out.append(SPARES)
     out.append("")
 
     difference = grouped - design[3]
@@ -172,10 +227,11 @@ def check(args):
         require(args.signoff_report)
         figures = json.loads(pathlib.Path(args.signoff_report).read_text())["figures"]
         theirs = {key: figures[f"{key}_power_mw"] for key in ("clock", "sequential", "combinational")}
-        ours = {"clock": parts["clock tree"][0] + parts["clock tree"][1] + leakage["clock"],
+        ours = {"clock": parts["clock tree"][0] + parts["clock tree"][1] + leakage["clock"]
+                + sum(parts["spare clock gates"]),
                 "sequential": sum(parts["registers' clock pins"]) + sum(parts["register internal"])
-                + leakage["register"],
-                "combinational": sum(parts["combinational"]) + leakage["logic"]}
+                + leakage["register"] + sum(parts["spare flops"]),
+                "combinational": sum(parts["combinational"]) + leakage["logic"] + sum(parts["spare gates and ties"])}
         compare = [[key, mw(theirs[key]), mw(ours[key]), f"{(ours[key] - theirs[key]) / theirs[key]:+.2%}"]
                    for key in theirs]
         their_own = sum(theirs.values())
@@ -187,14 +243,16 @@ def check(args):
 
     if args.json:
         result = {"design": args.design, "own_mw": own, "block_mw": block, "report_power_mw": design[3],
-                  "groups_mw": {name: sum(parts[name]) for name in names} | {"leakage": sum(leakage.values())},
+                  "groups_mw": {name: sum(parts[name]) for name in names} | {"leakage": sum(leakage.values()),
+                                                                                "spare cells": sum(spares)},
                   "clock_tree_leakage_mw": leakage["clock"], "macros_mw": sum(parts["macros"]),
                   "pins": dict(pins)}
         pathlib.Path(args.json).write_text(json.dumps(result, indent=1) + "\n")
 
     print("\n".join(out))
     figure = (f"own cells {own:.3f} mW in groups that add up with the macros to {grouped:.3f} mW against "
-              f"{design[3]:.3f} mW of report_power, {unannotated:,} of {total_pins:,} pins without activity")
+              f"{design[3]:.3f} mW of report_power, {unannotated:,} of {total_pins:,} pins without activity, "
+              f"{count['spare']} spare cells drawing {uw(sum(spares))} uW")
     if bad:
         raise CheckFailed("; ".join(bad[:6]) + f" ({figure})")
     return figure

@@ -56,18 +56,27 @@ foreach inst [all_registers -cells] {
 set origins [dict create]
 set data_pins {}
 set output_pins {}
+set spare_clocks 0
+set spare_toggling 0
 set cells [get_cells -hierarchical *]
 foreach inst $cells {
   if {[$inst liberty_cell] eq "NULL"} {
     continue
   }
   set register [dict exists $registers [get_full_name $inst]]
+  set spare [string match spare* [get_full_name $inst]]
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
       continue
     }
     set activity [get_property $pin activity]
     dict incr origins [lindex $activity 2]
+    if {$register && $spare && [get_property $pin is_register_clock]} {
+      incr spare_clocks
+      if {[lindex $activity 0] > 0} {
+        incr spare_toggling
+      }
+    }
     if {!$register || [get_property $pin is_register_clock]} {
       continue
     }
@@ -87,6 +96,8 @@ foreach inst $cells {
   # The SRAM's view holds registers, so the layout's own type marks the macros.
   if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     set class macro
+  } elseif {[string match spare* $name]} {
+    set class spare
   } else {
     set class [expr {[dict exists $registers $name] ? "register" : "logic"}]
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
@@ -97,7 +108,7 @@ foreach inst $cells {
     }
   }
   dict set classes $name $class
-  if {$class eq "register"} {
+  if {[dict exists $registers $name] && $class in {register spare}} {
     lappend register_cells $inst
   }
 }
@@ -146,7 +157,7 @@ foreach inst $cells {
   set name [get_full_name $inst]
   set class [dict get $classes $name]
   set parts {0.0 0.0}
-  if {$class eq "register"} {
+  if {[dict exists $registers $name] && $class in {register spare}} {
     set parts [list [dict get $clock_pin $name] [expr {[dict get $without_data $name] - [dict get $clock_pin $name]}]]
   }
   lassign [dict get $power $name] internal switching leakage
@@ -161,4 +172,5 @@ puts $summary [join [list design_w {*}[lrange $design 0 3]] \t]
 foreach origin [lsort [dict keys $origins]] {
   puts $summary [join [list pins $origin [dict get $origins $origin]] \t]
 }
+puts $summary [join [list spare_clock_pins $spare_clocks $spare_toggling] \t]
 close $summary
