@@ -360,14 +360,21 @@ def test_power_groups_with_a_spare_cluster_pass(tmp_path):
 
 
 def test_power_groups_spare_flop_clocked_in_function_fails(tmp_path):
-    text = spare_case("summary").replace("spare_clock_pins\t1\t0", "spare_clock_pins\t1\t1")
+    text = spare_case("summary").replace("spare_clock_pins\t1\t0\t0", "spare_clock_pins\t1\t1\t1")
     status, line = power_groups(tmp_path, summary=text, case="spares")
     assert status == 1
-    assert "1 of 1 spare flops' clock pins toggle on the workload" in line
+    assert "1 of 1 spare flops' clock pins toggle on the workload, so their clock gates pass" in line
+
+
+def test_power_groups_spare_flop_clock_carried_through_its_gate_fails(tmp_path):
+    text = spare_case("summary").replace("spare_clock_pins\t1\t0\t0", "spare_clock_pins\t1\t1\t0")
+    status, line = power_groups(tmp_path, summary=text, case="spares")
+    assert status == 1
+    assert "1 of 1 spare flops' clock pins toggle with an activity that the analysis carried through" in line
 
 
 def test_power_groups_spare_flops_without_clock_count_fail(tmp_path):
-    text = spare_case("summary").replace("spare_clock_pins\t1\t0\n", "")
+    text = spare_case("summary").replace("spare_clock_pins\t1\t0\t0\n", "")
     status, line = power_groups(tmp_path, summary=text, case="spares")
     assert status == 1
     assert "does not count the clock pins of the 1 spare flops" in line

@@ -52,8 +52,8 @@ def read_summary(path):
                 design = [float(field) * 1e3 for field in fields[1:]]
             elif fields[0] == "pins" and len(fields) == 3:
                 pins[fields[1]] += int(fields[2])
-            elif fields[0] == "spare_clock_pins" and len(fields) == 3:
-                spare_clock_pins = (int(fields[1]), int(fields[2]))
+            elif fields[0] == "spare_clock_pins" and len(fields) == 4:
+                spare_clock_pins = tuple(int(field) for field in fields[1:])
             else:
                 raise ValueError(f"{len(fields)} fields")
         except ValueError as error:
@@ -135,12 +135,15 @@ def check(args):
     if flops and spare_clock_pins is None:
         bad.append(f"{summary} does not count the clock pins of the {flops} spare flops")
     elif flops:
-        connected, toggling = spare_clock_pins
+        connected, toggling, annotated = spare_clock_pins
         if connected != flops:
             bad.append(f"{connected} of {flops} spare flops have a clock pin on a net")
-        if toggling:
-            bad.append(f"{toggling} of {flops} spare flops' clock pins toggle on the workload, so their clock "
+        if annotated:
+            bad.append(f"{annotated} of {flops} spare flops' clock pins toggle on the workload, so their clock "
                        "gates pass the clock in the functional mode")
+        if toggling > annotated:
+            bad.append(f"{toggling - annotated} of {flops} spare flops' clock pins toggle with an activity that the "
+                       "analysis carried through their clock gates, since the workload gives them none")
     if not count["clock"]:
         bad.append("no cell drives a clock net, so the constraints defined no clock")
     if not count["register"]:

@@ -58,6 +58,7 @@ set data_pins {}
 set output_pins {}
 set spare_clocks 0
 set spare_toggling 0
+set spare_annotated 0
 set cells [get_cells -hierarchical *]
 foreach inst $cells {
   if {[$inst liberty_cell] eq "NULL"} {
@@ -75,6 +76,9 @@ foreach inst $cells {
       incr spare_clocks
       if {[lindex $activity 0] > 0} {
         incr spare_toggling
+        if {[lindex $activity 2] eq "user"} {
+          incr spare_annotated
+        }
       }
     }
     if {!$register || [get_property $pin is_register_clock]} {
@@ -172,5 +176,5 @@ puts $summary [join [list design_w {*}[lrange $design 0 3]] \t]
 foreach origin [lsort [dict keys $origins]] {
   puts $summary [join [list pins $origin [dict get $origins $origin]] \t]
 }
-puts $summary [join [list spare_clock_pins $spare_clocks $spare_toggling] \t]
+puts $summary [join [list spare_clock_pins $spare_clocks $spare_toggling $spare_annotated] \t]
 close $summary
