@@ -388,3 +388,120 @@ around them may shift by up to 20 sites, and the start gates that drive its
 nets or lie on paths that its routes push under the bar may be resized, each
 an exception of the frozen table (``doc/eco.rst``).
 
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix after tape-out can be made in
+the metal layers alone. The cells stand in clusters on a regular grid over
+the level's free rows. They are placed and fixed before global placement,
+clear of the keep-out, the monitor's corridor, the SRAMs and their halos,
+because the rows are cut there. Each cluster holds the same thirteen cells
+side by side in one row.
+
+================  ====================  ==========================================
+kind              master                connections
+================  ====================  ==========================================
+inv_0, inv_1      most used inverter    input tied low
+nand2_0, nand2_1  most used NAND2       inputs tied low
+nor2_0, nor2_1    most used NOR2        inputs tied high
+aoi               most used AOI         inputs tied low
+oai               most used OAI         inputs tied high
+buf               BUFx4                 input tied low
+flop              most used SDFH        D tied low, SI from its chain, SE on
+                                        ``scan_en``, CLK from the cluster's
+                                        gate, QN to the next flop of the chain
+gate              most used ICG         ENA tied low, SE on ``scan_en``, CLK on
+                                        the clock tree
+tielo             TIELOx1               drives ``spare_<NN>_lo``
+tiehi             TIEHIx1               drives ``spare_<NN>_hi``
+================  ====================  ==========================================
+
+The most used masters are counted in the level's netlist before placement,
+and the buffer and ties take the inverter's Vt. In the 1.3 netlists (run
+both-28) they are INVx1, NAND2x1, NOR2x1, AOI21x1, SDFHx1 and ICGx1 at both
+levels, with OAI21x1 in the tile and OAI22x1 at the top. The outputs of the
+gates and the buffer are left open.
+
+Every spare is named ``spare_<NN>_<kind>``, with NN the two-digit cluster
+number, and its nets are ``spare_<NN>_lo``, ``spare_<NN>_hi``,
+``spare_<NN>_gclk`` and ``spare_<NN>_qn``. The hand-off lists the spares of
+each level (``build/tile/handoff/cpr_tile.spares.tsv`` and
+``build/top/handoff/cpr_top.spares.tsv``, the latter from the released top)
+with their master, location in um, orientation and cluster. The list is not
+written if a cluster lacks a kind, a name that starts with ``spare`` does not
+follow the pattern, or a spare has a master of another kind.
+
+Each spare flop is stitched into its chain by location. Its gate passes the
+clock only while ``scan_en`` is asserted, so the flop shifts with its chain
+in scan and holds in the functional mode. A fix that takes the flop joins
+the chain around it and ties the gate's ENA high.
+In the functional mode the gates' clock pins toggle with ``clk`` and the
+flops behind them do not. The power groups of each level show the spares on
+their own, with their leakage, and fail if a spare flop's clock pin toggles.
+
+Count and pitch
+~~~~~~~~~~~~~~~
+
+The share of routed cells sets the count: about 1% in the tile and about 2%
+of the top's own cells, since the top has far more area per cell. The pitch
+follows from the count over the level's free row area, and the reach of a
+fix is half the diagonal of a grid cell, the farthest that a point of the
+rows lies from a cluster.
+
+==============================  ============  ============  ================
+figure                          tile          top           source
+==============================  ============  ============  ================
+routed cells                    26,336        28,816 own    run both-28
+                                                            (released top)
+share                           1%            2%
+spare cells                     263           576
+cells per cluster               13            13
+clusters                        20            44            ``SPARE_CLUSTERS``
+free row area                   6,307 um2     41,365 um2    rows of run
+                                                            both-28
+pitch, sqrt(area / clusters)    17.8 um       30.7 um
+reach, pitch / sqrt(2)          12.6 um       21.7 um
+wire over the reach             2.1 fF        3.7 fF        0.17 fF per um
+==============================  ============  ============  ================
+
+The corridor cuts about 570 um2 more from the top's rows (8.16 um with its
+margins, over 69.5 um), which shortens the top's pitch by 0.7%. The flow
+starts the grid at 1.2 times the pitch and shrinks it in steps of 3% until
+the asked number of clusters find room within a quarter of the pitch from
+their grid points. The built pitch therefore lies a little below the table's,
+and a level can get part of a grid row more than it asked for. Where a grid
+point falls on a tile, an SRAM or the keep-out, no cluster stands, and a fix
+beside it reaches to the next one.
+
+Delay over the reach
+~~~~~~~~~~~~~~~~~~~~
+
+A spare that a fix takes drives the wire from its cluster to the load. The
+figures below come from the kit's SS Liberty (LVT, 0.63 V, 100 C) at an input
+slew of 20 ps, on the worst arc of each master. The added delay is the
+delay with the reach's wire and 1 fF of load pin, less the delay at 1 fF
+alone.
+
+=========  ============  ============  ==============  ==============
+master     ps per fF     delay at      added over the  added over the
+                         1 fF (ps)     tile's reach    top's reach
+=========  ============  ============  ==============  ==============
+INVx1      5.2           13.7          11.3 ps         19.2 ps
+NAND2x1    5.1           18.2          11.0 ps         18.9 ps
+NOR2x1     5.0           15.2          10.8 ps         18.4 ps
+AOI21x1    4.9           16.9          10.6 ps         18.2 ps
+OAI21x1    4.9           17.1          10.5 ps         18.1 ps
+OAI22x1    4.9           19.1          10.5 ps         18.0 ps
+BUFx4      1.5           31.6          3.2 ps          5.6 ps
+=========  ============  ============  ==============  ==============
+
+An x1 spare adds about 11 ps over the tile's reach and 19 ps over the top's.
+Over the top's reach it also leaves a slew of 58 ps at the load, against
+18 ps at 1 fF, which slows an INVx1 load by another 6 ps. The net's own
+driver carries the wire from the fix to the cluster as well, at its own
+drive. The cluster's BUFx4 takes the top's reach in 5.6 ps and keeps the slew
+at 23 ps, but it adds 31.6 ps of its own. Behind an x1 spare it saves delay
+only from about 50 um of wire, or about 45 um with the load's slew counted,
+so it serves the top's fixes whose wires run beyond one reach, to a far load
+or to several loads.
