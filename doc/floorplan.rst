@@ -396,7 +396,7 @@ Both levels carry spare cells, so that a fix after tape-out can be made in
 the metal layers alone. The cells stand in clusters on a regular grid over
 the level's free rows. They are placed and fixed before global placement,
 clear of the keep-out, the monitor's corridor, the SRAMs and their halos,
-because the rows are cut there. Each cluster holds the same thirteen cells
+because the rows are cut there. Each cluster holds the same fourteen cells
 side by side in one row.
 
 ================  ====================  ==========================================
@@ -410,32 +410,40 @@ oai               most used OAI         inputs tied high
 buf               BUFx4                 input tied low
 flop              most used SDFH        D tied low, SI from its chain, SE on
                                         ``scan_en``, CLK from the cluster's
-                                        gate, QN to the next flop of the chain
-gate              most used ICG         ENA tied low, SE on ``scan_en``, CLK on
-                                        the clock tree
+                                        gate, QN to the cluster's AND
+gate              most used ICG         ENA and SE on ``scan_en``, CLK on the
+                                        clock tree
+scan              most used AND2        A from the flop's QN, B on
+                                        ``scan_en``, Y to the next flop of the
+                                        chain
 tielo             TIELOx1               drives ``spare_<NN>_lo``
 tiehi             TIEHIx1               drives ``spare_<NN>_hi``
 ================  ====================  ==========================================
 
 The most used masters are counted in the level's netlist before placement,
 and the buffer and ties take the inverter's Vt. In the 1.3 netlists (run
-both-28) they are INVx1, NAND2x1, NOR2x1, AOI21x1, SDFHx1 and ICGx1 at both
-levels, with OAI21x1 in the tile and OAI22x1 at the top. The outputs of the
-gates and the buffer are left open.
+both-28) they are INVx1, NAND2x1, NOR2x1, AOI21x1, SDFHx1, ICGx1 and AND2x2
+at both levels, with OAI21x1 in the tile and OAI22x1 at the top. The outputs
+of the gates and the buffer are left open.
 
 Every spare is named ``spare_<NN>_<kind>``, with NN the two-digit cluster
 number, and its nets are ``spare_<NN>_lo``, ``spare_<NN>_hi``,
-``spare_<NN>_gclk`` and ``spare_<NN>_qn``. The hand-off lists the spares of
-each level (``build/tile/handoff/cpr_tile.spares.tsv`` and
-``build/top/handoff/cpr_top.spares.tsv``, the latter from the released top)
-with their master, location in um, orientation and cluster. The list is not
+``spare_<NN>_gclk``, ``spare_<NN>_qn`` and ``spare_<NN>_so``. The hand-off
+lists the spares of each level (``build/tile/handoff/cpr_tile.spares.tsv``
+and ``build/top/handoff/cpr_top.spares.tsv``, the latter from the released
+top) with their master, location in um, orientation and cluster. The list is not
 written if a cluster lacks a kind, a name that starts with ``spare`` does not
 follow the pattern, or a spare has a master of another kind.
 
 Each spare flop is stitched into its chain by location. Its gate passes the
 clock only while ``scan_en`` is asserted, so the flop shifts with its chain
-in scan and holds in the functional mode. A fix that takes the flop joins
-the chain around it and ties the gate's ENA high.
+in scan and holds in the functional mode. Both enables of the gate are on
+``scan_en``, because the timing analysis takes a gate whose functional
+enable is tied low as closed in shift too, and would leave the flop unclocked
+there. The
+AND holds the next flop's scan input at 0 in the functional mode, so the
+spare flop lies outside every functional cone. A fix that takes the flop
+joins the chain around it and moves the gate's ENA to the cluster's high tie.
 In the functional mode the gates' clock pins toggle with ``clk`` and the
 flops behind them do not. The power groups of each level show the spares on
 their own, with their leakage, and fail if a spare flop's clock pin toggles.
@@ -455,9 +463,10 @@ figure                          tile          top           source
 routed cells                    26,336        28,816 own    run both-28
                                                             (released top)
 share                           1%            2%
-spare cells                     263           576
-cells per cluster               13            13
+spare cells at the share        263           576
 clusters                        20            44            ``SPARE_CLUSTERS``
+spare cells in clusters of 14   280           616
+share of the 1.3 cells          1.06%         2.14%
 free row area                   6,307 um2     41,365 um2    rows of run
                                                             both-28
 pitch, sqrt(area / clusters)    17.8 um       30.7 um

@@ -356,7 +356,7 @@ def test_power_groups_with_a_spare_cluster_pass(tmp_path):
     status, line = power_groups(tmp_path, case="spares")
     assert status == 0, line
     assert "12.908 mW in groups that add up with the macros to 13.208 mW" in line
-    assert "13 spare cells drawing 2.485 uW" in line
+    assert "14 spare cells drawing 2.490 uW" in line
 
 
 def test_power_groups_spare_flop_clocked_in_function_fails(tmp_path):

@@ -21,16 +21,17 @@ def test_two_complete_clusters_are_listed(tmp_path):
     assert result.returncode == 0, result.stderr
     rows = out.read_text().splitlines()
     assert rows[0] == "instance\tmaster\tx_um\ty_um\torientation\tcluster"
-    assert len(rows) == 27
-    assert "spare_01_flop\tSDFHx1_ASAP7_75t_L\t50.814\t14.580\tFS\t01" in rows
+    assert len(rows) == 29
+    assert "spare_01_flop\tSDFHx1_ASAP7_75t_L\t51.462\t14.580\tFS\t01" in rows
     assert not any(row.startswith(("_27921_", "FILLER")) for row in rows)
 
 
 def test_incomplete_cluster_fails(tmp_path):
-    text = "".join(line for line in CASE.read_text().splitlines(keepends=True) if "spare_01_oai " not in line)
+    text = "".join(line for line in CASE.read_text().splitlines(keepends=True)
+                   if "spare_01_oai " not in line and "spare_01_scan " not in line)
     result, out = spare_list(tmp_path, text)
     assert result.returncode == 1
-    assert "cluster 01 lacks oai" in result.stderr
+    assert "cluster 01 lacks oai scan" in result.stderr
     assert not out.exists()
 
 
@@ -61,8 +62,8 @@ def test_level_without_spares_fails(tmp_path):
 
 
 def test_unplaced_spare_fails(tmp_path):
-    text = CASE.read_text().replace("spare_00_gate ICGx1_ASAP7_75t_L + SOURCE USER + FIXED ( 19548 14040 ) N",
-                                    "spare_00_gate ICGx1_ASAP7_75t_L + SOURCE USER + UNPLACED")
+    text = CASE.read_text().replace("spare_00_gate ICGx1_ASAP7_75t_L + FIXED ( 20412 14040 ) N",
+                                    "spare_00_gate ICGx1_ASAP7_75t_L + UNPLACED")
     result, _ = spare_list(tmp_path, text)
     assert result.returncode == 1
     assert "spare_00_gate is not placed" in result.stderr

@@ -6,10 +6,11 @@ import sys
 from pathlib import Path
 
 KINDS = ("inv_0", "inv_1", "nand2_0", "nand2_1", "nor2_0", "nor2_1", "aoi", "oai", "buf", "flop", "gate",
-         "tielo", "tiehi")
+         "scan", "tielo", "tiehi")
 # masters that each kind may take; the gates follow the level's netlist, the rest are fixed
 MASTERS = {"inv": r"INVx", "nand2": r"NAND2x", "nor2": r"NOR2x", "aoi": r"AOI[0-9]+x", "oai": r"OAI[0-9]+x",
-           "buf": r"BUFx4_", "flop": r"SDFHx", "gate": r"ICGx", "tielo": r"TIELOx1_", "tiehi": r"TIEHIx1_"}
+           "buf": r"BUFx4_", "flop": r"SDFHx", "gate": r"ICGx", "scan": r"AND2x", "tielo": r"TIELOx1_",
+           "tiehi": r"TIEHIx1_"}
 NAME = re.compile(r"spare_([0-9]{2})_(" + "|".join(KINDS) + r")")
 LOOKS_SPARE = re.compile(r"(^|[./])spare", re.IGNORECASE)
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
