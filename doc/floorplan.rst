@@ -455,7 +455,7 @@ The share of routed cells sets the count: about 1% in the tile and about 2%
 of the top's own cells, since the top has far more area per cell. The pitch
 follows from the count over the level's free row area, and the reach of a
 fix is half the diagonal of a grid cell, the farthest that a point of the
-rows lies from a cluster.
+rows lies from a cluster on a full grid.
 
 ==============================  ============  ============  ================
 figure                          tile          top           source
@@ -475,13 +475,17 @@ wire over the reach             2.1 fF        3.7 fF        0.17 fF per um
 ==============================  ============  ============  ================
 
 The corridor cuts about 570 um2 more from the top's rows (8.16 um with its
-margins, over 69.5 um), which shortens the top's pitch by 0.7%. The flow
-starts the grid at 1.2 times the pitch and shrinks it in steps of 3% until
-the asked number of clusters find room within a quarter of the pitch from
-their grid points. The built pitch therefore lies a little below the table's,
-and a level can get part of a grid row more than it asked for. Where a grid
-point falls on a tile, an SRAM or the keep-out, no cluster stands, and a fix
-beside it reaches to the next one.
+margins, over 69.5 um), which shortens the top's pitch by 0.7%.
+
+The flow starts the grid at 1.2 times the pitch and shrinks it in steps of 3%
+until at least the asked number of clusters find room within a quarter of the
+pitch from their grid points, and it keeps every cluster that found room at
+that pitch. The built pitch and count therefore differ from the table's, most
+at the top, where grid points near the edges of the tiles and SRAMs find room
+in the channels and margins. The spare list of the hand-off holds the
+clusters as built. A margin or channel whose rows lie beyond a quarter pitch
+from every grid point gets no cluster, and a fix there reaches to the nearest
+cluster beyond it, farther than the table's reach.
 
 Delay over the reach
 ~~~~~~~~~~~~~~~~~~~~
