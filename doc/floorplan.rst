@@ -483,7 +483,8 @@ pitch from their grid points, and it keeps every cluster that found room at
 that pitch. The built pitch and count therefore differ from the table's, most
 at the top, where grid points near the edges of the tiles and SRAMs find room
 in the channels and margins. The spare list of the hand-off holds the
-clusters as built. A margin or channel whose rows lie beyond a quarter pitch
+clusters as built, and its lister gives the reach as built, over points every
+1 um along the rows to the nearest cluster (median, 95% and most). A margin or channel whose rows lie beyond a quarter pitch
 from every grid point gets no cluster, and a fix there reaches to the nearest
 cluster beyond it, farther than the table's reach.
 

@@ -24,6 +24,7 @@ def test_two_complete_clusters_are_listed(tmp_path):
     assert len(rows) == 29
     assert "spare_01_flop\tSDFHx1_ASAP7_75t_L\t51.462\t14.580\tFS\t01" in rows
     assert not any(row.startswith(("_27921_", "FILLER")) for row in rows)
+    assert "most 18.0 um at (1.1, 15.4)" in result.stdout
 
 
 def test_incomplete_cluster_fails(tmp_path):
@@ -67,3 +68,10 @@ def test_unplaced_spare_fails(tmp_path):
     result, _ = spare_list(tmp_path, text)
     assert result.returncode == 1
     assert "spare_00_gate is not placed" in result.stderr
+
+
+def test_level_without_rows_fails(tmp_path):
+    text = "".join(line for line in CASE.read_text().splitlines(keepends=True) if not line.startswith("ROW "))
+    result, _ = spare_list(tmp_path, text)
+    assert result.returncode == 1
+    assert "has no rows" in result.stderr

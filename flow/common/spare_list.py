@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import itertools
+import math
 import re
 import sys
 from pathlib import Path
@@ -15,6 +17,9 @@ NAME = re.compile(r"spare_([0-9]{2})_(" + "|".join(KINDS) + r")")
 LOOKS_SPARE = re.compile(r"(^|[./])spare", re.IGNORECASE)
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+ROW = re.compile(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
+# spacing of the points along each row at which the reach is measured, in um
+REACH_STEP = 1.0
 
 
 class SpareError(Exception):
@@ -63,21 +68,31 @@ def statements(lines, path):
 
 
 def read_spares(path):
+    """The spares of a DEF and its rows as (x, y, length) in um."""
     path = Path(path)
     if not path.is_file():
         raise SpareError(f"{path}: missing")
     units = None
     spares = []
+    rows = []
     with path.open() as handle:
         lines = enumerate(handle, 1)
-        for _, line in lines:
+        header = []
+        for number, line in lines:
+            if line.startswith("COMPONENTS"):
+                header = [(number, line)]
+                break
             found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
             if found:
                 units = int(found.group(1))
-                break
+            if line.startswith("ROW "):
+                found = ROW.match(line)
+                if not found:
+                    raise SpareError(f"{path}:{number}: unparsed row: {line.strip()[:80]}")
+                rows.append(tuple(int(value) for value in found.groups()))
         if units is None:
             raise SpareError(f"{path}: no UNITS DISTANCE MICRONS")
-        for number, statement in statements(lines, path):
+        for number, statement in statements(itertools.chain(header, lines), path):
             found = COMPONENT.fullmatch(statement)
             if not found:
                 raise SpareError(f"{path}:{number}: unparsed component: {statement[:80]}")
@@ -93,7 +108,28 @@ def read_spares(path):
             status, x, y, orientation = place.groups()
             spares.append(dict(instance=name, master=master, x=int(x) / units, y=int(y) / units,
                                orientation=orientation, status=status, cluster=cluster, kind=kind))
-    return spares
+    spans = [(x / units, y / units, (count - 1) * step_x / units if across == 1 else 0.0)
+             for x, y, count, across, step_x, _ in rows]
+    return spares, spans
+
+
+def reach(clusters, rows):
+    """Distances from points along the rows to the nearest cluster, with the farthest point."""
+    centres = []
+    for kinds in clusters.values():
+        xs = [spare["x"] for spare in kinds.values()]
+        centres.append(((min(xs) + max(xs)) / 2, next(iter(kinds.values()))["y"]))
+    distances = []
+    farthest = (0.0, None)
+    for x0, y, length in rows:
+        for step in range(int(length / REACH_STEP) + 1):
+            x = x0 + step * REACH_STEP
+            distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+            distances.append(distance)
+            if distance > farthest[0]:
+                farthest = (distance, (x, y))
+    distances.sort()
+    return distances, farthest
 
 
 def check_clusters(spares):
@@ -124,15 +160,20 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        spares = read_spares(args.def_file)
+        spares, rows = read_spares(args.def_file)
         if not spares:
             raise SpareError(f"{args.def_file} holds no spare cells")
+        if not rows:
+            raise SpareError(f"{args.def_file} has no rows")
         clusters = check_clusters(spares)
     except SpareError as error:
         print(f"spare_list: {error}", file=sys.stderr)
         return 1
     write_list(spares, args.out)
     print(f"{len(spares)} spare cells in {len(clusters)} clusters of {len(KINDS)}, listed in {args.out}")
+    distances, (most, (x, y)) = reach(clusters, rows)
+    print(f"reach from the rows to the nearest cluster: median {distances[len(distances) // 2]:.1f} um, "
+          f"95% {distances[int(0.95 * (len(distances) - 1))]:.1f} um, most {most:.1f} um at ({x:.1f}, {y:.1f})")
     return 0
 
 

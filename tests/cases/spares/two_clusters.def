@@ -5,6 +5,13 @@ DESIGN cpr_tile ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 115560 57780 ) ;
 
+ROW ROW_48 asap7sc7p5t 1080 14040 N DO 1200 BY 1 STEP 54 0 ;
+ROW ROW_49 asap7sc7p5t 1080 14310 FS DO 1200 BY 1 STEP 54 0 ;
+ROW ROW_50 asap7sc7p5t 1080 14580 N DO 1200 BY 1 STEP 54 0 ;
+ROW ROW_51 asap7sc7p5t 1080 14850 FS DO 1200 BY 1 STEP 54 0 ;
+ROW ROW_52 asap7sc7p5t 1080 15120 N DO 1200 BY 1 STEP 54 0 ;
+ROW ROW_53 asap7sc7p5t 1080 15390 FS DO 1200 BY 1 STEP 54 0 ;
+
 COMPONENTS 31 ;
     - _27921_ INVx1_ASAP7_75t_L + PLACED ( 5400 2160 ) N ;
     - u_lane_0.ring_q\[3\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 8100 2160 ) N ;
