@@ -477,12 +477,13 @@ wire over the reach             2.1 fF        3.7 fF        0.17 fF per um
 The corridor cuts about 570 um2 more from the top's rows (8.16 um with its
 margins, over 69.5 um), which shortens the top's pitch by 0.7%.
 
-The flow starts the grid at 1.2 times the pitch and shrinks it in steps of 3%
-until at least the asked number of clusters find room within a quarter of the
-pitch from their grid points, and it keeps every cluster that found room at
-that pitch. The built pitch and count therefore differ from the table's, most
-at the top, where grid points near the edges of the tiles and SRAMs find room
-in the channels and margins. The spare list of the hand-off holds the
+The flow starts the grid at the table's pitch and counts the clusters that
+find room within a quarter of the pitch from their grid points. It makes the
+pitch coarser while more than 10% too many find room and finer while too few
+do, halving its step at each turn, and keeps every cluster of the first pitch
+that holds the asked number to 10% more. The built pitch therefore differs
+from the table's, most at the top, where grid points near the edges of the
+tiles and SRAMs find room in the channels and margins. The spare list of the hand-off holds the
 clusters as built, and its lister gives the reach as built, over points every
 1 um along the rows to the nearest cluster (median, 95% and most). A margin or channel whose rows lie beyond a quarter pitch
 from every grid point gets no cluster, and a fix there reaches to the nearest
