@@ -483,10 +483,11 @@ pitch coarser while more than 10% too many find room and finer while too few
 do, halving its step at each turn, and keeps every cluster of the first pitch
 that holds the asked number to 10% more. The built pitch therefore differs
 from the table's, most at the top, where grid points near the edges of the
-tiles and SRAMs find room in the channels and margins. The spare list of the hand-off holds the
-clusters as built, and its lister gives the reach as built, over points every
-1 um along the rows to the nearest cluster (median, 95% and most). A margin or channel whose rows lie beyond a quarter pitch
-from every grid point gets no cluster, and a fix there reaches to the nearest
+tiles and SRAMs find room in the channels and margins. The spare list of the
+hand-off holds the clusters as built, and its lister gives the reach as
+built, over points every 1 um along the rows to the nearest cluster (median,
+95% and most). A margin or channel whose rows lie beyond a quarter pitch from
+every grid point gets no cluster, and a fix there reaches to the nearest
 cluster beyond it, farther than the table's reach.
 
 Delay over the reach
