@@ -13,6 +13,10 @@ ECO_FLOW := $(CURDIR)/flow/eco
 ECO_SETUP_MARGIN := 10
 # how far start gates may shift to make room for new cells beside their logic (sites)
 ECO_MAX_DISPLACEMENT := 20
+# new registers that share a leaf buffer of their own: reach from the group's first one (um)
+# and most registers; the x3 leaves of the base clock twelve flops within about 7 um
+ECO_CLOCK_LEAF_REACH := 10
+ECO_CLOCK_LEAF_LOAD := 8
 
 .PHONY: eco-src synth-eco final-eco image-eco
 
@@ -73,7 +77,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	ECO_FLOW=$(ECO_FLOW) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_TARGET_NETLIST=$(abspath $(ECO_BUILD)/target.v) \
 	  ECO_BASE_CHAINS=$(abspath $(ECO_BUILD)/base/chains.txt) ECO_CHAIN_FILE=$(abspath $(ECO_BUILD)/scan_chains.json) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
+	  ECO_CLOCK_LEAF_REACH=$(ECO_CLOCK_LEAF_REACH) ECO_CLOCK_LEAF_LOAD=$(ECO_CLOCK_LEAF_LOAD) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
 	  $(TIMED) $(ECO_BUILD)/eco.log.time $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	test -f $@
@@ -87,8 +92,8 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/top/final_rc.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS)
 	$(ECO_ORFS) do-gds
 
-# final database, DEF and GDS of the ECO top, and its timing at both corners
-final-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_timing.txt
+# final database, DEF and GDS of the ECO top, its timing at both corners and its clock slew
+final-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_timing.txt $(ECO_BUILD)/clock_slew.txt
 
 $(ECO_BUILD)/final.def: $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.def $@
@@ -111,6 +116,27 @@ $(ECO_BUILD)/final_timing.txt: $(ECO_RESULTS)/6_final.odb $(TIMING_REPORT)
 	done
 	cat $@.tmp
 	mv $@.tmp $@
+
+# slew at every clock pin of the base and the ECO top at TT on a fresh extraction, as sign-off
+# reads its clock slew figure (register clock pins, macros aside)
+.PHONY: eco-clock-slew
+eco-clock-slew: $(ECO_BUILD)/clock_slew.txt
+
+$(ECO_BUILD)/clock_slew.txt: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_BUILD)/clock_slew.txt: $(ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/clock_slew.tcl
+	@rm -f $@ $@.tmp
+	@for level in base eco; do \
+	  LAYOUT_DB=$(TOP_BUILD)/orfs/results/asap7/cpr_top/$$level/6_final.odb LAYOUT_SDC=constraints/cpr_top.func.sdc \
+	    LAYOUT_LIBS='$(TT_LIBS) $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)' SLEW_REPORT=$(ECO_BUILD)/clock_slew_$$level.txt \
+	    SLEW_WORST=40 $(LAYOUT) $(ECO_FLOW)/clock_slew.tcl > $(ECO_BUILD)/clock_slew_$$level.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/clock_slew_$$level.log; exit 1; }; \
+	done
+	@base=$$(awk 'NR == 1 { print $$2 }' $(ECO_BUILD)/clock_slew_base.txt); \
+	eco=$$(awk 'NR == 1 { print $$2 }' $(ECO_BUILD)/clock_slew_eco.txt); \
+	{ echo "clock slew at TT: base $$base ps, ECO $$eco ps, rise $$(echo "$$eco - $$base" | bc) ps"; \
+	  echo; echo "base"; cat $(ECO_BUILD)/clock_slew_base.txt; echo; echo "ECO"; cat $(ECO_BUILD)/clock_slew_eco.txt; } > $@.tmp
+	@head -1 $@.tmp
+	@mv $@.tmp $@
 
 # the frozen check's exceptions, from the ECO round's record; the committed table must be the
 # one that the build gives

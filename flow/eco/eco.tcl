@@ -6,6 +6,7 @@ load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
 source $::env(ECO_NETLIST_HOOK)
 source $::env(ECO_FLOW)/stitch_new.tcl
+source $::env(ECO_FLOW)/clock_leaves.tcl
 
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -52,8 +53,6 @@ set changed [eco_take_netlist $::env(ECO_TARGET_NETLIST)]
 utl::info FLW 951 "$changed nets with other pins"
 set stitched [eco_stitch $::env(ECO_BASE_CHAINS) {} $::env(ECO_CHAIN_FILE)]
 utl::info FLW 952 "$stitched new scan flops stitched"
-source $::env(ECO_FLOW)/clock_leaves.tcl
-utl::info FLW 958 "[move_new_registers $block $start] new registers moved to a leaf of the register tree"
 
 # Start cells are held while the new ones are legalized and repaired, so that no start cell
 # moves or changes its master.
@@ -188,6 +187,8 @@ foreach inst [$block getInsts] {
     $inst setLocation {*}$centre
   }
 }
+utl::info FLW 958 "[hang_new_registers $block $start $::env(ECO_CLOCK_LEAF_REACH) $::env(ECO_CLOCK_LEAF_LOAD)]\
+  leaf buffers for the new registers"
 hold_start_cells $block $start 1
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -225,6 +226,13 @@ proc extract_routed {rules spef} {
   }
 }
 extract_routed $rules $::env(RESULTS_DIR)/5_eco_hold.spef
+set registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lappend registers $inst
+  }
+}
+utl::info FLW 962 "clock slew [format %.1f [register_clock_slew $registers]] ps on the extracted wires"
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [cell_state $inst]
