@@ -53,6 +53,13 @@ $(ECO_BUILD)/base/masters.txt: $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/base_maste
 	LAYOUT_DB=$< ECO_BASE_MASTERS=$@ $(LAYOUT) $(ECO_FLOW)/base_masters.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
+# spare cells of the base top, with their places and connections
+$(ECO_BUILD)/base/spares.txt: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_BUILD)/base/spares.txt: $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/base_spares.tcl $(ECO_FLOW)/spares.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DB=$< ECO_BASE_SPARES=$@ $(LAYOUT) $(ECO_FLOW)/base_spares.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
 $(ECO_BUILD)/base/chains.txt: $(TOP_BUILD)/scan_chains.json $(ECO_FLOW)/chain_table.py
 	mkdir -p $(dir $@)
 	python3 $(ECO_FLOW)/chain_table.py --chains $< --out $@
@@ -60,17 +67,18 @@ $(ECO_BUILD)/base/chains.txt: $(TOP_BUILD)/scan_chains.json $(ECO_FLOW)/chain_ta
 # the patched netlist with the base's scan flops and chains
 $(ECO_BUILD)/target.v: FLOW_THREADS = $(TOP_THREADS)
 $(ECO_BUILD)/target.v: $(ECO_NETLIST) $(ECO_BUILD)/base/masters.txt $(ECO_BUILD)/base/chains.txt \
-  $(ECO_FLOW)/target.tcl
+  $(ECO_BUILD)/base/spares.txt $(ECO_FLOW)/target.tcl
 	LAYOUT_LIBS='$(TOP_SS_LIBS)' LAYOUT_LEFS='$(ECO_LEFS)' ECO_SYNTH_NETLIST=$(ECO_NETLIST) \
 	  ECO_BASE_MASTERS=$(ECO_BUILD)/base/masters.txt ECO_BASE_CHAINS=$(ECO_BUILD)/base/chains.txt \
+	  ECO_BASE_SPARES=$(ECO_BUILD)/base/spares.txt \
 	  ECO_TARGET_NETLIST=$@ $(LAYOUT) $(ECO_FLOW)/target.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep FLW-0930 $@.log | cut -c1-200
+	grep -E 'FLW-093[05]' $@.log | cut -c1-200
 
 # the ECO round on the routed base
 $(ECO_RESULTS)/6_1_fill.odb: FLOW_THREADS = $(TOP_THREADS)
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(ECO_BUILD)/base/chains.txt \
-  $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/stitch_new.tcl $(ECO_FLOW)/clock_leaves.tcl $(ECO_NETLIST_HOOK) \
-  $(LAYOUT_CROSSTALK_HOOK)
+  $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/stitch_new.tcl $(ECO_FLOW)/clock_leaves.tcl $(ECO_FLOW)/spares.tcl \
+  $(ECO_FLOW)/spare_check.py $(ECO_NETLIST_HOOK) $(LAYOUT_CROSSTALK_HOOK)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
@@ -79,6 +87,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(
 	  ECO_BASE_CHAINS=$(abspath $(ECO_BUILD)/base/chains.txt) ECO_CHAIN_FILE=$(abspath $(ECO_BUILD)/scan_chains.json) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
 	  ECO_CLOCK_LEAF_REACH=$(ECO_CLOCK_LEAF_REACH) ECO_CLOCK_LEAF_LOAD=$(ECO_CLOCK_LEAF_LOAD) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
+	  ECO_SPARES_START=$(abspath $(ECO_BUILD)/spares_start.txt) ECO_SPARES_RESULT=$(abspath $(ECO_BUILD)/spares_result.txt) \
 	  $(TIMED) $(ECO_BUILD)/eco.log.time $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	test -f $@
@@ -145,11 +154,11 @@ ECO_FROZEN := signoff/cpr_top_eco.frozen.toml
 
 eco-frozen: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FLOW)/frozen_table.py
 	python3 $(ECO_FLOW)/frozen_table.py --changes $(ECO_BUILD)/changes.txt --start $(TOP_BUILD)/final.def \
-	  --out $(ECO_FROZEN)
+	  --spares $(ECO_BUILD)/spares_result.txt --out $(ECO_FROZEN)
 
 eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FLOW)/frozen_table.py
 	python3 $(ECO_FLOW)/frozen_table.py --changes $(ECO_BUILD)/changes.txt --start $(TOP_BUILD)/final.def \
-	  --out $(ECO_BUILD)/frozen.toml
+	  --spares $(ECO_BUILD)/spares_result.txt --out $(ECO_BUILD)/frozen.toml
 	diff -q $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml
 
 # picture of the routed ECO top for the documents

@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 source $::env(ECO_NETLIST_HOOK)
 source $::env(ECO_FLOW)/stitch_new.tcl
 source $::env(ECO_FLOW)/clock_leaves.tcl
+source $::env(ECO_FLOW)/spares.tcl
 
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -45,6 +46,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "[dict size $start] start cells"
 
+# Spare cells serve no logic, so the update would take them out. They are held as they are and
+# kept for fixes in the metal layers alone.
+utl::info FLW 968 "[spare_record $block $::env(ECO_SPARES_START)] spare cells at the start"
+hold_spares $block 0
+
 remove_fillers
 global_route -start_incremental
 
@@ -53,6 +59,7 @@ set changed [eco_take_netlist $::env(ECO_TARGET_NETLIST)]
 utl::info FLW 951 "$changed nets with other pins"
 set stitched [eco_stitch $::env(ECO_BASE_CHAINS) {} $::env(ECO_CHAIN_FILE)]
 utl::info FLW 952 "$stitched new scan flops stitched"
+utl::info FLW 964 "[hold_spares $block 1] nets on the spares' pins held"
 
 # Start cells are held while the new ones are legalized and repaired, so that no start cell
 # moves or changes its master.
@@ -120,7 +127,7 @@ set ::released [dict create]
 proc hold_start_cells {block start hold} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start $name] || [dict exists $::released $name]} {
+    if {![dict exists $start $name] || [dict exists $::released $name] || [string match spare_* $name]} {
       continue
     }
     if {$hold} {
@@ -135,7 +142,8 @@ proc hold_start_cells {block start hold} {
     set ::held_nets {}
     set touched [touched_nets $block $start]
     foreach net [$block getNets] {
-      if {$::hold_nets && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      if {$::hold_nets && ![$net isSpecial] && ![dict exists $touched [$net getName]]
+          && ![dict exists $::spare_nets [$net getName]]} {
         set_dont_touch $net
         lappend ::held_nets $net
       }
@@ -193,7 +201,8 @@ hold_start_cells $block $start 1
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[dict exists $start [$inst getName]] && ![$master isBlock] && [$inst getPlacementStatus] eq "LOCKED"
-      && ![regexp {^(SDF|DFF|ICG|DHL|DLL|TAP)} [$master getName]] && ![string match clk* [$inst getName]]} {
+      && ![regexp {^(SDF|DFF|ICG|DHL|DLL|TAP)} [$master getName]] && ![string match clk* [$inst getName]]
+      && ![string match spare_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -322,6 +331,15 @@ dict for {name master} $now {
   }
 }
 close $changes
+
+# every spare as at the start, and none used
+spare_record $block $::env(ECO_SPARES_RESULT)
+if {[catch {exec python3 $::env(ECO_FLOW)/spare_check.py --base $::env(ECO_SPARES_START) \
+    --result $::env(ECO_SPARES_RESULT)} report]} {
+  puts $report
+  utl::error FLW 969 "spare cells differ between the start and the result"
+}
+puts $report
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,7 +1,8 @@
 # New scan flops join the chain of their own clock next to the nearest register of that chain:
 # each goes in ahead of the successor of that register, and takes over its SI net, so that the
 # successor's hold buffers now feed the new flop. A chain's last register is never the one, so
-# the ends stay. The tie cells that held the new SIs go.
+# the ends stay, and neither is a spare flop or the register just ahead of one, so spares keep
+# their links. The tie cells that held the new SIs go.
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 
 proc eco_stitch {chain_table new_pattern chain_file} {
@@ -45,8 +46,12 @@ proc eco_stitch {chain_table new_pattern chain_file} {
       if {$clock ne $domain} {
         continue
       }
-      # any register but the last, which feeds scan_out
+      # any register but the last, which feeds scan_out, and none at a spare flop, whose links
+      # stay
       for {set position 0} {$position < [llength $cells] - 1} {incr position} {
+        if {[string match spare_* [lindex $cells $position]] || [string match spare_* [lindex $cells $position+1]]} {
+          continue
+        }
         lassign [scan_location [dict get $by_name [lindex $cells $position]]] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "" || $distance < $best_distance} {

@@ -58,6 +58,67 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 930 "[llength $new_flops] new registers: [join $new_flops { }]"
 
+# The base's spare cells come in with their masters, tie nets and gated clocks, so that the
+# netlist update finds them in the patched netlist. A pin on a net of the design joins the net
+# of the port or cell output behind it (the clock, a clock gate, scan_en), and the flops' scan
+# inputs join their chains below. The update puts each spare back on its base net.
+set spares [open $::env(ECO_BASE_SPARES)]
+set spare_pins {}
+set spare_roots {}
+set spare_count 0
+while {[gets $spares line] >= 0} {
+  set words [split $line " "]
+  switch [lindex $words 0] {
+    cell {
+      lassign $words - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        utl::error FLW 932 "no master $master_name for spare $name"
+      }
+      odb::dbInst_create $block $master $name
+      incr spare_count
+    }
+    pin {
+      lappend spare_pins [lrange $words 1 3]
+    }
+    root {
+      dict set spare_roots [lindex $words 1] [lrange $words 2 end]
+    }
+    net {
+    }
+    default {
+      utl::error FLW 933 "unparsed spare record line: $line"
+    }
+  }
+}
+close $spares
+foreach entry $spare_pins {
+  lassign $entry name pin net_name
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {$net_name eq "-" || $pin eq "SI"} {
+    continue
+  }
+  if {[string match spare_* $net_name]} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+  } else {
+    set root [dict get $spare_roots $net_name]
+    set net "NULL"
+    if {[lindex $root 0] eq "port" && [$block findBTerm [lindex $root 1]] ne "NULL"} {
+      set net [[$block findBTerm [lindex $root 1]] getNet]
+    } elseif {[lindex $root 0] eq "pin" && [$block findInst [lindex $root 1]] ne "NULL"} {
+      set net [[[$block findInst [lindex $root 1]] findITerm [lindex $root 2]] getNet]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 934 "spare pin $name/$pin is on $net_name, behind which the patched netlist has no $root"
+    }
+  }
+  odb::dbITerm_connect $iterm $net
+}
+utl::info FLW 935 "$spare_count spare cells of the base"
+
 # base chains: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
 proc finish_chain {block by_name in_port out_port flops} {
   set in_net [[$block findBTerm $in_port] getNet]

@@ -1,0 +1,95 @@
+# Spare cells are named spare_<NN>_<kind> and their own nets spare_<NN>_lo, _hi, _gclk and _qn.
+# The record holds, for each spare, its master, place, orientation and placement status, the net
+# of each of its pins ("-" for an open one), and every pin of each spare net, so that a new load
+# on a tie net shows. A spare pin on a net of the design (a clock leaf, scan_en) also names what
+# drives that net through buffers and inverters, a port or a cell's output such as a clock gate,
+# where the patched netlist joins it.
+# Words are written plain, since the names hold no spaces.
+proc spare_cells {block} {
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
+}
+
+proc spare_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [list port [[lindex $bterms 0] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list pin [$inst getName] [[$driver getMTerm] getName]]
+    }
+    set net [$input getNet]
+  }
+  return -
+}
+
+proc spare_record {block file} {
+  set out [open $file w]
+  set spare_nets [dict create]
+  set design_nets [dict create]
+  foreach inst [spare_cells $block] {
+    lassign [$inst getLocation] x y
+    puts $out [join [list cell [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]]
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+        [$inst getITerms]] {
+      if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+      puts $out [join [list pin [$inst getName] [[$iterm getMTerm] getName] $name]]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[string match spare_* $name]} {
+        dict set spare_nets $name $net
+      } else {
+        dict set design_nets $name $net
+      }
+    }
+  }
+  foreach name [lsort [dict keys $spare_nets]] {
+    set net [dict get $spare_nets $name]
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { string cat port / [$bterm getName] }]
+    puts $out [join [list net $name {*}[lsort $pins]]]
+  }
+  foreach name [lsort [dict keys $design_nets]] {
+    puts $out [join [list root $name {*}[spare_root [dict get $design_nets $name]]]]
+  }
+  close $out
+  return [llength [spare_cells $block]]
+}
+
+# Spares and their own nets stay as they are through the update and every repair. After the
+# update the nets of the design on their pins are held too, since a repair that buffers one (a
+# hold buffer on a spare flop's scan input, say) moves the spare's pin to a new net. The update
+# itself refuses to change a held net, so these are held only once it is done.
+proc hold_spares {block design_nets} {
+  set ::spare_nets [dict create]
+  foreach inst [spare_cells $block] {
+    set_dont_touch $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ($design_nets || [string match spare_* [$net getName]])} {
+        dict set ::spare_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $::spare_nets {
+    set_dont_touch $net
+  }
+  return [dict size $::spare_nets]
+}
