@@ -133,3 +133,10 @@ def test_spare_check_fails_without_spares_or_on_an_unparsed_line(tmp_path):
     result = spare_check(tmp_path, SPARES + "kept spare_00_inv_0\n")
     assert result.returncode != 0
     assert "unparsed line" in result.stderr
+
+
+def test_spare_check_fails_on_a_register_put_behind_a_spare_flop(tmp_path):
+    relinked = SPARES.replace("load spare_00_qn u_feeder", "load spare_00_qn u_ring.u_regs.votes\\[0\\]$_DFFE_PP_/SI\nload spare_00_qx u_feeder")
+    result = spare_check(tmp_path, relinked)
+    assert result.returncode != 0
+    assert "net spare_00_qn reaches u_ring.u_regs.votes" in result.stdout

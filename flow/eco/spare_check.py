@@ -9,6 +9,7 @@ def read_record(path):
     pins = {}
     nets = {}
     roots = {}
+    loads = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -21,16 +22,18 @@ def read_record(path):
                 pins[(words[1], words[2])] = words[3]
             elif kind == "net" and len(words) >= 2:
                 nets[words[1]] = tuple(sorted(words[2:]))
+            elif kind == "load" and len(words) == 3:
+                loads.setdefault(words[1], []).append(words[2])
             elif kind == "root" and len(words) >= 3:
                 roots[words[1]] = tuple(words[2:])
             else:
                 raise SystemExit(f"{path}:{number}: unparsed line: {line.strip()}")
-    return cells, pins, nets, roots
+    return cells, pins, nets, roots, {name: tuple(sorted(pins)) for name, pins in loads.items()}
 
 
 def differences(base, result):
-    base_cells, base_pins, base_nets, _ = base
-    cells, pins, nets, _ = result
+    base_cells, base_pins, base_nets, _, base_loads = base
+    cells, pins, nets, _, loads = result
     found = []
     for name in sorted(set(base_cells) | set(cells)):
         if name not in cells:
@@ -49,6 +52,10 @@ def differences(base, result):
             added = sorted(set(nets.get(name, ())) - set(base_nets.get(name, ())))
             lost = sorted(set(base_nets.get(name, ())) - set(nets.get(name, ())))
             found.append(f"net {name} gains {' '.join(added) or 'nothing'} and loses {' '.join(lost) or 'nothing'}")
+    for name in sorted(set(base_loads) | set(loads)):
+        if loads.get(name) != base_loads.get(name):
+            found.append(f"net {name} reaches {' '.join(loads.get(name, ())) or 'nothing'} past buffers, "
+                         f"was {' '.join(base_loads.get(name, ())) or 'nothing'}")
     return found
 
 

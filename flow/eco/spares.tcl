@@ -1,9 +1,10 @@
 # Spare cells are named spare_<NN>_<kind> and their own nets spare_<NN>_lo, _hi, _gclk and _qn.
 # The record holds, for each spare, its master, place, orientation and placement status, the net
 # of each of its pins ("-" for an open one), and every pin of each spare net, so that a new load
-# on a tie net shows. A spare pin on a net of the design (a clock leaf, scan_en) also names what
-# drives that net through buffers and inverters, a port or a cell's output such as a clock gate,
-# where the patched netlist joins it.
+# on a tie net shows, and the pins of the design that a spare net reaches through buffers and
+# hold cells. A spare pin on a net of the design (a clock leaf, scan_en) also names what
+# drives that net through buffers, inverters and hold cells, a port or a cell's output such as a
+# clock gate, where the patched netlist joins it.
 # Words are written plain, since the names hold no spaces.
 proc spare_cells {block} {
   set spares {}
@@ -27,12 +28,45 @@ proc spare_root {net} {
     }
     set inst [$driver getInst]
     set input [$inst findITerm A]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
       return [list pin [$inst getName] [[$driver getMTerm] getName]]
     }
     set net [$input getNet]
   }
   return -
+}
+
+# pins that a spare's own net reaches through buffers and hold cells, which the patched netlist
+# lacks, and its pins of the design: the scan input behind a spare flop, say
+proc spare_loads {net} {
+  set loads {}
+  set nets [list $net]
+  set first $net
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      lappend loads port/[$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output [$candidate getNet]
+        }
+      }
+      set spare [string match spare_* [$inst getName]]
+      if {!$spare && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $output ne ""} {
+        lappend nets $output
+      } elseif {!$spare || $current ne $first} {
+        lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [lsort $loads]
 }
 
 proc spare_record {block file} {
@@ -65,6 +99,9 @@ proc spare_record {block file} {
     set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     lappend pins {*}[lmap bterm [$net getBTerms] { string cat port / [$bterm getName] }]
     puts $out [join [list net $name {*}[lsort $pins]]]
+    foreach load [spare_loads $net] {
+      puts $out [join [list load $name $load]]
+    }
   }
   foreach name [lsort [dict keys $design_nets]] {
     puts $out [join [list root $name {*}[spare_root [dict get $design_nets $name]]]]

@@ -58,12 +58,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 930 "[llength $new_flops] new registers: [join $new_flops { }]"
 
-# The base's spare cells come in with their masters, tie nets and gated clocks, so that the
-# netlist update finds them in the patched netlist. A pin on a net of the design joins the net
-# of the port or cell output behind it (the clock, a clock gate, scan_en), and the flops' scan
-# inputs join their chains below. The update puts each spare back on its base net.
+# The base's spare cells come in with their masters, tie nets, gated clocks and chain links, so
+# that the netlist update finds them in the patched netlist and leaves them on their base nets.
+# A spare pin on a net of the design joins the net of the port or cell output behind it (the
+# clock, a clock gate, scan_en). A scan input on a net of the design is a link of its chain,
+# which the chains below make.
 set spares [open $::env(ECO_BASE_SPARES)]
 set spare_pins {}
+set spare_loads {}
 set spare_roots {}
 set spare_count 0
 while {[gets $spares line] >= 0} {
@@ -81,10 +83,13 @@ while {[gets $spares line] >= 0} {
     pin {
       lappend spare_pins [lrange $words 1 3]
     }
+    net {
+    }
+    load {
+      dict lappend spare_loads [lindex $words 1] [lindex $words 2]
+    }
     root {
       dict set spare_roots [lindex $words 1] [lrange $words 2 end]
-    }
-    net {
     }
     default {
       utl::error FLW 933 "unparsed spare record line: $line"
@@ -95,7 +100,7 @@ close $spares
 foreach entry $spare_pins {
   lassign $entry name pin net_name
   set iterm [[$block findInst $name] findITerm $pin]
-  if {$net_name eq "-" || $pin eq "SI"} {
+  if {$net_name eq "-" || ($pin eq "SI" && ![string match spare_* $net_name])} {
     continue
   }
   if {[string match spare_* $net_name]} {
@@ -103,17 +108,18 @@ foreach entry $spare_pins {
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block $net_name]
     }
-  } else {
-    set root [dict get $spare_roots $net_name]
-    set net "NULL"
-    if {[lindex $root 0] eq "port" && [$block findBTerm [lindex $root 1]] ne "NULL"} {
-      set net [[$block findBTerm [lindex $root 1]] getNet]
-    } elseif {[lindex $root 0] eq "pin" && [$block findInst [lindex $root 1]] ne "NULL"} {
-      set net [[[$block findInst [lindex $root 1]] findITerm [lindex $root 2]] getNet]
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 934 "spare pin $name/$pin is on $net_name, behind which the patched netlist has no $root"
-    }
+    odb::dbITerm_connect $iterm $net
+    continue
+  }
+  set root [dict get $spare_roots $net_name]
+  set net "NULL"
+  if {[lindex $root 0] eq "port" && [$block findBTerm [lindex $root 1]] ne "NULL"} {
+    set net [[$block findBTerm [lindex $root 1]] getNet]
+  } elseif {[lindex $root 0] eq "pin" && [$block findInst [lindex $root 1]] ne "NULL"} {
+    set net [[[$block findInst [lindex $root 1]] findITerm [lindex $root 2]] getNet]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 934 "spare pin $name/$pin is on $net_name, behind which the patched netlist has no $root"
   }
   odb::dbITerm_connect $iterm $net
 }
@@ -173,6 +179,41 @@ while {[gets $chains line] >= 0} {
 }
 finish_chain $block $by_name {*}$current
 close $chains
+
+# Spare pins on their own nets, and the pins of the design that a spare net reaches past hold
+# cells of the base, such as the scan input of the register behind a spare flop or a scan_out
+# port, take over the links that the chains made.
+foreach entry $spare_pins {
+  lassign $entry name pin net_name
+  if {[string match spare_* $net_name]} {
+    odb::dbITerm_connect [[$block findInst $name] findITerm $pin] [$block findNet $net_name]
+  }
+}
+dict for {net_name loads} $spare_loads {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 939 "spare net $net_name is not in the patched netlist"
+  }
+  foreach load $loads {
+    set slash [string last / $load]
+    set owner [string range $load 0 [expr {$slash - 1}]]
+    set pin [string range $load [expr {$slash + 1}] end]
+    if {$owner eq "port"} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 937 "no port $pin for spare net $net_name"
+      }
+      $bterm disconnect
+      $bterm connect $net
+      continue
+    }
+    set plain [string map {\\ ""} $owner]
+    if {![dict exists $by_name $plain]} {
+      utl::error FLW 938 "$owner on spare net $net_name is not in the patched netlist"
+    }
+    odb::dbITerm_connect [[dict get $by_name $plain] findITerm $pin] $net
+  }
+}
 
 # Synthesis numbers its gates afresh, so a number can name another gate in the base layout.
 # The patched gates take names of their own; registers and instances of the RTL keep theirs.

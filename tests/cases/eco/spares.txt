@@ -23,7 +23,8 @@ pin spare_00_tiehi H spare_00_hi
 net spare_00_gclk spare_00_flop/CLK spare_00_gate/GCLK
 net spare_00_hi spare_00_nor2_0/A spare_00_nor2_0/B spare_00_tiehi/H
 net spare_00_lo spare_00_flop/D spare_00_gate/ENA spare_00_inv_0/A spare_00_tielo/L
-net spare_00_qn spare_00_flop/QN u_feeder.g_group\[5\].first_group\[12\]$_DFF_P_/SI
+net spare_00_qn spare_00_flop/QN hold20117/A
+load spare_00_qn u_feeder.g_group\[5\].first_group\[12\]$_DFF_P_/SI
 root _14205_ -
 root clknet_leaf_12_clk port clk
 root scan_en port scan_en
