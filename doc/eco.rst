@@ -14,17 +14,17 @@ Sources
 The functional change is carried as patches that ``make eco-src`` applies
 to a copy of the released sources in ``build/eco/src``:
 
-==================  =========================================================
-patch               content
-==================  =========================================================
-``eco/rtl.patch``   VOTES in the ring registers, the commit crossing, the
-                    pending set and the loop filter's copy; the comparator's
-                    weak test; WEAK in the comparator, the status crossing and
-                    the ring registers
-``eco/model.patch`` VOTES and WEAK in the bit-exact model, with its tests
-``eco/tb.patch``    the register map of the top's testbench, and the directed
-                    cases of release 1.2
-==================  =========================================================
+====================  =========================================================
+patch                 content
+====================  =========================================================
+``eco/rtl.patch``     VOTES in the ring registers, the commit crossing, the
+                      pending set and the loop filter's copy; the comparator's
+                      weak test; WEAK in the comparator, the status crossing and
+                      the ring registers
+``eco/model.patch``   VOTES and WEAK in the bit-exact model, with its tests
+``eco/tb.patch``      the register map of the top's testbench, and the directed
+                      cases of release 1.2
+====================  =========================================================
 
 The patch adds 50 registers in the ``clk`` domain and 36 in the ``ring_clk``
 domain, and no port. The tile's RTL and ``cpr_pkg.sv`` are untouched, so
@@ -102,6 +102,86 @@ Every start gate that moved is an exception of the frozen table, generated
 from the round's record with its reason. Gates that only take another master
 in place stay out of it, since placement allows them.
 
+Removed start gates. The record is right: the netlist update of the 1.3
+round removed no cell, by its own count as well. Six base registers get
+another signal from the patch, the ring's read data
+(``u_ring.u_node.ring_out_data[2]`` to ``[6]``) and
+``u_ring.u_node.frame_error``. On the 1.3 base the update mended each of
+them with a new gate that combines the output of the old cone with the
+patch's terms (``_22309_``, the old cone of ``ring_out_data[2]``, now feeds
+the two new gates in front of that register), so every gate of the old
+cones keeps a load and stays. On the 1.2 base it replaced the same cones
+instead, and 52 gates went, ``_22309_``, ``_22362_`` and ``_22379_`` among
+them. The update chooses between the two from the nets that it proves equal
+in the base and the patched synthesis, so the choice follows small
+differences of the base: two builds of the 1.4 base, with the same patch,
+lost 56 and 1 start cells. The frozen table names whatever the record lists.
+
+Release 1.4 round
+-----------------
+
+Release 1.4 rebuilds the base top with spare cells and the monitor's
+corridor (``doc/floorplan.rst``). The patches and the steps of the 1.3
+round stay, with two changes.
+
+Clock leaves of the new registers. The clock slew of the released 1.3 top
+rose from 26.9 ps at the base to 53.4 ps (sign-off, TT). The slew at every
+clock pin of both layouts puts the worst pin at
+``u_config.pending_votes[1]`` on the leaf ``clknet_leaf_123_clk``. Its
+buffer, an x3 that the tree sized for twelve flops of the delay buffer
+within 7 um, took four new registers from the netlist update. Three stand
+beside those flops and one stands 52 um away, at the middle of its logic,
+because the update picks the clock net before the round places the new
+cells. The wire grew from 10.8 to 74.9 um:
+
+=====================  =============  ==============
+``clknet_leaf_123``    base (1.3)     released top
+=====================  =============  ==============
+sinks                  12             16
+wire                   10.8 um        74.9 um
+load                   7.4 fF         17.4 fF
+worst slew at TT       22.8 ps        53.4 ps
+=====================  =============  ==============
+
+The register leaf ``clknet_leaf_31_clk`` (x12, 24 new registers 20 um from
+its flops) rose from 13.8 to 42.9 ps in the same way. The new registers now
+get leaf buffers of their own once they are placed. Registers of one clock
+within 10 um of the first of a group, eight at most, share a copy of the
+nearest register leaf's buffer, which is fed from that leaf's upper net and
+stands at the group's middle (``ECO_CLOCK_LEAF_REACH``,
+``ECO_CLOCK_LEAF_LOAD`` in ``flow/eco/eco.mk``). A group behind a leaf that
+a clock gate drives directly hangs on that leaf. The base leaves keep their
+loads, so their slew stays the base's. The new buffers are exceptions of
+the frozen table, with the new registers.
+
+``make final-eco`` reads the slew at every clock pin of the base and the
+ECO top at TT on a fresh extraction with the functional constraints
+(``build/eco/clock_slew.txt``): the worst pin of each kind (registers,
+clock gates, tree cells, macros), the worst pins and the worst nets with
+their drivers, sinks, wire and load. The registers' figure is the one that
+sign-off reports; it reads about 0.6 ps above sign-off's on the same
+layout.
+
+Spare cells. The patched netlist has no spares, and the update would
+remove every spare gate, since none serves logic. The round therefore takes
+a record of the base's spares (``build/eco/base/spares.txt``): each spare's
+master, place, orientation and placement status, the net of each pin, every
+pin of each spare net, the pins of the design that a spare net reaches past
+buffers and hold cells, and for a spare pin on a net of the design (a clock
+leaf, ``scan_en``) the port or cell output behind it. The patched netlist
+gets the spares from that record, with their tie nets, gated clocks and
+chain links, before the update. The round holds the spares and their own
+nets under don't-touch through the update, and after it the nets of the
+design on their pins too, since a repair that buffers one (a hold buffer on
+a spare flop's scan input) moves the spare's pin. New scan flops never go
+in at a spare flop or just ahead of one. At the end the round records the
+spares again (``build/eco/spares_result.txt``) and fails unless every
+spare has the same master, place, orientation and connections as at the
+start and every spare net the same pins, which also shows that no spare
+was used. The frozen table lists each spare with its master, place and
+pins as comments, since its keys hold them already (placement and clock
+tree).
+
 Goals
 -----
 
@@ -129,13 +209,60 @@ and 21 scan-hold buffers (465). The repairs under the coupling model, on the
 patch's nets and on base nets that its routes push under the bar, added
 367 more in the trial, which gave 832 cells added. The round's record lists
 no removed start gate (52 on the 1.2 base) and 59 start gates that took
-another master in place; why the update replaced no gate on this base was
-not traced. The goal is 900 cells added, 8% over the trial.
+another master in place. The goal is 900 cells added, 8% over the trial.
 The trial moved 78 start gates (75 with another master, counting those moved)
 and rerouted 2,315 nets; the goals are 90, 90 and 2,500. The released top's
 own routed cells may reach 31,500 against the locked 32,000: the base's goal
 is 30,500 (27,984 in the trial), and the ECO's share is its goal of cells
 added. Block power may reach 178 mW.
+
+Goals of release 1.4. The trial round ran on a development build of the
+1.4 base top (644 spare cells in 46 clusters, 46 of them flops; database
+checksum ``6d75ce4d``), copied to a build folder of its own, with the flow
+of this document, the patched synthesis made against that build's tile
+views, and the crosstalk check and the frozen check of sign-off after it.
+
+==================================  ===============  ===============  ==============
+figure                              1.4 base         trial round      goal
+==================================  ===============  ===============  ==============
+cells added / removed               none             813 / 1          880 / 60
+start gates moved / resized         none             98 / 36          110 / 45
+nets rerouted                       none             1,724            1,900
+top's own cells, spares included    28,767           29,579           base + 880
+new registers / their leaf buffers  none             86 / 19          none
+clock slew at TT (registers)        27.2 ps          27.2 ps          base + 10 ps
+worst clock gate / tree pin at TT   45.4 / 44.5 ps   45.4 / 44.9 ps   none
+setup at SS, plain / coupled        +28.6 / -45.2    +28.6 / -55.0    +10 / +0 ps
+hold at FF, plain / coupled         +9.9 / +1.4      +9.9 / +1.4      +5 / +0 ps
+spare cells kept                    644              644              all
+==================================  ===============  ===============  ==============
+
+Cells added, moved, resized and nets rerouted are sign-off's frozen
+figures; the clock slew is the round's own reading, and the coupled figures
+come from the crosstalk check. Sign-off's frozen check passed on the trial with the table
+that ``make eco-frozen`` generated from it (the new registers, their leaf
+buffers, the moved start gates and the removed one as exceptions). The
+goals leave about 10% over the trial for
+the differences between the trial and the sign-off layout. Cells removed
+swing with the update's choice (above): an earlier build of the 1.4 base
+lost 56 start cells in the same round, so the goal is 60. The released
+top's own cells may reach the base's goal plus the 880 cells added, under
+the locked 32,000. The clock slew of the released top may exceed the base's
+sign-off figure by at most 10 ps. Block power was not charged in the trial.
+
+The base misses the crosstalk bar under the coupling model in this build
+(-45.2 ps at SS), so no coupled goal follows from the trial. The round
+costs another 9.8 ps there: the worst endpoint of the released top,
+``u_error_sum.error_total[19]`` behind the star's sum from ``u_tile_5``,
+reads -55.0 ps against -32.9 ps at the base (8.0 ps of it plain). The
+round's share must be found again on the sign-off base, which is to meet
+the bar.
+
+On a copy of the 1.3 base of run both-28 the same round gave a register
+clock slew of 27.5 ps at both the base and the released top (54.3 ps by
+the round of 1.3, on the same reading), with 23 leaf buffers, 804 cells
+added, 124 start gates moved and 74 resized, setup +43.6 ps at SS and hold
++10.7 ps at FF (plain).
 
 Figures
 -------
