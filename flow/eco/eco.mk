@@ -142,7 +142,7 @@ $(ECO_BUILD)/clock_slew.txt: $(ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.o
 	done
 	@base=$$(awk 'NR == 1 { print $$2 }' $(ECO_BUILD)/clock_slew_base.txt); \
 	eco=$$(awk 'NR == 1 { print $$2 }' $(ECO_BUILD)/clock_slew_eco.txt); \
-	{ echo "clock slew at TT: base $$base ps, ECO $$eco ps, rise $$(echo "$$eco - $$base" | bc) ps"; \
+	{ echo "clock slew at TT: base $$base ps, ECO $$eco ps, rise $$(awk "BEGIN { printf \"%.1f\", $$eco - $$base }") ps"; \
 	  echo; echo "base"; cat $(ECO_BUILD)/clock_slew_base.txt; echo; echo "ECO"; cat $(ECO_BUILD)/clock_slew_eco.txt; } > $@.tmp
 	@head -1 $@.tmp
 	@mv $@.tmp $@
