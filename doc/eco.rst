@@ -262,7 +262,8 @@ On a copy of the 1.3 base of run both-28 the same round gave a register
 clock slew of 27.5 ps at both the base and the released top (54.3 ps by
 the round of 1.3, on the same reading), with 23 leaf buffers, 804 cells
 added, 124 start gates moved and 74 resized, setup +43.6 ps at SS and hold
-+10.7 ps at FF (plain).
++10.7 ps at FF plain, and +6.5 and +1.5 ps under the coupling model (+7.4
+and +1.4 ps by the round of 1.3), so the crosstalk check passes there.
 
 Figures
 -------
