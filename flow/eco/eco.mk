@@ -132,7 +132,8 @@ $(ECO_BUILD)/final_timing.txt: $(ECO_RESULTS)/6_final.odb $(TIMING_REPORT)
 eco-clock-slew: $(ECO_BUILD)/clock_slew.txt
 
 $(ECO_BUILD)/clock_slew.txt: FLOW_THREADS = $(TOP_THREADS)
-$(ECO_BUILD)/clock_slew.txt: $(ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/clock_slew.tcl
+$(ECO_BUILD)/clock_slew.txt: $(ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/clock_slew.tcl \
+  $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)
 	@rm -f $@ $@.tmp
 	@for level in base eco; do \
 	  LAYOUT_DB=$(TOP_BUILD)/orfs/results/asap7/cpr_top/$$level/6_final.odb LAYOUT_SDC=constraints/cpr_top.func.sdc \
