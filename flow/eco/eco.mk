@@ -91,6 +91,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(
 	  $(TIMED) $(ECO_BUILD)/eco.log.time $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	test -f $@
+	grep -h '^PASS spares' $(ECO_BUILD)/eco.log
 
 $(ECO_BUILD)/scan_chains.json: $(ECO_RESULTS)/6_1_fill.odb
 
