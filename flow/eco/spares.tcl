@@ -1,11 +1,4 @@
-# Spare cells are named spare_<NN>_<kind> and their own nets spare_<NN>_lo, _hi, _gclk and _qn.
-# The record holds, for each spare, its master, place, orientation and placement status, the net
-# of each of its pins ("-" for an open one), and every pin of each spare net, so that a new load
-# on a tie net shows, and the pins of the design that a spare net reaches through buffers and
-# hold cells. A spare pin on a net of the design (a clock leaf, scan_en) also names what
-# drives that net through buffers, inverters and hold cells, a port or a cell's output such as a
-# clock gate, where the patched netlist joins it.
-# Words are written plain, since the names hold no spaces.
+# spares by name
 proc spare_cells {block} {
   set spares {}
   foreach inst [$block getInsts] {
@@ -69,6 +62,11 @@ proc spare_loads {net} {
   return [lsort $loads]
 }
 
+# The record names each spare's master, place, orientation and status, the net of each pin
+# ("-" when open) and every pin of each spare net, so that a new load on a tie net shows. It also
+# names the pins of the design that a spare net reaches past buffers and hold cells, and what
+# drives each net of the design on a spare pin (a port, or a cell output such as a clock gate),
+# where the patched netlist joins the spare. Words are written plain, since names hold no spaces.
 proc spare_record {block file} {
   set out [open $file w]
   set spare_nets [dict create]
