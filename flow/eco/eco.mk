@@ -13,6 +13,10 @@ ECO_FLOW := $(CURDIR)/flow/eco
 ECO_SETUP_MARGIN := 10
 # how far start gates may shift to make room for new cells beside their logic (sites)
 ECO_MAX_DISPLACEMENT := 20
+# new registers that share a leaf buffer of their own: reach from the group's first one (um)
+# and most registers; the x3 leaves of the base clock twelve flops within about 7 um
+ECO_CLOCK_LEAF_REACH := 10
+ECO_CLOCK_LEAF_LOAD := 8
 
 .PHONY: eco-src synth-eco final-eco image-eco
 
@@ -49,6 +53,13 @@ $(ECO_BUILD)/base/masters.txt: $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/base_maste
 	LAYOUT_DB=$< ECO_BASE_MASTERS=$@ $(LAYOUT) $(ECO_FLOW)/base_masters.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
+# spare cells of the base top, with their places and connections
+$(ECO_BUILD)/base/spares.txt: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_BUILD)/base/spares.txt: $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/base_spares.tcl $(ECO_FLOW)/spares.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DB=$< ECO_BASE_SPARES=$@ $(LAYOUT) $(ECO_FLOW)/base_spares.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
 $(ECO_BUILD)/base/chains.txt: $(TOP_BUILD)/scan_chains.json $(ECO_FLOW)/chain_table.py
 	mkdir -p $(dir $@)
 	python3 $(ECO_FLOW)/chain_table.py --chains $< --out $@
@@ -56,27 +67,31 @@ $(ECO_BUILD)/base/chains.txt: $(TOP_BUILD)/scan_chains.json $(ECO_FLOW)/chain_ta
 # the patched netlist with the base's scan flops and chains
 $(ECO_BUILD)/target.v: FLOW_THREADS = $(TOP_THREADS)
 $(ECO_BUILD)/target.v: $(ECO_NETLIST) $(ECO_BUILD)/base/masters.txt $(ECO_BUILD)/base/chains.txt \
-  $(ECO_FLOW)/target.tcl
+  $(ECO_BUILD)/base/spares.txt $(ECO_FLOW)/target.tcl
 	LAYOUT_LIBS='$(TOP_SS_LIBS)' LAYOUT_LEFS='$(ECO_LEFS)' ECO_SYNTH_NETLIST=$(ECO_NETLIST) \
 	  ECO_BASE_MASTERS=$(ECO_BUILD)/base/masters.txt ECO_BASE_CHAINS=$(ECO_BUILD)/base/chains.txt \
+	  ECO_BASE_SPARES=$(ECO_BUILD)/base/spares.txt \
 	  ECO_TARGET_NETLIST=$@ $(LAYOUT) $(ECO_FLOW)/target.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep FLW-0930 $@.log | cut -c1-200
+	grep -E 'FLW-093[05]' $@.log | cut -c1-200
 
 # the ECO round on the routed base
 $(ECO_RESULTS)/6_1_fill.odb: FLOW_THREADS = $(TOP_THREADS)
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/target.v $(ECO_BUILD)/base/chains.txt \
-  $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/stitch_new.tcl $(ECO_FLOW)/clock_leaves.tcl $(ECO_NETLIST_HOOK) \
-  $(LAYOUT_CROSSTALK_HOOK)
+  $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/stitch_new.tcl $(ECO_FLOW)/clock_leaves.tcl $(ECO_FLOW)/spares.tcl \
+  $(ECO_FLOW)/spare_check.py $(ECO_NETLIST_HOOK) $(LAYOUT_CROSSTALK_HOOK)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	ECO_FLOW=$(ECO_FLOW) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_TARGET_NETLIST=$(abspath $(ECO_BUILD)/target.v) \
 	  ECO_BASE_CHAINS=$(abspath $(ECO_BUILD)/base/chains.txt) ECO_CHAIN_FILE=$(abspath $(ECO_BUILD)/scan_chains.json) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
+	  ECO_CLOCK_LEAF_REACH=$(ECO_CLOCK_LEAF_REACH) ECO_CLOCK_LEAF_LOAD=$(ECO_CLOCK_LEAF_LOAD) ECO_CHANGES=$(abspath $(ECO_BUILD)/changes.txt) \
+	  ECO_SPARES_START=$(abspath $(ECO_BUILD)/spares_start.txt) ECO_SPARES_RESULT=$(abspath $(ECO_BUILD)/spares_result.txt) \
 	  $(TIMED) $(ECO_BUILD)/eco.log.time $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	test -f $@
+	grep -h '^PASS spares' $(ECO_BUILD)/eco.log
 
 $(ECO_BUILD)/scan_chains.json: $(ECO_RESULTS)/6_1_fill.odb
 
@@ -87,8 +102,8 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/top/final_rc.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS)
 	$(ECO_ORFS) do-gds
 
-# final database, DEF and GDS of the ECO top, and its timing at both corners
-final-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_timing.txt
+# final database, DEF and GDS of the ECO top, its timing at both corners and its clock slew
+final-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_timing.txt $(ECO_BUILD)/clock_slew.txt
 
 $(ECO_BUILD)/final.def: $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.def $@
@@ -112,6 +127,28 @@ $(ECO_BUILD)/final_timing.txt: $(ECO_RESULTS)/6_final.odb $(TIMING_REPORT)
 	cat $@.tmp
 	mv $@.tmp $@
 
+# slew at every clock pin of the base and the ECO top at TT on a fresh extraction, as sign-off
+# reads its clock slew figure (register clock pins, macros aside)
+.PHONY: eco-clock-slew
+eco-clock-slew: $(ECO_BUILD)/clock_slew.txt
+
+$(ECO_BUILD)/clock_slew.txt: FLOW_THREADS = $(TOP_THREADS)
+$(ECO_BUILD)/clock_slew.txt: $(ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(ECO_FLOW)/clock_slew.tcl \
+  $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)
+	@rm -f $@ $@.tmp
+	@for level in base eco; do \
+	  LAYOUT_DB=$(TOP_BUILD)/orfs/results/asap7/cpr_top/$$level/6_final.odb LAYOUT_SDC=constraints/cpr_top.func.sdc \
+	    LAYOUT_LIBS='$(TT_LIBS) $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)' SLEW_REPORT=$(ECO_BUILD)/clock_slew_$$level.txt \
+	    SLEW_WORST=40 $(LAYOUT) $(ECO_FLOW)/clock_slew.tcl > $(ECO_BUILD)/clock_slew_$$level.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/clock_slew_$$level.log; exit 1; }; \
+	done
+	@base=$$(awk 'NR == 1 { print $$2 }' $(ECO_BUILD)/clock_slew_base.txt); \
+	eco=$$(awk 'NR == 1 { print $$2 }' $(ECO_BUILD)/clock_slew_eco.txt); \
+	{ echo "clock slew at TT: base $$base ps, ECO $$eco ps, rise $$(awk "BEGIN { printf \"%.1f\", $$eco - $$base }") ps"; \
+	  echo; echo "base"; cat $(ECO_BUILD)/clock_slew_base.txt; echo; echo "ECO"; cat $(ECO_BUILD)/clock_slew_eco.txt; } > $@.tmp
+	@head -1 $@.tmp
+	@mv $@.tmp $@
+
 # the frozen check's exceptions, from the ECO round's record; the committed table must be the
 # one that the build gives
 ECO_FROZEN := signoff/cpr_top_eco.frozen.toml
@@ -119,11 +156,11 @@ ECO_FROZEN := signoff/cpr_top_eco.frozen.toml
 
 eco-frozen: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FLOW)/frozen_table.py
 	python3 $(ECO_FLOW)/frozen_table.py --changes $(ECO_BUILD)/changes.txt --start $(TOP_BUILD)/final.def \
-	  --out $(ECO_FROZEN)
+	  --spares $(ECO_BUILD)/spares_result.txt --out $(ECO_FROZEN)
 
 eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FLOW)/frozen_table.py
 	python3 $(ECO_FLOW)/frozen_table.py --changes $(ECO_BUILD)/changes.txt --start $(TOP_BUILD)/final.def \
-	  --out $(ECO_BUILD)/frozen.toml
+	  --spares $(ECO_BUILD)/spares_result.txt --out $(ECO_BUILD)/frozen.toml
 	diff -q $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml
 
 # picture of the routed ECO top for the documents
