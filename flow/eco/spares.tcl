@@ -29,8 +29,9 @@ proc spare_root {net} {
   return -
 }
 
-# pins that a spare's own net reaches through buffers and hold cells, which the patched netlist
-# lacks, and its pins of the design: the scan input behind a spare flop, say
+# pins that a spare's own net reaches through buffers, inverter pairs of the repairs and hold
+# cells, which the patched netlist lacks, and its pins of the design: the scan input behind a
+# spare flop, say
 proc spare_loads {net} {
   set loads {}
   set nets [list $net]
@@ -52,7 +53,7 @@ proc spare_loads {net} {
         }
       }
       set spare [string match spare_* [$inst getName]]
-      if {!$spare && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $output ne ""} {
+      if {!$spare && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $output ne ""} {
         lappend nets $output
       } elseif {!$spare || $current ne $first} {
         lappend loads [$inst getName]/[[$iterm getMTerm] getName]
