@@ -112,14 +112,16 @@ proc spare_record {block file} {
 # Spares and their own nets stay as they are through the update and every repair. After the
 # update the nets of the design on their pins are held too, since a repair that buffers one (a
 # hold buffer on a spare flop's scan input, say) moves the spare's pin to a new net. The update
-# itself refuses to change a held net, so these are held only once it is done.
+# itself refuses to change a held net, so these are held only once it is done. Clock nets are
+# left free for the new registers' leaf buffers; no repair buffers them.
 proc hold_spares {block design_nets} {
   set ::spare_nets [dict create]
   foreach inst [spare_cells $block] {
     set_dont_touch $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ($design_nets || [string match spare_* [$net getName]])} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+          && ($design_nets || [string match spare_* [$net getName]])} {
         dict set ::spare_nets [$net getName] $net
       }
     }
