@@ -28,6 +28,10 @@ set area_per_period $::env(CROSSTALK_AREA_PER_PERIOD)
 # functional mode only: the shift paths keep their plain repair
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
+# delay cells as repeaters are the weak drivers of long wires that the model charges most
+if {[info exists ::env(CROSSTALK_DELAY_CELLS)]} {
+  set_dont_use $::env(CROSSTALK_DELAY_CELLS)
+}
 crosstalk_repair $rules $setup_margin $hold_margin $cures_off $area_per_period \
   $::env(CROSSTALK_ROUNDS)
 utl::info FLW 970 "crosstalk repair: cells $before -> [count_cells $block]"

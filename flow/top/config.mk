@@ -90,8 +90,12 @@ export CROSSTALK_SETUP_MARGIN ?= 10
 export CROSSTALK_RECOVER_GUARD ?= 10
 export CROSSTALK_HOLD_MARGIN ?= 0
 export CROSSTALK_CURES_OFF = 1
-export CROSSTALK_AREA_PER_PERIOD ?= 30
+# On the 1.4 base (spares and corridor) a price of 30 per cent of area for 1% of the period
+# ended 43 ps short in one build and spent 3,900 cells in another; at 1.2 the base and the
+# released top close under the model (run both-31).
+export CROSSTALK_AREA_PER_PERIOD ?= 1.2
 export CROSSTALK_ROUNDS ?= 6
+export CROSSTALK_DELAY_CELLS = HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
