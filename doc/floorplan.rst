@@ -568,17 +568,17 @@ The corridor cuts about 570 um2 more from the top's rows (8.16 um with its
 margins, over 69.5 um), which shortens the top's pitch by 0.7%.
 
 The flow starts the grid at the table's pitch and counts the clusters that
-find room within a quarter of the pitch from their grid points. It makes the
-pitch coarser while more than 10% too many find room and finer while too few
-do, halving its step at each turn, and keeps every cluster of the first pitch
-that holds the asked number to 10% more. The built pitch therefore differs
-from the table's, most at the top, where grid points near the edges of the
-tiles and SRAMs find room in the channels and margins. The spare list of the
-hand-off holds the clusters as built, and its lister gives the reach as
-built, over points every 1 um along the rows to the nearest cluster (median,
-95% and most). A margin or channel whose rows lie beyond a quarter pitch from
-every grid point gets no cluster, and a fix there reaches to the nearest
-cluster beyond it, farther than the table's reach.
+find room near their grid points, within a quarter of the pitch along the
+row and half a pitch across the rows, so that the top's channels, narrower
+than a pitch, take the grid points that fall on the tiles beside them. It
+makes the pitch coarser while more than 10% too many find room and finer
+while too few do, halving its step at each turn, and keeps every cluster of
+the first pitch that holds the asked number to 10% more. The built pitch
+therefore differs from the table's, most at the top, where the channels and
+margins take more grid points than their share of the area. The spare list
+of the hand-off holds the clusters as built, and its lister gives the reach
+as built, over points every 1 um along the rows to the nearest cluster
+(median, 95% and most).
 
 Delay over the reach
 ~~~~~~~~~~~~~~~~~~~~
