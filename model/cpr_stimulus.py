@@ -327,7 +327,7 @@ def build_config(package, seed=15):
     changes = [
         {"kp": 40, "ki": 8, "count_hi": 2},
         test_phases(3.0),
-        {"thresh": 6724, "lock": 2000, "var_lo": 10, "kp_acq": 200},
+        {"thresh": 5400, "lock": 2000, "var_lo": 10, "kp_acq": 200},
         {"test_cos": reset.test_cos, "test_sin": reset.test_sin},
         {"kp": reset.kp, "ki": reset.ki, "count_hi": reset.count_hi},
     ]
@@ -344,10 +344,30 @@ def build_config(package, seed=15):
     return stream
 
 
+def lead_in(stream, beats, ties):
+    """Beats ahead of the first pilot after a reset: groups at the angle of each reset test phase in turn,
+    then beats at zero phase whose distance sums tie for every test phase.
+
+    Until a pilot passes, the tiles search and rotate with the reset copies of the test phases, so each
+    group is matched by a different candidate, and a wrong reset copy changes a choice or a rotation."""
+    package = stream.package
+    reset = model.Settings.reset(package)
+    for b in package.preference[::-1]:
+        stream.carrier = -np.arctan2(reset.test_sin[b], reset.test_cos[b])
+        for _ in range(beats):
+            stream.random_beat()
+        stream.bubble()
+    stream.carrier = 0.0
+    for _ in range(ties):
+        stream.raw_beat(*tie_beat(package, reset, stream.rng))
+    stream.bubble()
+
+
 def build_reset_core(package, seed=16):
     stream = Stream(package, seed)
-    stream.carrier = np.deg2rad(12.0)
     stream.reset(8)
+    lead_in(stream, 16, 12)
+    stream.carrier = np.deg2rad(12.0)
     for _ in range(10):
         stream.frame()
     for _ in range(37):
@@ -382,6 +402,32 @@ def edge_beat(rng, package):
     return data_i, data_q
 
 
+def split_pilot(package, rng, votes):
+    """Pilot symbols of which votes[o] are turned by o quarter turns, so that they vote for offset o.
+
+    A corner turned by quarter turns is still a corner, so the beat leaves the phase error and M as
+    a plain pilot does."""
+    assert sum(votes) == package.SYMBOLS
+    pilot_i, pilot_q = model.pilot_symbols(package)
+    data_i, data_q = pilot_i.copy(), pilot_q.copy()
+    turns = rng.permutation(np.repeat(np.arange(4), votes))
+    for _ in range(3):
+        turned = turns > 0
+        data_i, data_q = np.where(turned, -data_q, data_i), np.where(turned, data_i, data_q)
+        turns = np.maximum(turns - 1, 0)
+    return data_i, data_q
+
+
+# Offset counts of split pilots: ties and counts one apart between each pair of offsets, so that a
+# count wrong by one or two in any group of symbols changes the decision.
+NEAR_TIES = [
+    (16, 16, 0, 0), (15, 17, 0, 0), (17, 15, 0, 0), (0, 16, 16, 0), (0, 15, 17, 0), (0, 0, 16, 16),
+    (0, 0, 17, 15), (16, 0, 0, 16), (15, 0, 0, 17), (16, 0, 16, 0), (0, 16, 0, 16), (8, 8, 8, 8),
+    (9, 8, 8, 7), (7, 9, 8, 8), (8, 7, 9, 8), (8, 8, 7, 9), (11, 11, 10, 0), (0, 10, 11, 11),
+    (10, 11, 0, 11), (12, 0, 8, 12),
+]
+
+
 def build_quadrant(package, seed=17):
     stream = Stream(package, seed)
     stream.reset(8)
@@ -397,6 +443,16 @@ def build_quadrant(package, seed=17):
                 data_i, data_q = edge_beat(stream.rng, package)
                 stream.raw_beat(data_i, data_q)
             else:
+                stream.random_beat()
+
+    # split pilots, each followed by a plain one that turns the correction back
+    for votes in NEAR_TIES:
+        for split in (True, False):
+            if split:
+                stream.beat(*split_pilot(package, stream.rng, votes), pilot=1, check=False)
+            else:
+                stream.pilot_beat()
+            for slot in range(1, package.FRAME):
                 stream.random_beat()
     stream.bubble(400)
     return stream
@@ -461,6 +517,33 @@ def edge_tie_symbols(settings, phase):
     return symbols
 
 
+def step_edge_symbols(settings, phase, axis, step, grows):
+    """Symbols on a rounding step of one axis of a test phase's rotation: the rounded value moves when
+    the sum moves by step (+1 or -1), and the distance to the slicer level grows or shrinks with it."""
+    cosine, sine = settings.test_cos[phase], settings.test_sin[phase]
+    symbols = []
+    for i in range(-53, 54):
+        for q in range(-53, 54):
+            if i * i + q * q >= min(3000, settings.thresh):
+                continue
+            total = i * cosine - q * sine if axis == "i" else i * sine + q * cosine
+            now = model.sat(model.rnd(total, 9), 8)
+            moved = model.sat(model.rnd(total + step, 9), 8)
+            before = (now - model.slice_axis(now)) ** 2
+            after = (moved - model.slice_axis(moved)) ** 2
+            if now != moved and after != before and (after > before) == grows:
+                symbols.append((i, q))
+    return symbols
+
+
+def product_bits(settings, phase, axis, symbol):
+    """Set bits among the low ten of the two products that the axis adds, as 18-bit registers hold them."""
+    cosine, sine = settings.test_cos[phase], settings.test_sin[phase]
+    i, q = symbol
+    products = (i * cosine, q * sine) if axis == "i" else (i * sine, q * cosine)
+    return sum(bin(product & 0x3FF).count("1") for product in products)
+
+
 def build_search_zero(package, seed=18):
     stream = Stream(package, seed)
     reset = model.Settings.reset(package)
@@ -475,12 +558,31 @@ def build_search_zero(package, seed=18):
     for lane in range(package.SYMBOLS):
         symbol = edges[lane % len(edges)]
         odd_ties.append(tie_beat(package, steps, stream.rng, fixed=(lane, *symbol)))
+
+    # From period 18 no test phase is at zero. The preferred candidate wins every tie, and each tie beat
+    # holds in one lane a symbol on a rounding step of that candidate's rotation, where a sum moved
+    # toward the step makes its distance grow, so that a product bit wrong in that direction loses it.
+    angles = [np.deg2rad(1.5 + 2.5 * (b - package.ZERO_PHASE)) for b in range(package.TEST_PHASES)]
+    skewed = {
+        "test_cos": tuple(int(round(511 * np.cos(angle))) for angle in angles),
+        "test_sin": tuple(int(round(511 * np.sin(angle))) for angle in angles),
+    }
+    skew = replace(steps, **skewed)
+    preferred = package.preference[0]
+    step_ties = []
+    for axis, step in (("q", -1), ("q", 1), ("i", -1), ("i", 1)):
+        edges = step_edge_symbols(skew, preferred, axis, step, grows=True)
+        edges.sort(key=lambda symbol: -product_bits(skew, preferred, axis, symbol))
+        for lane in range(package.SYMBOLS):
+            symbol = edges[lane % min(len(edges), 8)]
+            step_ties.append(tie_beat(package, skew, stream.rng, fixed=(lane, *symbol)))
+
     stream.tie_cycles = []
-    for frame in range(20):
-        if frame == 7:
+    for frame in range(38):
+        if frame in (7, 17):
             stream.pilot_beat()
-            stream.commit(**test_phase_settings(package, 3.0))
-            ties = odd_ties
+            stream.commit(**(test_phase_settings(package, 3.0) if frame == 7 else skewed))
+            ties = odd_ties if frame == 7 else step_ties
             for slot in range(1, package.FRAME):
                 stream.random_beat()
             continue
@@ -488,7 +590,10 @@ def build_search_zero(package, seed=18):
         for slot in range(1, package.FRAME):
             if slot % 8 == 4:
                 stream.tie_cycles.append(stream.cycle)
-                stream.raw_beat(*ties[(slot // 8 + frame) % len(ties)])
+                if frame < 17:
+                    stream.raw_beat(*ties[(slot // 8 + frame) % len(ties)])
+                else:
+                    stream.raw_beat(*ties[(8 * (frame - 18) + slot // 8) % len(ties)])
             else:
                 stream.random_beat()
     stream.bubble(400)
@@ -499,7 +604,7 @@ def build_acquire(package, seed=19):
     stream = Stream(package, seed)
     stream.reset(8)
     frame = 0
-    while frame < 52:
+    while frame < 96:
         commit = None
         if frame == 6:
             commit = {"thresh": 6724, "offset": 13, "margin": 13}
@@ -509,9 +614,11 @@ def build_acquire(package, seed=19):
         # 0.1 ns of 56 ring cycles, so the ring can time both to the cycle.
         if frame == 16:
             commit = {"kp_acq": 100, "ki_acq": 24, "offset": 3, "margin": 3}
-        if frame == 10:
+
+        # a second jump sends the loop back to acquisition, now with the committed gains
+        if frame in (10, 36):
             stream.pilot_beat()
-            stream.carrier = np.deg2rad(41.0)
+            stream.carrier += np.deg2rad(41.0)
             stream.jump_cycle = stream.cycle
             for _ in range(1, package.FRAME):
                 stream.random_beat()
@@ -570,6 +677,10 @@ def fields_word(values, width):
     return word
 
 
+# resets too short for the flags of earlier beats to drain out of the pipeline
+SHORT_RESETS = {700, 1100, 1101, 1900, 2300, 2301, 2700}
+
+
 def build_tile_random(package, seed=21, cycles=3000):
     rng = np.random.default_rng(seed)
     phases = package.TEST_PHASES
@@ -592,7 +703,7 @@ def build_tile_random(package, seed=21, cycles=3000):
                 test_sin[b] = int(round(511 * np.sin(angle)))
         if cycle % 31 == 0:
             acquire = int(rng.random() < 0.5)
-        rst_n = 0 if cycle < 6 or 1500 <= cycle < 1504 else 1
+        rst_n = 0 if cycle < 6 or 1500 <= cycle < 1504 or cycle in SHORT_RESETS else 1
         valid = int(rng.random() < 0.8)
         pilot = int(rng.random() < 0.08)
         if rng.random() < 0.5:
