@@ -1,6 +1,6 @@
 diff -ruN a/model/cpr_model.py b/model/cpr_model.py
---- a/model/cpr_model.py	2026-12-25 01:15:23.773172410 +0000
-+++ b/model/cpr_model.py	2026-12-25 01:15:27.153435931 +0000
+--- a/model/cpr_model.py	2026-12-25 08:05:53.282624401 +0000
++++ b/model/cpr_model.py	2026-12-25 08:05:53.296519997 +0000
 @@ -193,6 +193,7 @@
      kp_acq: int
      ki_acq: int
@@ -112,8 +112,8 @@ diff -ruN a/model/cpr_model.py b/model/cpr_model.py
          # acquisition
          n["acquire"], n["disagreements"] = self.acquire, self.disagreements
 diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
---- a/model/cpr_stimulus.py	2026-12-25 01:15:23.773271666 +0000
-+++ b/model/cpr_stimulus.py	2026-12-25 01:16:57.669748727 +0000
+--- a/model/cpr_stimulus.py	2026-12-25 08:05:53.282746240 +0000
++++ b/model/cpr_stimulus.py	2026-12-25 08:05:53.428602550 +0000
 @@ -15,6 +15,8 @@
  LATENCY = 100
  SAFE_OFFSET = 31
@@ -177,26 +177,10 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
      def arrays(self):
          return (np.array(self.rst_n), np.array(self.valid), np.array(self.pilot),
                  np.array(self.data_i), np.array(self.data_q))
-@@ -522,6 +550,83 @@
+@@ -629,6 +657,67 @@
      return stream
  
  
-+def split_pilot(package, rng, votes):
-+    """Pilot symbols of which votes[o] are turned by o quarter turns, so that they vote for offset o.
-+
-+    A corner turned by quarter turns is still a corner, so the beat leaves the phase error and M as
-+    a plain pilot does."""
-+    assert sum(votes) == package.SYMBOLS
-+    pilot_i, pilot_q = model.pilot_symbols(package)
-+    data_i, data_q = pilot_i.copy(), pilot_q.copy()
-+    turns = rng.permutation(np.repeat(np.arange(4), votes))
-+    for _ in range(3):
-+        turned = turns > 0
-+        data_i, data_q = np.where(turned, -data_q, data_i), np.where(turned, data_i, data_q)
-+        turns = np.maximum(turns - 1, 0)
-+    return data_i, data_q
-+
-+
 +def build_votes(package, seed=20):
 +    stream = Stream(package, seed)
 +    stream.reset(8)
@@ -261,7 +245,7 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
  TOP_CASES = {
      "workload": build_workload,
      "static_phase": build_static_phase,
-@@ -532,6 +637,12 @@
+@@ -639,6 +728,12 @@
      "quadrant": build_quadrant,
      "search_zero": build_search_zero,
      "acquire": build_acquire,
@@ -274,7 +258,7 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
  }
  
  
-@@ -707,6 +818,8 @@
+@@ -819,6 +914,8 @@
          meta["kick_cycle"] = stream.kick_cycle
          meta["kick_latency"] = kick_latency(stream, out_i, out_q)
      widths = {"COMMITS": 2, "STATE": 1, "PHASE": 3, "SLIPS": 4, "MISSED": 4, "OFFSLOT": 4}
@@ -283,7 +267,7 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
      for key, width in widths.items():
          meta[f"final_{key}"] = f"{final[key]:0{width}x}"
      meta["status_stable_from"] = stable
-@@ -745,11 +858,12 @@
+@@ -857,11 +954,12 @@
      parser.add_argument("--no-window-check", action="store_true", help="skip the reruns with shifted commits")
      args = parser.parse_args(argv)
      package = model.Package(args.package)
@@ -301,8 +285,8 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
          write_tile_case(args.out / "tile" / "tile_random", package)
          print("tile/tile_random: written")
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 01:15:23.773403393 +0000
-+++ b/model/test_model.py	2026-12-25 01:26:44.035341979 +0000
+--- a/model/test_model.py	2026-12-25 08:05:53.282880492 +0000
++++ b/model/test_model.py	2026-12-25 08:05:53.297380241 +0000
 @@ -1,5 +1,6 @@
  import math
  import sys
