@@ -1,7 +1,7 @@
 diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
 --- a/tb/cpr_top_tb.sv
 +++ b/tb/cpr_top_tb.sv
-@@ -34,13 +34,22 @@
+@@ -34,13 +34,24 @@
    localparam int ADDRESS_COUNT_HI = 'h16;
    localparam int ADDRESS_KP_ACQ = 'h19;
    localparam int ADDRESS_KI_ACQ = 'h1A;
@@ -13,6 +13,8 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    localparam int ADDRESS_STATE = 'h41;
 +  localparam int ADDRESS_SLIPS_LO = 'h44;
 +  localparam int ADDRESS_SLIPS_HI = 'h45;
++  localparam int ADDRESS_MISSED_LO = 'h46;
++  localparam int ADDRESS_MISSED_HI = 'h47;
    localparam int ADDRESS_OFFSLOT_LO = 'h48;
    localparam int ADDRESS_OFFSLOT_HI = 'h49;
 +  localparam int ADDRESS_WEAK_LO = 'h4A;
@@ -24,7 +26,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
  
    typedef struct packed {
      logic reset_n;
-@@ -108,6 +117,7 @@
+@@ -108,6 +119,7 @@
    real clock_start;
    real ring_phase;
    int preroll;
@@ -32,7 +34,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    int core_cycle;
    int core_driven_cycle;
    int ring_cycle;
-@@ -129,11 +139,12 @@
+@@ -129,11 +141,12 @@
    int kick_latency;
    int sustained_start;
    int sustained_end;
@@ -47,7 +49,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    int commit_address [MAX_COMMITS][MAX_WRITES];
    int commit_value [MAX_COMMITS][MAX_WRITES];
    int commit_start [MAX_COMMITS];
-@@ -172,6 +183,12 @@
+@@ -172,6 +185,12 @@
    int model_slips;
    bit pilot_metric;
    int offslot_cycle;
@@ -60,7 +62,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    int plan_count;
    int plan_address [16];
    int plan_value [16];
-@@ -351,11 +368,11 @@
+@@ -351,11 +370,11 @@
        return 1;
      if (address >= 4 && address < 4 + 4 * TEST_PHASES)
        return 1;
@@ -74,7 +76,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        return 3;
      return 0;
    endfunction
-@@ -390,6 +407,8 @@
+@@ -390,6 +409,8 @@
        return 8'h3F;
      if (address == ADDRESS_LOCK_HI)
        return 8'h1F;
@@ -83,7 +85,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      return 8'hFF;
    endfunction
  
-@@ -403,6 +422,8 @@
+@@ -403,6 +424,8 @@
        'h47: return 8'(model_missed >> 8);
        'h48: return 8'(model_offslot);
        'h49: return 8'(model_offslot >> 8);
@@ -92,7 +94,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        'h7F: return RING_ID;
        default: return 8'h00;
      endcase
-@@ -532,6 +553,9 @@
+@@ -532,6 +555,9 @@
      read_correction = 0;
      last_decision = 0;
      model_slips = 0;
@@ -102,7 +104,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      beat_group.delete();
    endfunction
  
-@@ -582,6 +606,67 @@
+@@ -582,6 +608,67 @@
      last_decision = decision;
    endfunction
  
@@ -170,7 +172,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    function automatic void kill_beats(int fall);
      int index;
      for (int cycle = fall + 1; cycle < fall + LATENCY; cycle++) begin
-@@ -602,9 +687,13 @@
+@@ -602,9 +689,13 @@
      bit valid;
      bit pilot;
      bit accepted;
@@ -184,7 +186,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
  
      // reset pin
      if (core_reset_left > 0) begin
-@@ -644,6 +733,7 @@
+@@ -644,6 +735,7 @@
            end else begin
              valid = 1'b1;
              pilot = 1'b1;
@@ -192,7 +194,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
            end
          end else if (wrap(cycle - frame_origin, FRAME) == 0) begin
            if (skip_left > 0) begin
-@@ -654,6 +744,7 @@
+@@ -654,6 +746,7 @@
            end else begin
              valid = 1'b1;
              pilot = 1'b1;
@@ -200,7 +202,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
            end
          end else if (offslot_left > 0) begin
            offslot_left--;
-@@ -670,6 +761,12 @@
+@@ -670,6 +763,12 @@
      end
      if (pilot)
        data = pilot_metric ? metric_pilot_beat() : pilot_beat();
@@ -213,7 +215,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      eq_valid = valid;
      eq_pilot = pilot;
      eq_data = data;
-@@ -677,6 +774,8 @@
+@@ -677,6 +776,8 @@
      index = wrap(cycle + LATENCY, HISTORY);
      if (cycle == turn_at)
        tile_turn = turn_next;
@@ -222,7 +224,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      beat_kind[index] = kind;
      beat_pilot[index] = accepted;
      beat_tile[index] = turn_beat(data, tile_turn);
-@@ -684,14 +783,24 @@
+@@ -684,14 +785,24 @@
      beat_slip[index] = 1'b0;
      if (kind != BEAT_FREE && kind != BEAT_IDLE)
        beat_group.push_back(index);
@@ -250,7 +252,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        end
        3: close_group(last_decision);
        default: ;
-@@ -959,10 +1068,10 @@
+@@ -959,10 +1070,10 @@
    endtask
  
    task automatic expect_status(string label);
@@ -264,7 +266,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        expect_value(frames[i], status_expected(ADDRESS_COMMITS + i), $sformatf("%s, status %h", label, ADDRESS_COMMITS + i));
    endtask
  
-@@ -1029,10 +1138,21 @@
+@@ -1029,10 +1140,21 @@
    // the expected turn is scheduled before the answers come back, since the applying pilot may pass first
    task automatic send_planned(int quarters, int apply_at, string label);
      int frames [16];
@@ -286,7 +288,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      commits_applied++;
      for (int i = 0; i < plan_count; i++) begin
        expect_answer(frames[i], 1'b0, $sformatf("%s, write %0d", label, i));
-@@ -1044,8 +1164,20 @@
+@@ -1044,8 +1166,20 @@
    // sends the planned writes so that the core takes the COMMIT a given
    // number of cycles after a pilot at least two frames ahead
    task automatic send_planned_at(int offset, int quarters, int frames_later, output int pilot, input string label);
@@ -308,7 +310,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      int error;
      bit found;
      found = 1'b0;
-@@ -1058,15 +1190,8 @@
+@@ -1058,15 +1192,8 @@
        if (error >= -1 && error <= 1 && data_cycle - 2 - 4 * (plan_count - 1) > ring_driven_cycle + 1)
          found = 1'b1;
      end
@@ -326,7 +328,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
  
    task automatic wait_commit_done(string label);
      logic [7:0] value;
-@@ -1122,10 +1247,8 @@
+@@ -1122,10 +1249,8 @@
  
    // model case files
  
@@ -338,7 +340,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      foreach (stim_memory[i]) begin
        stim_memory[i] = '1;
        expect_memory[i] = '1;
-@@ -1137,7 +1260,7 @@
+@@ -1137,7 +1262,7 @@
      end
      if (case_phases != TEST_PHASES)
        report($sformatf("case made for %0d test phases, package has %0d", case_phases, TEST_PHASES));
@@ -347,7 +349,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        if (!final_given[i])
          report($sformatf("meta.txt lacks final value %0d", i));
  
-@@ -1175,8 +1298,8 @@
+@@ -1175,8 +1300,8 @@
      string line;
      string key;
      string value;
@@ -358,7 +360,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      descriptor = $fopen(path, "r");
      if (descriptor == 0) begin
        report({"cannot open ", path});
-@@ -1204,7 +1327,7 @@
+@@ -1204,7 +1329,7 @@
          sustained_start = value.atoi();
        else if (key == "sustained_last")
          sustained_end = value.atoi() + 1;
@@ -367,7 +369,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
          if (key == names[i]) begin
            final_value[i] = 16'(value.atohex());
            final_given[i] = 1'b1;
-@@ -1268,8 +1391,14 @@
+@@ -1268,8 +1393,14 @@
          writes++;
        end
        commit_writes[commit_total] = writes;
@@ -384,7 +386,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        if (commit_total > 0 && commit_cycle[commit_total] <= commit_cycle[commit_total - 1])
          report("commits.txt is not in cycle order");
        commit_total++;
-@@ -1283,7 +1412,7 @@
+@@ -1283,7 +1414,7 @@
    // core's take in the commit's cycle. The ring phase is chosen to keep every
    // commit of the case close to that target.
    function automatic real commit_target(int index);
@@ -393,7 +395,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    endfunction
  
    function automatic int commit_edge(int index, real phase);
-@@ -1317,19 +1446,64 @@
+@@ -1317,19 +1448,64 @@
            ring_phase = phase;
          end
        end
@@ -464,7 +466,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    endtask
  
    task automatic send_commits();
-@@ -1346,23 +1520,23 @@
+@@ -1346,23 +1522,23 @@
    endtask
  
    task automatic read_finals();
@@ -495,7 +497,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
          report($sformatf("final %s %h, model %h", names[i], value, final_value[i]));
      end
    endtask
-@@ -1370,7 +1544,7 @@
+@@ -1370,7 +1546,7 @@
    // figures of the sustained workload
  
    function automatic real port_time(int cycle);
@@ -504,7 +506,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    endfunction
  
    task automatic workload_figures();
-@@ -1580,7 +1754,11 @@
+@@ -1580,7 +1756,11 @@
    // runs
  
    task automatic run_model();
@@ -517,7 +519,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      if (case_cycles == 0)
        return;
      plan_commits();
-@@ -1590,7 +1768,7 @@
+@@ -1590,7 +1770,7 @@
        ring_loop();
        core_clock();
        ring_clock();
@@ -526,7 +528,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      join_none
      ring_idle(1);
      ring_idle(4, 1'b0);
-@@ -1602,7 +1780,37 @@
+@@ -1602,7 +1782,37 @@
        workload_figures();
      if (test_name == "static_phase" || test_name == "acquire")
        symbol_errors();
@@ -565,7 +567,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    endtask
  
    task automatic run_ring();
-@@ -1836,6 +2044,298 @@
+@@ -1836,6 +2046,298 @@
      expect_register(ADDRESS_OFFSLOT_HI, 8'(model_offslot >> 8), "OFFSLOT_HI after the next low read");
      expect_status("end");
      sweep_registers(1'b1, "end");
@@ -864,15 +866,35 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    endtask
  
    task automatic run_reset_ring();
-@@ -1902,6 +2402,7 @@
+@@ -1902,6 +2404,27 @@
        expect_status($sformatf("commit after a ring reset at handshake cycle %0d", offset));
      end
      sweep_registers(1'b1, "end");
 +    run_weak_ring();
++    run_missed_carry();
++  endtask
++
++  // MISSED across its carry, with a read of another register between its bytes (missing pilots
++  // come four in a row, then the frame relocks)
++  task automatic run_missed_carry();
++    skip_left = 255 - model_missed;
++    while (skip_left > 0)
++      @(posedge clk);
++    settle();
++    expect_register(ADDRESS_MISSED_LO, 8'hFF, "MISSED below its carry");
++    skip_left = 2;
++    while (skip_left > 0)
++      @(posedge clk);
++    settle();
++    expect_register(ADDRESS_ID, RING_ID, "identifier between the bytes of MISSED");
++    expect_register(ADDRESS_MISSED_HI, 8'h00, "MISSED_HI latched by the low byte's read");
++    expect_register(ADDRESS_MISSED_LO, 8'(model_missed), "MISSED above its carry");
++    expect_register(ADDRESS_MISSED_HI, 8'(model_missed >> 8), "MISSED_HI after the next low read");
++    expect_status("MISSED across its carry");
    endtask
  
    task automatic run_reset_both();
-@@ -1965,8 +2466,18 @@
+@@ -1965,8 +2488,18 @@
        expect_status($sformatf("commit after a core reset at offset %0d", offset));
      end
      sweep_registers(1'b1, "end");
@@ -882,7 +904,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
 +  function automatic real watchdog_ns(string name);
 +    case (name)
 +      "ring": return 120000.0;
-+      "reset_ring": return 80000.0;
++      "reset_ring": return 110000.0;
 +      "weak_wrap": return 4.0e6;
 +      default: return 60000.0;
 +    endcase
@@ -891,7 +913,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
    task automatic run_own(real limit_ns);
      fork
        core_loop();
-@@ -1978,6 +2489,7 @@
+@@ -1978,6 +2511,7 @@
      case (test_name)
        "ring": run_ring();
        "reset_ring": run_reset_ring();
@@ -899,7 +921,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
        default: run_reset_both();
      endcase
      $display("FIGURE cycles %0d", core_cycle);
-@@ -2000,6 +2512,7 @@
+@@ -2000,6 +2534,7 @@
      ring_cycle = -1;
      ring_driven_cycle = -1;
      preroll = 0;
@@ -907,7 +929,7 @@ diff -ruN a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
      clock_start = 1.0;
      ring_phase = 3.3;
      case_cycles = 0;
-@@ -2059,13 +2572,13 @@
+@@ -2059,13 +2594,13 @@
        random_state = random_state * 32'h9E37_79B1 + 1;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
