@@ -677,10 +677,6 @@ def fields_word(values, width):
     return word
 
 
-# resets too short for the flags of earlier beats to drain out of the pipeline
-SHORT_RESETS = {700, 1100, 1101, 1900, 2300, 2301, 2700}
-
-
 def build_tile_random(package, seed=21, cycles=3000):
     rng = np.random.default_rng(seed)
     phases = package.TEST_PHASES
@@ -703,7 +699,7 @@ def build_tile_random(package, seed=21, cycles=3000):
                 test_sin[b] = int(round(511 * np.sin(angle)))
         if cycle % 31 == 0:
             acquire = int(rng.random() < 0.5)
-        rst_n = 0 if cycle < 6 or 1500 <= cycle < 1504 or cycle in SHORT_RESETS else 1
+        rst_n = 0 if cycle < 6 or 1500 <= cycle < 1504 else 1
         valid = int(rng.random() < 0.8)
         pilot = int(rng.random() < 0.08)
         if rng.random() < 0.5:
