@@ -90,7 +90,8 @@ TILE_SYNTH_EFFORT := high
 TILE_WORKLOAD := $(TILE_BUILD)/workload
 TILE_BENCH := tb/cpr_tile_tb.sv
 
-$(TILE_WORKLOAD)/workload.vcd: $(TILE_RTL) $(TILE_BENCH) flow/checks/cell_models.py
+$(TILE_WORKLOAD)/workload.vcd: $(TILE_RTL) $(TILE_BENCH) flow/checks/cell_models.py \
+  tests/cases/tile/tile_random/stim.hex tests/cases/tile/tile_random/expect.hex
 	mkdir -p $(TILE_WORKLOAD)
 	python3 flow/checks/cell_models.py --kit $(CELL_MODEL_DIR) --out $(TILE_WORKLOAD)/cells.v $(TILE_RTL)
 	{ echo $(TILE_WORKLOAD)/cells.v; ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v; \
