@@ -47,7 +47,8 @@ what = "constant_output"
 names = ["err_sum[0]", "err_sum[1]"]
 reason = "every decision is an odd multiple of 4 (60 in acquisition), so each lane error is a multiple of 4 and the RTL ties the two low bits of err_sum to 0, keeping the port width of the interface"
 
-# release 1.3: routed cells with the repair against crosstalk (26,292 in release 1.2)
+# release 1.4: routed cells with 294 spare cells (26,617 in the trial of run both-31; 26,336 in
+# release 1.3)
 [[goal]]
 figure = "placed_cells"
-max = 26800
+max = 26900

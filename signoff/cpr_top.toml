@@ -101,13 +101,13 @@ from = ["u_tile_*.err_sum"]
 to = ["u_error_sum.error_total"]
 reason = "constant low bits of the tiles' error sums"
 
-# release 1.3: block power at TT on the sustained workload, and the base's share of the
-# released top's 31,500 own routed cells (the ECO's share is its cells_added goal), derived in
-# the floorplan document from the repair trials
+# release 1.4: block power at TT on the sustained workload, and the base's own routed cells
+# with 644 spare cells and the final repair under the coupling model (29,938 in trial G1 of run
+# both-31)
 [[goal]]
 figure = "power_mw"
 max = 178
 
 [[goal]]
 figure = "placed_cells"
-max = 30500
+max = 30300

@@ -104,29 +104,34 @@ from = ["u_tile_*.err_sum"]
 to = ["u_error_sum.error_total"]
 reason = "constant low bits of the tiles' error sums"
 
-# release 1.3 goals, derived in the ECO's document (section Goals of release 1.3) from the trial
-# round on the 1.3 base: block power, the released top's own routed cells, and the round's
-# cells added, start gates moved and resized, and nets rerouted
+# release 1.4 goals, derived in the ECO's document (section Release 1.4 round) from the trial
+# round on the 1.4 base (run both-31, trial G1): block power, the released top's own routed
+# cells, the round's cells added, start gates moved and resized, nets rerouted, and the clock
+# slew at most 10 ps over the base's
 [[goal]]
 figure = "power_mw"
 max = 178
 
 [[goal]]
 figure = "placed_cells"
-max = 31500
+max = 31300
 
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 1030
 
 [[goal]]
 figure = "cells_moved"
-max = 90
+max = 215
 
 [[goal]]
 figure = "cells_resized"
-max = 90
+max = 115
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 2250
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 37
