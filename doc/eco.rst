@@ -216,47 +216,43 @@ own routed cells may reach 31,500 against the locked 32,000: the base's goal
 is 30,500 (27,984 in the trial), and the ECO's share is its goal of cells
 added. Block power may reach 178 mW.
 
-Goals of release 1.4. The trial round ran on a development build of the
-1.4 base top (644 spare cells in 46 clusters, 46 of them flops; database
-checksum ``6d75ce4d``), copied to a build folder of its own, with the flow
-of this document, the patched synthesis made against that build's tile
-views, and the crosstalk check and the frozen check of sign-off after it.
+Goals of release 1.4. A first trial round ran on a development build of the
+1.4 base (spares on a quarter-pitch grid, the 1.3 settings of the final
+repair). That base missed the crosstalk bar under the coupling model
+(-45.2 ps at SS) and the round took the released top to -55.0 ps, the worst
+endpoint ``u_error_sum.error_total[19]`` behind the star's sum from
+``u_tile_5``. The base's final repair changed after it (run both-31), and
+the goals come from the round on the base of trial G1 of that run, a build
+of the commit before the goals (``make final-tile final-top final-eco`` in
+an empty build folder), with the crosstalk check and sign-off's frozen
+check after it.
 
 ==================================  ===============  ===============  ==============
-figure                              1.4 base         trial round      goal
+figure                              1.4 base (G1)    trial round      goal
 ==================================  ===============  ===============  ==============
-cells added / removed               none             813 / 1          880 / 60
-start gates moved / resized         none             98 / 36          110 / 45
-nets rerouted                       none             1,724            1,900
-top's own cells, spares included    28,767           29,579           base + 880
-new registers / their leaf buffers  none             86 / 19          none
-clock slew at TT (registers)        27.2 ps          27.2 ps          base + 10 ps
-worst clock gate / tree pin at TT   45.4 / 44.5 ps   45.4 / 44.9 ps   none
-setup at SS, plain / coupled        +28.6 / -45.2    +28.6 / -55.0    +10 / +0 ps
-hold at FF, plain / coupled         +9.9 / +1.4      +9.9 / +1.4      +5 / +0 ps
+cells added / removed               none             957 / 0          1,030 / none
+start gates moved / resized         none             196 / 106        215 / 115
+nets rerouted                       none             2,062            2,250
+top's own cells, spares included    29,938           30,895           31,300
+new registers / their leaf buffers  none             86 / 24          none
+clock slew at TT (registers)        28.0 ps          28.1 ps          37 ps
+setup at SS, plain / coupled        +61.1 / not run  +61.5 / +8.0     +10 / +0 ps
+hold at FF, plain / coupled         not run          +10.0 / +6.0     +5 / +0 ps
 spare cells kept                    644              644              all
 ==================================  ===============  ===============  ==============
 
 Cells added, moved, resized and nets rerouted are sign-off's frozen
 figures; the clock slew is the round's own reading, and the coupled figures
-come from the crosstalk check. Sign-off's frozen check passed on the trial with the table
-that ``make eco-frozen`` generated from it (the new registers, their leaf
-buffers, the moved start gates and the removed one as exceptions). The
-goals leave about 10% over the trial for
-the differences between the trial and the sign-off layout. Cells removed
-swing with the update's choice (above): an earlier build of the 1.4 base
-lost 56 start cells in the same round, so the goal is 60. The released
-top's own cells may reach the base's goal plus the 880 cells added, under
-the locked 32,000. The clock slew of the released top may exceed the base's
-sign-off figure by at most 10 ps. Block power was not charged in the trial.
-
-The base misses the crosstalk bar under the coupling model in this build
-(-45.2 ps at SS), so no coupled goal follows from the trial. The round
-costs another 9.8 ps there: the worst endpoint of the released top,
-``u_error_sum.error_total[19]`` behind the star's sum from ``u_tile_5``,
-reads -55.0 ps against -32.9 ps at the base (8.0 ps of it plain). The
-round's share must be found again on the sign-off base, which is to meet
-the bar.
+come from the crosstalk check. Sign-off's frozen check passed on the trial
+with the table that ``make eco-frozen`` generated from it (the new
+registers, their leaf buffers and the moved start gates as exceptions).
+The goals leave about 8% over the trial for differences between the trial
+and the sign-off layout; the flow repeats a build exactly at its thread
+counts, so they differ only where the flow changed. The released top's own
+cells may reach 31,300 under the locked 32,000. The clock slew may reach
+37 ps, the base's 28.0 ps plus 10 ps, rounded up. Block power was not
+charged in the trial. The round moves more start gates than in 1.3 (196
+against 78); why was not traced.
 
 On a copy of the 1.3 base of run both-28 the same round gave a register
 clock slew of 27.5 ps at both the base and the released top (54.3 ps by
