@@ -261,6 +261,39 @@ added, 124 start gates moved and 74 resized, setup +43.6 ps at SS and hold
 +10.7 ps at FF plain, and +6.5 and +1.5 ps under the coupling model (+7.4
 and +1.4 ps by the round of 1.3), so the crosstalk check passes there.
 
+Metal-only fixes with the spares
+--------------------------------
+
+A fix after tape-out takes spare cells of the nearest cluster
+(``build/top/handoff/cpr_top.spares.tsv``, ``doc/floorplan.rst`` for the
+reach and its delay) and changes only wires and vias. Every cell keeps its
+place and master, so sign-off's frozen check with ``base_layers`` holds the
+layers below the first metal, and ``placement`` holds the cells.
+
+A spare gate is taken by moving its inputs from the cluster's tie net
+(``spare_<NN>_lo`` or ``spare_<NN>_hi``) to the nets of the fix and joining
+its open output to the loads. The x4 buffer serves a load farther away than
+the reach of an x1 gate. Unused inputs of a taken AOI or OAI stay on the
+tie that makes them neutral (low on an AOI's OR input, high on an OAI's AND
+input).
+
+A spare flop is taken out of its chain first. The net on its SI (the
+previous flop's scan output) is joined to the SI of the next flop, which
+``spare_<NN>_so`` drives, and the AND that drives ``spare_<NN>_so`` loses
+its output wire. The chain is then one flop shorter and its output inverts
+the other way, since every scan flop inverts, so the chain file of the
+level changes with the fix. The flop's SI and SE move to ``spare_<NN>_lo``,
+its D to the fix's logic and its QN to the loads. The clock gate's ENA
+moves from ``scan_en`` to ``spare_<NN>_hi``, so the flop is clocked in
+every mode, and its clock pin then toggles at the functional rate.
+
+The round itself is a script on the routed database: global routing
+incremental, the connections above by odb, the wires of every net whose
+pins changed destroyed, global and detailed routing of those nets, then
+fill, the final report and the hand-off views. Timing, the scan shift of
+the changed chain and the equivalence of the fixed netlist with the fixed
+RTL are checked as for any release.
+
 Figures
 -------
 

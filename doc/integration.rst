@@ -56,6 +56,23 @@ alone, with the port budgets counted from the clock at the block's pin. The
 top's netlist and SPEF stop at the tile's pins, so a flat analysis reads the
 tile's netlist and SPEF for each of the eight placements as well.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in the metal layers alone
+(``doc/floorplan.rst``, Spare cells): 21 clusters of fourteen cells in each
+tile and 46 at the top, each with two inverters, two NAND2, two NOR2, an
+AOI, an OAI, an x4 buffer, a scan flop behind its own clock gate, an AND on
+the flop's scan output and a high and a low tie. ``make handoff`` lists them
+in ``build/tile/handoff/cpr_tile.spares.tsv`` and
+``build/top/handoff/cpr_top.spares.tsv`` (instance, master, location in um,
+orientation, cluster). The spare gates' inputs are tied and their outputs
+are open. The spare flops are in the scan chains, so the chains of a tile
+are 21 flops longer in all than in release 1.3 and the top's 46; they shift
+with the chain and hold in the functional mode. The views time the spares
+like any other cell, and their leakage and the clock pins of their gates are
+in the power of each level.
+
 The top's GDS holds no layout for the SRAM macro (``fakeregfile_128x64``),
 because the kit ships none. It places the eight SRAMs by reference to that
 cell name only, so the chip's GDS merge must supply the macro's layout.
