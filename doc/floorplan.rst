@@ -216,7 +216,7 @@ the hub east of the keep-out pass, and its share rises to 50 of 70 free
 tracks (71%). The router can take some of them across the hub's north part
 or around the keep-out's south side instead.
 
-The first trial of the 1.4 top, routed with the corridor and the spare cells
+The first trial of the 1.4 top (run both-31), routed with the corridor and the spare cells
 in place, bears this out. Its floorplan check passes on the floorplan, the
 first placement and the routed DEF, with no cell, row, supply shape or
 signal wire below M6 in the corridor. The router took the nets out of the

@@ -255,7 +255,7 @@ x (um)               y (um)
 ===================  ===================
 
 Over the corridor the block keeps the layers below. The figures were read
-from the routed DEF of the base top of the first 1.4 trial, and the supply
+from the routed DEF of the base top of the first 1.4 trial (run both-31), and the supply
 straps follow the block's grid (the floorplan, section Power grid).
 
 =====  ==============================  ==========================================
