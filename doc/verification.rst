@@ -373,6 +373,150 @@ settings, the status crossing, the ring node, the ring registers and the loop
 filter, unrelated to this change. Coverage and gate simulation of the new
 run were not run apart from the sign-off.
 
+Release 1.4 mutation draws
+--------------------------
+
+The mutation check of each configuration was drawn with seeds 1, 2 and 3
+(``signoff run signoff/NAME.toml --only lock,design,mutants --seed N -j 3``,
+each run in a folder of its own), first on the cases of release 1.3 and then
+on the cases below (run both-30). The bars are 26 caught of 30 mutants drawn
+over all modules and 14 of 20 drawn in control logic. A mutant that a proof
+shows to change no output is redrawn and not counted.
+
+Caught mutants of each draw, over all modules and in control logic:
+
+=================  ====  ===============  ===============  ===============  ===============
+configuration      seed  all, 1.3 cases   all, 1.4 cases   control, 1.3     control, 1.4
+=================  ====  ===============  ===============  ===============  ===============
+``cpr_tile``       1     30 of 30         30 of 30         19 of 20         20 of 20
+``cpr_tile``       2     30 of 30         30 of 30         20 of 20         20 of 20
+``cpr_tile``       3     30 of 30         30 of 30         20 of 20         20 of 20
+``cpr_top``        1     23 of 30         26 of 30         17 of 20         17 of 20
+``cpr_top``        2     30 of 30         30 of 30         15 of 20         17 of 20
+``cpr_top``        3     27 of 30         29 of 30         15 of 20         15 of 20
+``cpr_top_eco``    1     24 of 30         27 of 30         17 of 20         17 of 20
+``cpr_top_eco``    2     30 of 30         30 of 30         18 of 20         18 of 20
+``cpr_top_eco``    3     28 of 30         30 of 30         17 of 20         17 of 20
+=================  ====  ===============  ===============  ===============  ===============
+
+Seed 1 failed its bar of 26 at both tops on the 1.3 cases and passes on the
+new ones. Every draw of the second round passes both bars. The draws at the
+two tops pick mostly the same places, since the patched RTL keeps the text of
+the 1.1 logic.
+
+Cases added
+~~~~~~~~~~~
+
+Every case below is written by the model, so the expected outputs are the
+model's. The top cases are shared by the base top's testbench and the ECO's,
+and the number of runs stays at twelve in both.
+
+===================  ===========================================================  ==============================
+case                 change                                                       mutants it catches
+===================  ===========================================================  ==============================
+``config``           the commit of the lock and variance thresholds also sets     a tile's threshold copy that
+                     THRESH to 5400, so the symbols at 5408 to 6304 join the      is never loaded, a wrong
+                     outer ring. No case had committed a THRESH other than its    reciprocal of one error count
+                     reset value of 6724.
+``reset_core``       60 beats ahead of the first pilot, 16 at the angle that      a wrong reset value of a
+                     each reset test phase matches, then 12 tie beats at zero     tile's search or final copy
+                     phase. Until a pilot passes the tiles search and rotate
+                     with the reset copies of the test phases, and every other
+                     case starts its traffic with a pilot.
+``quadrant``         20 split pilots, each followed by a plain one, whose         a wrong offset count of the
+                     offset counts tie or lie two apart (16/16, 15/17,            pilot comparator
+                     8/8/8/8, 9/8/8/7 and others, on every pair of offsets)
+``search_zero``      a second commit moves the test phases to -1, +1.5 and +4     a wrong product bit of a
+                     degrees, and 128 tie beats each hold in one lane a symbol    search rotation whose sine
+                     on a rounding step of the preferred candidate, for I and     is 0 in every other case
+                     Q and both directions of the step
+``acquire``          a second carrier jump of 41 degrees after the pilot of       KI_ACQ never taken into the
+                     period 36 sends the loop back to acquisition under the       received set
+                     committed KP_ACQ and KI_ACQ. The case lasts 96 periods, so
+                     the count of symbol errors over its second half starts
+                     after the loop has locked again.
+``tile_random``      tile resets of one cycle (cycles 700, 1900 and 2700) and     a flag register of a lane
+                     of two (1100 and 2300), too short for the flags of earlier   without its reset
+                     beats to drain
+ECO ``reset_ring``   MISSED taken across its carry, 257 missing pilots, with a    bit 8 of the MISSED view held
+                     read of ID between its two bytes (testbench patch)           at 0
+===================  ===========================================================  ==============================
+
+The ``search_zero`` symbols are chosen among those whose products have the
+most set bits in their low ten, so that a bit held at 0 or 1 moves the sum
+across the step. A case can only reach the bits that its symbols and sines
+set, so the draw of another seed may still pick a product bit that none of
+these symbols uses.
+
+Survivors
+~~~~~~~~~
+
+Every survivor of the second round is listed below with the draws that
+picked it. "Base" is ``cpr_top``, "ECO" is ``cpr_top_eco``, and (c) marks a
+mutant drawn in control logic. Line numbers are those of ``rtl/``; in the
+ECO's patched copies they lie a few lines lower.
+
+==================================  ==============================================  ===================  ===============================================
+place                               change                                          draws                reason
+==================================  ==============================================  ===================  ===============================================
+``cpr_status_cdc.sv:34``            ``settled`` inverted: the snapshot loads        base 1, ECO 1        The status view is only fresher. The interface
+                                    right after a core reset                                             bounds its age from above (70 ns), and in
+                                                                                                         simulation the ring takes a whole snapshot
+                                                                                                         either way, so no port can show it.
+``cpr_status_cdc.sv:44``            load held at 1 while the request waits for its  base 1 (c),          the same: a fresher snapshot
+                                    acknowledge                                     ECO 1 (c)
+``cpr_ring_regs.sv:146``            ``status_take`` inverted for the MISSED or      base 1 (c), 3 (c),   the same: the view follows the snapshot in every
+                                    SLIPS view                                      ECO 1 (c), 3 (c)     ring cycle
+``cpr_ring_node.sv:92``             ``ring_out_valid`` loses its reset              base 1, ECO 1        A byte that entered in the second cycle of a
+                                                                                                         ring reset still leaves, as it does when the
+                                                                                                         reset synchronizer resolves one cycle later. The
+                                                                                                         interface leaves bytes at a reset's edge free, so
+                                                                                                         no port can show it.
+``cpr_loop_filter.sv:99``           bit 8 of the saturation value 0x7FFF of the     base 1, ECO 1        Never reached: every lane error is within
+                                    normalized error                                                     3,840 times 4, so E / N times R[N] / 2048 stays
+                                                                                                         within 15,500.
+``cpr_commit_cdc.sv:130``           ``take`` held at 1 or inverted for one field    base 1 (c), 2 (c),   The received set follows the holding register
+                                    of the received set (KI_ACQ, KP or the test     3 (c), ECO 1 (c),    outside the take, so only the cycle in which a
+                                    phase cosines)                                  2 (c), 3 (c)         held set is taken changes. The pending set reads
+                                                                                                         it only after a take, when both agree, and keeps
+                                                                                                         its own reset values after a core reset.
+``cpr_tile.sv:61``                  tile 3's valid flags lose their reset           base 2 (c),          A phantom beat in tile 3 after a core reset.
+                                                                                    ECO 2 (c)            ``fec_valid`` follows tile 0's flags, and after a
+                                                                                                         core reset the loop is in acquisition, where
+                                                                                                         only pilots count, so no port can show it.
+``cpr_commit_cdc.sv:68``            the holding register's load inverted for KP     base 2 (c)           A KP written while a commit is in flight reaches
+                                                                                                         the core. It can be seen only while a core reset
+                                                                                                         holds the commit, as ``acquire_step`` does in the
+                                                                                                         ECO's bench. The locked 1.1 bench cannot write a
+                                                                                                         setting behind a COMMIT, so it needs a change of
+                                                                                                         a locked bench file.
+``cpr_ring_regs.sv:139``            bit 8 of the MISSED view held at 0              base 1               Seen from 256 missing pilots on. A case of the
+                                                                                                         1.1 bench holds at most 8,192 cycles, about 127
+                                                                                                         missing pilots, so it needs a change of a locked
+                                                                                                         bench file. The ECO's bench now reads MISSED
+                                                                                                         across its carry and catches it (ECO 1).
+``cpr_ring_regs.sv:164``            bit 5 of the latched MISSED high byte held      base 3               Seen from 8,192 missing pilots on, about 530,000
+                                    at 0                                                                 cycles, far beyond the 40 s that all runs
+                                                                                                         together may take.
+``cpr_ring_regs.sv:166``,           the high byte of SLIPS or OFFSLOT latched at    base 3 (c)           Seen only when another register is read between
+``cpr_ring_regs.sv:168``            every read other than that of its low byte                           the two bytes after a carry. The 1.1 bench reads
+                                                                                                         OFFSLOT across its carry without one, and no case
+                                                                                                         reaches 256 SLIPS, so both need a change of a
+                                                                                                         locked bench file. The ECO's bench has both reads.
+``cpr_tile_config.sv:47``           tile 4's search copy of the test phase sines    ECO 3 (c)            Open. The beat right before the pilot that
+                                    loaded in every cycle                                                applies new test phases takes the new sines one
+                                                                                                         cycle early. A tie beat of the old test phases
+                                                                                                         in that slot would show it, and no case has one.
+==================================  ==============================================  ===================  ===============================================
+
+With the new cases every run of the three benches passes (``--only
+lock,design,bench,coverage``, run both-30). Coverage is 100% of lines and
+branches at the tile, 99.1% of lines and 98.9% of branches at the base top,
+and 99.2% of lines and 98.9% of branches at the ECO top. The unmutated runs
+of each bench take 0.4 s (tile), 7.8 s (base top) and 15.7 s (ECO top)
+together in the simulator, against the limit of 40 s. The ``acquire`` run of
+the ECO's bench now lasts 9,817 cycles with ``acquire_step``.
+
 Tests of the checks
 -------------------
 

@@ -360,3 +360,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,901 / 3,730 / 3,827
      - ``both-29-release.rst``
+   * - both-30
+     - cpr_tile, cpr_top, cpr_top_eco
+     - mutation draws of seeds 1 to 3 on the RTL before and after new cases; bench and coverage on the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+     - ``both-30-mutants.rst``
