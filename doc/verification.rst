@@ -436,11 +436,20 @@ case                 change                                                     
                      the count of symbol errors over its second half starts
                      after the loop has locked again.
 ``tile_random``      tile resets of one cycle (cycles 700, 1900 and 2700) and     a flag register of a lane
-                     of two (1100 and 2300), too short for the flags of earlier   without its reset
-                     beats to drain
+                     of two (1100 and 2300), too short for the flags of earlier   without its reset; left out
+                     beats to drain                                               of release 1.4 (below)
 ECO ``reset_ring``   MISSED taken across its carry, 257 missing pilots, with a    bit 8 of the MISSED view held
                      read of ID between its two bytes (testbench patch)           at 0
 ===================  ===========================================================  ==============================
+
+The resets in ``tile_random`` were taken out again before the release: the
+case is also the workload whose activity the tile's synthesis prices, and
+with them the synthesized tile grew by 329 cells (23,858 to 24,187), which
+would have moved every layout of the release's trials. Release 1.4 keeps the
+1.3 case, so the lane's flag register without its reset survives the tile's
+draw of seed 1 again (19 of 20 in control logic, still over the bar). A case
+of its own for the short resets needs a bench run of its own and was not
+written.
 
 The ``search_zero`` symbols are chosen among those whose products have the
 most set bits in their low ten, so that a bit held at 0 or 1 moves the sum

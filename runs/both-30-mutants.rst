@@ -55,6 +55,15 @@ a second jump of 41 degrees in ``acquire``, and resets of one and two cycles in
 ``tile_random``. The ECO's bench reads MISSED across its carry at the end of
 ``reset_ring`` (``eco/tb.patch``). The verification document lists each case.
 
+The resets of ``tile_random`` were taken out again before the release
+(commit a274625): the case is the workload whose activity the tile's
+synthesis prices, and they grew the synthesized tile by 329 cells. The
+tile's row of seed 1 below is therefore that of the draws, not of the
+release, which keeps the 1.3 case (19 of 20 in control logic, the lane's
+flag register without its reset surviving). The generator's comment and
+the ECO model patch that was written again against it (line numbers only)
+are not in the release either.
+
 Seed 1 then passed at the base top (26 of 30, 17 of 20) and the ECO top (27
 of 30, 17 of 20):
 
