@@ -41,11 +41,14 @@ foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
 }
 puts "RESULT edge_pins [llength $inputs] [llength $outputs]"
 
-# Each flop's clock arrival is taken midway between early and late, as sign-off does.
+# Each flop's clock arrival is taken midway between early and late, as sign-off does. A flop
+# whose clock pin the mode holds at a constant (a spare behind its closed gate) has no arrival
+# and is counted apart.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set period [get_property $clock period]
   set count 0
+  set held 0
   set total 0.0
   set low 1e30
   set high -1e30
@@ -53,6 +56,10 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
       continue
     }
     set early [get_property $pin arrival_min_rise]
@@ -69,7 +76,7 @@ foreach clock [all_clocks] {
     set high [expr {max($high, $arrival)}]
   }
   if {$count == 0} {
-    puts "CLOCK $name PERIOD $period REGISTERS 0"
+    puts "CLOCK $name PERIOD $period REGISTERS 0 HELD $held"
     continue
   }
   set mean [expr {$total / $count}]
@@ -86,6 +93,6 @@ foreach clock [all_clocks] {
       set worst_cell $cell
     }
   }
-  puts [format "CLOCK %s PERIOD %.1f REGISTERS %d MEAN %.1f MIN %.1f MAX %.1f PORT_REGISTERS %d WORST_PORT %.1f AT %s" \
-    $name $period $count $mean $low $high $edge_count $worst $worst_cell]
+  puts [format "CLOCK %s PERIOD %.1f REGISTERS %d HELD %d MEAN %.1f MIN %.1f MAX %.1f PORT_REGISTERS %d WORST_PORT %.1f AT %s" \
+    $name $period $count $held $mean $low $high $edge_count $worst $worst_cell]
 }

@@ -10,7 +10,7 @@ from verdict import CheckFailed, judge, require, run_tool  # noqa: E402
 
 HERE = pathlib.Path(__file__).parent
 RESULT = re.compile(r"^RESULT (\w+) (.+)$")
-CLOCK = re.compile(r"^CLOCK (\S+) PERIOD ([\d.]+) REGISTERS (\d+)(?: MEAN (-?[\d.]+) MIN (-?[\d.]+) MAX (-?[\d.]+) "
+CLOCK = re.compile(r"^CLOCK (\S+) PERIOD ([\d.]+) REGISTERS (\d+) HELD (\d+)(?: MEAN (-?[\d.]+) MIN (-?[\d.]+) MAX (-?[\d.]+) "
                    r"PORT_REGISTERS (\d+) WORST_PORT ([\d.]+) AT (\S+))?$")
 # sign-off's window around the mean clock arrival on ASAP7: 5% of the period, at least 30 ps
 WINDOW_SHARE = 0.05
@@ -85,16 +85,17 @@ def skew(args, sessions):
             match = CLOCK.match(line.strip())
             if not match:
                 raise CheckFailed(f"unparsed line in {log}: {line.strip()}")
-            name, period, registers = match[1], float(match[2]), int(match[3])
+            name, period, registers, held = match[1], float(match[2]), int(match[3]), int(match[4])
             if registers == 0:
                 continue
             clocks += 1
-            mean, low, high = float(match[4]), float(match[5]), float(match[6])
-            edge, worst, at = int(match[7]), float(match[8]), match[9]
+            mean, low, high = float(match[5]), float(match[6]), float(match[7])
+            edge, worst, at = int(match[8]), float(match[9]), match[10]
             window = max(WINDOW_SHARE * period, WINDOW_LEAST_PS)
             if edge == 0:
                 bad.append(f"{name} {corner}: no register at a port")
-            parts.append(f"{name} {corner} latency {mean:.0f} ps, skew {high - low:.1f} ps over {registers} flops, "
+            held_text = f" ({held} more held by the mode)" if held else ""
+            parts.append(f"{name} {corner} latency {mean:.0f} ps, skew {high - low:.1f} ps over {registers} flops{held_text}, "
                          f"port registers within {worst:.1f} of {window:.1f} ps")
             if worst > window:
                 bad.append(f"{name} {corner}: {at} {worst:.1f} ps from the mean, window {window:.1f} ps")
