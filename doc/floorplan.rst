@@ -580,6 +580,19 @@ of the hand-off holds the clusters as built, and its lister gives the reach
 as built, over points every 1 um along the rows to the nearest cluster
 (median, 95% and most).
 
+==============================  ==================  ==================
+as built (run both-32)          tile                top
+==============================  ==================  ==================
+clusters, spare cells           21, 294             46, 644
+share of the routed cells       1.10% of 26,617     2.08% of 30,895
+built pitch                     16.44 um            43.68 um
+reach: median, 95%, most        6.9, 12.7, 17.0 um  17.6, 33.4, 48.2 um
+==============================  ==================  ==================
+
+The top's grid is coarser than the table's because grid points over the
+tiles and SRAMs take the rows of the channels and margins beside them, so
+more points find room at a given pitch than the free area alone gives.
+
 Delay over the reach
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -370,3 +370,13 @@ sign-off the deck's markers beyond those of a stock block.
      - not routed
      - not changed
      - ``both-30-mutants.rst``
+   * - both-31
+     - cpr_tile, cpr_top, cpr_top_eco
+     - trials of release 1.4: spares built to the checks' rules, the spare grid, the top's final repair (trials 0 to G1), the ECO round on the new base; partial sign-off runs
+     - +35.1 / +33.0 / +61.5 (flow)
+     - 0 / 0 / 0
+     - +9.1 / +9.6 / +10.0 (flow)
+     - 0 / 0 / 0
+     - 0 / 0 / not run
+     - 3,947 / 3,781 / 4,079
+     - ``both-31-trials.rst``
