@@ -441,18 +441,19 @@ of tile t and takes its length and inversion from the tile.
 =================  ============  ======================  ==============================
 chains             clock         flops each              through
 =================  ============  ======================  ==============================
-4t to 4t+3         ``clk``       833, 834, 833, 834      chains 0 to 3 of tile t
-32                 ``clk``       1,836                   the top's core registers
-33                 ``clk``       1,823                   the top's core registers
+4t to 4t+3         ``clk``       838, 839, 839, 839      chains 0 to 3 of tile t
+32                 ``clk``       1,860                   the top's core registers
+33                 ``clk``       1,845                   the top's core registers
 34                 ``ring_clk``  460                     the ring domain
 =================  ============  ======================  ==============================
 
-The lengths are those of the released top of release 1.2, 30,791 scan flops
-in all. The ECO stitched its 50 new core registers into chains 32 and 33 and
-its 36 new ring registers into chain 34, each beside the nearest register of
-its chain, so every chain keeps the first and last flop that it had in 1.1,
-when its lengths were 1,804, 1,805 and 424.
-Chain 32 sets the shift length of one load, at 1,836 cycles. The chain file
+The lengths are those of the released top of release 1.4 (run both-32),
+31,005 scan flops in all, the 214 spare flops among them (21 in each tile's
+chains, 46 in chains 32 and 33). The ECO stitched its 50 new core registers
+into chains 32 and 33 and its 36 new ring registers into chain 34, each
+beside the nearest register of its chain, so every chain keeps the first and
+last flop of its base. Chain 32 sets the shift length of one load, at 1,860
+cycles. The chain file
 of the released top is ``build/eco/scan_chains.json``.
 
 Register ring

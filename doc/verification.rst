@@ -560,42 +560,48 @@ the 1.1 base when the base changed (run top-23).
 Results
 -------
 
-The results below are those of run both-28, on the released (ECO) top and
-the tile.
+The results below are those of run both-32, on the released (ECO) top and
+the tile (the clock skew check rerun at commit ``b0b9c06`` on the same
+build, after it stopped on the spare flops at ``ed338fe``).
 
 =============================  ========================================================  ==================
 check                          figure                                                    run
 =============================  ========================================================  ==================
-scan shift, tile               4 chains, 3,334 flops, lengths 833 to 834, every bit      both-28
-                               as expected
-scan shift, top                35 chains, 30,791 flops, lengths 460 to 1,843, every      both-28
-                               bit as expected
-reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-28
+scan shift, tile               4 chains, 3,355 flops (21 spare), lengths 838 to 839,     both-32
+                               every bit as expected
+scan shift, top                35 chains, 31,005 flops (214 spare), lengths 460 to       both-32
+                               1,860, every bit as expected
+reset, top RTL and netlist     every output known in 1,927 samples, 300 valid beats,     both-32
                                8 ring bytes (patched RTL, ECO netlist)
-reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      both-28
-Vt mix, tile                   SLVT 2,333 of 26,336 cells (8.9%, limit 12%)              both-28
-Vt mix, top                    SLVT 1,606 of 28,816 cells (5.6%, limit 12%)              both-28
-clock skew                     clk at SS: 364 ps latency, 39.9 ps skew over 30,331       both-28
-                               flops, port registers within 16.3 of 44.4 ps
-flat timing                    setup +34.4 ps (func, SS), hold +10.0 ps (func, FF)       both-28
-power per SRAM and tile        each SRAM 3.000 mW of its own, charged 3.025 to 3.045     both-28
-                               mW with its output nets; each tile 17.23 mW, total
-                               175.14 mW equal to the sum
-views, tile                    worst arc 1.49 ps from the tile's timing, LEF equal to    both-28
+reset, tile RTL and netlist    every output known in 1,314 samples, 154 valid beats      both-32
+Vt mix, tile                   SLVT 2,268 of 26,617 cells (8.5%, limit 12%)              both-32
+Vt mix, top                    SLVT 1,305 of 30,895 cells (4.2%, limit 12%)              both-32
+clock skew                     clk at SS: 376 ps latency, 58.4 ps skew over 30,331       both-32
+                               flops (214 spare flops held by the mode), port
+                               registers within 28.9 of 44.4 ps
+flat timing                    setup +39.0 ps (func, SS), hold +9.5 ps (func, FF)        both-32
+power per SRAM and tile        each SRAM 3.000 mW of its own, charged 3.026 to 3.046     both-32
+                               mW with its output nets; each tile 17.28 mW, total
+                               176.35 mW equal to the sum
+views, tile                    worst arc 1.88 ps from the tile's timing, LEF equal to    both-32
                                the DEF
-views, top                     worst arc 1.89 ps from the ECO top's timing, LEF equal    both-28
+views, top                     worst arc 1.89 ps from the ECO top's timing, LEF equal    both-32
                                to the DEF
-ECO bench, long runs           ``votes`` 7,788 checks and ``weak_wrap`` 4,571,433        both-28
+ECO bench, long runs           ``votes`` 7,788 checks and ``weak_wrap`` 4,571,433        both-32
                                checks on the patched RTL, no mismatch
-ECO bench in the sign-off      16 of 16 bench items on the patched RTL, gate             both-28
-                               simulation 24 of 24 on the synthesized and ECO netlists
-crosstalk, tile                setup +6.7 ps (SS), hold +9.0 ps (FF) under the model;    both-28
-                               plain +27.6 / +10.3 ps
-crosstalk, released top        setup +7.4 ps (SS), hold +1.4 ps (FF) under the model;    both-28
-                               plain +45.6 / +10.7 ps; through the tiles' pins +7.4 /
-                               +20.7 ps
+crosstalk, tile                setup +5.3 ps (SS), hold +8.2 ps (FF) under the model;    both-32
+                               plain +19.2 / +9.8 ps
+crosstalk, released top        setup +8.0 ps (SS), hold +6.0 ps (FF) under the model;    both-32
+                               plain +61.5 / +10.0 ps
+floorplan, routed tops         keep-out and corridor hold no cell, row, supply shape     both-32
+                               or signal wire below M6 (143 rules passed)
+spares through the ECO         644 spare cells and 230 spare nets equal at the base      both-32
+                               and the released top
 =============================  ========================================================  ==================
 
+Release 1.3 (run both-28) read setup +34.4 ps and hold +10.0 ps flat, a skew
+of 39.9 ps over 30,331 flops, 175.14 mW, and under the model +6.7 / +9.0 ps
+at the tile and +7.4 / +1.4 ps at the released top.
 Release 1.2 (run both-25) read setup +23.2 ps and hold +9.6 ps flat, a skew
 of 177.0 ps over 30,331 flops, 174.53 mW, and under the model -22.6 / -0.2 ps
 at the tile and -245.3 / -6.0 ps at the top.
