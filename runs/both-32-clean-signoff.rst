@@ -27,7 +27,9 @@ mean. No trial of release 1.4 had run the project's checks before. Commit
 ``b0b9c06`` counts a flop whose clock pin the mode holds at a constant apart
 (214 of them: 21 in each tile and 46 at the top) and changes nothing else
 that the build reads. ``make signoff-checks`` at that commit, on the same
-build, then passed all sixteen checks:
+build, then passed all sixteen checks (the floorplan rules on the routed
+tops, whose inputs had not changed, kept their result of the clean run, 143
+rules passed):
 
 .. code-block:: text
 
