@@ -591,7 +591,10 @@ reach: median, 95%, most        6.9, 12.7, 17.0 um  17.6, 33.4, 48.2 um
 
 The top's grid is coarser than the table's because grid points over the
 tiles and SRAMs take the rows of the channels and margins beside them, so
-more points find room at a given pitch than the free area alone gives.
+more points find room at a given pitch than the free area alone gives. A
+full grid at the built pitch reaches 30.9 um at the top, 1.4 times the
+table's reach, so a spare there adds about 1.4 times the wire delay of the
+table below.
 
 Delay over the reach
 ~~~~~~~~~~~~~~~~~~~~
