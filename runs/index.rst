@@ -380,3 +380,23 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / not run
      - 3,947 / 3,781 / 4,079
      - ``both-31-trials.rst``
+   * - both-32
+     - cpr_tile, cpr_top, cpr_top_eco
+     - clean make signoff of release 1.4 (ed338fe), SIGNOFF PASS at all three; 15 of 16 project checks, all 16 after the clock skew check's fix (b0b9c06)
+     - +24.4 / +65.3 / +65.1
+     - 0 / 0 / 0
+     - +9.6 / +9.5 / +9.5
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,940 / 3,973 / 4,079
+     - ``both-32-clean-signoff.rst``
+   * - both-33
+     - cpr_tile, cpr_top, cpr_top_eco
+     - release bars on the build of both-32 at b0b9c06, PASS (release 1.4)
+     - +24.4 / +65.3 / +65.1
+     - 0 / 0 / 0
+     - +9.6 / +9.5 / +9.5
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 3,940 / 3,973 / 4,079
+     - ``both-33-release.rst``
