@@ -406,16 +406,16 @@ the new ``u_config.pending_votes`` registers arrive at up to 389.8 ps and the
 base's ``mark_line`` and ``pilot_line`` registers at 384.9 ps; without the
 ECO's new registers the skew is 35.1 ps.
 
-===================  =====  ===============  ======================
-group of flops       flops  1.1 (ps)         1.2 ECO top (ps)
-===================  =====  ===============  ======================
-tile, port registers 2,440  334.5 to 354.8   336.8 to 359.0
-tile, other          24,232 333.0 to 358.4   335.4 to 362.7
-top, port registers  1,031  335.4 to 360.4   333.6 to 365.8
-top, other           2,578  330.7 to 405.0   328.2 to 374.6
-ECO registers        50     none             197.6 to 358.5
-skew                        74.3             177.0 (44.8 at the base)
-===================  =====  ===============  ======================
+====================  ======  ===============  ========================
+group of flops        flops   1.1 (ps)         1.2 ECO top (ps)
+====================  ======  ===============  ========================
+tile, port registers  2,440   334.5 to 354.8   336.8 to 359.0
+tile, other           24,232  333.0 to 358.4   335.4 to 362.7
+top, port registers   1,031   335.4 to 360.4   333.6 to 365.8
+top, other            2,578   330.7 to 405.0   328.2 to 374.6
+ECO registers         50      none             197.6 to 358.5
+skew                          74.3             177.0 (44.8 at the base)
+====================  ======  ===============  ========================
 
 Arrival is the mean of the early and late arrival at SS over both levels
 linked flat, as the clock skew check reads it.
