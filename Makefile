@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top/top.mk
 include flow/eco/eco.mk
+include flow/metal/metal.mk
 include flow/checks.mk
 
 # reference model and generated test cases
