@@ -466,7 +466,8 @@ interface, section The register ring). The node forwards every byte two
 cycles (hop count, command, data and status), and the node answers it in
 place when the hop count reads 0. Settings written over the ring reach the
 core only when COMMIT (0x20) is written, and the status registers show the
-core's values at most 70 ns old. ID (0x7F) reads 0xC7.
+core's values at most 70 ns old. ID (0x7F) reads 0xC8 in release 1.5 and
+0xC7 in release 1.4 and earlier.
 
 Release 1.2 maps three more addresses, which answer with the error bit in
 release 1.1:
@@ -504,8 +505,8 @@ its own equalizer stream. Each instance needs the following.
   The instances may share their reset sources.
 - A place on a register ring. Both can sit on one ring on one ``ring_clk``,
   with the ``ring_out_*`` of the first feeding the ``ring_in_*`` of the
-  second. ID reads 0xC7 in both, so they are told apart only by their hop
-  count.
+  second. ID reads the same in both (0xC8 in release 1.5, 0xC7 in release
+  1.4 and earlier), so they are told apart only by their hop count.
 - Its own 35 scan chains.
 - Its own bumps over its M9 straps, and its own monitor keep-out.
 

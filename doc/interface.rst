@@ -3,8 +3,10 @@ Khadi-CPR interface
 
 This document gives what is seen at the ports and in the registers of
 ``cpr_top`` and ``cpr_tile``. The data path itself is in the specification.
-It describes release 1.2. Release 1.1 differs only in its register map, in
-which 0x1D, 0x4A and 0x4B are unmapped and answer with the error bit.
+It describes release 1.5. Releases 1.2 to 1.4 have the same ports and
+registers, except that ID reads 0xC7 and COMMIT has no REFUSED bit (bit 1
+reads 0). Release 1.1 differs from 1.2 only in its register map, in which
+0x1D, 0x4A and 0x4B are unmapped and answer with the error bit.
 
 Top ports
 ---------
@@ -135,8 +137,9 @@ address    name            rw    reset    function
 0x1C       LOCK_HI         rw    0x04     lock threshold on M, bits 12:8 (reset 1024)
 0x1D       VOTES           rw    0        least votes of the winning offset for a pilot decision,
                                           bits 5:0
-0x20       COMMIT          rw    0        write: send the settings to the core; read: bit 0 is
-                                          set while a commit is in flight
+0x20       COMMIT          rw    0        a write of any data sends the settings to the core.
+                                          Read: bit 0 BUSY, bit 1 REFUSED (release 1.5, reads 0
+                                          in 1.4 and earlier), see Commit handshake
 0x40       COMMITS         r     0        pilot beats that applied a new set, modulo 256
 0x41       STATE           r     0x02     bit 0 frame locked, bit 1 acquisition, bits 3:2 active
                                           correction A
@@ -150,7 +153,7 @@ address    name            rw    reset    function
 0x49       OFFSLOT_HI      r     0        pilots off their slot, bits 15:8
 0x4A       WEAK_LO         r     0        weak pilots, bits 7:0; latches WEAK_HI
 0x4B       WEAK_HI         r     0        weak pilots, bits 15:8
-0x7F       ID              r     0xC7     block identifier
+0x7F       ID              r     0xC8     block identifier, 0xC7 in release 1.4 and earlier
 =========  ==============  ====  =======  ========================================================
 
 Test phase registers exist for b below ``TEST_PHASES``; the others are
@@ -165,13 +168,68 @@ Commit handshake
 
 A write to COMMIT copies the settings into a holding register and raises a
 request level. The core synchronizes the request, takes the holding register
-in one cycle, and raises an acknowledge level; the ring side then drops the
+in one cycle, and raises an acknowledge level. The ring side then drops the
 request and the core drops the acknowledge. The holding register has no reset
-and changes only at a commit, so the core never takes a mixed set. A write to
-COMMIT while the previous one is still in flight (five ``ring_clk`` cycles
-from the write, so only a COMMIT in the very next frame) is refused with the
-error bit, and the settings stay pending. The core takes the set about 2.3 to
-3.1 ns after the request rises.
+and changes only at a commit, so the core never takes a mixed set. The core
+takes the set about 2.3 to 3.1 ns after the request rises.
+
+A write to COMMIT is judged in its data byte cycle, the cycle in which its
+data byte stands in the node's input register. It is accepted when BUSY reads
+0 in that cycle and refused when BUSY reads 1. A refused write answers with
+the error bit, starts no commit and leaves the commit in flight, its holding
+register and the pending settings as they are. The settings then stay pending
+until a later COMMIT is accepted, which carries every setting written before
+it.
+
+========  ========  =====  =================================================  =========================
+bit       name      reset  release 1.5                                        release 1.4 and earlier
+========  ========  =====  =================================================  =========================
+0         BUSY      0      1 from the cycle after an accepted write's data    the same
+                           byte cycle until the acknowledge has fallen again
+1         REFUSED   0      the outcome of the last write to COMMIT since the  reads 0
+                           ring reset: 1 refused, 0 accepted
+7:2                 0      read as 0                                          read as 0
+========  ========  =====  =================================================  =========================
+
+REFUSED takes the value of BUSY at the end of the data byte cycle of every
+write to COMMIT, so a refused write sets it and an accepted write clears it.
+The error bit of the same frame is decided from the same BUSY level, so the
+two always agree. Reads, and writes to other addresses, leave REFUSED
+unchanged. After a series of frames with several commits, REFUSED reads 1
+exactly when the last COMMIT was refused, and the settings written after the
+last accepted COMMIT have then not been sent to the core. When it reads 0,
+the last COMMIT was accepted and carried the latest value of every setting,
+although a set written between two commits may never have applied on its
+own.
+
+The table gives the timing of a write to COMMIT whose data byte is on
+``ring_in`` in ring cycle n, with the core out of reset. The rows on BUSY
+apply when that write is accepted.
+
+=========  ===================================================================
+cycle      event
+=========  ===================================================================
+n          data byte on ``ring_in``
+n+1        data byte cycle. The write is judged on BUSY. An accepted write
+           loads the holding register and raises the request at the end of
+           the cycle. REFUSED takes BUSY at the end of the cycle (1.5).
+n+2        BUSY reads 1. REFUSED reads its new value.
+n+3        the status byte leaves on ``ring_out`` with the acknowledge bit,
+           and with the error bit for a refused write
+n+5        earliest data byte cycle of the next frame (no gap between the
+           frames). BUSY reads 1, so a COMMIT in this frame is refused. A read
+           of COMMIT returns the REFUSED of the write in cycle n+1.
+n+6        last cycle in which BUSY reads 1. A COMMIT with its data byte cycle
+           here (one idle cycle between the frames) is refused, although the
+           handshake completes at the end of the same cycle.
+n+7        BUSY reads 0. A COMMIT from here on is accepted.
+=========  ===================================================================
+
+REFUSED is therefore set one cycle before the error bit leaves the block, and
+a read of COMMIT in any later frame sees it. The acknowledge is held low in
+the core reset. A COMMIT accepted during the core reset, or one that the core
+has not taken when the reset starts, therefore keeps BUSY at 1 until the core
+takes it after the reset, and every COMMIT in that time is refused.
 
 Status travels the other way with the same four-phase handshake, repeated
 without pause.
@@ -185,14 +243,20 @@ case                                              outcome
 SRAM read and write in one cycle                  never on one address: the read trails by 80
 ring write to a setting while a commit is in      the holding register keeps the committed set; the
 flight                                            write changes only the pending copy
-COMMIT while a commit is in flight                refused, error bit set
+COMMIT while a commit is in flight                refused, error bit set, REFUSED set (1.5)
+COMMIT in the last cycle of BUSY, the handshake   refused on the BUSY level of its data byte cycle,
+completing at the end of that cycle               error bit and REFUSED set; a COMMIT in the next
+                                                  cycle is accepted
+COMMIT with its data byte cycle in the first      the reset wins: no commit starts and REFUSED is
+ring reset cycle                                  cleared
 commit received while an accepted pilot is        the core holds it in the received set until that
 between the feeders and tile cycle 4              pilot has passed, then applies it at the next pilot
 commit received in the cycle of a pilot beat      the same rule: that pilot does not apply it
 two commits before one pilot                      the later set applies, COMMITS counts one
 status read against a count update                the read returns the last carried value; the low
                                                   byte's read latches the rest
-ring read of COMMIT                               returns the in-flight bit, no side effect
+ring read of COMMIT                               returns BUSY and REFUSED with no side effect, and
+                                                  never clears REFUSED
 ================================================  =================================================
 
 Resets
@@ -214,12 +278,18 @@ reset           minimum length      effect of this reset alone
                                     has not taken yet is taken in the first cycle after the reset
                                     ends. A commit that the core took less than about 23 ns before
                                     the reset may be taken again after it, or is lost with the other
-                                    settings; the core never holds a mixed set.
+                                    settings; the core never holds a mixed set. The reset does
+                                    not change REFUSED, so a read of COMMIT in the first ``ring_clk``
+                                    cycle after it returns REFUSED as the last COMMIT left it. BUSY
+                                    reads 1 there until the handshake of a commit that waited in the
+                                    reset completes.
 ``ring_rst_n``  4 ``ring_clk``      the ring node and register file return to their reset values,
                 cycles              drop any partial frame and forward nothing while in reset (a byte
                                     can still leave in the first reset cycle). The core keeps its
                                     applied settings and keeps running. A commit in flight is applied
-                                    whole once, or not at all, as the request was seen.
+                                    whole once, or not at all, as the request was seen. COMMIT reads
+                                    0 from the first cycle after the reset, BUSY and REFUSED alike,
+                                    and REFUSED stays 0 until a COMMIT is refused.
 ==============  ==================  =============================================================
 
 At power-up both resets must be applied, and ``rst_n`` must stay low until

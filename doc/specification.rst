@@ -14,9 +14,12 @@ lanes and is hardened once and placed eight times (``u_tile_0`` to
 the search reduction, the pilot comparator, the delay buffer with its eight
 SRAMs and the register ring.
 
-This document describes release 1.2. Release 1.1 has neither the vote
-threshold VOTES nor the WEAK count, and decides every pilot as VOTES = 0
-does.
+This document describes release 1.5. Its function differs from that of
+releases 1.2 to 1.4 only in two registers of the ring (see Register ring).
+ID reads 0xC8 (0xC7 before), and COMMIT bit 1 (REFUSED) shows whether the
+last write to COMMIT was refused (it read 0 before). Release 1.1 has
+neither the vote threshold VOTES nor the WEAK count, and decides every pilot
+as VOTES = 0 does.
 
 The Python model in ``model/cpr_model.py`` is the reference for every width,
 table and rounding point. This document and the model agree; where they
@@ -410,6 +413,31 @@ beat with a frame mark is on the read side, A takes the comparator's
 decision and S is set when that changes A. So the decision of pilot p covers
 exactly the beats after pilot p-1 up to pilot p. ``fec_slip`` is S for every
 valid beat and low on bubbles.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring node, the register file and the ring side of the two handshakes run
+on ``ring_clk``. The frames, the register map and the commit handshake are
+given in the interface (sections The register ring and Commit handshake).
+Release 1.5 changes two registers, both in the ring domain:
+
+=======  ======  ==========================  ===================================
+address  name    release 1.4 and earlier     release 1.5
+=======  ======  ==========================  ===================================
+0x7F     ID      0xC7                        0xC8
+0x20     COMMIT  bit 0 BUSY, bits 7:1 read   bit 0 BUSY, bit 1 REFUSED, bits 7:2
+                 as 0                        read as 0
+=======  ======  ==========================  ===================================
+
+A write to COMMIT is refused when BUSY reads 1 in its data byte cycle and
+accepted otherwise, in both revisions. REFUSED is one flop that takes this
+outcome at the end of the data byte cycle, so a refused write sets it and an
+accepted write clears it. The ring reset clears it, and COMMIT reads 0 from
+the first cycle after a ring reset. The core reset leaves REFUSED as it
+stands. Software that sends several frames in a row can therefore read COMMIT
+once at the end to learn whether its last commit was refused, instead of
+checking the status byte of every write.
 
 Configuration
 -------------
