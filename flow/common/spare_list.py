@@ -20,6 +20,7 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)
 ROW = re.compile(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
 # spacing of the points along each row at which the reach is measured, in um
 REACH_STEP = 1.0
+TAKEN_COLUMNS = ["instance", "master", "function", "cluster", "wire_um"]
 
 
 class SpareError(Exception):
@@ -42,6 +43,42 @@ def check_master(name, kind, master):
     family = kind.rsplit("_", 1)[0] if kind[-1].isdigit() else kind
     if not re.match(MASTERS[family], master):
         raise SpareError(f"{name} is a {master}, which is no {kind} spare")
+
+
+def read_taken(path):
+    """The spares that a metal revision took, by instance, from the round's record."""
+    path = Path(path)
+    if not path.is_file():
+        raise SpareError(f"{path}: missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != TAKEN_COLUMNS:
+        raise SpareError(f"{path}:1: the header is not {' '.join(TAKEN_COLUMNS)}")
+    taken = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(TAKEN_COLUMNS):
+            raise SpareError(f"{path}:{number}: {len(fields)} fields instead of {len(TAKEN_COLUMNS)}: {line[:80]}")
+        instance, master, function, cluster, wire = (field.strip() for field in fields)
+        spare = spare_kind(instance)
+        if spare is None:
+            raise SpareError(f"{path}:{number}: {instance} is no spare cell")
+        if instance in taken:
+            raise SpareError(f"{path}:{number}: {instance} is taken twice")
+        if not master or not function:
+            raise SpareError(f"{path}:{number}: {instance} has no master or no function")
+        if cluster != spare[0]:
+            raise SpareError(f"{path}:{number}: {instance} is in cluster {spare[0]}, not {cluster}")
+        try:
+            wire_um = float(wire)
+        except ValueError:
+            raise SpareError(f"{path}:{number}: {instance} has the wire length {wire}")
+        if not 0 <= wire_um < math.inf:
+            raise SpareError(f"{path}:{number}: {instance} has the wire length {wire}")
+        check_master(instance, spare[1], master)
+        taken[instance] = dict(master=master, function=function, cluster=cluster, kind=spare[1], wire_um=wire_um)
+    if not taken:
+        raise SpareError(f"{path} names no spare cell")
+    return taken
 
 
 def statements(lines, path):
@@ -113,12 +150,16 @@ def read_spares(path):
     return spares, spans
 
 
-def reach(clusters, rows):
-    """Distances from points along the rows to the nearest cluster, with the farthest point."""
+def cluster_centres(clusters):
     centres = []
     for kinds in clusters.values():
         xs = [spare["x"] for spare in kinds.values()]
         centres.append(((min(xs) + max(xs)) / 2, next(iter(kinds.values()))["y"]))
+    return centres
+
+
+def reach(centres, rows):
+    """Distances from points along the rows to the nearest centre, with the farthest point."""
     distances = []
     farthest = (0.0, None)
     for x0, y, length in rows:
@@ -132,18 +173,38 @@ def reach(clusters, rows):
     return distances, farthest
 
 
-def check_clusters(spares):
+def check_clusters(spares, taken):
     clusters = collections.defaultdict(dict)
     for spare in spares:
         clusters[spare["cluster"]][spare["kind"]] = spare
+    gone = collections.defaultdict(set)
+    for name in taken:
+        gone[taken[name]["cluster"]].add(taken[name]["kind"])
     incomplete = []
     for cluster, kinds in sorted(clusters.items()):
-        missing = [kind for kind in KINDS if kind not in kinds]
+        missing = [kind for kind in KINDS if kind not in kinds and kind not in gone[cluster]]
         if missing:
             incomplete.append(f"cluster {cluster} lacks {' '.join(missing)}")
     if incomplete:
         raise SpareError(f"{len(incomplete)} incomplete clusters: " + "; ".join(incomplete[:5]))
     return clusters
+
+
+def take(spares, taken, path):
+    """The spares left after the record's, which the DEF must hold with the record's masters."""
+    found = {spare["instance"].replace("\\", ""): spare for spare in spares}
+    for name, record in taken.items():
+        if name not in found:
+            raise SpareError(f"{path} takes {name}, which the DEF lacks")
+        if found[name]["master"] != record["master"]:
+            raise SpareError(f"{path} takes {name} as a {record['master']}, but the DEF has a {found[name]['master']}")
+    return [spare for spare in spares if spare["instance"].replace("\\", "") not in taken]
+
+
+def print_reach(label, centres, rows):
+    distances, (most, (x, y)) = reach(centres, rows)
+    print(f"{label}: median {distances[len(distances) // 2]:.1f} um, "
+          f"95% {distances[int(0.95 * (len(distances) - 1))]:.1f} um, most {most:.1f} um at ({x:.1f}, {y:.1f})")
 
 
 def write_list(spares, out):
@@ -158,22 +219,36 @@ def main():
     parser = argparse.ArgumentParser(description="spare cells of a routed level, from its final DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--taken", help="record of the spares that a metal revision took, left off the list")
     args = parser.parse_args()
     try:
+        taken = read_taken(args.taken) if args.taken else {}
         spares, rows = read_spares(args.def_file)
         if not spares:
             raise SpareError(f"{args.def_file} holds no spare cells")
         if not rows:
             raise SpareError(f"{args.def_file} has no rows")
-        clusters = check_clusters(spares)
+        free = take(spares, taken, args.taken)
+        clusters = check_clusters(free, taken)
     except SpareError as error:
         print(f"spare_list: {error}", file=sys.stderr)
         return 1
-    write_list(spares, args.out)
-    print(f"{len(spares)} spare cells in {len(clusters)} clusters of {len(KINDS)}, listed in {args.out}")
-    distances, (most, (x, y)) = reach(clusters, rows)
-    print(f"reach from the rows to the nearest cluster: median {distances[len(distances) // 2]:.1f} um, "
-          f"95% {distances[int(0.95 * (len(distances) - 1))]:.1f} um, most {most:.1f} um at ({x:.1f}, {y:.1f})")
+    write_list(free, args.out)
+    if taken:
+        print(f"{len(free)} spare cells in {len(clusters)} clusters of {len(KINDS)} with {len(taken)} taken ones "
+              f"left off, listed in {args.out}")
+    else:
+        print(f"{len(spares)} spare cells in {len(clusters)} clusters of {len(KINDS)}, listed in {args.out}")
+    print_reach("reach from the rows to the nearest cluster", cluster_centres(clusters), rows)
+
+    # The nearest cluster may have lost the kind that the next fix needs, so every taken kind
+    # gets a reach of its own.
+    for kind in sorted({record["kind"] for record in taken.values()}, key=KINDS.index):
+        left = [(spare["x"], spare["y"]) for spare in free if spare["kind"] == kind]
+        if left:
+            print_reach(f"reach to an untaken {kind} ({len(left)} left)", left, rows)
+        else:
+            print(f"every {kind} is taken")
     return 0
 
 

@@ -240,9 +240,12 @@ handoff-top: $(TOP_HANDOFF)
 
 handoff: handoff-tile handoff-top
 
-$(TOP_SPARES): $(ECO_BUILD)/final.def $(SPARE_LIST)
+# record of the spares that a metal revision took, which the list leaves off
+TOP_TAKEN_SPARES ?=
+
+$(TOP_SPARES): $(ECO_BUILD)/final.def $(SPARE_LIST) $(TOP_TAKEN_SPARES)
 	mkdir -p $(dir $@)
-	python3 $(SPARE_LIST) --def $< --out $@
+	python3 $(SPARE_LIST) --def $< --out $@ $(if $(TOP_TAKEN_SPARES),--taken $(TOP_TAKEN_SPARES))
 
 $(TOP_VIEWS)/cpr_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(TOP_VIEWS)
