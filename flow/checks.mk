@@ -139,6 +139,7 @@ POWER_TOP_REPORT ?= $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/report.json
 POWER_TOP_OUT ?= $(CHECKS_BUILD)/power_groups_top
 POWER_TOP_SDC := $(TOP_SDC)
 POWER_TOP_DESIGN := cpr_top
+POWER_TOP_TAKEN_SPARES ?= $(TOP_TAKEN_SPARES)
 # The tiles count with the tile's own groups, as sign-off counts them with the tile's own run.
 POWER_TOP_MACROS = --block cpr_tile=$(POWER_TILE_OUT)/groups.json --config signoff/$(CHECK_TOP_SIGNOFF).toml
 
@@ -153,13 +154,15 @@ power-groups-tile power-groups-top:
 	@LAYOUT_DB=$(POWER_$(POWER_LEVEL)_DB) LAYOUT_SPEF=$(POWER_$(POWER_LEVEL)_SPEF) \
 	  LAYOUT_LIBS='$(POWER_$(POWER_LEVEL)_LIBS)' LAYOUT_SDC=$(POWER_$(POWER_LEVEL)_SDC) \
 	  ACTIVITY_FILE=$(POWER_$(POWER_LEVEL)_ACTIVITY) POWER_PREFIX=$(POWER_$(POWER_LEVEL)_OUT)/power \
+	  POWER_TAKEN_SPARES=$(POWER_$(POWER_LEVEL)_TAKEN_SPARES) \
 	  $(LAYOUT) $(POWER_SESSION) > $(POWER_$(POWER_LEVEL)_OUT)/power.log 2>&1 \
 	  || { tail -20 $(POWER_$(POWER_LEVEL)_OUT)/power.log; \
 	  echo "FAIL power groups $(POWER_$(POWER_LEVEL)_DESIGN): the layout session failed"; exit 1; }
 	@$(PYTHON) $(POWER_READER) --label "power groups $(POWER_$(POWER_LEVEL)_DESIGN)" \
 	  --design $(POWER_$(POWER_LEVEL)_DESIGN) --data $(POWER_$(POWER_LEVEL)_OUT)/power \
 	  --signoff-report $(POWER_$(POWER_LEVEL)_REPORT) --json $(POWER_$(POWER_LEVEL)_OUT)/groups.json \
-	  $(POWER_$(POWER_LEVEL)_MACROS) > $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; \
+	  $(POWER_$(POWER_LEVEL)_MACROS) $(if $(POWER_$(POWER_LEVEL)_TAKEN_SPARES),--taken $(POWER_$(POWER_LEVEL)_TAKEN_SPARES)) \
+	  > $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; \
 	  status=$$?; cat $(POWER_$(POWER_LEVEL)_OUT)/groups.txt; exit $$status
 
 # crosstalk on the routed database of each level under the layout tool's coupling model, setup

@@ -307,11 +307,15 @@ def test_views_missing_parasitics_fail(tmp_path):
 
 
 # power by group, from a small layout session's tables
-def power_groups(tmp_path, instances=None, summary=None, case="power"):
+def power_groups(tmp_path, instances=None, summary=None, case="power", taken=None):
     for name, text in (("instances", instances), ("summary", summary)):
         table = tmp_path / f"power.{name}.tsv"
         table.write_text(text if text is not None else (CASES / "power_groups" / f"{case}.{name}.tsv").read_text())
-    return run("power_groups.py", "--data", tmp_path / "power", "--design", "small")
+    record = []
+    if taken is not None:
+        (tmp_path / "taken.tsv").write_text(taken)
+        record = ["--taken", tmp_path / "taken.tsv"]
+    return run("power_groups.py", "--data", tmp_path / "power", "--design", "small", *record)
 
 
 def test_power_groups_pass(tmp_path):
@@ -392,6 +396,76 @@ def test_power_groups_spare_in_another_class_fails(tmp_path):
     status, line = power_groups(tmp_path, instances=text, case="spares")
     assert status == 1
     assert "puts spare_00_buf in the class logic" in line
+
+
+def taken_case(name):
+    return (CASES / "power_groups" / f"taken.{name}.tsv").read_text()
+
+
+def test_power_groups_with_taken_spares_pass(tmp_path):
+    status, line = power_groups(tmp_path, case="taken", taken=taken_case("record"))
+    assert status == 0, line
+    assert "14.810 mW in groups that add up with the macros to 15.110 mW" in line
+    assert "24 spare cells drawing 4.545 uW, 4 taken ones counted as logic or registers" in line
+
+
+def test_power_groups_taken_spares_without_their_record_fail(tmp_path):
+    status, line = power_groups(tmp_path, case="taken")
+    assert status == 1
+    assert "puts spare_00_inv_0 in the class logic" in line
+
+
+def test_power_groups_taken_flop_left_with_the_spares_fails(tmp_path):
+    text = taken_case("instances").replace("spare_00_flop\tSDFHx1_ASAP7_75t_L\tregister",
+                                           "spare_00_flop\tSDFHx1_ASAP7_75t_L\tspare")
+    status, line = power_groups(tmp_path, instances=text, case="taken", taken=taken_case("record"))
+    assert status == 1
+    assert "puts the taken spare_00_flop (SDFHx1_ASAP7_75t_L) in the class spare, not a SDFHx1_ASAP7_75t_L in the " \
+           "class register" in line
+
+
+def test_power_groups_taken_gate_counted_as_register_fails(tmp_path):
+    text = taken_case("instances").replace("spare_00_nand2_0\tNAND2x1_ASAP7_75t_L\tlogic",
+                                           "spare_00_nand2_0\tNAND2x1_ASAP7_75t_L\tregister")
+    status, line = power_groups(tmp_path, instances=text, case="taken", taken=taken_case("record"))
+    assert status == 1
+    assert "puts the taken spare_00_nand2_0 (NAND2x1_ASAP7_75t_L) in the class register" in line
+
+
+def test_power_groups_taken_spare_of_another_master_fails(tmp_path):
+    record = taken_case("record").replace("spare_00_nor2_1\tNOR2x1_", "spare_00_nor2_1\tNOR2x2_")
+    status, line = power_groups(tmp_path, case="taken", taken=record)
+    assert status == 1
+    assert "puts the taken spare_00_nor2_1 (NOR2x1_ASAP7_75t_L) in the class logic, not a NOR2x2_ASAP7_75t_L" in line
+
+
+def test_power_groups_untaken_spare_flop_clocked_fails_with_a_record(tmp_path):
+    text = taken_case("summary").replace("spare_clock_pins\t1\t0\t0", "spare_clock_pins\t1\t1\t1")
+    status, line = power_groups(tmp_path, summary=text, case="taken", taken=taken_case("record"))
+    assert status == 1
+    assert "1 of 1 spare flops' clock pins toggle on the workload" in line
+
+
+def test_power_groups_record_naming_a_missing_cell_fails(tmp_path):
+    record = taken_case("record") + "spare_02_inv_0\tINVx1_ASAP7_75t_L\tREFUSED clear on a ring reset\t02\t4.0\n"
+    status, line = power_groups(tmp_path, case="taken", taken=record)
+    assert status == 1
+    assert "the record takes spare_02_inv_0, which" in line
+    assert "power.instances.tsv lacks" in line
+
+
+def test_power_groups_record_naming_a_logic_cell_fails(tmp_path):
+    record = taken_case("record") + "_0412_\tXOR2xp5_ASAP7_75t_L\tID read decode\t00\t2.0\n"
+    status, line = power_groups(tmp_path, case="taken", taken=record)
+    assert status == 1
+    assert "taken.tsv:6: _0412_ is no spare cell" in line
+
+
+def test_power_groups_malformed_record_fails(tmp_path):
+    record = taken_case("record").replace("REFUSED next state\t00\t6.2", "REFUSED next state\t00")
+    status, line = power_groups(tmp_path, case="taken", taken=record)
+    assert status == 1
+    assert "taken.tsv:3: 4 fields instead of 5" in line
 
 
 # crosstalk reader, on the files of two small sessions

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "common"))
-from spare_list import SpareError, spare_kind  # noqa: E402
+from spare_list import SpareError, read_taken, spare_kind  # noqa: E402
 from sram_power import configured_adders, read_instances  # noqa: E402
 from verdict import CheckFailed, judge, require  # noqa: E402
 
@@ -27,7 +27,7 @@ SPARES = ("The spare cells' row above holds their own leakage, which the leakage
           "mode.")
 
 
-def read_rows(path):
+def read_rows(path, taken):
     rows = read_instances(path, COLUMNS, 3)
     for number, row in enumerate(rows, 2):
         if row[2] not in CLASSES:
@@ -36,8 +36,16 @@ def read_rows(path):
             spare = spare_kind(row[0])
         except SpareError as error:
             raise CheckFailed(f"line {number} of {path}: {error}")
-        if (spare is not None) != (row[2] == "spare"):
+        if row[0] in taken:
+            expected = "register" if spare[1] == "flop" else "logic"
+            if row[2] != expected or row[1] != taken[row[0]]["master"]:
+                raise CheckFailed(f"line {number} of {path} puts the taken {row[0]} ({row[1]}) in the class {row[2]}, "
+                                  f"not a {taken[row[0]]['master']} in the class {expected}")
+        elif (spare is not None) != (row[2] == "spare"):
             raise CheckFailed(f"line {number} of {path} puts {row[0]} in the class {row[2]}")
+    missing = sorted(set(taken) - {row[0] for row in rows})
+    if missing:
+        raise CheckFailed(f"the record takes {' '.join(missing[:5])}, which {path} lacks")
     return rows
 
 
@@ -127,7 +135,11 @@ def check(args):
     instances = pathlib.Path(f"{args.data}.instances.tsv")
     summary = pathlib.Path(f"{args.data}.summary.tsv")
     require(instances, summary)
-    rows = read_rows(instances)
+    try:
+        taken = read_taken(args.taken) if args.taken else {}
+    except SpareError as error:
+        raise CheckFailed(str(error))
+    rows = read_rows(instances, taken)
     design, pins, spare_clock_pins = read_summary(summary)
     parts, count, negative = groups(rows)
     bad = []
@@ -184,6 +196,9 @@ def check(args):
     rows_spare.append(["spare cells", f"{count['spare']:,}"] + [uw(value) for value in spares] + [uw(sum(spares))])
     table(["group", "cells", "internal", "switching", "leakage", "total"], rows_spare, out)
     out.append(SPARES)
+    if taken:
+        out.append(f"The {len(taken)} spares that the metal revision took ({', '.join(sorted(taken))}) are not in "
+                   "these rows. They are counted with the combinational cells, and a taken flop with the registers.")
     out.append("")
 
     difference = grouped - design[3]
@@ -256,6 +271,8 @@ def check(args):
     figure = (f"own cells {own:.3f} mW in groups that add up with the macros to {grouped:.3f} mW against "
               f"{design[3]:.3f} mW of report_power, {unannotated:,} of {total_pins:,} pins without activity, "
               f"{count['spare']} spare cells drawing {uw(sum(spares))} uW")
+    if taken:
+        figure += f", {len(taken)} taken ones counted as logic or registers"
     if bad:
         raise CheckFailed("; ".join(bad[:6]) + f" ({figure})")
     return figure
@@ -279,6 +296,8 @@ def main():
     parser.add_argument("--config", help="sign-off configuration whose power.macro_mw charges the other macros")
     parser.add_argument("--signoff-report", help="report.json of the level's sign-off run, to compare with")
     parser.add_argument("--json", help="file for the groups, which the top's run reads as --block")
+    parser.add_argument("--taken", help="record of the spares that a metal revision took, counted as logic "
+                        "and the flop as a register")
     parser.add_argument("--label", default="power groups")
     args = parser.parse_args()
     judge(args.label, lambda: check(args))

@@ -48,6 +48,21 @@ foreach port [all_inputs] {
   }
 }
 
+# spares that a metal revision took, which count as logic and the flop as a register
+set taken [dict create]
+if {[info exists ::env(POWER_TAKEN_SPARES)] && $::env(POWER_TAKEN_SPARES) ne ""} {
+  set record [open $::env(POWER_TAKEN_SPARES)]
+  gets $record
+  while {[gets $record line] >= 0} {
+    set name [lindex [split $line \t] 0]
+    if {[get_cells -quiet $name] eq ""} {
+      error "$::env(POWER_TAKEN_SPARES) takes $name, which the design lacks"
+    }
+    dict set taken $name 1
+  }
+  close $record
+}
+
 # pins by the origin of their activity, and the registers' data and output pins
 set registers [dict create]
 foreach inst [all_registers -cells] {
@@ -65,7 +80,7 @@ foreach inst $cells {
     continue
   }
   set register [dict exists $registers [get_full_name $inst]]
-  set spare [string match spare* [get_full_name $inst]]
+  set spare [expr {[string match spare* [get_full_name $inst]] && ![dict exists $taken [get_full_name $inst]]}]
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
       continue
@@ -100,6 +115,8 @@ foreach inst $cells {
   # The SRAM's view holds registers, so the layout's own type marks the macros.
   if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     set class macro
+  } elseif {[dict exists $taken $name]} {
+    set class [expr {[string match *_flop $name] ? "register" : "logic"}]
   } elseif {[string match spare* $name]} {
     set class spare
   } else {
