@@ -73,6 +73,13 @@ with the chain and hold in the functional mode. The views time the spares
 like any other cell, and their leakage and the clock pins of their gates are
 in the power of each level.
 
+A metal revision that uses spares keeps their names and masters. It records
+each spare taken (instance, master, function, cluster and the wire length in
+um of the nets that it now drives), and the lister and the power groups read
+that record. A taken cell is left off the spare list and counts as logic in
+the power groups, a taken flop as a register. A cluster is then complete when
+it holds every kind that was not taken from it.
+
 The top's GDS holds no layout for the SRAM macro (``fakeregfile_128x64``),
 because the kit ships none. It places the eight SRAMs by reference to that
 cell name only, so the chip's GDS merge must supply the macro's layout.
