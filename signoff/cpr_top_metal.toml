@@ -104,3 +104,39 @@ scheme = "static"
 from = ["u_tile_*.err_sum"]
 to = ["u_error_sum.error_total"]
 reason = "constant low bits of the tiles' error sums"
+
+# The revision changes metal alone on the released 1.4 top, which make rebuilds and the round
+# compares with its digest first: every cell stays as it was, fill included, and so do the pins,
+# the outline and the layers above M5.
+[frozen]
+start = "build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+
+# release 1.5 goals (the ECO document, section Release 1.5 metal revision): no cell added,
+# removed, moved or resized, the rerouted nets of the trial round with a margin, block power,
+# and the clock slew at most 10 ps over the 1.4 released top's 26.7 ps
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 178
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 36.7
+

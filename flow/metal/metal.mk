@@ -22,3 +22,178 @@ $(METAL_RTL): $(METAL_SRC)/applied
 
 metal-model-test: $(METAL_SRC)/applied
 	cd $(METAL_SRC) && $(PYTHON) -m pytest -q model/test_model.py
+
+# The round starts from the released 1.4 top as make rebuilds it, and only if the rebuild is
+# the released one (signoff/cpr_top_eco_1.4.digest, from the 1.4 release build).
+METAL_FLOW := flow/metal
+METAL_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/metal
+METAL_ORFS = $(TOP_ORFS) FLOW_VARIANT=metal
+METAL_DIGEST := signoff/cpr_top_eco_1.4.digest
+LAYOUT_DIGEST := signoff/layout_digest.py
+METAL_LEFS := $(TECH_LEFS) $(TILE_LEF) $(ASAP7_LEFS)/fakeregfile_128x64.lef
+# the changed nets are routed on M2 to M5; M6 to M9 hold the supplies, the corridor's
+# crossings and the star's long wires, and stay as released
+METAL_LAYERS := M2-M5
+METAL_RING_CHAIN := scan_in[34]
+METAL_TERM_LIBS = $(filter-out %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(SS_LIBS))
+METAL_NETLIST := $(METAL_BUILD)/synth/cpr_top.v
+
+.PHONY: metal-start-check synth-metal final-metal metal-frozen metal-frozen-check
+
+metal-start-check: $(METAL_BUILD)/start_check.txt
+
+$(METAL_BUILD)/start_check.txt: $(ECO_BUILD)/final.def $(METAL_DIGEST) $(LAYOUT_DIGEST)
+	mkdir -p $(dir $@)
+	python3 $(LAYOUT_DIGEST) compare --def $< --lef $(firstword $(TECH_LEFS)) --digest $(METAL_DIGEST) > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# the patched RTL's synthesis: equivalence's reference alone, no cell comes from it
+synth-metal: $(METAL_NETLIST)
+
+$(METAL_NETLIST): SYNTH_TOP = cpr_top
+$(METAL_NETLIST): SYNTH_OUT = $(METAL_BUILD)/synth
+$(METAL_NETLIST): SYNTH_SOURCES = $(METAL_RTL)
+$(METAL_NETLIST): SYNTH_SDC = $(TOP_SDC)
+$(METAL_NETLIST): SYNTH_LIBS = $(SS_LIBS) $(TOP_SRAM_VIEW) $(TILE_SS_LIB)
+$(METAL_NETLIST): SYNTH_BLACKBOXES = cpr_tile
+$(METAL_NETLIST): FLOW_THREADS = $(TOP_THREADS)
+$(METAL_NETLIST): $(METAL_SRC)/applied $(TOP_SDC) $(TOP_SRAM_VIEW) $(TILE_SS_LIB) tools/synth.tcl
+	$(SYNTHESIZE)
+
+# nets of the released netlist that already compute the new logic's terms
+$(METAL_BUILD)/terms.txt: $(METAL_BUILD)/start_check.txt $(ECO_RESULTS)/6_final.odb $(METAL_FLOW)/find_terms.py \
+  $(METAL_FLOW)/terms.py
+	python3 $(METAL_FLOW)/find_terms.py --netlist $(ECO_RESULTS)/6_final.v --liberty $(METAL_TERM_LIBS) \
+	  --terms $(METAL_FLOW)/terms.py --out $@
+
+$(METAL_BUILD)/base_chains.txt: $(ECO_BUILD)/scan_chains.json $(ECO_FLOW)/chain_table.py
+	mkdir -p $(dir $@)
+	python3 $(ECO_FLOW)/chain_table.py --chains $< --out $@
+
+# the round's netlist edits on the released database
+$(METAL_BUILD)/patched.def: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/patched.def: $(METAL_BUILD)/start_check.txt $(ECO_RESULTS)/6_final.odb $(METAL_BUILD)/terms.txt \
+  $(METAL_BUILD)/base_chains.txt $(METAL_FLOW)/metal.tcl
+	METAL_START_DB=$(ECO_RESULTS)/6_final.odb METAL_TERMS=$(METAL_BUILD)/terms.txt \
+	  METAL_BASE_CHAINS=$(METAL_BUILD)/base_chains.txt METAL_RING_CHAIN='$(METAL_RING_CHAIN)' \
+	  METAL_TAKEN_ROLES=$(METAL_BUILD)/taken_roles.tsv METAL_CHANGES=$(METAL_BUILD)/changes.txt \
+	  METAL_PINS=$(METAL_BUILD)/pins.txt METAL_PATCHED_DEF=$@.tmp \
+	  $(LAYOUT) $(METAL_FLOW)/metal.tcl > $(METAL_BUILD)/metal.log 2>&1 || { tail -20 $(METAL_BUILD)/metal.log; exit 1; }
+	grep -h 'FLW-10' $(METAL_BUILD)/metal.log | cut -c1-200
+	mv $@.tmp $@
+
+$(METAL_BUILD)/changes.txt $(METAL_BUILD)/taken_roles.tsv $(METAL_BUILD)/pins.txt: $(METAL_BUILD)/patched.def
+
+# Held-mask routing in a scratch session. A branch starts from the old pin nearest to its new
+# pins; where the router finds that pin walled in by the net's own held wires, the next nearest
+# takes its place, in up to three passes.
+$(METAL_BUILD)/routed.def: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/routed.def: $(METAL_BUILD)/patched.def $(METAL_FLOW)/held_mask.py $(METAL_FLOW)/route.tcl
+	rm -f $(METAL_BUILD)/walled_in.txt
+	touch $(METAL_BUILD)/walled_in.txt
+	@for pass in 1 2 3; do \
+	  python3 $(METAL_FLOW)/held_mask.py scratch --patched $< --changes $(METAL_BUILD)/changes.txt \
+	    --lef $(firstword $(TECH_LEFS)) --avoid $(METAL_BUILD)/walled_in.txt --out $(METAL_BUILD)/scratch.def || exit 1; \
+	  LAYOUT_LEFS='$(METAL_LEFS)' METAL_SCRATCH_DEF=$(METAL_BUILD)/scratch.def METAL_LAYERS=$(METAL_LAYERS) \
+	    METAL_ROUTE_DRC=$(METAL_BUILD)/route_drc.rpt METAL_ROUTED_DEF=$@.tmp \
+	    $(TIMED) $(METAL_BUILD)/route.log.time $(LAYOUT) $(METAL_FLOW)/route.tcl > $(METAL_BUILD)/route.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/route.log; exit 1; }; \
+	  grep -o 'DRT-9911.*' $(METAL_BUILD)/route.log | sed 's/^[^:]*: //' | tr ', ' '\n\n' | grep / \
+	    > $(METAL_BUILD)/walled_new.txt || true; \
+	  if [ ! -s $(METAL_BUILD)/walled_new.txt ]; then break; fi; \
+	  echo "pass $$pass: walled in $$(cat $(METAL_BUILD)/walled_new.txt | tr '\n' ' ')"; \
+	  cat $(METAL_BUILD)/walled_new.txt >> $(METAL_BUILD)/walled_in.txt; \
+	  if [ $$pass = 3 ]; then echo "FAIL held-mask routing: pins still walled in after three passes"; exit 1; fi; \
+	done
+	python3 $(METAL_FLOW)/route_violations.py --drc $(METAL_BUILD)/route_drc.rpt --changes $(METAL_BUILD)/changes.txt
+	mv $@.tmp $@
+
+$(METAL_BUILD)/spliced.def: $(METAL_BUILD)/routed.def $(METAL_FLOW)/held_mask.py
+	python3 $(METAL_FLOW)/held_mask.py splice --patched $(METAL_BUILD)/patched.def --changes $(METAL_BUILD)/changes.txt \
+	  --routed $< --out $@.tmp
+	mv $@.tmp $@
+
+# every unchanged net's wiring, the special nets, cells and pins against the start
+$(METAL_BUILD)/unchanged.txt: $(METAL_BUILD)/spliced.def $(ECO_BUILD)/final.def $(LAYOUT_DIGEST)
+	python3 $(LAYOUT_DIGEST) nets --start $(ECO_BUILD)/final.def --final $< --lef $(firstword $(TECH_LEFS)) \
+	  --changed $(METAL_BUILD)/changes.txt --out $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(METAL_RESULTS)/6_1_fill.odb: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_BUILD)/spliced.def $(METAL_BUILD)/unchanged.txt $(METAL_FLOW)/to_db.tcl
+	rm -rf $(METAL_RESULTS)
+	mkdir -p $(METAL_RESULTS)
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
+	LAYOUT_LEFS='$(METAL_LEFS)' METAL_FINAL_DEF=$< METAL_DB=$@.tmp LAYOUT_NOISE_HOOK=$(LAYOUT_NOISE_HOOK) \
+	  $(LAYOUT) $(METAL_FLOW)/to_db.tcl > $(METAL_BUILD)/to_db.log 2>&1 || { tail -20 $(METAL_BUILD)/to_db.log; exit 1; }
+	mv $@.tmp $@
+
+$(METAL_RESULTS)/6_final.odb: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb flow/top/final_rc.tcl
+	$(METAL_ORFS) do-6_final.sdc do-6_report
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb $(TOP_TILE_GDS)
+	$(METAL_ORFS) do-gds
+
+final-metal: $(METAL_BUILD)/final.def $(METAL_BUILD)/final.gds $(METAL_BUILD)/final_timing.txt \
+  $(METAL_BUILD)/clock_slew.txt $(METAL_BUILD)/pin_timing.txt $(METAL_BUILD)/scan_chains.json \
+  $(METAL_BUILD)/spares_taken.tsv
+
+$(METAL_BUILD)/final.def: $(METAL_RESULTS)/6_final.odb
+	cp $(METAL_RESULTS)/6_final.def $@
+
+$(METAL_BUILD)/final.gds: $(METAL_RESULTS)/6_final.gds
+	cp $< $@
+
+$(METAL_BUILD)/final_timing.txt: TIMING_DB = $(METAL_RESULTS)/6_final.odb
+$(METAL_BUILD)/final_timing.txt: TIMING_PARASITICS = extraction
+$(METAL_BUILD)/final_timing.txt: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/final_timing.txt: $(METAL_RESULTS)/6_final.odb $(TIMING_REPORT)
+	@rm -f $@ $@.tmp
+	@for corner in ss ff; do \
+	  LAYOUT_DB=$(TIMING_DB) LAYOUT_SDC=$(TOP_SDC) LAYOUT_PROPAGATED=1 \
+	    LAYOUT_PARASITICS=$(TIMING_PARASITICS) \
+	    LAYOUT_LIBS="$$(if [ $$corner = ss ]; then echo '$(TOP_SS_LIBS)'; else echo '$(TOP_FF_LIBS)'; fi)" \
+	    REPORT_FILE=$@.$$corner $(TIMED) $@.$$corner.log $(LAYOUT) $(TIMING_REPORT) \
+	    > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; exit 1; }; \
+	  sed "s/^/$$corner /" $@.$$corner | head -6 >> $@.tmp; \
+	done
+	cat $@.tmp
+	mv $@.tmp $@
+
+# hold at FF and setup at SS at the changed pins, in each mode, on the final extraction; the
+# round's bar is the sign-off floors
+METAL_PIN_FLOORS := hold=5 setup=10
+$(METAL_BUILD)/pin_timing.txt: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/pin_timing.txt: $(METAL_RESULTS)/6_final.odb $(METAL_BUILD)/pins.txt $(METAL_FLOW)/pin_timing.tcl
+	@rm -f $@.tmp
+	@for mode in func shift; do for side in min max; do \
+	  if [ $$side = min ]; then libs='$(TOP_FF_LIBS)'; corner=ff; else libs='$(TOP_SS_LIBS)'; corner=ss; fi; \
+	  LAYOUT_DB=$(METAL_RESULTS)/6_final.odb LAYOUT_SPEF=$(METAL_RESULTS)/6_final.spef \
+	    LAYOUT_SDC=constraints/cpr_top.$$mode.sdc LAYOUT_LIBS="$$libs" PIN_SIDE=$$side \
+	    PIN_LIST="$$(cat $(METAL_BUILD)/pins.txt)" REPORT_FILE=$(METAL_BUILD)/pin_timing_$${mode}_$$side.txt \
+	    $(LAYOUT) $(METAL_FLOW)/pin_timing.tcl > $(METAL_BUILD)/pin_timing_$${mode}_$$side.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/pin_timing_$${mode}_$$side.log; exit 1; }; \
+	  sed "s/^/$$mode $$corner $$side /" $(METAL_BUILD)/pin_timing_$${mode}_$$side.txt >> $@.tmp; \
+	done; done
+	@cat $@.tmp
+	@awk '$$4 == "worst" { floor = ($$3 == "min") ? 5 : 10; if ($$5 == "-inf" || $$5 + 0 < floor) bad = 1 } \
+	  END { exit bad }' $@.tmp || { echo "FAIL pin timing: a changed pin misses its floor"; exit 1; }
+	@mv $@.tmp $@
+
+# the revised chain table, traced in the database
+$(METAL_BUILD)/scan_chains.json: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/scan_chains.json: $(METAL_RESULTS)/6_final.odb $(METAL_BUILD)/base_chains.txt $(METAL_FLOW)/chains.tcl
+	LAYOUT_DB=$< CHAIN_TABLE=$(METAL_BUILD)/base_chains.txt CHAIN_FILE=$@.tmp \
+	  $(LAYOUT) $(METAL_FLOW)/chains.tcl > $(METAL_BUILD)/chains.log 2>&1 || { tail -20 $(METAL_BUILD)/chains.log; exit 1; }
+	grep -h 'FLW-102' $(METAL_BUILD)/chains.log
+	mv $@.tmp $@
+
+# the record of the spares taken, with the wire of the nets that each drives
+$(METAL_BUILD)/spares_taken.tsv: $(METAL_BUILD)/final.def $(METAL_BUILD)/taken_roles.tsv $(METAL_FLOW)/taken.py
+	python3 $(METAL_FLOW)/taken.py --def $< --roles $(METAL_BUILD)/taken_roles.tsv --out $@.tmp
+	mv $@.tmp $@
+	cat $@
