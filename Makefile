@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all cases model-test floorplan-check-test eco-test spare-list-test bench early check signoff clean
 
-all: final-tile final-top final-eco handoff
+all: final-tile final-top final-eco final-metal handoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -49,15 +49,16 @@ eco-test:
 spare-list-test:
 	$(PYTHON) -m pytest -q tests/test_spare_list.py
 
-# every level to GDS, the ECO of the top on the base top's routed database, the whole
-# sign-off of the tile, the base top and the released (ECO) top, then the project's own checks
-# on the released top (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release
-# applies the release bars)
-signoff: final-tile final-top final-eco handoff image-tile image-top image-eco
+# every level to GDS, the 1.2 ECO of the top on the base top's routed database and the 1.5 metal
+# revision on the ECO's, the whole sign-off of the tile, the base top, the ECO top and the
+# released (metal) top, then the project's own checks on the released top
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
+signoff: final-tile final-top final-eco final-metal synth-metal handoff image-tile image-top image-eco image-metal
 	$(MAKE) eco-frozen-check
 	$(SIGNOFF) run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/cpr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/cpr_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks
 
 clean:

@@ -9,16 +9,16 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODEL := models/fakeregfile_128x64.sv
 SIGNOFF_OUT := build/signoff
 
-# final netlists of both levels; the released top is the ECO's layout of the base top, with
-# its patched RTL and testbench
+# final netlists of both levels; the released top is the metal revision of the 1.2 ECO on the
+# base top, with the patched RTL and testbench of both changes
 CHECK_TILE_NETLIST := $(TILE_VIEWS)/cpr_tile.v
 CHECK_TILE_CHAINS := $(TILE_BUILD)/scan_chains.json
-CHECK_TOP_NETLIST ?= $(ECO_RESULTS)/6_final.v
-CHECK_TOP_DEF := $(ECO_BUILD)/final.def
-CHECK_TOP_CHAINS := $(ECO_BUILD)/scan_chains.json
-CHECK_TOP_DESIGN := designs/cpr_top_eco.json
-CHECK_TOP_RESET_BENCH := $(ECO_SRC)/tb/cpr_top_reset_tb.sv
-CHECK_TOP_SIGNOFF := cpr_top_eco
+CHECK_TOP_NETLIST ?= $(METAL_RESULTS)/6_final.v
+CHECK_TOP_DEF := $(METAL_BUILD)/final.def
+CHECK_TOP_CHAINS := $(METAL_BUILD)/scan_chains.json
+CHECK_TOP_DESIGN := designs/cpr_top_metal.json
+CHECK_TOP_RESET_BENCH := $(METAL_SRC)/tb/cpr_top_reset_tb.sv
+CHECK_TOP_SIGNOFF := cpr_top_metal
 
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
@@ -131,8 +131,8 @@ POWER_TILE_REPORT ?= $(SIGNOFF_OUT)/cpr_tile/report.json
 POWER_TILE_OUT ?= $(CHECKS_BUILD)/power_groups_tile
 POWER_TILE_SDC := $(TILE_SDC)
 POWER_TILE_DESIGN := cpr_tile
-POWER_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
-POWER_TOP_SPEF ?= $(ECO_RESULTS)/6_final.spef
+POWER_TOP_DB ?= $(METAL_RESULTS)/6_final.odb
+POWER_TOP_SPEF ?= $(METAL_RESULTS)/6_final.spef
 POWER_TOP_LIBS ?= $(TT_LIBS) $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)
 POWER_TOP_ACTIVITY ?= $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/activity/activity.tcl
 POWER_TOP_REPORT ?= $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/report.json
@@ -167,7 +167,7 @@ power-groups-tile power-groups-top:
 
 # crosstalk on the routed database of each level under the layout tool's coupling model, setup
 # at SS and hold at FF: the project's bar is 0 ps under coupling, with the plain floors kept. The
-# released top is the ECO's, timed with the tile's views made under the same model; the base
+# released top is the metal revision, timed with the tile's views made under the same model; the base
 # top is timed too for the records.
 CROSSTALK_SESSION := $(CHECKS_DIR)/crosstalk.tcl
 CROSSTALK_READER := $(CHECKS_DIR)/crosstalk.py
@@ -180,13 +180,13 @@ CROSSTALK_TILE_FF_LIBS = $(FF_LIBS)
 CROSSTALK_TILE_OUT ?= $(CHECKS_BUILD)/crosstalk_tile
 CROSSTALK_TILE_DESIGN := cpr_tile
 CROSSTALK_TILE_BOUNDARY := the tile's ports
-CROSSTALK_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
-CROSSTALK_TOP_SPEF ?= $(ECO_RESULTS)/6_final.spef
+CROSSTALK_TOP_DB ?= $(METAL_RESULTS)/6_final.odb
+CROSSTALK_TOP_SPEF ?= $(METAL_RESULTS)/6_final.spef
 CROSSTALK_TOP_SDC := constraints/cpr_top.func.sdc
 CROSSTALK_TOP_SS_LIBS = $(SS_LIBS) $(TILE_SS_XT_LIB) $(TOP_SRAM_VIEW)
 CROSSTALK_TOP_FF_LIBS = $(FF_LIBS) $(TILE_FF_XT_LIB) $(TOP_SRAM_VIEW)
 CROSSTALK_TOP_OUT ?= $(CHECKS_BUILD)/crosstalk_top
-CROSSTALK_TOP_DESIGN := cpr_top_eco
+CROSSTALK_TOP_DESIGN := cpr_top_metal
 CROSSTALK_TOP_BOUNDARY := the tiles' pins, with the tile's views under coupling
 CROSSTALK_BASE_DB ?= $(TOP_RESULTS)/6_final.odb
 CROSSTALK_BASE_SPEF ?= $(TOP_RESULTS)/6_final.spef

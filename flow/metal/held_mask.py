@@ -3,8 +3,9 @@
 
 scratch: the patched DEF with every unchanged net made special, its wires and vias as special
 wiring, so that the router sees them only as shapes. A changed net that lost a pin is left
-unrouted. A net that only gained pins keeps its old wiring as a special net of another name, and
-its new pins, with the old pin nearest to them, form a net of their own (the branch).
+unrouted. A net that only gained pins keeps its old wiring as special wiring of the same net,
+which the router treats as its own and other nets' obstacle, and its new pins with the old pin
+nearest to them are the net's pins to route (the branch).
 
 splice: the routed scratch DEF's wiring of the changed nets goes into the patched DEF; a branch's
 wiring is added to its net's old wiring. Every other line of the patched DEF is kept as it is.
@@ -12,9 +13,6 @@ wiring is added to its net's old wiring. Every other line of the patched DEF is 
 import argparse
 import re
 import sys
-
-HELD_SUFFIX = "__held"
-
 
 def lef_widths(path):
     widths = {}
@@ -170,26 +168,6 @@ def special_wiring(wiring, widths, ndr_widths):
     return paths
 
 
-# The held copy of a branch's net leaves out its shapes at the old pin that the branch starts
-# from, up to M2, so that the router can reach that pin. The branch joins the net there, so
-# whatever it draws over them is the same net.
-PIN_LAYERS = ("M1", "M2")
-PIN_MARGIN = 100
-
-
-def near_pin(path, box):
-    words = path.split()
-    layer = words[0]
-    if layer not in PIN_LAYERS:
-        return False
-    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", path)
-    xs = [int(x) for x, _ in points]
-    ys = [int(y) for _, y in points]
-    half = int(words[1]) // 2 + PIN_MARGIN
-    return (min(xs) - half <= box[2] and max(xs) + half >= box[0] and
-            min(ys) - half <= box[3] and max(ys) + half >= box[1])
-
-
 def held_lines(name, pins, paths, use):
     lines = [f"    - {name}" + "".join(f" ( {inst} {pin} )" for inst, pin in pins) + "\n"]
     for number, path in enumerate(paths):
@@ -220,13 +198,36 @@ def ndr_table(before):
     return rules
 
 
+# The held copy of a branch's net leaves out its shapes at the old pin that the branch starts
+# from, up to M2, so that the router can reach that pin. Each branch is routed alone, so only
+# the branch itself can lie over them, and it is the same net.
+PIN_LAYERS = ("M1", "M2")
+PIN_MARGIN = 100
+HELD_SUFFIX = "__held"
+
+
+def near_pin(path, box):
+    words = path.split()
+    if words[0] not in PIN_LAYERS:
+        return False
+    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", path)
+    xs = [int(x) for x, _ in points]
+    ys = [int(y) for _, y in points]
+    half = int(words[1]) // 2 + PIN_MARGIN
+    return (min(xs) - half <= box[2] and max(xs) + half >= box[0] and
+            min(ys) - half <= box[3] and max(ys) + half >= box[1])
+
+
 def scratch(args):
+    """the nets to route in this pass are regular, every other net is special wiring"""
     widths = lef_widths(args.lef)
     changes = read_changes(args.changes)
     avoid = set()
     if args.avoid:
         with open(args.avoid) as handle:
             avoid = {line.split()[0] for line in handle if line.strip()}
+    if args.branch and changes.get(args.branch, ("",))[0] != "branch":
+        raise ValueError(f"{args.branch} is no branch of {args.changes}")
     before, statements, after = split_def(args.patched)
     rules = ndr_table(before)
     regular = []
@@ -240,10 +241,12 @@ def scratch(args):
         rule = properties[properties.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in properties else None
         ndr = rules.get(rule, {}) if rule else {}
         change = changes.get(name)
-        if change is None:
+        if change is not None:
+            seen.add(name)
+        routed_here = (change is not None and change[0] == "route" and not args.branch) or name == args.branch
+        if not routed_here:
             special.extend(held_lines(name, pins, special_wiring(wiring, widths, ndr), use))
             continue
-        seen.add(name)
         how, anchor, new_pins = change
         if how == "route":
             if wiring:
@@ -264,6 +267,7 @@ def scratch(args):
         special.extend(held_lines(name + HELD_SUFFIX, old, paths, use))
         regular.append(f"    - {name}" + "".join(f" ( {inst} {pin} )" for inst, pin in branch)
                        + f" + USE {use} ;\n")
+        print(f"branch of {name} from {anchor}")
     missing = sorted(set(changes) - seen)
     if missing:
         raise ValueError(f"changed nets not in the DEF: {' '.join(missing[:10])}")
@@ -290,8 +294,7 @@ def scratch(args):
     out.extend(after)
     with open(args.out, "w") as handle:
         handle.writelines(out)
-    print(f"scratch DEF: {held} nets held as special wiring, {len(regular)} to route "
-          f"({sum(1 for change in changes.values() if change[0] == 'branch')} branches)")
+    print(f"scratch DEF: {held} nets held as special wiring, {len(regular)} to route")
     return 0
 
 
@@ -323,10 +326,10 @@ def splice(args):
     out = list(before)
     for lines in statements:
         name = statement_name(lines)
-        if name not in changes:
+        how = changes.get(name, ("",))[0]
+        if (args.branch and name != args.branch) or (not args.branch and how != "route"):
             out.extend(lines)
             continue
-        how = changes[name][0]
         paths = routed.get(name, [])
         if name not in routed:
             raise ValueError(f"routed scratch DEF lacks net {name}")
@@ -375,7 +378,7 @@ def splice(args):
     out.extend(after)
     with open(args.out, "w") as handle:
         handle.writelines(out)
-    print(f"spliced {len(changes)} changed nets into {args.out}")
+    print(f"spliced {args.branch or 'the rerouted nets'} into {args.out}")
     return 0
 
 
@@ -387,11 +390,13 @@ def main():
     command.add_argument("--changes", required=True)
     command.add_argument("--lef", required=True)
     command.add_argument("--avoid", help="old pins that the router found walled in")
+    command.add_argument("--branch", help="the branch of this pass; without it, the nets routed again")
     command.add_argument("--out", required=True)
     command = commands.add_parser("splice")
     command.add_argument("--patched", required=True)
     command.add_argument("--changes", required=True)
     command.add_argument("--routed", required=True)
+    command.add_argument("--branch")
     command.add_argument("--out", required=True)
     args = parser.parse_args()
     try:

@@ -26,7 +26,6 @@ metal-model-test: $(METAL_SRC)/applied
 # The round starts from the released 1.4 top as make rebuilds it, and only if the rebuild is
 # the released one (signoff/cpr_top_eco_1.4.digest, from the 1.4 release build).
 METAL_FLOW := flow/metal
-METAL_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/metal
 METAL_ORFS = $(TOP_ORFS) FLOW_VARIANT=metal
 METAL_DIGEST := signoff/cpr_top_eco_1.4.digest
 LAYOUT_DIGEST := signoff/layout_digest.py
@@ -38,7 +37,7 @@ METAL_RING_CHAIN := scan_in[34]
 METAL_TERM_LIBS = $(filter-out %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(SS_LIBS))
 METAL_NETLIST := $(METAL_BUILD)/synth/cpr_top.v
 
-.PHONY: metal-start-check synth-metal final-metal metal-frozen metal-frozen-check
+.PHONY: metal-start-check synth-metal final-metal image-metal
 
 metal-start-check: $(METAL_BUILD)/start_check.txt
 
@@ -86,33 +85,18 @@ $(METAL_BUILD)/patched.def: $(METAL_BUILD)/start_check.txt $(ECO_RESULTS)/6_fina
 
 $(METAL_BUILD)/changes.txt $(METAL_BUILD)/taken_roles.tsv $(METAL_BUILD)/pins.txt: $(METAL_BUILD)/patched.def
 
-# Held-mask routing in a scratch session. A branch starts from the old pin nearest to its new
-# pins; where the router finds that pin walled in by the net's own held wires, the next nearest
-# takes its place, in up to three passes.
-$(METAL_BUILD)/routed.def: FLOW_THREADS = $(TOP_THREADS)
-$(METAL_BUILD)/routed.def: $(METAL_BUILD)/patched.def $(METAL_FLOW)/held_mask.py $(METAL_FLOW)/route.tcl
-	rm -f $(METAL_BUILD)/walled_in.txt
-	touch $(METAL_BUILD)/walled_in.txt
-	@for pass in 1 2 3; do \
-	  python3 $(METAL_FLOW)/held_mask.py scratch --patched $< --changes $(METAL_BUILD)/changes.txt \
-	    --lef $(firstword $(TECH_LEFS)) --avoid $(METAL_BUILD)/walled_in.txt --out $(METAL_BUILD)/scratch.def || exit 1; \
-	  LAYOUT_LEFS='$(METAL_LEFS)' METAL_SCRATCH_DEF=$(METAL_BUILD)/scratch.def METAL_LAYERS=$(METAL_LAYERS) \
-	    METAL_ROUTE_DRC=$(METAL_BUILD)/route_drc.rpt METAL_ROUTED_DEF=$@.tmp \
-	    $(TIMED) $(METAL_BUILD)/route.log.time $(LAYOUT) $(METAL_FLOW)/route.tcl > $(METAL_BUILD)/route.log 2>&1 \
-	    || { tail -20 $(METAL_BUILD)/route.log; exit 1; }; \
-	  grep -o 'DRT-9911.*' $(METAL_BUILD)/route.log | sed 's/^[^:]*: //' | tr ', ' '\n\n' | grep / \
-	    > $(METAL_BUILD)/walled_new.txt || true; \
-	  if [ ! -s $(METAL_BUILD)/walled_new.txt ]; then break; fi; \
-	  echo "pass $$pass: walled in $$(cat $(METAL_BUILD)/walled_new.txt | tr '\n' ' ')"; \
-	  cat $(METAL_BUILD)/walled_new.txt >> $(METAL_BUILD)/walled_in.txt; \
-	  if [ $$pass = 3 ]; then echo "FAIL held-mask routing: pins still walled in after three passes"; exit 1; fi; \
-	done
-	python3 $(METAL_FLOW)/route_violations.py --drc $(METAL_BUILD)/route_drc.rpt --changes $(METAL_BUILD)/changes.txt
-	mv $@.tmp $@
-
-$(METAL_BUILD)/spliced.def: $(METAL_BUILD)/routed.def $(METAL_FLOW)/held_mask.py
-	python3 $(METAL_FLOW)/held_mask.py splice --patched $(METAL_BUILD)/patched.def --changes $(METAL_BUILD)/changes.txt \
-	  --routed $< --out $@.tmp
+# Held-mask routing in scratch sessions: first the nets that lost a pin, then each branch alone
+# from the old pin nearest to its new pins (the next nearest where the router finds it walled
+# in), every other net held as special wiring; each pass's wiring is spliced into the DEF.
+$(METAL_BUILD)/spliced.def: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/spliced.def: $(METAL_BUILD)/patched.def $(METAL_FLOW)/held_mask.py $(METAL_FLOW)/held_route.py \
+  $(METAL_FLOW)/route_violations.py $(METAL_FLOW)/route.tcl
+	rm -rf $(METAL_BUILD)/route
+	LAYOUT_LEFS='$(METAL_LEFS)' METAL_LAYERS=$(METAL_LAYERS) \
+	  $(TIMED) $(METAL_BUILD)/route.log.time python3 $(METAL_FLOW)/held_route.py --patched $< \
+	  --changes $(METAL_BUILD)/changes.txt --lef $(firstword $(TECH_LEFS)) --layout '$(LAYOUT)' \
+	  --work $(METAL_BUILD)/route --out $@.tmp > $(METAL_BUILD)/route.log 2>&1 || { cat $(METAL_BUILD)/route.log; exit 1; }
+	tail -1 $(METAL_BUILD)/route.log
 	mv $@.tmp $@
 
 # every unchanged net's wiring, the special nets, cells and pins against the start
@@ -197,3 +181,32 @@ $(METAL_BUILD)/spares_taken.tsv: $(METAL_BUILD)/final.def $(METAL_BUILD)/taken_r
 	python3 $(METAL_FLOW)/taken.py --def $< --roles $(METAL_BUILD)/taken_roles.tsv --out $@.tmp
 	mv $@.tmp $@
 	cat $@
+
+# picture of the routed metal revision for the documents
+image-metal: doc/images/cpr_top_metal.png
+
+doc/images/cpr_top_metal.png: $(METAL_BUILD)/final.def $(LAYOUT_IMAGE) $(TILE_LEF)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(METAL_LEFS)' IMAGE_DEF=$< IMAGE_WIDTH=600 IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_splash $(LAYOUT_IMAGE) > $(METAL_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/image.log; exit 1; }
+
+# slew at every clock pin of the 1.4 released top and of the revision, at TT on a fresh
+# extraction, as sign-off reads its clock slew figure
+$(METAL_BUILD)/clock_slew.txt: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/clock_slew.txt: $(METAL_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(ECO_FLOW)/clock_slew.tcl \
+  $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)
+	@rm -f $@ $@.tmp
+	@for level in eco metal; do \
+	  LAYOUT_DB=$(TOP_BUILD)/orfs/results/asap7/cpr_top/$$level/6_final.odb LAYOUT_SDC=constraints/cpr_top.func.sdc \
+	    LAYOUT_LIBS='$(TT_LIBS) $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)' SLEW_REPORT=$(METAL_BUILD)/clock_slew_$$level.txt \
+	    SLEW_WORST=40 $(LAYOUT) $(ECO_FLOW)/clock_slew.tcl > $(METAL_BUILD)/clock_slew_$$level.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/clock_slew_$$level.log; exit 1; }; \
+	done
+	@start=$$(awk 'NR == 1 { print $$2 }' $(METAL_BUILD)/clock_slew_eco.txt); \
+	revised=$$(awk 'NR == 1 { print $$2 }' $(METAL_BUILD)/clock_slew_metal.txt); \
+	{ echo "clock slew at TT: 1.4 released top $$start ps, metal revision $$revised ps, rise $$(awk "BEGIN { printf \"%.1f\", $$revised - $$start }") ps"; \
+	  echo; echo "1.4 released top"; cat $(METAL_BUILD)/clock_slew_eco.txt; echo; echo "metal revision"; \
+	  cat $(METAL_BUILD)/clock_slew_metal.txt; } > $@.tmp
+	@head -1 $@.tmp
+	@mv $@.tmp $@

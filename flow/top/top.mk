@@ -223,16 +223,19 @@ bump-map-check: $(TOP_BUILD)/3_place.def flow/top/bump_map.py
 # hand-off of the released top, as of the tile: GDS with the tiles merged, LEF, Liberty at each
 # corner from a session of its own, netlist, parasitics, a stand-alone SDC of each mode and the
 # list of spare cells.
-# From release 1.2 the released top is the ECO's layout of the base top (flow/eco/eco.mk).
+# From release 1.2 the released top was the ECO's layout of the base top (flow/eco/eco.mk), and
+# from release 1.5 it is the metal revision of that (flow/metal/metal.mk).
 ECO_BUILD ?= build/eco
 ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/eco
-HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
-HANDOFF_TOP_GDS := $(ECO_BUILD)/final.gds
+METAL_BUILD ?= build/metal
+METAL_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/metal
+HANDOFF_TOP_RESULTS := $(METAL_RESULTS)
+HANDOFF_TOP_GDS := $(METAL_BUILD)/final.gds
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_SPARES := $(TOP_BUILD)/handoff/cpr_top.spares.tsv
 TOP_HANDOFF := $(TOP_VIEWS)/cpr_top.gds $(TOP_VIEWS)/cpr_top.lef $(TOP_VIEWS)/cpr_top.v \
   $(foreach corner,ss tt ff,$(TOP_VIEWS)/cpr_top_$(corner).lib $(TOP_VIEWS)/cpr_top_$(corner).spef) \
-  $(TOP_VIEWS)/cpr_top.func.sdc $(TOP_VIEWS)/cpr_top.shift.sdc $(TOP_SPARES)
+  $(TOP_VIEWS)/cpr_top.func.sdc $(TOP_VIEWS)/cpr_top.shift.sdc $(TOP_SPARES) $(TOP_VIEWS)/cpr_top.scan_chains.json
 TOP_TILE_LIB = $(TOP_TILE_VIEWS)/cpr_tile_$(1).lib
 .PHONY: handoff-top handoff
 
@@ -240,12 +243,17 @@ handoff-top: $(TOP_HANDOFF)
 
 handoff: handoff-tile handoff-top
 
-# record of the spares that a metal revision took, which the list leaves off
-TOP_TAKEN_SPARES ?=
+# record of the spares that the metal revision took, which the list leaves off
+TOP_TAKEN_SPARES ?= $(METAL_BUILD)/spares_taken.tsv
 
-$(TOP_SPARES): $(ECO_BUILD)/final.def $(SPARE_LIST) $(TOP_TAKEN_SPARES)
+$(TOP_SPARES): $(METAL_BUILD)/final.def $(SPARE_LIST) $(TOP_TAKEN_SPARES)
 	mkdir -p $(dir $@)
 	python3 $(SPARE_LIST) --def $< --out $@ $(if $(TOP_TAKEN_SPARES),--taken $(TOP_TAKEN_SPARES))
+
+# the chain table of the released top: order, length and inversion of each chain
+$(TOP_VIEWS)/cpr_top.scan_chains.json: $(METAL_BUILD)/scan_chains.json
+	mkdir -p $(TOP_VIEWS)
+	cp $< $@
 
 $(TOP_VIEWS)/cpr_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(TOP_VIEWS)
@@ -265,8 +273,9 @@ check-floorplan-top-routed: $(TOP_BUILD)/check_floorplan_routed.txt
 
 $(TOP_BUILD)/check_floorplan_routed.txt: flow/check_floorplan.py flow/top/floorplan_rules.toml \
   $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_3_place_gp.def $(TOP_BUILD)/settings.txt \
-  $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def
-	$(TOP_FLOORPLAN_CHECK) --def routed=$(TOP_BUILD)/final.def --def released=$(ECO_BUILD)/final.def \
+  $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def $(METAL_BUILD)/final.def
+	$(TOP_FLOORPLAN_CHECK) --def routed=$(TOP_BUILD)/final.def --def eco=$(ECO_BUILD)/final.def \
+	  --def released=$(METAL_BUILD)/final.def \
 	  > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -1 $@
