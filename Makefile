@@ -36,7 +36,8 @@ bench: eco-src
 early: early-tile abstract-tile early-top bump-map-check
 
 # what every landing runs
-check: model-test eco-model-test floorplan-check-test eco-test spare-list-test checks-test bench ci-flow-tile early
+check: model-test eco-model-test floorplan-check-test eco-test spare-list-test metal-test checks-test bench \
+  ci-flow-tile early
 
 floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
