@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/top/top.mk
 include flow/eco/eco.mk
 include flow/metal/metal.mk
+include flow/metal/checks.mk
 include flow/checks.mk
 
 # reference model and generated test cases

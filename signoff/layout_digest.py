@@ -210,6 +210,7 @@ def layout(def_path, lef_paths):
         "vias": vias,
         "parts": parts,
         "die": [" ".join(words) for words in header if words[0] in ("DIEAREA", "UNITS")],
+        "via_definitions": sorted(" ".join(words) for words in parts.get("VIAS", [])),
     }
 
 
@@ -219,6 +220,7 @@ def categories(design):
     groups["cells"] = design["cells"]
     groups["pins"] = design["pins"]
     groups["die"] = design["die"]
+    groups["via_definitions"] = design["via_definitions"]
     for kind in ("regular", "special"):
         for words in design["parts"]["NETS" if kind == "regular" else "SPECIALNETS"]:
             name = words[1]
@@ -270,7 +272,9 @@ def nets(args):
     start = layout(args.start, args.lef)
     final = layout(args.final, args.lef)
     with open(args.changed) as handle:
-        changed = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        kinds = {line.split()[0]: line.split()[1] if len(line.split()) > 1 else "route"
+                 for line in handle if line.strip() and not line.startswith("#")}
+    changed = set(kinds)
     bad = []
     report = []
     for kind in ("regular", "special"):
@@ -278,8 +282,13 @@ def nets(args):
         for name in sorted(names):
             if kind == "regular" and name in changed:
                 layers = [sorted(set(design[kind].get(name + "\0layers", []))) for design in (start, final)]
-                report.append(f"changed {name}: layers {' '.join(layers[0]) or '-'} at the start, "
+                report.append(f"changed {name} ({kinds[name]}): layers {' '.join(layers[0]) or '-'} at the start, "
                               f"{' '.join(layers[1]) or '-'} after")
+                # a branch only adds to the net's old wiring
+                if kinds[name] == "branch":
+                    lost = set(start[kind].get(name, [])) - set(final[kind].get(name, []))
+                    if lost:
+                        bad.append(f"branch net {name} lost {len(lost)} of its old wires and vias")
                 continue
             if start[kind].get(name) != final[kind].get(name):
                 bad.append(f"{kind} net {name} differs")
@@ -290,8 +299,9 @@ def nets(args):
         before, after = set(start["cells"]), set(final["cells"])
         for cell in sorted(before ^ after)[:20]:
             bad.append(f"cell {'only at the start' if cell in before else 'only after'}: {cell}")
-    if start["pins"] != final["pins"]:
-        bad.append("pins differ")
+    for part in ("pins", "die", "via_definitions"):
+        if start[part] != final[part]:
+            bad.append(f"{part.replace('_', ' ')} differ")
     with open(args.out, "w") as out:
         for line in report + bad:
             out.write(line + "\n")
