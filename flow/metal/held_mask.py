@@ -321,6 +321,8 @@ def routed_wiring(path):
 
 def splice(args):
     changes = read_changes(args.changes)
+    if args.branch and changes.get(args.branch, ("",))[0] != "branch":
+        raise ValueError(f"{args.branch} is no branch of {args.changes}")
     routed = routed_wiring(args.routed)
     before, statements, after = split_def(args.patched)
     out = list(before)

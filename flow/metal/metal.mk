@@ -124,7 +124,7 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb $(TOP_TILE_GDS)
 
 final-metal: $(METAL_BUILD)/final.def $(METAL_BUILD)/final.gds $(METAL_BUILD)/final_timing.txt \
   $(METAL_BUILD)/clock_slew.txt $(METAL_BUILD)/pin_timing.txt $(METAL_BUILD)/scan_chains.json \
-  $(METAL_BUILD)/spares_taken.tsv
+  $(METAL_BUILD)/spares_taken.tsv $(METAL_BUILD)/spare_delay.txt
 
 $(METAL_BUILD)/final.def: $(METAL_RESULTS)/6_final.odb
 	cp $(METAL_RESULTS)/6_final.def $@
@@ -210,3 +210,15 @@ $(METAL_BUILD)/clock_slew.txt: $(METAL_RESULTS)/6_final.odb $(ECO_RESULTS)/6_fin
 	  cat $(METAL_BUILD)/clock_slew_metal.txt; } > $@.tmp
 	@head -1 $@.tmp
 	@mv $@.tmp $@
+
+# each taken spare's load and delay at SS, against the floorplan document's derivation
+$(METAL_BUILD)/spare_delay.txt: FLOW_THREADS = $(TOP_THREADS)
+$(METAL_BUILD)/spare_delay.txt: $(METAL_RESULTS)/6_final.odb $(METAL_BUILD)/spares_taken.tsv $(METAL_FLOW)/spare_delay.tcl \
+  $(METAL_FLOW)/spare_delay.py
+	LAYOUT_DB=$< LAYOUT_SPEF=$(METAL_RESULTS)/6_final.spef LAYOUT_SDC=constraints/cpr_top.func.sdc \
+	  LAYOUT_LIBS='$(TOP_SS_LIBS)' METAL_TAKEN=$(METAL_BUILD)/spares_taken.tsv \
+	  $(LAYOUT) $(METAL_FLOW)/spare_delay.tcl > $(METAL_BUILD)/spare_delay.log 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/spare_delay.log; exit 1; }
+	python3 $(METAL_FLOW)/spare_delay.py $(METAL_BUILD)/spare_delay.log > $@.tmp
+	mv $@.tmp $@
+	cat $@

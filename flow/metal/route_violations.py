@@ -26,9 +26,9 @@ def main():
     parser.add_argument("--drc", required=True)
     parser.add_argument("--changes", required=True)
     args = parser.parse_args()
-    with open(args.changes) as handle:
-        changed = {line.split()[0] for line in handle if line.strip()}
     try:
+        with open(args.changes) as handle:
+            changed = {line.split()[0] for line in handle if line.strip()}
         bad, held = violations_on(args.drc, changed)
     except (ValueError, OSError) as error:
         print(f"FAIL scratch route: {error}")
