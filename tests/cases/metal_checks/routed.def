@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN cpr_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 8640 4320 ) ;
-NETS 5 ;
+NETS 4 ;
     - _202_ ( _102_ Y ) ( spare_00_nor2_0 A ) + USE SIGNAL
       + ROUTED M2 ( 2862 1107 ) ( 2943 * )
       NEW M3 ( 2943 1017 ) ( * 1107 )
@@ -16,18 +16,6 @@ NETS 5 ;
       NEW M2 ( 5427 1116 ) VIA23
       NEW M1 ( 2862 1107 ) VIA12
       NEW M1 ( 5427 1116 ) VIA12 ;
-    - clknet_leaf_0_ring_clk ( _104_ CLK ) ( spare_00_flop CLK ) + USE CLOCK
-      + ROUTED M2 ( 3834 1521 ) ( 3915 * )
-      NEW M3 ( 3915 1521 ) ( * 1602 )
-      NEW M4 ( 3915 1602 ) ( 5454 * )
-      NEW M3 ( 5454 1521 ) ( * 1602 )
-      NEW M2 ( 5454 1521 ) ( 5481 * )
-      NEW M3 ( 3915 1602 ) VIA34
-      NEW M3 ( 5454 1602 ) VIA34
-      NEW M2 ( 3915 1521 ) VIA23
-      NEW M2 ( 5454 1521 ) VIA23
-      NEW M1 ( 3834 1521 ) VIA12
-      NEW M1 ( 5481 1521 ) VIA12 ;
     - metal_commit_write ( spare_00_nor2_0 Y ) ( _103_ D ) + USE SIGNAL
       + ROUTED M2 ( 5535 1152 ) ( 5562 * )
       NEW M3 ( 5562 1152 ) ( * 1242 )
