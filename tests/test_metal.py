@@ -12,6 +12,8 @@ LAYOUT_DIGEST = ROOT / "signoff" / "layout_digest.py"
 HELD_MASK = ROOT / "flow" / "metal" / "held_mask.py"
 ROUTE_VIOLATIONS = ROOT / "flow" / "metal" / "route_violations.py"
 TAKEN = ROOT / "flow" / "metal" / "taken.py"
+HELD_ROUTE = ROOT / "flow" / "metal" / "held_route.py"
+ROUTER = CASES / "router_stand_in.py"
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 TECH_LEF = KIT / "lef" / "asap7_tech_1x_201209.lef"
 
@@ -19,6 +21,7 @@ START = (CASES / "start.def").read_text()
 PATCHED = (CASES / "patched.def").read_text()
 ROUTED = (CASES / "routed.def").read_text()
 ROUTED_BRANCH = (CASES / "routed_branch.def").read_text()
+ROUTED_ALTERNATE = (CASES / "routed_branch_alternate.def").read_text()
 BRANCH = "clknet_leaf_0_ring_clk"
 CHANGES = (CASES / "changes.txt").read_text()
 REPORT = (CASES / "route_drc.rpt").read_text()
@@ -595,6 +598,73 @@ def test_report_with_a_violation_cut_short_inside_fails(tmp_path):
     result = violations(tmp_path, text)
     assert result.returncode == 1
     assert "FAIL scratch route" in result.stdout and "has violations that were not read" in result.stdout
+
+
+# held-mask routing in passes, with a stand-in for the layout tool
+
+def held_route(tmp_path, lef, **stand_in):
+    out = tmp_path / "spliced.def"
+    environment = {key: value for key, value in os.environ.items() if not key.startswith("STAND_IN_")}
+    environment.update({f"STAND_IN_{key.upper()}": value for key, value in stand_in.items()})
+    result = subprocess.run([sys.executable, str(HELD_ROUTE), "--patched", str(CASES / "patched.def"),
+                             "--changes", str(CASES / "changes.txt"), "--lef", str(lef),
+                             "--layout", f"{sys.executable} {ROUTER}", "--work", str(tmp_path / "route"),
+                             "--out", str(out)], capture_output=True, text=True, timeout=120, env=environment)
+    return result, out
+
+
+def test_passes_route_the_nets_then_the_branch(tmp_path, lef, spliced):
+    result, out = held_route(tmp_path, lef)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines() == [
+        "rerouted 4 nets, 2 violations among held wires only",
+        f"branch of {BRANCH} from _104_/CLK (pass branch00_0)",
+        "PASS held-mask routing: 4 nets routed again and 1 branches",
+    ]
+    assert out.read_text() == spliced
+    first = (tmp_path / "route" / "reroute" / "scratch.def").read_text()
+    assert "NETS 4 ;" in first and f"    - {BRANCH} ( clkbuf_leaf_0_ring_clk Y )" in special_section(first)
+    second = (tmp_path / "route" / "branch00_0" / "scratch.def").read_text()
+    assert nets_section(second) == f"\nNETS 1 ;\n    - {BRANCH} ( _104_ CLK ) ( spare_00_flop CLK ) + USE CLOCK ;\n"
+
+
+def test_passes_start_a_walled_in_branch_from_the_next_pin(tmp_path, lef, stage):
+    result, out = held_route(tmp_path, lef, walled="_104_/CLK")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert f"branch of {BRANCH} from _103_/CLK (pass branch00_1)" in result.stdout
+    assert (tmp_path / "route" / "branch00_1" / "avoid.txt").read_text() == "_104_/CLK\n"
+    text = out.read_text()
+    assert wiring(statement(text, BRANCH)) == wiring(statement(stage, BRANCH)) + wiring(
+        statement(ROUTED_ALTERNATE, BRANCH))
+    assert drop(text, BRANCH) == drop(stage, BRANCH)
+
+
+def test_passes_end_in_a_layout_that_keeps_unchanged_nets(tmp_path, lef):
+    result, out = held_route(tmp_path, lef, walled="_104_/CLK")
+    assert result.returncode == 0, result.stdout + result.stderr
+    result, _ = nets(tmp_path, lef, out.read_text())
+    assert result.returncode == 0, result.stdout
+    assert "PASS unchanged wiring" in result.stdout
+
+
+BAD_PASSES = [
+    ("every_anchor_walled_in", {"walled": "_104_/CLK _103_/CLK clkbuf_leaf_0_ring_clk/Y"},
+     f"every old pin of {BRANCH} is walled in"),
+    ("routed_net_walled_in", {"walled": "spare_00_nor2_0/Y"},
+     "pins of nets routed again are walled in: spare_00_nor2_0/Y"),
+    ("violation_on_a_routed_net", {"short": "metal_commit_write"}, "1 violations on nets routed again"),
+    ("violation_on_the_branch", {"short": BRANCH}, f"1 violations on the branch of {BRANCH}"),
+    ("router_stopped", {"exit": "3"}, "the scratch route of reroute failed"),
+]
+
+
+@pytest.mark.parametrize("stand_in, message", [case[1:] for case in BAD_PASSES], ids=[case[0] for case in BAD_PASSES])
+def test_passes_fail_on_a_bad_route(tmp_path, lef, stand_in, message):
+    result, out = held_route(tmp_path, lef, **stand_in)
+    assert result.returncode == 1
+    assert "FAIL held-mask routing" in result.stdout and message in result.stdout
+    assert "PASS" not in result.stdout
+    assert not out.exists()
 
 
 # taken spares record
