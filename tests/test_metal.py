@@ -430,9 +430,6 @@ def test_splice_of_a_branch_fails_on_bad_routing(tmp_path, stage, change, routed
     assert not out.exists()
 
 
-@pytest.mark.xfail(strict=True, reason="splice takes any net named by --branch and appends the routed DEF's "
-                                       "wiring to it, where scratch refuses a net that the changes do not list "
-                                       "as a branch; the unchanged-net comparison sees the result afterwards")
 def test_splice_refuses_a_branch_of_an_unchanged_net(tmp_path, stage):
     result, out = splice(tmp_path, START, stage, "_201_")
     assert result.returncode == 1
