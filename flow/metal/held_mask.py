@@ -369,9 +369,15 @@ def splice(args):
             properties = "end"
         out.extend(kept[:wiring_end])
         out.append(wire_line + "\n")
+        # A via that the branch sets on its old pin where the old wiring has the same one is
+        # left out: two identical cuts read as a short.
+        old_vias = set(re.findall(r"(?:ROUTED|NEW) (\S+) \( (\S+) (\S+) \) (\S+)\s*;?\s*$", "\n".join(kept), re.M))
         for path in paths:
             path = re.sub(r"^\+ (ROUTED|FIXED) ", "", path)
             path = re.sub(r"^NEW ", "", path)
+            via = re.fullmatch(r"(\S+) \( (\S+) (\S+) \) (\S+)", path.strip())
+            if via and via.groups() in old_vias:
+                continue
             out.append(f"      NEW {path}\n")
         if properties == "end":
             out[-1] = out[-1].rstrip("\n") + " ;\n"
