@@ -36,7 +36,8 @@
     "plusargs": [
       "+test=tile_random",
       "+test=reset",
-      "+test=settings"
+      "+test=settings",
+      "+test=tile_resets"
     ]
   },
   "spec": "doc/specification.rst",

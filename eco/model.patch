@@ -1,6 +1,6 @@
 diff -ruN a/model/cpr_model.py b/model/cpr_model.py
---- a/model/cpr_model.py	2026-12-25 08:05:53.282624401 +0000
-+++ b/model/cpr_model.py	2026-12-25 08:05:53.296519997 +0000
+--- a/model/cpr_model.py	2026-12-25 14:54:27.964481819 +0000
++++ b/model/cpr_model.py	2026-12-25 14:54:27.974516295 +0000
 @@ -193,6 +193,7 @@
      kp_acq: int
      ki_acq: int
@@ -112,8 +112,8 @@ diff -ruN a/model/cpr_model.py b/model/cpr_model.py
          # acquisition
          n["acquire"], n["disagreements"] = self.acquire, self.disagreements
 diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
---- a/model/cpr_stimulus.py	2026-12-25 08:05:53.282746240 +0000
-+++ b/model/cpr_stimulus.py	2026-12-25 08:05:53.428602550 +0000
+--- a/model/cpr_stimulus.py	2026-12-25 14:54:27.964584672 +0000
++++ b/model/cpr_stimulus.py	2026-12-25 14:54:27.975064744 +0000
 @@ -15,6 +15,8 @@
  LATENCY = 100
  SAFE_OFFSET = 31
@@ -258,7 +258,7 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
  }
  
  
-@@ -819,6 +914,8 @@
+@@ -893,6 +988,8 @@
          meta["kick_cycle"] = stream.kick_cycle
          meta["kick_latency"] = kick_latency(stream, out_i, out_q)
      widths = {"COMMITS": 2, "STATE": 1, "PHASE": 3, "SLIPS": 4, "MISSED": 4, "OFFSLOT": 4}
@@ -267,7 +267,7 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
      for key, width in widths.items():
          meta[f"final_{key}"] = f"{final[key]:0{width}x}"
      meta["status_stable_from"] = stable
-@@ -857,11 +954,12 @@
+@@ -931,11 +1028,12 @@
      parser.add_argument("--no-window-check", action="store_true", help="skip the reruns with shifted commits")
      args = parser.parse_args(argv)
      package = model.Package(args.package)
@@ -282,11 +282,11 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
 +        meta = write_top_case(args.out / folder / name, name, stream, not args.no_window_check)
 +        print(f"{folder}/{name}: {meta['cycles']} cycles")
      if not args.case:
-         write_tile_case(args.out / "tile" / "tile_random", package)
-         print("tile/tile_random: written")
+         for name, build in TILE_CASES.items():
+             write_tile_case(args.out / "tile" / name, package, build)
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 08:05:53.282880492 +0000
-+++ b/model/test_model.py	2026-12-25 08:05:53.297380241 +0000
+--- a/model/test_model.py	2026-12-25 14:54:27.964724995 +0000
++++ b/model/test_model.py	2026-12-25 14:54:27.975548941 +0000
 @@ -1,5 +1,6 @@
  import math
  import sys

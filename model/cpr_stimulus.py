@@ -677,14 +677,53 @@ def fields_word(values, width):
     return word
 
 
-def build_tile_random(package, seed=21, cycles=3000):
-    rng = np.random.default_rng(seed)
-    phases = package.TEST_PHASES
+def tile_lines(package, inputs):
+    """Runs the tile model over one dictionary of port values per cycle and packs stim and expect lines."""
     tile = model.Tile(package, 1)
     port = model.TilePort(package, 1)
     stim_fields, expect_fields = tile_fields(package)
     stim_lines = []
     expect_lines = []
+    for stim in inputs:
+        known = tile.flags_known
+        values = {
+            "flags_known": int(known),
+            "data_known": int(tile.data_known[14]),
+            "out_valid": tile.out_valid if known else 0,
+            "out_pilot": tile.out_pilot if known else 0,
+            "out_data": lanes_word(tile.out[0][0], tile.out[1][0]) if tile.data_known[14] else 0,
+            "err_sum": int(tile.err_sum[0]) if known else 0,
+            "err_count": int(tile.err_count[0]) if known else 0,
+            "dist_sum": fields_word(tile.dist_sum[0], 16) if known else 0,
+        }
+        expect_lines.append(pack(expect_fields, values))
+        stim_lines.append(pack(stim_fields, {
+            **stim,
+            "in_data": lanes_word(stim["data_i"], stim["data_q"]),
+            "cfg_test_cos": fields_word(stim["test_cos"], 10),
+            "cfg_test_sin": fields_word(stim["test_sin"], 10),
+        }))
+
+        port.rst_n = stim["rst_n"]
+        port.in_valid = stim["in_valid"]
+        port.in_pilot = stim["in_pilot"]
+        port.in_i = np.asarray(stim["data_i"], np.int64).reshape(1, -1)
+        port.in_q = np.asarray(stim["data_q"], np.int64).reshape(1, -1)
+        port.phase_cos = stim["phase_cos"]
+        port.phase_sin = stim["phase_sin"]
+        port.choice_index = stim["choice_index"]
+        port.cfg_threshold = stim["cfg_threshold"]
+        port.cfg_test_cos = tuple(stim["test_cos"])
+        port.cfg_test_sin = tuple(stim["test_sin"])
+        port.cfg_acquire = stim["cfg_acquire"]
+        tile.step(port)
+    return stim_lines, expect_lines
+
+
+def build_tile_random(package, seed=21, cycles=3000):
+    rng = np.random.default_rng(seed)
+    phases = package.TEST_PHASES
+    inputs = []
     threshold = 5300
     test_cos = [0] * phases
     test_sin = [0] * phases
@@ -711,42 +750,82 @@ def build_tile_random(package, seed=21, cycles=3000):
         if rng.random() < 0.1:
             phase_cos, phase_sin = int(rng.integers(-511, 512)), int(rng.integers(-511, 512))
         choice = int(rng.integers(0, phases))
-
-        known = tile.flags_known
-        values = {
-            "flags_known": int(known),
-            "data_known": int(tile.data_known[14]),
-            "out_valid": tile.out_valid if known else 0,
-            "out_pilot": tile.out_pilot if known else 0,
-            "out_data": lanes_word(tile.out[0][0], tile.out[1][0]) if tile.data_known[14] else 0,
-            "err_sum": int(tile.err_sum[0]) if known else 0,
-            "err_count": int(tile.err_count[0]) if known else 0,
-            "dist_sum": fields_word(tile.dist_sum[0], 16) if known else 0,
-        }
-        expect_lines.append(pack(expect_fields, values))
-        stim = {
-            "rst_n": rst_n, "in_valid": valid, "in_pilot": pilot,
-            "in_data": lanes_word(data_i, data_q), "phase_cos": phase_cos, "phase_sin": phase_sin,
-            "choice_index": choice, "cfg_threshold": threshold,
-            "cfg_test_cos": fields_word(test_cos, 10), "cfg_test_sin": fields_word(test_sin, 10),
-            "cfg_acquire": acquire,
-        }
-        stim_lines.append(pack(stim_fields, stim))
-
-        port.rst_n = rst_n
-        port.in_valid = valid
-        port.in_pilot = pilot
-        port.in_i = np.asarray(data_i, np.int64).reshape(1, -1)
-        port.in_q = np.asarray(data_q, np.int64).reshape(1, -1)
-        port.phase_cos = phase_cos
-        port.phase_sin = phase_sin
-        port.choice_index = choice
-        port.cfg_threshold = threshold
-        port.cfg_test_cos = tuple(test_cos)
-        port.cfg_test_sin = tuple(test_sin)
-        port.cfg_acquire = acquire
-        tile.step(port)
+        inputs.append({
+            "rst_n": rst_n, "in_valid": valid, "in_pilot": pilot, "data_i": data_i, "data_q": data_q,
+            "phase_cos": phase_cos, "phase_sin": phase_sin, "choice_index": choice, "cfg_threshold": threshold,
+            "test_cos": list(test_cos), "test_sin": list(test_sin), "cfg_acquire": acquire,
+        })
+    stim_lines, expect_lines = tile_lines(package, inputs)
     return stim_lines, expect_lines, {"cycles": cycles, "test_phases": phases, "seed": seed}
+
+
+# first cycle and length of each short tile reset, and whether the tile is in acquisition around it
+TILE_SHORT_RESETS = [
+    (200, 1, 0), (325, 2, 0), (450, 1, 0), (575, 2, 0), (700, 1, 0),
+    (825, 2, 0), (950, 1, 1), (1075, 2, 1), (1200, 1, 0), (1325, 2, 0),
+]
+
+
+def build_tile_resets(package, seed=22, cycles=1500):
+    """Random traffic with tile resets of one and two cycles, too short for the flags of the beats ahead
+    of them to drain out of the pipeline.
+
+    From 8 cycles before each reset to 8 cycles after it every cycle holds a valid beat, and the 6 beats
+    ahead of it hold symbols of energy 20,000 or more, so that every lane's outer-ring flags are set
+    (in acquisition, pilots take their place). A flag that a reset leaves set adds a lane to err_count."""
+    rng = np.random.default_rng(seed)
+    phases = package.TEST_PHASES
+    inputs = []
+    threshold = 5300
+    test_cos = [0] * phases
+    test_sin = [0] * phases
+    acquire = 1
+    windows = [(start, length, acquiring) for start, length, acquiring in TILE_SHORT_RESETS]
+    for cycle in range(cycles):
+        if cycle % 97 == 0:
+            threshold = int(rng.choice([0, int(rng.integers(1000, 9000))], p=[0.1, 0.9]))
+        if cycle % 53 == 0:
+            for b in range(phases):
+                angle = rng.uniform(-0.3, 0.3) if rng.random() < 0.7 else rng.uniform(-np.pi, np.pi)
+                test_cos[b] = int(round(511 * np.cos(angle)))
+                test_sin[b] = int(round(511 * np.sin(angle)))
+        if cycle % 31 == 0:
+            acquire = int(rng.random() < 0.5)
+        rst_n = 0 if cycle < 6 else 1
+        valid = int(rng.random() < 0.8)
+        pilot = int(rng.random() < 0.08)
+        if rng.random() < 0.5:
+            data_i, data_q = qam_symbols(rng, package.LANES)
+        else:
+            data_i, data_q = rng.integers(-128, 128, package.LANES), rng.integers(-128, 128, package.LANES)
+        for start, length, acquiring in windows:
+            if start - 8 <= cycle < start + length + 8:
+                acquire = acquiring
+                valid = 1
+                pilot = int(acquiring and start - 6 <= cycle < start)
+                if start <= cycle < start + length:
+                    rst_n = 0
+                if start - 6 <= cycle < start:
+                    data_i = rng.choice([-1, 1], package.LANES) * rng.integers(100, 128, package.LANES)
+                    data_q = rng.choice([-1, 1], package.LANES) * rng.integers(100, 128, package.LANES)
+        angle = int(rng.integers(0, 4096))
+        phase_cos, phase_sin = model.table_cosine(angle), model.table_sine(angle)
+        if rng.random() < 0.1:
+            phase_cos, phase_sin = int(rng.integers(-511, 512)), int(rng.integers(-511, 512))
+        choice = int(rng.integers(0, phases))
+        inputs.append({
+            "rst_n": rst_n, "in_valid": valid, "in_pilot": pilot, "data_i": data_i, "data_q": data_q,
+            "phase_cos": phase_cos, "phase_sin": phase_sin, "choice_index": choice, "cfg_threshold": threshold,
+            "test_cos": list(test_cos), "test_sin": list(test_sin), "cfg_acquire": acquire,
+        })
+    stim_lines, expect_lines = tile_lines(package, inputs)
+    return stim_lines, expect_lines, {"cycles": cycles, "test_phases": phases, "seed": seed}
+
+
+TILE_CASES = {
+    "tile_random": build_tile_random,
+    "tile_resets": build_tile_resets,
+}
 
 
 # writers
@@ -836,9 +915,9 @@ def kick_latency(stream, out_i, out_q):
     raise AssertionError("the kick never reached the output")
 
 
-def write_tile_case(folder, package):
+def write_tile_case(folder, package, build):
     folder.mkdir(parents=True, exist_ok=True)
-    stim, expect, meta = build_tile_random(package)
+    stim, expect, meta = build(package)
     write_lines(folder / "stim.hex", hex_lines(stim))
     write_lines(folder / "expect.hex", hex_lines(expect))
     write_lines(folder / "meta.txt", [f"{key} {value}" for key, value in meta.items()])
@@ -858,8 +937,9 @@ def main(argv=None):
         meta = write_top_case(args.out / "top" / name, name, stream, not args.no_window_check)
         print(f"top/{name}: {meta['cycles']} cycles")
     if not args.case:
-        write_tile_case(args.out / "tile" / "tile_random", package)
-        print("tile/tile_random: written")
+        for name, build in TILE_CASES.items():
+            write_tile_case(args.out / "tile" / name, package, build)
+            print(f"tile/{name}: written")
 
 
 if __name__ == "__main__":
