@@ -60,7 +60,8 @@
     "inc": [],
     "data": [
       "build/eco/src/tests/cases/top",
-      "build/eco/src/tests/cases/eco/acquire_step"
+      "build/eco/src/tests/cases/eco/acquire_step",
+      "build/eco/src/tests/cases/eco/handover_tie"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -72,7 +73,7 @@
       "+test=config",
       "+test=reset_core",
       "+test=quadrant",
-      "+test=search_zero",
+      "+test=search_zero +then=handover_tie",
       "+test=acquire +then=acquire_step",
       "+test=ring",
       "+test=reset_ring",

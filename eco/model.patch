@@ -1,6 +1,6 @@
 diff -ruN a/model/cpr_model.py b/model/cpr_model.py
---- a/model/cpr_model.py	2026-12-25 14:54:27.964481819 +0000
-+++ b/model/cpr_model.py	2026-12-25 14:54:27.974516295 +0000
+--- a/model/cpr_model.py	2026-12-25 14:49:53.910448338 +0000
++++ b/model/cpr_model.py	2026-12-25 14:49:53.919967819 +0000
 @@ -193,6 +193,7 @@
      kp_acq: int
      ki_acq: int
@@ -112,8 +112,8 @@ diff -ruN a/model/cpr_model.py b/model/cpr_model.py
          # acquisition
          n["acquire"], n["disagreements"] = self.acquire, self.disagreements
 diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
---- a/model/cpr_stimulus.py	2026-12-25 14:54:27.964584672 +0000
-+++ b/model/cpr_stimulus.py	2026-12-25 14:54:27.975064744 +0000
+--- a/model/cpr_stimulus.py	2026-12-25 14:49:53.910561561 +0000
++++ b/model/cpr_stimulus.py	2026-12-25 14:51:57.527748582 +0000
 @@ -15,6 +15,8 @@
  LATENCY = 100
  SAFE_OFFSET = 31
@@ -177,7 +177,7 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
      def arrays(self):
          return (np.array(self.rst_n), np.array(self.valid), np.array(self.pilot),
                  np.array(self.data_i), np.array(self.data_q))
-@@ -629,6 +657,67 @@
+@@ -629,6 +657,158 @@
      return stream
  
  
@@ -242,10 +242,101 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
 +    return stream
 +
 +
++def handover_tie_beat(package, old, new, rng, limit=3000):
++    """A tie beat of the old test phases for the slot right before the pilot that applies the new ones.
++
++    Each tile holds one symbol whose distances, searched with the new sines and the old cosines or with
++    the reverse, let a candidate other than the preferred one win, and whose rotation by that candidate
++    differs from the preferred one's. The other symbols keep their distances under either mix, so the
++    beat ties as a whole and a search copy of any one tile that takes a new half one cycle early changes
++    the choice and the output."""
++    values = np.arange(-64, 65)
++    pool_i, pool_q = [a.ravel() for a in np.meshgrid(values, values)]
++    keep = pool_i * pool_i + pool_q * pool_q < min(limit, old.thresh)
++    pool_i, pool_q = pool_i[keep], pool_q[keep]
++    phases = package.TEST_PHASES
++    preferred = package.preference[0]
++    others = [b for b in range(phases) if b != preferred]
++
++    def distances(cosines, sines):
++        table = np.zeros((phases, pool_i.size), np.int64)
++        for b in range(phases):
++            zi, zq = model.rot(pool_i, pool_q, cosines[b], sines[b])
++            table[b] = (zi - model.slice_axis(zi)) ** 2 + (zq - model.slice_axis(zq)) ** 2
++        return table
++
++    rotations = [model.rot(pool_i, pool_q, old.test_cos[b], old.test_sin[b]) for b in range(phases)]
++    base = distances(old.test_cos, old.test_sin)
++    neutral = np.ones(pool_i.size, bool)
++    killer = np.ones(pool_i.size, bool)
++    for cosines, sines in ((old.test_cos, new.test_sin), (new.test_cos, old.test_sin)):
++        delta = distances(cosines, sines) - base
++        neutral &= (delta == 0).all(axis=0)
++        winner = np.array(others)[np.argmin(delta[others], axis=0)]
++        killer &= delta[others].min(axis=0) < delta[preferred]
++        for b in others:
++            moved = (rotations[b][0] != rotations[preferred][0]) | (rotations[b][1] != rotations[preferred][1])
++            killer &= (winner != b) | moved
++    killers = np.nonzero(killer)[0]
++    still = np.nonzero(neutral & (base == 0).all(axis=0))[0]
++    active = np.nonzero(neutral & (base != base[0]).any(axis=0))[0]
++
++    lanes = package.LANES
++    room = package.SYMBOLS - package.TILES
++    for _ in range(20000):
++        chosen = rng.choice(killers, package.TILES, replace=False)
++        offset = base[:, chosen].sum(axis=1)
++        picks = rng.choice(active, 3, replace=False)
++        vectors = base[:, picks]
++        for counts in np.ndindex(room + 1, room + 1, room + 1):
++            if sum(counts) > room:
++                continue
++            total = vectors @ np.array(counts) + offset
++            if np.all(total == total[0]):
++                rest = np.concatenate([np.repeat(picks, counts), rng.choice(still, room - sum(counts))])
++                rest = list(rng.permutation(rest))
++                order = []
++                for tile in range(package.TILES):
++                    group = [rest.pop() for _ in range(lanes - 1)]
++                    group.insert(int(rng.integers(0, lanes)), chosen[tile])
++                    order += group
++                return pool_i[order], pool_q[order]
++    raise RuntimeError("no handover tie beat found")
++
++
++def build_handover_tie(package, seed=24):
++    stream = Stream(package, seed)
++    reset = model.Settings.reset(package)
++    steps = replace(reset, **test_phase_settings(package, 3.0))
++    stream.reset(8)
++
++    # Two commits of test phases, to 3 degree steps and back. The last beat ahead of each applying
++    # pilot is a tie beat of the phases that pilot replaces, the only beat searched with the old copy
++    # while the pilot's entry copy already holds the new one.
++    handovers = {
++        6: (test_phase_settings(package, 3.0), handover_tie_beat(package, reset, steps, stream.rng)),
++        16: ({"test_cos": reset.test_cos, "test_sin": reset.test_sin},
++             handover_tie_beat(package, steps, reset, stream.rng)),
++    }
++    stream.tie_cycles = []
++    for frame in range(24):
++        stream.pilot_beat()
++        if frame in handovers:
++            stream.commit(**handovers[frame][0])
++        for slot in range(1, package.FRAME):
++            if frame in handovers and slot == package.FRAME - 1:
++                stream.tie_cycles.append(stream.cycle)
++                stream.raw_beat(*handovers[frame][1])
++            else:
++                stream.random_beat()
++    stream.bubble(400)
++    return stream
++
++
  TOP_CASES = {
      "workload": build_workload,
      "static_phase": build_static_phase,
-@@ -639,6 +728,12 @@
+@@ -639,6 +819,13 @@
      "quadrant": build_quadrant,
      "search_zero": build_search_zero,
      "acquire": build_acquire,
@@ -255,10 +346,11 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
 +# cases of release 1.2 that the bench runs after a top case, kept under eco/
 +ECO_CASES = {
 +    "acquire_step": build_acquire_step,
++    "handover_tie": build_handover_tie,
  }
  
  
-@@ -893,6 +988,8 @@
+@@ -893,6 +1080,8 @@
          meta["kick_cycle"] = stream.kick_cycle
          meta["kick_latency"] = kick_latency(stream, out_i, out_q)
      widths = {"COMMITS": 2, "STATE": 1, "PHASE": 3, "SLIPS": 4, "MISSED": 4, "OFFSLOT": 4}
@@ -267,7 +359,7 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
      for key, width in widths.items():
          meta[f"final_{key}"] = f"{final[key]:0{width}x}"
      meta["status_stable_from"] = stable
-@@ -931,11 +1028,12 @@
+@@ -931,11 +1120,12 @@
      parser.add_argument("--no-window-check", action="store_true", help="skip the reruns with shifted commits")
      args = parser.parse_args(argv)
      package = model.Package(args.package)
@@ -285,8 +377,8 @@ diff -ruN a/model/cpr_stimulus.py b/model/cpr_stimulus.py
          for name, build in TILE_CASES.items():
              write_tile_case(args.out / "tile" / name, package, build)
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 14:54:27.964724995 +0000
-+++ b/model/test_model.py	2026-12-25 14:54:27.975548941 +0000
+--- a/model/test_model.py	2026-12-25 14:49:53.910671116 +0000
++++ b/model/test_model.py	2026-12-25 14:49:53.921156297 +0000
 @@ -1,5 +1,6 @@
  import math
  import sys
