@@ -447,9 +447,8 @@ case is also the workload whose activity the tile's synthesis prices, and
 with them the synthesized tile grew by 329 cells (23,858 to 24,187), which
 would have moved every layout of the release's trials. Release 1.4 keeps the
 1.3 case, so the lane's flag register without its reset survives the tile's
-draw of seed 1 again (19 of 20 in control logic, still over the bar). A case
-of its own for the short resets needs a bench run of its own and was not
-written.
+draw of seed 1 again (19 of 20 in control logic, still over the bar). The
+short resets now have a case of their own (below).
 
 The ``search_zero`` symbols are chosen among those whose products have the
 most set bits in their low ten, so that a bit held at 0 or 1 moves the sum
@@ -457,12 +456,60 @@ across the step. A case can only reach the bits that its symbols and sines
 set, so the draw of another seed may still pick a product bit that none of
 these symbols uses.
 
+Cases for two survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two survivors that a port can show had no case in release 1.4. Both cases
+below are written by the model, and every earlier case is written again
+byte-identically.
+
+===================  ===========================================================  ==============================
+case                 contents                                                     mutant it catches
+===================  ===========================================================  ==============================
+``tile_resets``      1,500 cycles of random traffic with tile resets of one       a lane's outer-ring flags
+                     cycle (five) and of two (five). Each has a valid beat in     without their reset
+                     every cycle from 8 before it to 8 after it, outer-ring
+                     symbols in the 6 beats ahead of it, and acquisition off
+                     except around two of them. The tile's bench runs it as
+                     its fourth run (``+test=tile_resets``), so the synthesis
+                     workload ``tile_random`` stays as it was.
+``handover_tie``     commits of the test phases to 3 degree steps and back,       a tile's search copy of the
+                     with a tie beat of the old phases as the last beat ahead     test phase sines or cosines
+                     of each applying pilot. In every tile one symbol of that     loaded in every cycle
+                     beat lets another candidate win when the tile searches
+                     with either half of the new set, so any tile's early
+                     copy changes the beat's output. Written by the patched
+                     model, it runs in the ECO's bench after ``search_zero``
+                     (``+test=search_zero +then=handover_tie``), and the bench
+                     keeps its twelve runs.
+===================  ===========================================================  ==============================
+
+Run both-34 drew the two seeds that had picked these mutants, with the
+sign-off command on the RTL (``--only lock,design,bench,coverage,mutants
+--seed N -j 3``, each in a folder of its own under ``build/``):
+
+=================  ====  ===================  ===================  ================================================
+configuration      seed  all, before to       control, before to   mutant
+                         after                after
+=================  ====  ===================  ===================  ================================================
+``cpr_tile``       1     30 to 30             19 to 20             caught by ``test=tile_resets``
+``cpr_top_eco``    3     30 (both-30) to 30   17 (both-30) to 18   caught by ``test=search_zero,then=handover_tie``
+=================  ====  ===================  ===================  ================================================
+
+The tile's row before is the release's cases, run again in both-34. The
+ECO's row before is the second round of both-30, which was not run again.
+The draw of both-34 also holds tile 3's search copy of the cosines loaded in
+every cycle, and ``handover_tie`` catches it too. The base top's locked
+bench cannot run a case after another, so ``handover_tie`` does not run
+there.
+
 Survivors
 ~~~~~~~~~
 
-Every survivor of the second round is listed below with the draws that
-picked it. "Base" is ``cpr_top``, "ECO" is ``cpr_top_eco``, and (c) marks a
-mutant drawn in control logic. Line numbers are those of ``rtl/``; in the
+Every survivor of the second round, and the tile's survivor of the
+release's cases, is listed below with the draws that picked it. "Tile" is
+``cpr_tile``, "base" is ``cpr_top``, "ECO" is ``cpr_top_eco``, and (c) marks
+a mutant drawn in control logic. Line numbers are those of ``rtl/``; in the
 ECO's patched copies they lie a few lines lower.
 
 ==================================  ==============================================  ===================  ===============================================
@@ -512,10 +559,15 @@ place                               change                                      
                                                                                                          OFFSLOT across its carry without one, and no case
                                                                                                          reaches 256 SLIPS, so both need a change of a
                                                                                                          locked bench file. The ECO's bench has both reads.
-``cpr_tile_config.sv:47``           tile 4's search copy of the test phase sines    ECO 3 (c)            Open. The beat right before the pilot that
-                                    loaded in every cycle                                                applies new test phases takes the new sines one
-                                                                                                         cycle early. A tie beat of the old test phases
-                                                                                                         in that slot would show it, and no case has one.
+``cpr_tile_config.sv:47``           tile 4's search copy of the test phase sines    ECO 3 (c)            The beat right before the pilot that applies
+                                    loaded in every cycle                                                new test phases takes the new sines one cycle
+                                                                                                         early. Caught by ``handover_tie``, whose tie
+                                                                                                         beat of the old test phases sits in that slot
+                                                                                                         (run both-34, ECO seed 3).
+``cpr_lane.sv:83``                  lane 1's outer-ring flags lose their reset      tile 1 (c)           A reset of one or two cycles leaves flags of
+                                                                                                         the beats ahead of it set, and the lane then
+                                                                                                         adds to ``err_count``. Caught by
+                                                                                                         ``tile_resets`` (run both-34, tile seed 1).
 ==================================  ==============================================  ===================  ===============================================
 
 With the new cases every run of the three benches passes (``--only
@@ -525,6 +577,13 @@ and 99.2% of lines and 98.9% of branches at the ECO top. The unmutated runs
 of each bench take 0.4 s (tile), 7.8 s (base top) and 15.7 s (ECO top)
 together in the simulator, against the limit of 40 s. The ``acquire`` run of
 the ECO's bench now lasts 9,817 cycles with ``acquire_step``.
+
+With ``tile_resets`` and ``handover_tie`` (run both-34) the tile's bench
+passes its 4 runs in 0.38 s together, against its own limit of 20 s, and the
+ECO's bench its 12 runs in 17.7 s, against 40 s. The ``search_zero`` run of
+the ECO's bench lasts 4,790 cycles with ``handover_tie``. Coverage stays at
+100% of lines and branches at the tile and at 99.2% of lines and 98.9% of
+branches at the ECO top.
 
 Tests of the checks
 -------------------
