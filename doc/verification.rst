@@ -484,7 +484,7 @@ case                 contents                                                   
                      keeps its twelve runs.
 ===================  ===========================================================  ==============================
 
-Run both-34 drew the two seeds that had picked these mutants, with the
+Run both-35 drew the two seeds that had picked these mutants, with the
 sign-off command on the RTL (``--only lock,design,bench,coverage,mutants
 --seed N -j 3``, each in a folder of its own under ``build/``):
 
@@ -496,9 +496,9 @@ configuration      seed  all, before to       control, before to   mutant
 ``cpr_top_eco``    3     30 (both-30) to 30   17 (both-30) to 18   caught by ``test=search_zero,then=handover_tie``
 =================  ====  ===================  ===================  ================================================
 
-The tile's row before is the release's cases, run again in both-34. The
+The tile's row before is the release's cases, run again in both-35. The
 ECO's row before is the second round of both-30, which was not run again.
-The draw of both-34 also holds tile 3's search copy of the cosines loaded in
+The draw of both-35 also holds tile 3's search copy of the cosines loaded in
 every cycle, and ``handover_tie`` catches it too. The base top's locked
 bench cannot run a case after another, so ``handover_tie`` does not run
 there.
@@ -563,11 +563,11 @@ place                               change                                      
                                     loaded in every cycle                                                new test phases takes the new sines one cycle
                                                                                                          early. Caught by ``handover_tie``, whose tie
                                                                                                          beat of the old test phases sits in that slot
-                                                                                                         (run both-34, ECO seed 3).
+                                                                                                         (run both-35, ECO seed 3).
 ``cpr_lane.sv:83``                  lane 1's outer-ring flags lose their reset      tile 1 (c)           A reset of one or two cycles leaves flags of
                                                                                                          the beats ahead of it set, and the lane then
                                                                                                          adds to ``err_count``. Caught by
-                                                                                                         ``tile_resets`` (run both-34, tile seed 1).
+                                                                                                         ``tile_resets`` (run both-35, tile seed 1).
 ==================================  ==============================================  ===================  ===============================================
 
 With the new cases every run of the three benches passes (``--only
@@ -578,7 +578,7 @@ of each bench take 0.4 s (tile), 7.8 s (base top) and 15.7 s (ECO top)
 together in the simulator, against the limit of 40 s. The ``acquire`` run of
 the ECO's bench now lasts 9,817 cycles with ``acquire_step``.
 
-With ``tile_resets`` and ``handover_tie`` (run both-34) the tile's bench
+With ``tile_resets`` and ``handover_tie`` (run both-35) the tile's bench
 passes its 4 runs in 0.38 s together, against its own limit of 20 s, and the
 ECO's bench its 12 runs in 17.7 s, against 40 s. The ``search_zero`` run of
 the ECO's bench lasts 4,790 cycles with ``handover_tie``. Coverage stays at

@@ -400,7 +400,7 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,940 / 3,973 / 4,079
      - ``both-33-release.rst``
-   * - both-34
+   * - both-35
      - cpr_tile, cpr_top_eco
      - mutation draws of tile seed 1 and ECO seed 3 on the RTL with the cases tile_resets and handover_tie; bench and coverage on the RTL
      - not timed
@@ -409,4 +409,4 @@ sign-off the deck's markers beyond those of a stock block.
      - not routed
      - not routed
      - not changed
-     - ``both-34-survivor-cases.rst``
+     - ``both-35-survivor-cases.rst``
