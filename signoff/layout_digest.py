@@ -308,7 +308,8 @@ def nets(args):
         kept = sum(1 for name in start["regular"] if "\0" not in name and name not in changed)
         verdict = "FAIL" if bad else "PASS"
         summary = (f"{verdict} unchanged wiring: {kept} nets and {len(start['special']) // 2} special nets "
-                   f"equal at the start and after, {len(changed)} changed nets rerouted, "
+                   f"equal at the start and after, {len(changed)} changed nets "
+                   f"({sum(1 for kind in kinds.values() if kind == 'branch')} of them branches on their old wiring), "
                    f"{len(start['cells'])} cells in place, {len(bad)} differences")
         out.write(summary + "\n")
     print(summary)
