@@ -450,7 +450,7 @@ def test_nets_of_the_spliced_revision_pass(tmp_path, lef, spliced):
     result, out = nets(tmp_path, lef, spliced)
     assert result.returncode == 0, result.stdout
     summary = ("PASS unchanged wiring: 3 nets and 2 special nets equal at the start and after, 5 changed nets "
-               "rerouted, 10 cells in place, 0 differences")
+               "(1 of them branches on their old wiring), 10 cells in place, 0 differences")
     assert summary in result.stdout
     lines = out.read_text().splitlines()
     assert lines[-1] == summary
