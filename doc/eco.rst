@@ -280,19 +280,186 @@ input).
 A spare flop is taken out of its chain first. The net on its SI (the
 previous flop's scan output) is joined to the SI of the next flop, which
 ``spare_<NN>_so`` drives, and the AND that drives ``spare_<NN>_so`` loses
-its output wire. The chain is then one flop shorter and its output inverts
-the other way, since every scan flop inverts, so the chain file of the
-level changes with the fix. The flop's SI and SE move to ``spare_<NN>_lo``,
-its D to the fix's logic and its QN to the loads. The clock gate's ENA
-moves from ``scan_en`` to ``spare_<NN>_hi``, so the flop is clocked in
-every mode, and its clock pin then toggles at the functional rate.
+its load. The flop's CLK leaves the cluster's gate and joins, as a new
+branch, the leaf net of the functional clock that clocks the logic it
+serves. The gate stays as built, both enables on ``scan_en`` and its output
+open, because the layout tool's timer passes no edge through a clock gate
+whose enable is tied high and would leave the flop untimed. The flop then
+joins the chain of that clock, between two registers of that chain on the
+same leaf, so that no chain mixes clocks. Both chains change in length and,
+since every scan flop inverts, in polarity, so the chain table of the level
+changes with the fix. Release 1.5 is such a fix (below).
 
-The round itself is a script on the routed database: global routing
-incremental, the connections above by odb, the wires of every net whose
-pins changed destroyed, global and detailed routing of those nets, then
-fill, the final report and the hand-off views. Timing, the scan shift of
-the changed chain and the equivalence of the fixed netlist with the fixed
-RTL are checked as for any release.
+The round is a script on the routed database that changes connections
+only. The changed nets are routed in the held-mask method: in a scratch
+session from the DEF every other net is special wiring, so the router can
+neither move nor reroute it, and the changed nets' wiring is spliced back
+into the DEF. Timing, the scan shift of the changed chains and the
+equivalence of the fixed netlist with the fixed RTL are checked as for any
+release.
+
+Release 1.5 metal revision
+--------------------------
+
+Release 1.5 changes two ring registers of the released 1.4 top in the
+metal layers alone: ID reads 0xC8, and COMMIT bit 1 (REFUSED) records a
+refused commit (``doc/interface.rst``). The change is carried as a second
+set of patches in ``eco/metal/`` (``rtl.patch``, ``model.patch``,
+``tb.patch``) that ``make metal-src`` applies over the 1.2 patches to a copy
+in ``build/metal/src``. The patched RTL is synthesized only as the
+reference of equivalence (``make synth-metal``); no cell comes from that
+netlist. The tile, the base top and the 1.2 round are those of 1.4, with
+their flows and thread counts, and rebuild the 1.4 tops.
+
+Start. ``make final-metal`` first compares the 1.4 released top that make
+rebuilds (``build/eco/final.def``) with a digest of the top that was
+released (``signoff/cpr_top_eco_1.4.digest``): each cell's master, place
+and orientation, fill included, the pins, the die, the via definitions and
+the wires and vias of each layer, regular and special. The digest was
+written by ``signoff/layout_digest.py write`` from the 1.4 release build
+(clean run both-32), and the round stops on any difference. The comparison
+is seen to fail on a wire moved by one unit, a renamed via, a moved or
+flipped cell and the other one-fault copies of ``tests/test_metal.py``.
+
+Logic. The round needs ten terms of the ring node and the commit
+handshake. ``flow/metal/find_terms.py`` evaluates every gate that only the
+registers of those terms feed, over all 2^15 states of the registers
+(``flow/metal/terms.py``), and lists each net whose function equals a term
+or its complement. The round takes, of each term, the net with a pin
+nearest to the REFUSED flop:
+
+=====================================  ==============  ===========================
+term                                   net             driver
+=====================================  ==============  ===========================
+write access (data byte, write), low   ``_07406_``     ``_22776_`` INVx1
+address 0x20 (COMMIT)                  ``_06891_``     ``_22261_`` AND4x1
+address 0x20, low                      ``_06892_``     ``_22262_`` INVx1
+address 0x7F (ID), low                 ``_06870_``     ``_22240_`` OR4x1
+read access                            ``_06823_``     ``_22193_`` AND2x2
+read access, low                       ``_06922_``     ``_22292_`` INVx1
+commit busy                            ``_11588_``     ``_26553_`` INVx1
+accepted COMMIT write, low             ``net21045``    ``load_slew21048`` BUFx5
+ring reset, low                        ``_07083_``     ``_22453_`` INVx2
+=====================================  ==============  ===========================
+
+Read data bits 0 to 3 enter the ring node's output registers
+``ring_out_data[3:0]``. Bit 1's old value comes from an inverter
+(``_22324_``), whose input is its complement, and bit 2's from a NAND2
+(``eco30757``), whose inputs are the complement's two factors, so an OAI
+and an AOI take those bits in one gate each. The gates map onto the spares
+of the two clusters nearest to the ring node's registers, 11 and 16, by
+script, in the order of the table below. The REFUSED register is the spare
+flop of cluster 11. Its synchronous reset is gate logic: the clear term
+holds the ring reset with the accepted write.
+
+==============================  =====================  ========  ========  ========  =========  ========
+function                        spare                  cluster   wire um   load fF   delay ps   wire ps
+==============================  =====================  ========  ========  ========  =========  ========
+COMMIT write                    ``nor2_0`` NOR2x1      11        1.0       1.2       25.3       15.2
+refused COMMIT write, low       ``nand2_0`` NAND2x1    11        1.2       1.3       15.2       16.3
+REFUSED clear                   ``nand2_1`` NAND2x1    11        0.8       1.3       39.4       17.8
+REFUSED next state              ``aoi`` AOI21x1        11        1.3       0.8       17.8       0.1
+ID read                         ``nor2_1`` NOR2x1      11        45.7      12.7      101.7      91.5
+COMMIT read, low                ``nand2_0`` NAND2x1    16        45.3      8.9       59.1       36.3
+read data 0, inverted           ``inv_0`` INVx1        11        44.5      6.2       41.7       57.8
+read data 0                     ``nor2_0`` NOR2x1      16        49.9      7.1       57.8       4.5
+read data 1                     ``oai`` OAI22x1        11        5.3       1.4       20.6       0.2
+read data 2                     ``aoi`` AOI21x1        16        40.8      7.1       63.5       3.8
+read data 3, inverted           ``nor2_1`` NOR2x1      16        45.1      8.5       76.8       41.5
+read data 3                     ``inv_1`` INVx1        11        8.2       1.9       41.5       0.3
+REFUSED register                ``flop`` SDFHx1        11        6.7       4.3       83.4       31.8
+==============================  =====================  ========  ========  ========  =========  ========
+
+Wire is the routed length of the net that the spare drives; load, the
+arc's delay and the wire delay to the next pin are those of its worst path
+at SS on the final extraction (``build/metal/spares_taken.tsv`` and
+``build/metal/spare_delay.txt``, trial round top-36). The gates of cluster
+11 that drive loads inside the cluster add little. The four gates of
+cluster 16, 38 um from cluster 11, and the ID read, which feeds both
+clusters, drive 40 to 50 um of wire, 6 to 13 fF. The floorplan document
+derives 18 to 19 ps for an x1 gate over the table's reach of the top (21.7
+um, 3.7 fF) and about 1.4 times that over the built grid's 30.9 um. These
+nets are longer than the reach, because one cluster lacked the gates for
+the whole change and the ID read fans out to both, and their delay is 2 to
+5 times the derivation's. Every path through them is in the ring clock's
+domain, with 8.8 ns of slack at SS.
+
+Two cells of the old logic now drive no load, the inverter ``_22324_`` and
+the NAND2 ``eco30757``, since the OAI and AOI take their inputs. They keep
+their places, as every cell must, and their outputs lose their wires.
+
+The REFUSED flop. Its CLK leaves ``spare_11_gclk`` and joins the ring
+clock's leaf net ``clknet_leaf_6_ring_clk`` as a branch from the clock pin
+of ``u_ring.u_node.ring_out_valid``. The spare gate keeps its enables on
+``scan_en`` and its clock on its core leaf, and its output is open, so no
+core clock net changes. The flop leaves chain 32, whose predecessor net
+``net19905`` now drives ``u_config.pending_test_cos[22]``, and joins chain
+34 between ``ring_out_valid`` and ``ring_out_data[6]``, the two registers
+of that chain on one leaf nearest to it. The round traces the chains in its
+database (``build/metal/scan_chains.json``, carried by the hand-off):
+
+=========  ===========  ===========  ===============  ================
+chain      1.4 length   1.5 length   inverting cells  output inverted
+=========  ===========  ===========  ===============  ================
+32 (clk)   1,860        1,859        1,923            yes (no in 1.4)
+33 (clk)   1,845        1,845        1,927            no
+34 (ring)  460          461          461              yes (no in 1.4)
+=========  ===========  ===========  ===============  ================
+
+Inverting cells count the scan flops and the inverters on the links; the
+1.4 table counted the flops only, with the same parity.
+
+Routing. Every net whose pins changed is routed in the held-mask method
+(``flow/metal/held_route.py``). In a scratch session from the patched DEF,
+every other net is special wiring, with its wires and vias, so the router
+can neither move nor reroute it. The nets that lost a pin (24, among them
+the tie nets of the taken spares and the two chain links) are routed first,
+bare. Each net that only gained pins (14, among them the nine term nets,
+the flop's QN and the ring leaf) is then routed alone as a branch: its old
+wiring is held under another name, without its shapes on M1 and M2 at the
+old pin nearest to the new pins, and the router joins the new pins to that
+old pin. Where the router finds that pin walled in, the next nearest takes
+its place (``_11588_`` started from its second pin). The routed wiring is
+spliced into the DEF, a branch after the old wiring of its net, leaving out
+a via that the old wiring already has on the same point. Routing stays on
+M2 to M5. No route of the change needed M6 to M9, so those layers and
+their vias hold only the wiring of 1.4, including the M6 and M7 wires of
+the two branch nets that had them (the ring leaf and ``_07083_``).
+
+``signoff/layout_digest.py nets`` then compares the result with the start:
+every net outside the 38 changed ones keeps its wiring exactly (33,893
+nets and both supplies), every branch net keeps all its old wiring, and the
+cells, pins, die and via definitions are the start's. The final report,
+GDS merge and hand-off views follow as for the ECO, in the flow variant
+``metal``.
+
+Timing at the changed pins. ``build/metal/pin_timing.txt`` reads the slack
+at the flop's D and SI, the SI of both chain neighbours and the D of
+``ring_out_data[3:0]`` in both modes, hold at FF and setup at SS, on the
+final extraction, and the round fails below +5 ps of hold or +10 ps of
+setup:
+
+====================================  ==================  ==================
+pin                                   hold at FF          setup at SS, func
+====================================  ==================  ==================
+REFUSED flop D                        +33.5 ps            +9,338 ps
+REFUSED flop SI                       +17.3 ps            +9,879 ps
+``ring_out_data[6]`` SI               +24.7 ps            +9,859 ps
+``pending_test_cos[22]`` SI           +73.1 ps            +560 ps (clk)
+``ring_out_data[3:0]`` D              +32.9 to +125.1 ps  +8,795 to +9,041 ps
+====================================  ==================  ==================
+
+Hold is the same in both modes; no hold fix was needed. The clock slew at
+TT is 28.1 ps at the 1.4 released top and at the revision by the round's
+reading, and 26.7 ps by sign-off's.
+
+Goals of release 1.5. The goals come from the trial round top-36 on a
+development build of the 1.4 tops, fixed before the sign-off layout:
+no cell added, removed, moved or resized (0 in the trial), nets rerouted at
+most 42 (38 in the trial, of which 14 branches), block power within 178 mW
+(176.35 mW), clock slew at most 36.7 ps (26.7 ps), and the plain floors
++10 / +5 ps at the top and flat with at least 0 ps under the coupling
+model.
 
 Figures
 -------

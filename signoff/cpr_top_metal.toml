@@ -114,8 +114,8 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 
 # release 1.5 goals (the ECO document, section Release 1.5 metal revision): no cell added,
-# removed, moved or resized, the rerouted nets of the trial round with a margin, block power,
-# and the clock slew at most 10 ps over the 1.4 released top's 26.7 ps
+# removed, moved or resized, block power, the clock slew at most 10 ps over the 1.4 released
+# top's 26.7 ps, and the rerouted nets of the trial round (38, run top-36) with 10% margin
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -140,3 +140,7 @@ max = 178
 figure = "clock_slew_ps"
 max = 36.7
 
+
+[[goal]]
+figure = "nets_rerouted"
+max = 42
