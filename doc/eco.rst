@@ -402,7 +402,7 @@ database (``build/metal/scan_chains.json``, carried by the hand-off):
 chain      1.4 length   1.5 length   inverting cells  output inverted
 =========  ===========  ===========  ===============  ================
 32 (clk)   1,860        1,859        1,923            yes (no in 1.4)
-33 (clk)   1,845        1,845        1,927            no
+33 (clk)   1,845        1,845        1,927            yes (as in 1.4)
 34 (ring)  460          461          461              yes (no in 1.4)
 =========  ===========  ===========  ===============  ================
 

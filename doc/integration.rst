@@ -8,19 +8,19 @@ the delay buffer and the shared phase loop. Signals route inside it on M1 to
 M7, and M8 and M9 carry its supply mesh, whose M9 straps are its supply pins.
 The chip carries two instances, one per polarization.
 
-These notes describe release 1.2, which adds the pilot vote threshold VOTES
-and the WEAK count (see Register ring) as an ECO of the routed top of release
-1.1 (the ECO's document). The tile, the outlines, the pins and the supply are
-those of release 1.1. All three configurations pass the sign-off command in
-run both-25, which built them from a clean checkout of commit ``70c003e``:
-the tile, the base top (the 1.1 RTL) and the released top (the ECO). Every
-one of the project's own checks passes on the released top in the same
-build, and the release bars passed on it (run both-26). Nothing is listed as
-open in ``signoff/pending``. The hand-off views of the top come from the ECO's
-database. Clock insertion delays, port budgets at the pin, power and drop
-are given for 1.2; release 1.1 (commit ``0342cec``, run both-20) and release
-1.0 (commit ``ac213e3``, run both-14) differ only in those and in the
-register map.
+These notes describe release 1.5, a metal-only revision of the released top
+of release 1.4: ID reads 0xC8 and COMMIT bit 1 (REFUSED) records a refused
+commit (see Register ring), made with spare cells of the 1.4 top so that
+only the metal layers M1 to M5 change (the ECO's document, Release 1.5
+metal revision). The tile, the base top, the 1.2 ECO of the top, the
+outlines, the pins, the supply and every cell's place are those of release
+1.4. The released top is the metal revision, and the hand-off views of the
+top come from its database. Release 1.4 (commit ``b0b9c06``, runs both-32
+and both-33) added the spare cells and the monitor's corridor, release 1.3
+(``ca74749``) closed crosstalk under the layout tool's model, release 1.2
+(``70c003e``) added VOTES and WEAK as an ECO, and releases 1.1 (``0342cec``)
+and 1.0 (``ac213e3``) came before. Figures that differ by release name
+their run.
 
 Views
 -----
@@ -449,19 +449,26 @@ of tile t and takes its length and inversion from the tile.
 chains             clock         flops each              through
 =================  ============  ======================  ==============================
 4t to 4t+3         ``clk``       838, 839, 839, 839      chains 0 to 3 of tile t
-32                 ``clk``       1,860                   the top's core registers
+32                 ``clk``       1,859                   the top's core registers
 33                 ``clk``       1,845                   the top's core registers
-34                 ``ring_clk``  460                     the ring domain
+34                 ``ring_clk``  461                     the ring domain
 =================  ============  ======================  ==============================
 
-The lengths are those of the released top of release 1.4 (run both-32),
-31,005 scan flops in all, the 214 spare flops among them (21 in each tile's
-chains, 46 in chains 32 and 33). The ECO stitched its 50 new core registers
-into chains 32 and 33 and its 36 new ring registers into chain 34, each
-beside the nearest register of its chain, so every chain keeps the first and
-last flop of its base. Chain 32 sets the shift length of one load, at 1,860
-cycles. The chain file
-of the released top is ``build/eco/scan_chains.json``.
+The lengths are those of the released top of release 1.5, 31,005 scan flops
+in all, 213 spare flops among them (21 in each tile's chains, 45 in chains
+32 and 33). The 1.2 ECO stitched its 50 new core registers into chains 32
+and 33 and its 36 new ring registers into chain 34, each beside the nearest
+register of its chain. The metal revision took the spare flop of cluster 11
+out of chain 32 as the REFUSED register and put it into chain 34 between
+``u_ring.u_node.ring_out_valid`` and ``u_ring.u_node.ring_out_data[6]``, so
+chain 32 is one flop shorter than in 1.4 (1,860) and chain 34 one longer
+(460), and both outputs invert the other way. The first and last flop of
+each chain are those of the base. Chain 32 sets the shift length of one
+load, at 1,859 cycles. The chain table of the released top, traced in its
+database with each chain's order, length, inverting cells and output
+inversion, is ``build/metal/scan_chains.json`` and is carried by the
+hand-off as ``build/top/views/cpr_top.scan_chains.json``; a shift pattern
+built from the 1.4 table fails on chains 32 and 34.
 
 Register ring
 -------------
