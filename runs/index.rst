@@ -410,3 +410,13 @@ sign-off the deck's markers beyond those of a stock block.
      - not routed
      - not changed
      - ``both-35-survivor-cases.rst``
+   * - top-36
+     - cpr_top_metal
+     - trial round of the release 1.5 metal revision on a development build of the 1.4 tops; goals fixed from it
+     - +65.1 (top)
+     - 0
+     - +9.5 (top)
+     - 0
+     - 0
+     - 4,079
+     - ``top-36-metal-trial.rst``
