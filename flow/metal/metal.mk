@@ -22,3 +22,4 @@ $(METAL_RTL): $(METAL_SRC)/applied
 
 metal-model-test: $(METAL_SRC)/applied
 	cd $(METAL_SRC) && $(PYTHON) -m pytest -q model/test_model.py
+include flow/metal/function.mk
