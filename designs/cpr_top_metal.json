@@ -60,7 +60,9 @@
     "inc": [],
     "data": [
       "build/metal/src/tests/cases/top",
-      "build/metal/src/tests/cases/eco/acquire_step"
+      "build/metal/src/tests/cases/eco/acquire_step",
+      "build/metal/src/tests/cases/metal/commit_refused",
+      "build/metal/src/tests/cases/metal/refused_resets"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -69,8 +71,8 @@
       "+test=static_phase",
       "+test=bubbles_slip",
       "+test=pilots",
-      "+test=config",
-      "+test=reset_core",
+      "+test=config +metal=commit_refused",
+      "+test=reset_core +metal=refused_resets",
       "+test=quadrant",
       "+test=search_zero",
       "+test=acquire +then=acquire_step",
