@@ -24,19 +24,21 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # testbenches on the RTL with their coverage and mutants
-# (the release 1.2 top's bench, a patched copy of the 1.1 bench, runs on the patched RTL)
-bench: eco-src
+# (the benches of the release 1.2 and 1.5 tops, patched copies of the 1.1 bench, run on their patched RTL)
+bench: eco-src $(METAL_SRC)/cases
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_tile
 	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_top
 	$(SIGNOFF) run signoff/cpr_top_eco.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci/cpr_top_eco
+	$(SIGNOFF) run signoff/cpr_top_metal.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-ci/cpr_top_metal
 
 # constraints and taps of both levels before routing; the top is placed on the routed
 # tile's views
 early: early-tile abstract-tile early-top bump-map-check
 
 # what every landing runs
-check: model-test eco-model-test floorplan-check-test eco-test spare-list-test checks-test bench ci-flow-tile early
+check: model-test eco-model-test metal-model-test floorplan-check-test eco-test spare-list-test checks-test bench ci-flow-tile early
 
 floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
