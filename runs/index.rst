@@ -400,3 +400,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,940 / 3,973 / 4,079
      - ``both-33-release.rst``
+   * - metal-01
+     - cpr_top_metal
+     - bench, coverage and mutation draws (no seed, seeds 1 to 3) of release 1.5 on the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+     - ``metal-01-function.rst``
