@@ -420,3 +420,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0
      - 4,079
      - ``top-36-metal-trial.rst``
+   * - top-37
+     - cpr_top_metal
+     - bench, coverage and mutation draws (no seed, seeds 1 to 3) of release 1.5 on the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+     - ``top-37-metal-function.rst``

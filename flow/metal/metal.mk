@@ -222,3 +222,5 @@ $(METAL_BUILD)/spare_delay.txt: $(METAL_RESULTS)/6_final.odb $(METAL_BUILD)/spar
 	python3 $(METAL_FLOW)/spare_delay.py $(METAL_BUILD)/spare_delay.log > $@.tmp
 	mv $@.tmp $@
 	cat $@
+
+include flow/metal/function.mk
