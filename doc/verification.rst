@@ -2,10 +2,11 @@ Khadi-CPR verification
 ======================
 
 Each level is signed off by the installed sign-off command, configured in
-``signoff/cpr_tile.toml`` and ``signoff/cpr_top.toml``, and the released top
-of release 1.2, the ECO's layout of the base top, in
-``signoff/cpr_top_eco.toml`` (see the ECO's document). The project's checks of
-the top run on that released top, its patched RTL and its testbench. The project's own
+``signoff/cpr_tile.toml`` and ``signoff/cpr_top.toml``, the top of release
+1.2 to 1.4, the ECO's layout of the base top, in ``signoff/cpr_top_eco.toml``,
+and the released top of release 1.5, the metal revision of that ECO top, in
+``signoff/cpr_top_metal.toml`` (see the ECO's document). The project's checks
+of the top run on the released top, its patched RTL and its testbench. The project's own
 scripts in ``flow/checks`` cover what the command does not check: the scan
 chains, unknown values after reset, the Vt mix, the clock arrival across the
 two levels, timing of the whole block with the tiles linked in, and the power
@@ -72,9 +73,16 @@ target                             inputs                           passes when
 ``check-views-top``                SPEF and DEF of the level        the level's timing, each LEF's size and
                                                                     pins equal to its DEF
 ``check-crosstalk``                routed databases and flow SPEF   setup at SS and hold at FF at least 0 ps
-                                   of the tile and the ECO top,     under the coupling model, plain setup and
-                                   the tile's views under the       hold at least +10 and +5 ps, at both
+                                   of the tile and the released     under the coupling model, plain setup and
+                                   top, the tile's views under the  hold at least +10 and +5 ps, at both
                                    model                            levels
+``check-floorplan-top-routed``     routed DEFs of the base, ECO     no cell, row, supply shape or signal wire
+                                   and released tops                below M6 in the keep-out or the corridor
+``check-eco-extra-runs``           the 1.2 patched RTL and bench    the model's ``votes`` case and WEAK
+                                                                    through its wrap pass
+``check-power-groups``             final layouts, extraction and    the power groups of both levels add up
+                                   sign-off activity of both        (below), every spare flop's clock holds
+                                   levels, taken spares' record     still, taken spares count as logic
 =================================  ===============================  ===========================================
 
 The tile netlist is ``build/tile/views/cpr_tile.v`` from ``make
@@ -242,8 +250,9 @@ every pin shape must equal the final DEF's, to the database unit.
 Power by group
 --------------
 
-``make power-groups-tile`` and ``make power-groups-top`` are reports, not
-part of ``make signoff-checks``. Each reads the level's final layout and
+``make power-groups-tile`` and ``make power-groups-top`` write the groups of
+each level, and ``make check-power-groups`` (part of ``make signoff-checks``
+from release 1.5) runs both. Each reads the level's final layout and
 extraction at TT with the switching activity of the level's sign-off run,
 and splits the power of the level's own cells into the clock tree, the
 registers' clock pins, the registers' other internal power, combinational
@@ -257,6 +266,29 @@ the sign-off report's clock, sequential and combinational power, and the
 block total beside the sign-off's, without judging the difference. Its
 figures describe the layout; the sign-off's own power figure is the one that
 counts.
+
+Release 1.5 testbench and the metal round's checks
+--------------------------------------------------
+
+The release 1.5 bench is a patch over the 1.2 bench (``eco/metal/tb.patch``):
+its register model expects ID as the literal 0xC8 and keeps REFUSED, and the
+model-generated cases ``commit_refused`` and ``refused_resets`` replay the
+ring port cycle by cycle after the runs ``config`` and ``reset_core`` (the
+test cases document lists them). In run top-37 the bench passed 16 of 16
+items with 99.2% of lines and 98.9% of branches covered, and the mutation
+draws met their bars: 28 of 30 and 19 of 20 without a seed, 27/17, 30/18 and
+30/18 with seeds 1 to 3. Every survivor is one that the table below lists
+for release 1.4, for the same reason. No draw picked the REFUSED register or
+the ID read; four mutants of those made by hand in a scratch copy (no reset,
+never set, never cleared, ID 0xC7) were each caught by at least one run.
+
+The round's own checks (the layout digest, the held-mask scratch and splice,
+the passes, the unchanged-net comparison, the router's violations and the
+taken spares' record) have tests of their own in ``tests/test_metal.py``
+(``make metal-test``, 82 tests): each passes on a small hand-made layout and
+fails on copies with one fault each, among them a wire moved by one unit, a
+renamed via, a changed via definition, a moved cell, a branch that lost an
+old wire, a route over a held net and a router report cut short.
 
 Release 1.2 testbench
 ---------------------

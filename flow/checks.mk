@@ -23,7 +23,7 @@ CHECK_TOP_SIGNOFF := cpr_top_metal
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
   check-flat-timing check-sram-power check-views-tile check-views-top check-eco-extra-runs \
-  check-crosstalk check-floorplan-top-routed
+  check-crosstalk check-floorplan-top-routed check-power-groups
 
 .PHONY: signoff-checks checks-test $(PROJECT_CHECKS)
 
@@ -144,6 +144,9 @@ POWER_TOP_TAKEN_SPARES ?= $(TOP_TAKEN_SPARES)
 POWER_TOP_MACROS = --block cpr_tile=$(POWER_TILE_OUT)/groups.json --config signoff/$(CHECK_TOP_SIGNOFF).toml
 
 .PHONY: power-groups-tile power-groups-top
+
+# the project check: the groups of both levels, the released top with its taken spares as logic
+check-power-groups: power-groups-top
 
 power-groups-tile: POWER_LEVEL = TILE
 power-groups-top: POWER_LEVEL = TOP
