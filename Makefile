@@ -57,7 +57,8 @@ spare-list-test:
 # revision on the ECO's, the whole sign-off of the tile, the base top, the ECO top and the
 # released (metal) top, then the project's own checks on the released top
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
-signoff: final-tile final-top final-eco final-metal synth-metal handoff image-tile image-top image-eco image-metal
+signoff: final-tile final-top final-eco final-metal synth-metal $(METAL_SRC)/cases handoff image-tile image-top \
+  image-eco image-metal
 	$(MAKE) eco-frozen-check
 	$(SIGNOFF) run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
