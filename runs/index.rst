@@ -400,3 +400,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0
      - 3,940 / 3,973 / 4,079
      - ``both-33-release.rst``
+   * - both-34
+     - cpr_top, cpr_top_eco
+     - trace of the clock skew of the 1.4 base against a rebuild of 1.3; trial base with the delay-cell swaps kept off the clock tree, routed, with its ECO round; extraction only, no sign-off
+     - +51.5 / +51.0 (flow, trial)
+     - 0 / 0
+     - +9.9 / +9.9 (flow, trial)
+     - as both-32
+     - 0 / 0 (router)
+     - 3,929 / 4,020 (trial)
+     - ``both-34-skew-trace.rst``
