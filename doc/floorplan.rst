@@ -406,6 +406,18 @@ the new ``u_config.pending_votes`` registers arrive at up to 389.8 ps and the
 base's ``mark_line`` and ``pilot_line`` registers at 384.9 ps; without the
 ECO's new registers the skew is 35.1 ps.
 
+In release 1.4 the skew over all flops rose to 58.4 ps at the released top
+(53.8 ps at its base) and the worst port register lay 28.9 ps from the mean
+arrival. The tree builder had put four delay cells (HB2xp67) into the 1.4
+tree as balancing delay, and the hooks that give port buffers and repeaters
+plain buffers after the hold and crosstalk repairs swapped those for BUFx4
+as well, so the 128 registers behind feeder group 4's two clock gates arrive
+23 to 31 ps early. A hook that swaps no cell driving a clock net brought a
+trial rebuild of the base to 43.8 ps of skew and 21.0 ps at the port
+registers of its released top (run both-34). The fix is for the next
+rebuild of the base; the 1.4 base, and with it release 1.5, keep the tree as
+built.
+
 ====================  ======  ===============  ========================
 group of flops        flops   1.1 (ps)         1.2 ECO top (ps)
 ====================  ======  ===============  ========================
