@@ -66,6 +66,14 @@ The round of commit 81377ad, on the same build:
    clock slew at TT: 1.4 released top 28.1 ps, metal revision 28.1 ps, rise 0.0 ps
    PASS crosstalk cpr_top_metal: coupled setup and hold at least +0.0 ps, plain timing above its floors
 
+The start's comparison was seen to fail on a copy of the 1.4 top's DEF with
+one M4 wire moved by one database unit:
+
+.. code-block:: text
+
+   FAIL layout digest: /tmp/bad.def is not the layout of signoff/cpr_top_eco_1.4.digest
+     regular_M4: 38622 items in the digest, 38622 in the layout, or their content differs
+
 Thirteen spares of clusters 11 and 16 were taken (the ECO's document,
 Release 1.5 metal revision, lists them with wire, load and delay). No pin
 of the change missed the round's floors: hold at FF +17.3 ps at the
