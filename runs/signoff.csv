@@ -50,3 +50,22 @@ cpr_top_eco,setup_slack_ns,0.065057
 cpr_top_eco,synth_cells,18218
 cpr_top_eco,timed_endpoints,21704
 cpr_top_eco,wire_length_um,468541
+cpr_top_metal,bench_cycles,4015
+cpr_top_metal,bench_loop_latency_cycles,14
+cpr_top_metal,bench_sustained_end_ns,3370.4
+cpr_top_metal,bench_sustained_start_ns,1208.9
+cpr_top_metal,bench_symbol_errors,0
+cpr_top_metal,bench_symbols_per_cycle,32
+cpr_top_metal,cell_area_um2,4078.67
+cpr_top_metal,core_area_um2,105543
+cpr_top_metal,die_area_um2,107044
+cpr_top_metal,excepted_endpoints,972
+cpr_top_metal,exceptions,18
+cpr_top_metal,hold_slack_ns,0.009454
+cpr_top_metal,max_delays_ns,10.8888
+cpr_top_metal,period_ns,0.8888
+cpr_top_metal,power_mw,176.351
+cpr_top_metal,setup_slack_ns,0.065057
+cpr_top_metal,synth_cells,18253
+cpr_top_metal,timed_endpoints,21708
+cpr_top_metal,wire_length_um,469190
