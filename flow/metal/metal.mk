@@ -150,7 +150,8 @@ $(METAL_BUILD)/final_timing.txt: $(METAL_RESULTS)/6_final.odb $(TIMING_REPORT)
 
 # hold at FF and setup at SS at the changed pins, in each mode, on the final extraction; the
 # round's bar is the sign-off floors
-METAL_PIN_FLOORS := hold=5 setup=10
+METAL_PIN_HOLD_FLOOR := 5
+METAL_PIN_SETUP_FLOOR := 10
 $(METAL_BUILD)/pin_timing.txt: FLOW_THREADS = $(TOP_THREADS)
 $(METAL_BUILD)/pin_timing.txt: $(METAL_RESULTS)/6_final.odb $(METAL_BUILD)/pins.txt $(METAL_FLOW)/pin_timing.tcl
 	@rm -f $@.tmp
@@ -164,7 +165,8 @@ $(METAL_BUILD)/pin_timing.txt: $(METAL_RESULTS)/6_final.odb $(METAL_BUILD)/pins.
 	  sed "s/^/$$mode $$corner $$side /" $(METAL_BUILD)/pin_timing_$${mode}_$$side.txt >> $@.tmp; \
 	done; done
 	@cat $@.tmp
-	@awk '$$4 == "worst" { floor = ($$3 == "min") ? 5 : 10; if ($$5 == "-inf" || $$5 + 0 < floor) bad = 1 } \
+	@awk '$$4 == "worst" { floor = ($$3 == "min") ? $(METAL_PIN_HOLD_FLOOR) : $(METAL_PIN_SETUP_FLOOR); \
+	  if ($$5 == "-inf" || $$5 + 0 < floor) bad = 1 } \
 	  END { exit bad }' $@.tmp || { echo "FAIL pin timing: a changed pin misses its floor"; exit 1; }
 	@mv $@.tmp $@
 
