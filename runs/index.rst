@@ -440,3 +440,14 @@ sign-off the deck's markers beyond those of a stock block.
      - not routed
      - not changed
      - ``top-37-metal-function.rst``
+   * - both-38
+     - cpr_tile, cpr_top, cpr_top_eco, cpr_top_metal
+     - clean make signoff of release 1.5 (34eb443), SIGNOFF PASS at all four, all 17 project checks
+     - +24.4 / +65.3 / +65.1 / +65.1
+     - 0 / 0 / 0 / 0
+     - +9.6 / +9.5 / +9.5 / +9.5
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - 3,940 / 3,973 / 4,079 / 4,079
+     - ``both-38-clean-signoff.rst``
+
