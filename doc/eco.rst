@@ -301,8 +301,8 @@ release.
 Release 1.5 metal revision
 --------------------------
 
-Release 1.5 changes two ring registers of the released 1.4 top in the
-metal layers alone: ID reads 0xC8, and COMMIT bit 1 (REFUSED) records a
+Release 1.5 (commit ``34eb443``, runs both-38 and both-39) changes two ring
+registers of the released 1.4 top in the metal layers alone: ID reads 0xC8, and COMMIT bit 1 (REFUSED) records a
 refused commit (``doc/interface.rst``). The change is carried as a second
 set of patches in ``eco/metal/`` (``rtl.patch``, ``model.patch``,
 ``tb.patch``) that ``make metal-src`` applies over the 1.2 patches to a copy

@@ -8,7 +8,7 @@ the delay buffer and the shared phase loop. Signals route inside it on M1 to
 M7, and M8 and M9 carry its supply mesh, whose M9 straps are its supply pins.
 The chip carries two instances, one per polarization.
 
-These notes describe release 1.5, a metal-only revision of the released top
+These notes describe release 1.5 (commit ``34eb443``), a metal-only revision of the released top
 of release 1.4: ID reads 0xC8 and COMMIT bit 1 (REFUSED) records a refused
 commit (see Register ring), made with spare cells of the 1.4 top so that
 only the metal layers M1 to M5 change (the ECO's document, Release 1.5

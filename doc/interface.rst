@@ -3,7 +3,7 @@ Khadi-CPR interface
 
 This document gives what is seen at the ports and in the registers of
 ``cpr_top`` and ``cpr_tile``. The data path itself is in the specification.
-It describes release 1.5. Releases 1.2 to 1.4 have the same ports and
+It describes release 1.5 (commit ``34eb443``). Releases 1.2 to 1.4 have the same ports and
 registers, except that ID reads 0xC7 and COMMIT has no REFUSED bit (bit 1
 reads 0). Release 1.1 differs from 1.2 only in its register map, in which
 0x1D, 0x4A and 0x4B are unmapped and answer with the error bit.

@@ -14,7 +14,7 @@ lanes and is hardened once and placed eight times (``u_tile_0`` to
 the search reduction, the pilot comparator, the delay buffer with its eight
 SRAMs and the register ring.
 
-This document describes release 1.5. Its function differs from that of
+This document describes release 1.5 (commit ``34eb443``). Its function differs from that of
 releases 1.2 to 1.4 only in two registers of the ring (see Register ring).
 ID reads 0xC8 (0xC7 before), and COMMIT bit 1 (REFUSED) shows whether the
 last write to COMMIT was refused (it read 0 before). Release 1.1 has
