@@ -102,14 +102,15 @@ partly, and 9 in none: the nets inside cluster 11 and beside it
 ``metal_refused_write_n``, ``metal_read_data1``, ``metal_read_data3``,
 ``spare_11_lo``, ``spare_11_qn``) and the chain link ``_04033_``, since the
 window at x 147.3 to 157.1 um, y 59.4 to 69.3 um was not drawn. No other
-draw was made on the metal revision. The deck's markers in the 14 rules that
+draw was made in this run; run both-39 adds a draw (seed 1) that reaches
+them. The deck's markers in the 14 rules that
 stock blocks break too, which sign-off does not judge, rose by 8 over the 1.4
 top, all M4.S.5 (1,696 of them at the 1.4 top), in four pairs on new M4
 wires of the change (near
 (152.7, 110.1), (153.0, 110.1), (157.5, 75.8) and (160.7, 103.7) um).
 
 Not checked in this run: DRC beyond the default draw (the nine nets above
-were in no drawn window), the 1.2 bench's long runs on the release 1.5 RTL,
+were in no drawn window; see run both-39), the 1.2 bench's long runs on the release 1.5 RTL,
 coupling between the tiles' wires and the top's, the shift mode and TT
 under the model.
 

@@ -450,4 +450,14 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0 / 0 / 0
      - 3,940 / 3,973 / 4,079 / 4,079
      - ``both-38-clean-signoff.rst``
+   * - both-39
+     - cpr_tile, cpr_top, cpr_top_eco, cpr_top_metal
+     - release bars on the build of both-38 at 34eb443, PASS (release 1.5); a second DRC draw (seed 1) of the released top
+     - +24.4 / +65.3 / +65.1 / +65.1
+     - 0 / 0 / 0 / 0
+     - +9.6 / +9.5 / +9.5 / +9.5
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - 3,940 / 3,973 / 4,079 / 4,079
+     - ``both-39-release.rst``
 
