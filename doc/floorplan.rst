@@ -545,10 +545,12 @@ enable is tied low as closed in shift too, and would leave the flop unclocked
 there. The
 AND holds the next flop's scan input at 0 in the functional mode, so the
 spare flop lies outside every functional cone. A fix that takes the flop
-joins the chain around it and moves the gate's ENA to the cluster's high tie.
-In the functional mode the gates' clock pins toggle with ``clk`` and the
-flops behind them do not. The power groups of each level show the spares on
-their own, with their leakage, and fail if a spare flop's clock pin toggles.
+joins the chain around it, hangs the flop's clock on a functional leaf net
+as a branch and leaves the gate as built, with its output open, as release
+1.5 does (``doc/eco.rst``). In the functional mode the gates' clock pins
+toggle with ``clk`` and the untaken flops behind them do not. The power
+groups of each level show the spares on their own, with their leakage, and
+fail if an untaken spare flop's clock pin toggles.
 
 Count and pitch
 ~~~~~~~~~~~~~~~
