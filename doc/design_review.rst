@@ -16,6 +16,14 @@ relock included, the VOTES copy at hub cycle 6, the new bits in the commit
 and status crossings, and the new flops in the existing scan chains, and
 found them sound.
 
+The release 1.5 change (ID 0xC8 and COMMIT bit 1 REFUSED, made as a
+metal-only revision of the 1.4 top with its spare cells) was reviewed
+against the requirements, the plan, the sign-off command's notes and the
+released interface, ECO and floorplan documents, which gave M1 to M5. The
+1.2 patches, the ring node's RTL, the spare lister's and power groups'
+scripts and the timer's handling of a tie cell on a gate's enable were not
+part of that review.
+
 The last column names the bench run (``+test=NAME`` of the top-level
 testbench), model test or flow run that covers the case. A run that is named
 here but is not yet built or not yet passing is listed as open in the
@@ -178,3 +186,64 @@ README.
        sign-off layout.
      - The goals of the ECO's sign-off configuration and the record of its
        run.
+   * - M1
+     - A taken spare flop behind its clock gate with the gate's enable moved
+       to the high tie is untimed in the layout tool's timer, which passes
+       no edge through a gate whose enable is held at 1; the REFUSED flop's
+       hold at FF (its SI from chain 34 included) would be seen only at
+       sign-off, after the round.
+     - high
+     - The flop's CLK joins the ring leaf net of its two chain-34 neighbours
+       as a new branch; the spare gate stays as built with its output open,
+       and no core clock net changes.
+     - The round's pin timing of the flop's D and SI and its neighbours' SI
+       in both modes (``build/metal/pin_timing.txt``); sign-off's slack at
+       ``cpr_top_metal`` (runs top-36 and both-38).
+   * - M2
+     - Ripping up and rerouting the changed nets in the layout tool also
+       moves neighbours and clock trunks, which FIXED wires and dont_touch
+       do not stop, so M6 wires or the clock trunk near the ring could move
+       and the held layers fail, or the core clock's arrival shift against
+       the small coupled margins.
+     - high
+     - Held-mask routing: every other net special wiring in scratch sessions
+       from the DEF, only the changed nets routed and spliced back, a net
+       that only gains pins routed as a branch on its old wiring; every
+       unchanged net's wiring compared with the start.
+     - The frozen check's held layers at ``cpr_top_metal`` and the round's
+       comparison of unchanged nets (``build/metal/unchanged.txt``), runs
+       top-36 and both-38.
+   * - M3
+     - The frozen table compares with the 1.4 top as make rebuilds it; a
+       rebuild at another thread count or after an edit of a shared ECO
+       script gives another 1.4 top, and the revision would then fit base
+       layers that were never released.
+     - high
+     - A digest of the released 1.4 top (cells with master, place,
+       orientation and fill, each layer's wires and vias) from the 1.4
+       release build, committed with its generator; the round stops unless
+       the rebuild matches; the 1.4 flows and thread counts are kept.
+     - The round's start check (``build/metal/start_check.txt``), seen to
+       fail on a wire moved by one unit (run top-36,
+       ``tests/test_metal.py``); both-38, whose rebuilt 1.4 DEF equals the
+       release build's byte for byte.
+   * - M4
+     - Taken spares keep their names; the spare lister writes no list when a
+       cluster lacks a kind, and the power groups fail when a spare flop's
+       clock toggles, which REFUSED's does.
+     - medium
+     - The round writes a record of the spares it takes; the lister and the
+       power groups read it, a taken cell counts as logic and a cluster is
+       complete over its untaken kinds.
+     - ``make handoff``'s spare list and ``check-power-groups`` at the
+       released top (run both-38).
+   * - M5
+     - Every scan flop inverts, so chain 34 and the core chain that loses
+       the flop change in polarity as well as length; a shift pattern built
+       from the 1.4 chain table fails on both.
+     - medium
+     - The round writes the revised chain table from its database (order,
+       length, inversion); the scan shift check reads it and the hand-off
+       carries it.
+     - ``check-scan-top`` through all 35 chains (run both-38).
+
