@@ -42,9 +42,6 @@ layout_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew
 # stage hook that turns off the repairs against crosstalk (see the hook)
 LAYOUT_NOISE_HOOK := $(abspath $(TOOLS_DIR)/noise_cures_off.tcl)
 
-# procedure that brings a routed layout to a patched netlist (ECO, see the hook)
-ECO_NETLIST_HOOK := $(abspath $(TOOLS_DIR)/eco_netlist.tcl)
-
 # timing states of the crosstalk analysis: plain, and the coupling model without and with
 # crosstalk (see the hook)
 LAYOUT_CROSSTALK_HOOK := $(abspath $(TOOLS_DIR)/crosstalk_hook.tcl)
