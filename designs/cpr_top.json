@@ -59,7 +59,11 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/eco/acquire_step",
+      "tests/cases/eco/handover_tie",
+      "tests/cases/metal/commit_refused",
+      "tests/cases/metal/refused_resets"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -68,11 +72,11 @@
       "+test=static_phase",
       "+test=bubbles_slip",
       "+test=pilots",
-      "+test=config",
-      "+test=reset_core",
+      "+test=config +metal=commit_refused",
+      "+test=reset_core +metal=refused_resets",
       "+test=quadrant",
-      "+test=search_zero",
-      "+test=acquire",
+      "+test=search_zero +then=handover_tie",
+      "+test=acquire +then=acquire_step",
       "+test=ring",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"

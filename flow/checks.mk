@@ -9,20 +9,19 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODEL := models/fakeregfile_128x64.sv
 SIGNOFF_OUT := build/signoff
 
-# final netlists of both levels; the released top is the metal revision of the 1.2 ECO on the
-# base top, with the patched RTL and testbench of both changes
+# final netlists of both levels; the top's chain table is the one traced in its database
 CHECK_TILE_NETLIST := $(TILE_VIEWS)/cpr_tile.v
 CHECK_TILE_CHAINS := $(TILE_BUILD)/scan_chains.json
-CHECK_TOP_NETLIST ?= $(METAL_RESULTS)/6_final.v
-CHECK_TOP_DEF := $(METAL_BUILD)/final.def
-CHECK_TOP_CHAINS := $(METAL_BUILD)/scan_chains.json
-CHECK_TOP_DESIGN := designs/cpr_top_metal.json
-CHECK_TOP_RESET_BENCH := $(METAL_SRC)/tb/cpr_top_reset_tb.sv
-CHECK_TOP_SIGNOFF := cpr_top_metal
+CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+CHECK_TOP_DEF := $(TOP_BUILD)/final.def
+CHECK_TOP_CHAINS := $(TOP_CHAINS_TRACED)
+CHECK_TOP_DESIGN := designs/cpr_top.json
+CHECK_TOP_RESET_BENCH := tb/cpr_top_reset_tb.sv
+CHECK_TOP_SIGNOFF := cpr_top
 
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
-  check-flat-timing check-sram-power check-views-tile check-views-top check-eco-extra-runs \
+  check-flat-timing check-sram-power check-views-tile check-views-top check-long-runs \
   check-crosstalk check-floorplan-top-routed check-power-groups
 
 .PHONY: signoff-checks checks-test $(PROJECT_CHECKS)
@@ -131,8 +130,8 @@ POWER_TILE_REPORT ?= $(SIGNOFF_OUT)/cpr_tile/report.json
 POWER_TILE_OUT ?= $(CHECKS_BUILD)/power_groups_tile
 POWER_TILE_SDC := $(TILE_SDC)
 POWER_TILE_DESIGN := cpr_tile
-POWER_TOP_DB ?= $(METAL_RESULTS)/6_final.odb
-POWER_TOP_SPEF ?= $(METAL_RESULTS)/6_final.spef
+POWER_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+POWER_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 POWER_TOP_LIBS ?= $(TT_LIBS) $(call TOP_TILE_LIB,tt) $(TOP_SRAM_VIEW)
 POWER_TOP_ACTIVITY ?= $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/activity/activity.tcl
 POWER_TOP_REPORT ?= $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/report.json
@@ -145,7 +144,7 @@ POWER_TOP_MACROS = --block cpr_tile=$(POWER_TILE_OUT)/groups.json --config signo
 
 .PHONY: power-groups-tile power-groups-top
 
-# the project check: the groups of both levels, the released top with its taken spares as logic
+# the project check: the groups of both levels, with any taken spares as logic
 check-power-groups: power-groups-top
 
 power-groups-tile: POWER_LEVEL = TILE
@@ -170,8 +169,7 @@ power-groups-tile power-groups-top:
 
 # crosstalk on the routed database of each level under the layout tool's coupling model, setup
 # at SS and hold at FF: the project's bar is 0 ps under coupling, with the plain floors kept. The
-# released top is the metal revision, timed with the tile's views made under the same model; the base
-# top is timed too for the records.
+# top is timed with the tile's views made under the same model.
 CROSSTALK_SESSION := $(CHECKS_DIR)/crosstalk.tcl
 CROSSTALK_READER := $(CHECKS_DIR)/crosstalk.py
 CROSSTALK_ARGS = --setup-floor 10 --hold-floor 5 --bar 0 --tolerance 0.5
@@ -183,24 +181,16 @@ CROSSTALK_TILE_FF_LIBS = $(FF_LIBS)
 CROSSTALK_TILE_OUT ?= $(CHECKS_BUILD)/crosstalk_tile
 CROSSTALK_TILE_DESIGN := cpr_tile
 CROSSTALK_TILE_BOUNDARY := the tile's ports
-CROSSTALK_TOP_DB ?= $(METAL_RESULTS)/6_final.odb
-CROSSTALK_TOP_SPEF ?= $(METAL_RESULTS)/6_final.spef
+CROSSTALK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+CROSSTALK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 CROSSTALK_TOP_SDC := constraints/cpr_top.func.sdc
 CROSSTALK_TOP_SS_LIBS = $(SS_LIBS) $(TILE_SS_XT_LIB) $(TOP_SRAM_VIEW)
 CROSSTALK_TOP_FF_LIBS = $(FF_LIBS) $(TILE_FF_XT_LIB) $(TOP_SRAM_VIEW)
 CROSSTALK_TOP_OUT ?= $(CHECKS_BUILD)/crosstalk_top
-CROSSTALK_TOP_DESIGN := cpr_top_metal
+CROSSTALK_TOP_DESIGN := cpr_top
 CROSSTALK_TOP_BOUNDARY := the tiles' pins, with the tile's views under coupling
-CROSSTALK_BASE_DB ?= $(TOP_RESULTS)/6_final.odb
-CROSSTALK_BASE_SPEF ?= $(TOP_RESULTS)/6_final.spef
-CROSSTALK_BASE_SDC := $(CROSSTALK_TOP_SDC)
-CROSSTALK_BASE_SS_LIBS = $(CROSSTALK_TOP_SS_LIBS)
-CROSSTALK_BASE_FF_LIBS = $(CROSSTALK_TOP_FF_LIBS)
-CROSSTALK_BASE_OUT ?= $(CHECKS_BUILD)/crosstalk_base
-CROSSTALK_BASE_DESIGN := cpr_top
-CROSSTALK_BASE_BOUNDARY := $(CROSSTALK_TOP_BOUNDARY)
 
-.PHONY: crosstalk crosstalk-tile crosstalk-top crosstalk-base check-crosstalk
+.PHONY: crosstalk crosstalk-tile crosstalk-top check-crosstalk
 
 crosstalk: crosstalk-tile crosstalk-top
 
@@ -212,9 +202,8 @@ check-crosstalk:
 
 crosstalk-tile: CROSSTALK_LEVEL = TILE
 crosstalk-top: CROSSTALK_LEVEL = TOP
-crosstalk-base: CROSSTALK_LEVEL = BASE
 
-crosstalk-tile crosstalk-top crosstalk-base:
+crosstalk-tile crosstalk-top:
 	@rm -rf $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)
 	@mkdir -p $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)
 	@for corner in ss ff; do \
@@ -235,3 +224,26 @@ crosstalk-tile crosstalk-top crosstalk-base:
 	  --setup $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ss --hold $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ff \
 	  > $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; \
 	  status=$$?; cat $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; exit $$status
+
+# Two runs of the top's bench that its twelve sign-off runs leave no room for: the model's case
+# votes, and WEAK through its wrap, 65,536 weak pilots (4.2 million cycles, about four minutes).
+LONG_RUNS := votes weak_wrap
+LONG_RUNS_BUILD := $(CHECKS_BUILD)/long_runs
+.PHONY: check-long-runs
+
+check-long-runs:
+	@rm -rf $(LONG_RUNS_BUILD)
+	@mkdir -p $(LONG_RUNS_BUILD)
+	@$(PYTHON) model/cpr_stimulus.py --case votes --out $(LONG_RUNS_BUILD)/tests/cases > /dev/null
+	@$(PYTHON) $(CHECKS_DIR)/cell_models.py --kit $(CELL_MODEL_DIR) --out $(LONG_RUNS_BUILD)/cells.v \
+	  $(TOP_RTL) > /dev/null
+	@{ echo $(LONG_RUNS_BUILD)/cells.v; ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v; \
+	  for file in $(TOP_RTL) $(SRAM_MODEL) tb/cpr_top_tb.sv; do echo $(CURDIR)/$$file; done; } \
+	  > $(LONG_RUNS_BUILD)/files.f
+	@failed=0; for run in $(LONG_RUNS); do \
+	  (cd $(LONG_RUNS_BUILD) && $(CURDIR)/$(SIMULATE_RUN) $(LONG_RUNS_BUILD)/files.f cpr_top_tb \
+	    +test=$$run) > $(LONG_RUNS_BUILD)/$$run.log 2>&1; \
+	  if grep -q 'BENCH PASS' $(LONG_RUNS_BUILD)/$$run.log; then \
+	    echo "PASS bench cpr_top +test=$$run: $$(grep summary: $(LONG_RUNS_BUILD)/$$run.log)"; \
+	  else tail -5 $(LONG_RUNS_BUILD)/$$run.log; echo "FAIL bench cpr_top +test=$$run"; failed=1; fi; \
+	done; exit $$failed

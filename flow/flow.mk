@@ -161,7 +161,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 # detailed route and fill cells
 route-tile: $(TILE_RESULTS)/5_route.odb
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb flow/common/route_crosstalk.tcl \
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb flow/common/route_crosstalk.tcl flow/common/clock_nets.tcl \
   flow/common/vt_recover.tcl $(LAYOUT_CROSSTALK_HOOK)
 	$(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

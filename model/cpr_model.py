@@ -193,6 +193,7 @@ class Settings:
     kp_acq: int
     ki_acq: int
     lock: int
+    votes: int = 0
 
     @classmethod
     def reset(cls, package):
@@ -208,13 +209,14 @@ class Settings:
             kp_acq=package.KP_ACQ_RESET,
             ki_acq=package.KI_ACQ_RESET,
             lock=package.LOCK_RESET,
+            votes=getattr(package, "VOTES_RESET", 0),
         )
 
 
 ADDRESS = {
     "THRESH_LO": 0x00, "THRESH_HI": 0x01,
     "KP": 0x14, "KI": 0x15, "COUNT_HI": 0x16, "VAR_LO_LO": 0x17, "VAR_LO_HI": 0x18,
-    "KP_ACQ": 0x19, "KI_ACQ": 0x1A, "LOCK_LO": 0x1B, "LOCK_HI": 0x1C, "COMMIT": 0x20,
+    "KP_ACQ": 0x19, "KI_ACQ": 0x1A, "LOCK_LO": 0x1B, "LOCK_HI": 0x1C, "VOTES": 0x1D, "COMMIT": 0x20,
 }
 
 
@@ -240,6 +242,7 @@ class RingRegisters:
             0x17: settings.var_lo & 0xFF, 0x18: (settings.var_lo >> 8) & 0xFF,
             0x19: settings.kp_acq & 0xFF, 0x1A: settings.ki_acq & 0xFF,
             0x1B: settings.lock & 0xFF, 0x1C: (settings.lock >> 8) & 0x1F,
+            0x1D: settings.votes & 0x3F,
         }
         for b in range(self.package.TEST_PHASES):
             for field, value in (("TCOS", settings.test_cos[b]), ("TSIN", settings.test_sin[b])):
@@ -252,7 +255,7 @@ class RingRegisters:
             return
         if address not in self.values:
             raise KeyError(f"unmapped or read-only address {address:#x}")
-        mask = {0x16: 0x3F, 0x1C: 0x1F}.get(address, 0xFF)
+        mask = {0x16: 0x3F, 0x1C: 0x1F, 0x1D: 0x3F}.get(address, 0xFF)
         if 0x04 <= address < 0x14 and address % 2 == 1:
             mask = 0x3
         self.values[address] = value & mask
@@ -277,7 +280,186 @@ class RingRegisters:
             var_lo=v[0x17] | (v[0x18] << 8),
             kp_acq=v[0x19], ki_acq=v[0x1A],
             lock=v[0x1B] | (v[0x1C] << 8),
+            votes=v[0x1D],
         )
+
+
+
+# ring node, register view and commit handshake of release 1.5
+
+RING_ID = 0xC8
+ID_ADDRESS = 0x7F
+STATUS_ADDRESSES = range(0x40, 0x4C)
+REFUSED = 0x02
+# ring_clk and clk periods in tenths of a picosecond
+RING_PERIOD = 100000
+CORE_PERIOD = 8888
+
+
+class RingNode:
+    """The ring_clk domain of cpr_top: the node, the register file and the ring side of the commit handshake.
+
+    The status registers follow the core through their own handshake, which this view leaves out, so a read
+    of them returns None. Nothing is known before the first ring reset has acted."""
+
+    def __init__(self, package):
+        self.package = package
+        self.registers = RingRegisters(package)
+        self.known = False
+        self.reset_sync = (1, 1)
+        self.in_valid = 0
+        self.in_data = 0
+        self.in_position = 0
+        self.addressed = 0
+        self.command_write = 0
+        self.command_address = 0
+        self.frame_error = 0
+        self.out_valid = 0
+        self.out_data = None
+        self.request = 0
+        self.acknowledge_sync = (0, 0)
+        self.refused = 0
+        self.hold = None
+
+    @property
+    def busy(self):
+        return int(bool(self.request or self.acknowledge_sync[1]))
+
+    @property
+    def in_reset(self):
+        return not self.reset_sync[1]
+
+    def read(self, address):
+        """Read data, mapped and writable of an address in the current cycle."""
+        if address in self.registers.values:
+            return self.registers.values[address], True, True
+        if address == ADDRESS["COMMIT"]:
+            return (self.refused << 1) | self.busy, True, True
+        if address == ID_ADDRESS:
+            return RING_ID, True, False
+        if address in STATUS_ADDRESSES:
+            return None, True, False
+        return 0, False, False
+
+    def access(self):
+        """The register access of the current cycle: (write, address, data, read data, error), or None."""
+        if not (self.in_valid and self.in_position == 2 and self.addressed):
+            return None
+        write = bool(self.command_write)
+        address = self.command_address
+        value, mapped, writable = self.read(address)
+        refused = write and address == ADDRESS["COMMIT"] and self.busy
+        error = (not mapped) or (write and not writable) or refused
+        return write, address, self.in_data, value, int(error)
+
+    def forward(self, access):
+        data = self.in_data
+        if self.in_position == 0:
+            return (data - 1) & 0xFF
+        if self.in_position == 2 and access is not None and not access[0]:
+            return access[3]
+        if self.in_position == 3 and self.addressed:
+            return data | (self.frame_error << 1) | 1
+        return data
+
+    def step(self, pin, valid, data, acknowledge):
+        """The ring_clk edge that ends a cycle, with that cycle's inputs and the core's acknowledge at the edge."""
+        access = self.access()
+        busy = self.busy
+        n = {"reset_sync": (int(bool(pin)), self.reset_sync[0])}
+
+        # the holding register has no reset and loads even in a ring reset cycle
+        commit_write = access is not None and access[0] and access[1] == ADDRESS["COMMIT"]
+        if commit_write and not busy:
+            n["hold"] = self.registers.settings()
+
+        if self.in_reset:
+            n.update(known=True, in_valid=0, in_position=0, addressed=0, command_write=0, command_address=0,
+                     frame_error=0, out_valid=0, refused=0, request=0)
+            self.registers.load(Settings.reset(self.package))
+        else:
+            n["in_valid"] = int(bool(valid))
+            if valid:
+                n["in_position"] = (self.in_position + 1) % 4 if self.in_valid else 0
+            if self.in_valid and self.in_position == 0:
+                n["addressed"] = int(self.in_data == 0)
+            if self.in_valid and self.in_position == 1:
+                n["command_write"] = self.in_data >> 7
+                n["command_address"] = self.in_data & 0x7F
+            n["out_valid"] = self.in_valid
+            if access is not None:
+                write, address, value = access[:3]
+                n["frame_error"] = access[4]
+                if write and address in self.registers.values:
+                    self.registers.write(address, value)
+                if commit_write:
+                    n["refused"] = busy
+                    if not busy:
+                        n["request"] = 1
+            if "request" not in n and self.acknowledge_sync[1]:
+                n["request"] = 0
+        if valid:
+            n["in_data"] = data & 0xFF
+        if self.in_valid:
+            forwarded = self.forward(access)
+            n["out_data"] = forwarded
+        n["acknowledge_sync"] = (int(bool(acknowledge)), self.acknowledge_sync[0])
+        self.__dict__.update(n)
+        return access
+
+
+class CommitTake:
+    """The core side of the commit handshake, behind the core's reset synchronizer."""
+
+    def __init__(self, request=0):
+        self.reset_sync = (0, 0)
+        self.request_sync = (request, request)
+        self.acknowledge = 0
+
+    def step(self, rst_n, request):
+        """The clk edge that ends a cycle; returns whether the core takes the holding register in that cycle."""
+        reset = not self.reset_sync[1]
+        take = bool(self.request_sync[1] and not self.acknowledge and not reset)
+        self.reset_sync = (int(bool(rst_n)), self.reset_sync[0])
+        self.acknowledge = 0 if reset else self.request_sync[1]
+        self.request_sync = (int(bool(request)), self.request_sync[0])
+        return take
+
+
+def run_ring(package, ring_inputs, core_rst_n, ring_start):
+    """Runs the ring inputs (pin, valid, data per ring cycle) against a core whose rst_n is given per cycle.
+
+    Ring cycle 0 starts ring_start (tenths of a ps) after core cycle 0, and the core is in reset before its
+    cycle 0. Edges of both clocks at one instant sample each other's old values. Returns, per ring cycle, the
+    outputs (known, out_valid, out_data) and the access with busy and REFUSED as they stand in that cycle, and
+    the takes as {core cycle: settings}."""
+    node = RingNode(package)
+    core = None
+    outputs, accesses, takes = [], [], {}
+    ring_index = core_index = 0
+    while ring_index < len(ring_inputs) or core_index < len(core_rst_n):
+        ring_time = ring_start + (ring_index + 1) * RING_PERIOD
+        core_time = (core_index + 1) * CORE_PERIOD
+        ring_edge = ring_index < len(ring_inputs) and (core_index >= len(core_rst_n) or ring_time <= core_time)
+        core_edge = core_index < len(core_rst_n) and (ring_index >= len(ring_inputs) or core_time <= ring_time)
+        if core is None and (core_edge or ring_time >= 0):
+            assert node.known, "the ring reset must act before core cycle 0"
+            core = CommitTake(node.request)
+        request = node.request
+        acknowledge = 0 if core is None else core.acknowledge
+        if ring_edge:
+            known = node.known
+            outputs.append((known, node.out_valid, node.out_data))
+            state = (node.busy, node.refused)
+            access = node.step(*ring_inputs[ring_index], acknowledge)
+            accesses.append((access if known else None, state))
+            ring_index += 1
+        if core_edge:
+            if core.step(core_rst_n[core_index], request):
+                assert node.hold is not None, "a take of an unloaded holding register"
+                takes[core_index] = node.hold
+            core_index += 1
+    return outputs, accesses, takes
 
 
 # tile
@@ -549,6 +731,7 @@ class Top:
         self.f2_known = False
 
         self.received = Settings.reset(package)
+        self.held = None
         self.normalized = 0
         self.count7 = 0
         self.proportional = 0
@@ -594,7 +777,7 @@ class Top:
             "distance_totals": (0,) * package.TEST_PHASES,
             "w_valid": 0, "w_pilot": 0, "w_mark": 0,
             "compare_valid": (0, 0, 0),
-            "decision": 0, "metric": 0, "slips": 0,
+            "decision": 0, "metric": 0, "slips": 0, "weak": 0,
             "acquire": 1 if self.force_acquire is None else self.force_acquire,
             "disagreements": 0,
             "write_address": 0,
@@ -611,6 +794,7 @@ class Top:
             "SLIPS": self.slips & 0xFFFF,
             "MISSED": self.missed & 0xFFFF,
             "OFFSLOT": self.offslot & 0xFFFF,
+            "WEAK": self.weak & 0xFFFF,
         }
 
     def outputs(self):
@@ -667,6 +851,16 @@ class Top:
         n["mark_delay"] = (self.f2_mark,) + self.mark_delay[:14]
 
         # configuration
+        # A commit that arrives in reset waits for the reset to end, since the acknowledge is
+        # held low and the ring keeps its request up.
+        n["held"] = self.held
+        if in_reset:
+            if commit is not None:
+                n["held"] = commit
+            commit = None
+        elif commit is None and self.held is not None:
+            commit = self.held
+            n["held"] = None
         busy = accept or self.f2_pilot or any(self.pilot_delay[0:5])
         load_pending = self.fresh and not busy
         n["pending"] = self.received if load_pending else self.pending
@@ -749,12 +943,15 @@ class Top:
         n["compare17_known"] = ((self.compare16_known if self.compare_valid[0] else self.compare17_known)
                                 if self.core_known else False)
         n["compare_valid"] = (self.w_pilot,) + self.compare_valid[:2]
-        n["decision"], n["metric"], n["slips"] = self.decision, self.metric, self.slips
+        n["decision"], n["metric"], n["slips"], n["weak"] = self.decision, self.metric, self.slips, self.weak
         if self.compare_valid[1]:
             decision = max(range(4), key=lambda offset: (self.offset_counts[offset], -offset))
-            n["decision"] = decision
             n["metric"] = self.metric_partial
-            n["slips"] = self.slips + int(decision != self.decision)
+            if self.offset_counts[decision] >= self.loop_settings.votes:
+                n["decision"] = decision
+                n["slips"] = self.slips + int(decision != self.decision)
+            else:
+                n["weak"] = self.weak + 1
 
         # acquisition
         n["acquire"], n["disagreements"] = self.acquire, self.disagreements

@@ -15,6 +15,8 @@ BAUD_RATE = 36e9
 LATENCY = 100
 SAFE_OFFSET = 31
 SAFE_MARGIN = 15
+# core cycles of one ring frame (4 ring_clk cycles of 10 ns), rounded up
+RING_FRAME_CYCLES = 46
 
 
 def qam_symbols(rng, count):
@@ -109,21 +111,47 @@ class Stream:
             else:
                 self.random_beat()
 
-    def commit(self, offset=SAFE_OFFSET, margin=SAFE_MARGIN, **changes):
-        """Schedules a commit offset cycles after the pilot just sent, by default in the middle of the safe window."""
+    def commit(self, offset=SAFE_OFFSET, margin=SAFE_MARGIN, in_flight=None, **changes):
+        """Schedules a commit offset cycles after the pilot just sent, by default in the middle of the safe window.
+
+        in_flight gives settings written right behind the COMMIT, which change only the ring's pending copies."""
         cycle = self.cycle - 1 + offset
         assert self.pilot[self.cycle - 1], "a commit is placed after a pilot beat"
+        assert cycle - self.last_reset >= 400, "first commit too close to the reset"
+        return self._schedule(cycle, margin, changes, in_flight)
+
+    def _schedule(self, cycle, margin, changes, in_flight):
         settings = replace(self.ring.settings(), **changes)
         writes = self.ring.writes_for(settings)
         for address, value in writes:
             self.ring.write(address, value)
         writes.append((model.ADDRESS["COMMIT"], 1))
+        committed = self.ring.settings()
+        if in_flight:
+            trailing = self.ring.writes_for(replace(committed, **in_flight))
+            for address, value in trailing:
+                self.ring.write(address, value)
+            writes += trailing
         assert len(writes) <= 8, "a commit has at most 8 register writes"
-        assert cycle - self.last_reset >= 400, "first commit too close to the reset"
         if self.commits:
             assert cycle - self.commits[-1][0] >= 600, "commits too close together"
-        self.commits.append((cycle, writes, self.ring.settings()))
+        self.commits.append((cycle, writes, committed))
         self.margins.append(margin)
+        return cycle
+
+    def held_reset(self, length, at, margin, in_flight=None, settle=3, **changes):
+        """A core reset of length cycles with a commit timed for cycle at of the reset, which the core takes
+        in the first cycle after the reset. The writes in flight must reach the holding register before then."""
+        start = self.cycle
+        for _ in range(length):
+            self._append(0, 0, 0, self.zero, self.zero, None)
+        cycle = self._schedule(start + at, margin, changes, in_flight)
+        writes = self.commits[-1][1]
+        trailing = len(writes) - writes.index((model.ADDRESS["COMMIT"], 1))
+        assert at - margin >= 16, "the COMMIT must arrive after the core has seen the reset"
+        assert at + margin + RING_FRAME_CYCLES * trailing <= length, "the writes in flight end after the reset"
+        self.last_reset = self.cycle
+        self.bubble(settle)
         return cycle
 
     def arrays(self):
@@ -629,6 +657,158 @@ def build_acquire(package, seed=19):
     return stream
 
 
+def build_votes(package, seed=20):
+    stream = Stream(package, seed)
+    stream.reset(8)
+    stream.carrier = np.deg2rad(10.0)
+
+    # votes of each pilot period for offsets 0 to 3, a plain pilot where none is given
+    splits = {
+        9: (13, 19, 0, 0), 10: (12, 20, 0, 0), 12: (11, 21, 0, 0),
+        14: (16, 16, 0, 0), 15: (0, 16, 16, 0),
+        19: (0, 32, 0, 0),
+        30: (11, 12, 9, 0), 32: (0, 13, 12, 7),
+        40: (1, 31, 0, 0), 42: (0, 16, 16, 0), 49: (0, 16, 16, 0),
+    }
+    commits = {7: {"votes": 20}, 17: {"votes": 33}, 27: {"votes": 0}, 37: {"votes": 32}, 47: {"votes": 16}}
+    for frame in range(52):
+        if frame in splits:
+            stream.beat(*split_pilot(package, stream.rng, splits[frame]), pilot=1, check=False)
+        else:
+            stream.pilot_beat()
+        if frame in commits:
+            stream.commit(**commits[frame])
+        for slot in range(1, package.FRAME):
+            # the carrier turns by a quarter while every pilot is weak, and the correction
+            # follows only once VOTES is 0 again
+            if frame == 21 and slot == 1:
+                stream.carrier += np.pi / 2
+            stream.random_beat()
+    stream.bubble(400)
+    return stream
+
+
+def build_acquire_step(package, seed=23):
+    stream = Stream(package, seed)
+    reset = model.Settings.reset(package)
+    stream.reset(8)
+
+    # LOCK of 0 holds the loop in acquisition, where a carrier step of 30 degrees leaves an error at
+    # every pilot until the loop has followed it, so KI_ACQ builds the integrator
+    for frame in range(22):
+        stream.pilot_beat()
+        if frame == 6:
+            stream.commit(lock=0, ki_acq=64)
+        for slot in range(1, package.FRAME):
+            if frame == 10 and slot == 20:
+                stream.carrier = np.deg2rad(30.0)
+            stream.random_beat()
+
+    # The core takes this commit as its reset ends, and KP is written again while the commit is in
+    # flight. Acquisition from phase 0 hands the loop over to tracking with the integrator still
+    # charged, and a step of 6 degrees follows, so the tracking gain shapes every later beat.
+    stream.held_reset(160, 32, 12, in_flight={"kp": 24}, lock=reset.lock, kp=96)
+    for frame in range(20):
+        stream.pilot_beat()
+        for slot in range(1, package.FRAME):
+            if frame == 8 and slot == 20:
+                stream.carrier += np.deg2rad(6.0)
+            stream.random_beat()
+    stream.bubble(400)
+    return stream
+
+
+def handover_tie_beat(package, old, new, rng, limit=3000):
+    """A tie beat of the old test phases for the slot right before the pilot that applies the new ones.
+
+    Each tile holds one symbol whose distances, searched with the new sines and the old cosines or with
+    the reverse, let a candidate other than the preferred one win, and whose rotation by that candidate
+    differs from the preferred one's. The other symbols keep their distances under either mix, so the
+    beat ties as a whole and a search copy of any one tile that takes a new half one cycle early changes
+    the choice and the output."""
+    values = np.arange(-64, 65)
+    pool_i, pool_q = [a.ravel() for a in np.meshgrid(values, values)]
+    keep = pool_i * pool_i + pool_q * pool_q < min(limit, old.thresh)
+    pool_i, pool_q = pool_i[keep], pool_q[keep]
+    phases = package.TEST_PHASES
+    preferred = package.preference[0]
+    others = [b for b in range(phases) if b != preferred]
+
+    def distances(cosines, sines):
+        table = np.zeros((phases, pool_i.size), np.int64)
+        for b in range(phases):
+            zi, zq = model.rot(pool_i, pool_q, cosines[b], sines[b])
+            table[b] = (zi - model.slice_axis(zi)) ** 2 + (zq - model.slice_axis(zq)) ** 2
+        return table
+
+    rotations = [model.rot(pool_i, pool_q, old.test_cos[b], old.test_sin[b]) for b in range(phases)]
+    base = distances(old.test_cos, old.test_sin)
+    neutral = np.ones(pool_i.size, bool)
+    killer = np.ones(pool_i.size, bool)
+    for cosines, sines in ((old.test_cos, new.test_sin), (new.test_cos, old.test_sin)):
+        delta = distances(cosines, sines) - base
+        neutral &= (delta == 0).all(axis=0)
+        winner = np.array(others)[np.argmin(delta[others], axis=0)]
+        killer &= delta[others].min(axis=0) < delta[preferred]
+        for b in others:
+            moved = (rotations[b][0] != rotations[preferred][0]) | (rotations[b][1] != rotations[preferred][1])
+            killer &= (winner != b) | moved
+    killers = np.nonzero(killer)[0]
+    still = np.nonzero(neutral & (base == 0).all(axis=0))[0]
+    active = np.nonzero(neutral & (base != base[0]).any(axis=0))[0]
+
+    lanes = package.LANES
+    room = package.SYMBOLS - package.TILES
+    for _ in range(20000):
+        chosen = rng.choice(killers, package.TILES, replace=False)
+        offset = base[:, chosen].sum(axis=1)
+        picks = rng.choice(active, 3, replace=False)
+        vectors = base[:, picks]
+        for counts in np.ndindex(room + 1, room + 1, room + 1):
+            if sum(counts) > room:
+                continue
+            total = vectors @ np.array(counts) + offset
+            if np.all(total == total[0]):
+                rest = np.concatenate([np.repeat(picks, counts), rng.choice(still, room - sum(counts))])
+                rest = list(rng.permutation(rest))
+                order = []
+                for tile in range(package.TILES):
+                    group = [rest.pop() for _ in range(lanes - 1)]
+                    group.insert(int(rng.integers(0, lanes)), chosen[tile])
+                    order += group
+                return pool_i[order], pool_q[order]
+    raise RuntimeError("no handover tie beat found")
+
+
+def build_handover_tie(package, seed=24):
+    stream = Stream(package, seed)
+    reset = model.Settings.reset(package)
+    steps = replace(reset, **test_phase_settings(package, 3.0))
+    stream.reset(8)
+
+    # Two commits of test phases, to 3 degree steps and back. The last beat ahead of each applying
+    # pilot is a tie beat of the phases that pilot replaces, the only beat searched with the old copy
+    # while the pilot's entry copy already holds the new one.
+    handovers = {
+        6: (test_phase_settings(package, 3.0), handover_tie_beat(package, reset, steps, stream.rng)),
+        16: ({"test_cos": reset.test_cos, "test_sin": reset.test_sin},
+             handover_tie_beat(package, steps, reset, stream.rng)),
+    }
+    stream.tie_cycles = []
+    for frame in range(24):
+        stream.pilot_beat()
+        if frame in handovers:
+            stream.commit(**handovers[frame][0])
+        for slot in range(1, package.FRAME):
+            if frame in handovers and slot == package.FRAME - 1:
+                stream.tie_cycles.append(stream.cycle)
+                stream.raw_beat(*handovers[frame][1])
+            else:
+                stream.random_beat()
+    stream.bubble(400)
+    return stream
+
+
 TOP_CASES = {
     "workload": build_workload,
     "static_phase": build_static_phase,
@@ -639,7 +819,324 @@ TOP_CASES = {
     "quadrant": build_quadrant,
     "search_zero": build_search_zero,
     "acquire": build_acquire,
+    "votes": build_votes,
 }
+
+# cases of release 1.2 that the bench runs after a top case, kept under eco/
+ECO_CASES = {
+    "acquire_step": build_acquire_step,
+    "handover_tie": build_handover_tie,
+}
+
+
+
+# release 1.5 cases: ring traffic against a running core
+
+COMMIT = model.ADDRESS["COMMIT"]
+# ring cycle 0 starts 100 ns ahead of core cycle 0, so the ring reset acts while the core is held in reset
+RING_START = -1000000
+RING_RESET_LENGTH = 6
+SAFE_WINDOW = (SAFE_OFFSET - SAFE_MARGIN, SAFE_OFFSET + SAFE_MARGIN)
+
+
+def take_cycle(access, ring_start=RING_START):
+    """Core cycle that takes a COMMIT accessed in the given ring cycle, with the core running."""
+    return (ring_start + (access + 1) * model.RING_PERIOD) // model.CORE_PERIOD + 2
+
+
+def access_for_take(target, ring_start=RING_START):
+    access = (target * model.CORE_PERIOD - ring_start) // model.RING_PERIOD
+    return min(range(access - 2, access + 3), key=lambda a: (abs(take_cycle(a, ring_start) - target), a))
+
+
+def ring_cycle_after(core_cycle, ring_start=RING_START):
+    """First ring cycle that starts after core cycle core_cycle has started."""
+    return -(-(core_cycle * model.CORE_PERIOD - ring_start) // model.RING_PERIOD)
+
+
+class RingScript:
+    """Per-cycle inputs of the ring port, frame by frame, with the answer that each access must give."""
+
+    def __init__(self):
+        self.inputs = []
+        self.answers = {}
+        self.resets = []
+
+    @property
+    def cycle(self):
+        return len(self.inputs)
+
+    def idle(self, count=1, pin=1):
+        self.inputs += [(pin, 0, 0)] * count
+
+    def until(self, cycle):
+        assert cycle >= self.cycle, f"ring frames overlap at ring cycle {cycle}"
+        self.idle(cycle - self.cycle)
+
+    def frame(self, command, data=0, hop=0, error=0, value=None):
+        """A frame starting in the current cycle; returns the cycle of its access."""
+        start = self.cycle
+        self.inputs += [(1, 1, byte) for byte in (hop, command, data, 0)]
+        if hop == 0:
+            self.answers[start + 3] = (command, data, error, value)
+        return start + 3
+
+    def read(self, address, value):
+        return self.frame(address, value=value)
+
+    def write(self, address, data, error=0):
+        return self.frame(0x80 | address, data, error=error)
+
+    def commit_at(self, target, writes=(), refused_gap=None):
+        """Writes, then a COMMIT that the core takes near core cycle target, and optionally a second COMMIT
+        after refused_gap idle cycles, which is refused; returns the COMMIT's access cycle."""
+        access = access_for_take(target)
+        self.until(access - 3 - 4 * len(writes))
+        for address, value in writes:
+            self.write(address, value)
+        assert self.write(COMMIT, 1) == access
+        if refused_gap is not None:
+            self.idle(refused_gap)
+            self.write(COMMIT, 1, error=1)
+        return access
+
+    def pull_reset(self, fall, length):
+        """The ring reset pin low for length cycles from ring cycle fall, over the frames written so far.
+
+        A frame whose access comes within a cycle of the fall, or later, loses its answer."""
+        rise = fall + length
+        self.until(min(self.cycle, rise))
+        self.idle(rise - self.cycle)
+        self.inputs[fall:rise] = [(0, valid, data) for _, valid, data in self.inputs[fall:rise]]
+        self.resets.append((fall, rise))
+        self.answers = {cycle: answer for cycle, answer in self.answers.items() if cycle < fall - 1}
+        self.until(rise + 3)
+
+    def pad(self, cycles):
+        self.until(max(self.cycle, cycles))
+
+
+def metal_stream(package, seed):
+    """A core stream as config's channel, 10 kHz linewidth and 30 dB SNR, so that every gain change shows."""
+    stream = Stream(package, seed)
+    stream.ring_script = RingScript()
+    stream.ring_script.pull_reset(0, RING_RESET_LENGTH)
+    stream.reset(8)
+    stream.linewidth = 10e3
+    energy = np.mean(GRID.astype(float) ** 2) * 2
+    stream.noise = np.sqrt(energy / 10 ** (30 / 10) / 2)
+    stream.pilots = []
+    return stream
+
+
+def metal_frames(stream, count):
+    for _ in range(count):
+        stream.pilots.append(stream.cycle)
+        stream.frame()
+
+
+def metal_end(stream):
+    stream.linewidth = 0.0
+    stream.noise = 0.0
+    stream.bubble(400)
+
+
+def build_commit_refused(package, seed=31):
+    stream = metal_stream(package, seed)
+    ring = stream.ring_script
+    reset = model.Settings.reset(package)
+    pilots = stream.pilots
+    metal_frames(stream, 40)
+    metal_end(stream)
+
+    # first access after the ring reset
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+    ring.read(COMMIT, 0x00)
+    ring.read(model.ADDRESS["KP"], reset.kp)
+
+    # a refused COMMIT in the next frame; the KP written after it stays pending
+    ring.commit_at(pilots[7] + SAFE_OFFSET, [(model.ADDRESS["KP"], 96)], refused_gap=0)
+    ring.read(COMMIT, model.REFUSED)
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+    ring.write(model.ADDRESS["KP"], 24)
+    ring.read(model.ADDRESS["KP"], 24)
+    ring.read(COMMIT, model.REFUSED)
+
+    # an accepted COMMIT clears REFUSED
+    ring.commit_at(pilots[14] + SAFE_OFFSET)
+    ring.read(COMMIT, 0x01)
+    ring.read(COMMIT, 0x00)
+
+    # one idle cycle after a COMMIT's frame is the last cycle of its flight
+    ring.commit_at(pilots[21] + SAFE_OFFSET, [(model.ADDRESS["KP"], 64)], refused_gap=1)
+    ring.read(COMMIT, model.REFUSED)
+
+    # two idle cycles take the COMMIT behind it, which the core applies at the next pilot
+    first = ring.commit_at(pilots[28] + 26, [(model.ADDRESS["KP"], 40)])
+    ring.idle(2)
+    assert ring.write(COMMIT, 1) == first + 6
+    ring.read(COMMIT, 0x01)
+    ring.read(COMMIT, 0x00)
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+    return stream
+
+
+def core_reset_in_traffic(stream, length=4):
+    """A core reset in mid-traffic, with valid beats in every cycle and a pilot in the fourth cycle after it."""
+    package = stream.package
+    for _ in range(length):
+        data_i, data_q = stream.channel(*qam_symbols(stream.rng, package.SYMBOLS))
+        stream._append(0, 1, 0, data_i, data_q, None)
+    stream.last_reset = stream.cycle
+    for _ in range(3):
+        stream.random_beat()
+    return stream.cycle
+
+
+def build_refused_resets(package, seed=32):
+    stream = metal_stream(package, seed)
+    ring = stream.ring_script
+    reset = model.Settings.reset(package)
+    pilots = stream.pilots
+    kp = model.ADDRESS["KP"]
+    ki = model.ADDRESS["KI"]
+    metal_frames(stream, 20)
+    stream.core_rise = core_reset_in_traffic(stream)
+    metal_frames(stream, 8)
+    start = stream.cycle
+    stream.reset(160)
+    stream.held_rise = start + 160
+    metal_frames(stream, 12)
+    metal_end(stream)
+
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+    ring.read(COMMIT, 0x00)
+
+    # a refusal, then the ring reset alone in mid-traffic: the reset copies come back, REFUSED clears and
+    # the core keeps the KP it was sent
+    ring.commit_at(pilots[5] + SAFE_OFFSET, [(kp, 96)], refused_gap=0)
+    ring.read(COMMIT, model.REFUSED)
+    ring.write(ki, 40)
+    ring.read(ki, 40)
+    ring.frame(0x80 | kp, 0x11, hop=3)
+    fall = ring.cycle + 1
+    ring.write(kp, 0x55)
+    ring.inputs.append((1, 1, 0))
+    ring.pull_reset(fall, 4)
+    ring.read(COMMIT, 0x00)
+    ring.read(kp, reset.kp)
+    ring.read(ki, reset.ki)
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+
+    # a refusal, then the core reset alone: REFUSED stays
+    ring.commit_at(pilots[16] + SAFE_OFFSET, [(kp, 24)], refused_gap=0)
+    ring.read(COMMIT, model.REFUSED)
+    ring.until(ring_cycle_after(stream.core_rise - 3))
+    ring.read(COMMIT, model.REFUSED)
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+
+    # a COMMIT held in flight by a long core reset: a COMMIT behind it is refused while it is still in flight
+    held = ring.commit_at(start + 30, [(kp, 72)], refused_gap=0)
+    ring.read(COMMIT, 0x01 | model.REFUSED)
+    assert ring.cycle + 3 < ring_cycle_after(stream.held_rise), "the read must come while the core is in reset"
+    ring.until(ring_cycle_after(stream.held_rise + 120))
+    ring.read(COMMIT, model.REFUSED)
+    ring.read(kp, 72)
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+    stream.held_access = held
+    return stream
+
+
+METAL_CASES = {
+    "commit_refused": build_commit_refused,
+    "refused_resets": build_refused_resets,
+}
+
+
+def ring_expect(outputs, resets):
+    """Expected ring outputs; a byte that entered within two cycles of a reset pin's fall may or may not leave."""
+    uncertain = set()
+    for fall, _ in resets:
+        uncertain.update(range(fall - 2 + 2, fall + 2 + 2))
+    lines = []
+    for cycle, (known, valid, data) in enumerate(outputs):
+        known = known and cycle not in uncertain and not (valid and data is None)
+        valid = valid if known else 0
+        data = data if known and valid else 0
+        lines.append(f"{(int(known) << 9) | (valid << 8) | data:03x}")
+    return lines
+
+
+def check_ring_script(name, script, accesses):
+    for cycle, (command, data, error, value) in script.answers.items():
+        access, _ = accesses[cycle]
+        assert access is not None, f"{name}: no access in ring cycle {cycle}"
+        write, address, _, read_value, got_error = access
+        assert (write, address) == (bool(command & 0x80), command & 0x7F), f"{name}: ring cycle {cycle}"
+        assert got_error == error, f"{name}: ring cycle {cycle}, error bit {got_error}, intended {error}"
+        if not write and value is not None:
+            assert read_value == value, f"{name}: ring cycle {cycle} reads {read_value}, intended {value}"
+    for fall, rise in script.resets:
+        for cycle in range(rise, min(rise + 3, script.cycle)):
+            assert not script.inputs[cycle][1], f"{name}: ring byte in cycle {cycle}, too early after the reset"
+
+
+def metal_commits(stream, takes):
+    """Commits by take, with the ring writes since the previous accepted COMMIT and a margin within the
+    safe window of the pilot before it (none for a commit that a core reset holds)."""
+    script = stream.ring_script
+    writes, taken = [], []
+    falls = sorted(fall for fall, _ in script.resets)
+    for cycle in sorted(script.answers):
+        command, data, error, _ = script.answers[cycle]
+        while falls and falls[0] <= cycle:
+            falls.pop(0)
+            writes = []
+        if command & 0x80 and not error:
+            writes.append((command & 0x7F, data))
+            if command & 0x7F == COMMIT:
+                taken.append(writes)
+                writes = []
+    assert len(taken) == len(takes), "every accepted COMMIT is taken once"
+    stream.commits, stream.margins = [], []
+    for (cycle, settings), commit_writes in zip(sorted(takes.items()), taken):
+        pilot = max([p for p in stream.pilots if p <= cycle], default=None)
+        offset = cycle - pilot if pilot is not None else None
+        if offset is not None and SAFE_WINDOW[0] <= offset <= SAFE_WINDOW[1]:
+            margin = min(offset - SAFE_WINDOW[0], SAFE_WINDOW[1] - offset)
+            assert margin >= 2, f"commit at cycle {cycle} too near the edge of its window"
+        else:
+            assert stream.rst_n[cycle - 3] == 0, f"commit at cycle {cycle} outside a safe window"
+            margin = 0
+        stream.commits.append((cycle, commit_writes, settings))
+        stream.margins.append(margin)
+
+
+def write_metal_case(folder, name, stream, check_window=True):
+    script = stream.ring_script
+    script.pad(script.cycle + 8)
+    outputs, accesses, takes = model.run_ring(stream.package, script.inputs, stream.rst_n, RING_START)
+    check_ring_script(name, script, accesses)
+    metal_commits(stream, takes)
+    assert (RING_START + script.cycle * model.RING_PERIOD) // model.CORE_PERIOD < stream.cycle - 300, \
+        f"{name}: the ring traffic must end before the case's last 300 cycles"
+
+    # every phase of the clocks within half a core cycle of the nominal one gives the same ring outputs
+    # and the same sets, each taken within a cycle of its nominal take
+    expect = ring_expect(outputs, script.resets)
+    if check_window:
+        for shift in range(-model.CORE_PERIOD // 2, model.CORE_PERIOD // 2 + 1, model.CORE_PERIOD // 8):
+            moved_outputs, _, moved_takes = model.run_ring(stream.package, script.inputs, stream.rst_n, RING_START + shift)
+            assert ring_expect(moved_outputs, script.resets) == expect, f"{name}: ring outputs move with the clock phase"
+            assert [s for _, s in sorted(moved_takes.items())] == [s for _, s in sorted(takes.items())]
+            for moved, nominal in zip(sorted(moved_takes), sorted(takes)):
+                assert abs(moved - nominal) <= 1, f"{name}: take moves by more than a cycle with the clock phase"
+
+    meta = write_top_case(folder, name, stream, check_window,
+                          extra={"ring_cycles": script.cycle, "ring_start_ps": RING_START // 10})
+    write_lines(folder / "ring.hex", [f"{(pin << 9) | (valid << 8) | data:03x}" for pin, valid, data in script.inputs])
+    write_lines(folder / "ring_expect.hex", expect)
+    return meta
 
 
 # tile case
@@ -866,7 +1363,7 @@ def top_stimulus(stream):
     return lines
 
 
-def write_top_case(folder, name, stream, check_window=True):
+def write_top_case(folder, name, stream, check_window=True, extra=None):
     folder.mkdir(parents=True, exist_ok=True)
     history = []
     top, flags, out_i, out_q = simulate(stream, probe=lambda cycle, top: history.append(top.status()))
@@ -893,6 +1390,8 @@ def write_top_case(folder, name, stream, check_window=True):
         meta["kick_cycle"] = stream.kick_cycle
         meta["kick_latency"] = kick_latency(stream, out_i, out_q)
     widths = {"COMMITS": 2, "STATE": 1, "PHASE": 3, "SLIPS": 4, "MISSED": 4, "OFFSLOT": 4}
+    if any(settings.votes for _, _, settings in stream.commits):
+        widths["WEAK"] = 4
     for key, width in widths.items():
         meta[f"final_{key}"] = f"{final[key]:0{width}x}"
     meta["status_stable_from"] = stable
@@ -902,6 +1401,7 @@ def write_top_case(folder, name, stream, check_window=True):
         meta["sustained_last"] = stream.sustained_end - 1
         meta["sustained_symbol_errors"] = errors
         meta["sustained_symbols"] = symbols
+    meta.update(extra or {})
     write_lines(folder / "meta.txt", [f"{key} {value}" for key, value in meta.items()])
     return meta
 
@@ -931,11 +1431,17 @@ def main(argv=None):
     parser.add_argument("--no-window-check", action="store_true", help="skip the reruns with shifted commits")
     args = parser.parse_args(argv)
     package = model.Package(args.package)
-    names = args.case or list(TOP_CASES)
+    names = args.case or list(TOP_CASES) + list(ECO_CASES) + list(METAL_CASES)
     for name in names:
-        stream = TOP_CASES[name](package)
-        meta = write_top_case(args.out / "top" / name, name, stream, not args.no_window_check)
-        print(f"top/{name}: {meta['cycles']} cycles")
+        if name in METAL_CASES:
+            stream = METAL_CASES[name](package)
+            meta = write_metal_case(args.out / "metal" / name, name, stream, not args.no_window_check)
+            print(f"metal/{name}: {meta['cycles']} cycles, {meta['ring_cycles']} ring cycles")
+            continue
+        folder = "eco" if name in ECO_CASES else "top"
+        stream = {**TOP_CASES, **ECO_CASES}[name](package)
+        meta = write_top_case(args.out / folder / name, name, stream, not args.no_window_check)
+        print(f"{folder}/{name}: {meta['cycles']} cycles")
     if not args.case:
         for name, build in TILE_CASES.items():
             write_tile_case(args.out / "tile" / name, package, build)

@@ -1,5 +1,6 @@
 import math
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -264,3 +265,262 @@ def test_two_commits_before_one_pilot_count_once():
     assert 50 not in kp
     assert kp[-1] == 60
     assert top.commits == 1
+
+
+# pilot vote threshold
+
+def votes_run(votes, splits=None, frames=14, commit_at=None, reset_frame=None, seed=5):
+    """Plain and split pilots at zero carrier phase, with VOTES committed so that pilot 9 applies it."""
+    splits = splits or {}
+    stream = stimulus.Stream(PACKAGE, seed)
+    stream.reset(8)
+    pilots = []
+    for frame in range(frames):
+        if frame == reset_frame:
+            stream.reset(4)
+        pilots.append(stream.cycle)
+        if frame in splits:
+            stream.beat(*stimulus.split_pilot(PACKAGE, stream.rng, splits[frame]), pilot=1, check=False)
+        else:
+            stream.pilot_beat()
+        for _ in range(1, PACKAGE.FRAME):
+            stream.random_beat()
+    stream.bubble(120)
+    settings = replace(model.Settings.reset(PACKAGE), votes=votes)
+    cycle = pilots[8] + 1 + stimulus.SAFE_OFFSET if commit_at is None else commit_at(pilots)
+    stream.commits = [(cycle, [], settings)]
+    history = []
+    top, flags, _, _ = stimulus.simulate(stream, probe=lambda cycle, top: history.append(
+        (top.decision, top.status())))
+    return pilots, top, flags, history
+
+
+@pytest.mark.parametrize("winning, weak", [(19, True), (20, False), (21, False)])
+def test_winning_count_against_votes(winning, weak):
+    pilots, top, flags, history = votes_run(20, {10: (32 - winning, winning, 0, 0)})
+    decided = pilots[10] + 3 + 18
+    assert history[decided - 1][1]["WEAK"] == 0
+    if weak:
+        assert history[decided][0] == 0
+        assert history[decided][1]["WEAK"] == 1
+        assert top.status()["SLIPS"] == 0 and top.status()["WEAK"] == 1
+        assert not flags[:, 4].any()
+    else:
+        assert history[decided][0] == 1
+        assert history[decided][1]["SLIPS"] == 1
+        assert top.status()["SLIPS"] == 2 and top.status()["WEAK"] == 0
+        slipped = np.nonzero(flags[:, 4])[0]
+        assert slipped.min() == pilots[9] + 1 + 100 and slipped.max() == pilots[11] + 100
+
+
+@pytest.mark.parametrize("votes, weak", [(32, 0), (33, 5), (63, 5)])
+def test_votes_above_32_makes_every_pilot_weak(votes, weak):
+    pilots, top, flags, history = votes_run(votes, {11: (0, 32, 0, 0)})
+    status = top.status()
+    assert status["WEAK"] == weak
+    assert status["SLIPS"] == (0 if weak else 2)
+    assert history[pilots[9] + 3 + 18][1]["WEAK"] == (1 if weak else 0)
+
+
+@pytest.mark.parametrize("votes, decision", [(16, 1), (17, None)])
+def test_tie_compares_the_lowest_offset_count(votes, decision):
+    pilots, top, flags, history = votes_run(votes, {10: (0, 16, 16, 0)})
+    after = history[pilots[10] + 3 + 18]
+    if decision is None:
+        assert after[0] == 0 and after[1]["WEAK"] == 1
+    else:
+        assert after[0] == decision and after[1]["WEAK"] == 0
+
+
+@pytest.mark.parametrize("offset, applying_pilot", [(-2, 1), (0, 2), (7, 2), (63, 3)])
+def test_votes_first_decides_the_applying_pilot(offset, applying_pilot):
+    pilots, top, flags, history = votes_run(33, frames=6, commit_at=lambda pilots: pilots[1] + 1 + offset)
+    weak = [status["WEAK"] for _, status in history]
+    assert weak.index(1) == pilots[applying_pilot] + 3 + 18
+    assert top.status()["WEAK"] == 6 - applying_pilot
+
+
+def test_weak_count_clears_with_the_core_reset():
+    pilots, top, flags, history = votes_run(33, {13: (0, 32, 0, 0)}, frames=16, reset_frame=12)
+    assert history[pilots[12] - 8][1]["WEAK"] == 3
+    assert history[pilots[12]][1]["WEAK"] == 0
+    assert top.loop_settings.votes == 0
+    assert top.status()["WEAK"] == 0
+    assert top.status()["SLIPS"] == 2
+
+
+@pytest.mark.parametrize("case", ["bubbles_slip", "config"])
+def test_votes_zero_leaves_the_committed_cases(case, tmp_path):
+    stream = stimulus.TOP_CASES[case](PACKAGE)
+    stimulus.write_top_case(tmp_path, case, stream)
+    committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "top" / case
+    for name in ("stim.hex", "expect.hex", "commits.txt", "meta.txt"):
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
+
+
+# commits around a core reset, and the acquisition step case
+
+def test_commit_in_reset_waits_for_the_reset_to_end():
+    stream = stimulus.Stream(PACKAGE, 7)
+    stream.reset(8)
+    for _ in range(8):
+        stream.frame()
+    stream.held_reset(160, 32, 12, in_flight={"kp": 24}, kp=96)
+    pilots = []
+    for _ in range(3):
+        pilots.append(stream.cycle)
+        stream.frame()
+    stream.bubble(120)
+    history = []
+    top, _, _, _ = stimulus.simulate(stream, probe=lambda cycle, top: history.append((top.fresh, top.loop_settings.kp)))
+    # two cycles of the reset synchronizer, then the take
+    fresh = [fresh for fresh, _ in history]
+    assert fresh.index(1) == stream.last_reset + 3
+    assert history[pilots[0]][1] == 48 and history[pilots[1]][1] == 96
+    assert top.loop_settings.kp == 96 and stream.ring.settings().kp == 24
+    assert top.status()["COMMITS"] == 1
+
+
+def test_commit_in_reset_needs_room_for_the_writes_in_flight():
+    stream = stimulus.Stream(PACKAGE, 7)
+    stream.reset(8)
+    with pytest.raises(AssertionError):
+        stream.held_reset(80, 32, 12, in_flight={"kp": 24}, kp=96)
+
+
+def test_acquire_step_matches_its_committed_case(tmp_path):
+    stream = stimulus.ECO_CASES["acquire_step"](PACKAGE)
+    stimulus.write_top_case(tmp_path, "acquire_step", stream)
+    committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco" / "acquire_step"
+    for name in ("stim.hex", "expect.hex", "commits.txt", "meta.txt"):
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
+
+
+@pytest.mark.parametrize("change", ["ki_acq never applied", "kp written in flight"])
+def test_acquire_step_shows_each_gain(change):
+    stream = stimulus.ECO_CASES["acquire_step"](PACKAGE)
+    _, flags, out_i, out_q = stimulus.simulate(stream)
+    first, held = stream.commits
+    if change == "ki_acq never applied":
+        stream.commits = [(cycle, writes, replace(settings, ki_acq=0)) for cycle, writes, settings in stream.commits]
+    else:
+        stream.commits = [first, (held[0], held[1], replace(held[2], kp=stream.ring.settings().kp))]
+    _, other_flags, other_i, other_q = stimulus.simulate(stream)
+    differ = (out_i != other_i).any(axis=1) | (out_q != other_q).any(axis=1) | (flags != other_flags).any(axis=1)
+    assert differ.sum() > 1000
+
+
+# ring register view of release 1.5
+
+def ring_run(build, rst_n=None, core_cycles=1200):
+    """Runs a ring script after the ring reset against a core that leaves reset at cycle 8."""
+    script = stimulus.RingScript()
+    script.pull_reset(0, 6)
+    build(script)
+    script.pad(script.cycle + 8)
+    rst_n = rst_n or [0] * 8 + [1] * (core_cycles - 8)
+    return script, model.run_ring(PACKAGE, script.inputs, rst_n, stimulus.RING_START)
+
+
+def answers(script, accesses):
+    return {cycle: accesses[cycle][0] for cycle in script.answers}
+
+
+def test_id_reads_c8_and_matches_the_package():
+    assert model.RING_ID == 0xC8
+    assert PACKAGE.RING_ID == model.RING_ID
+
+    script, (outputs, accesses, _) = ring_run(lambda script: script.read(model.ID_ADDRESS, None))
+    cycle = min(script.answers)
+    access = accesses[cycle][0]
+    assert access[3] == 0xC8 and access[4] == 0
+    assert outputs[cycle + 1][1:] == (1, 0xC8)
+
+
+@pytest.mark.parametrize("gap, refused", [(0, True), (1, True), (2, False), (3, False)])
+def test_commit_in_flight_for_five_ring_cycles(gap, refused):
+    def build(script):
+        script.until(20)
+        first = script.write(stimulus.COMMIT, 1)
+        script.idle(gap)
+        second = script.write(stimulus.COMMIT, 1)
+        assert second - first == 4 + gap
+        script.read(stimulus.COMMIT, None)
+
+    script, (_, accesses, takes) = ring_run(build)
+    first, second, read = sorted(script.answers)
+    assert accesses[first][0][4] == 0
+    assert accesses[second][0][4] == int(refused)
+    assert accesses[read][0][3] == (model.REFUSED if refused else 0x01)
+    assert len(takes) == (1 if refused else 2)
+
+
+def test_refused_is_cleared_by_an_accepted_commit_and_the_ring_reset():
+    def build(script):
+        script.until(20)
+        script.write(stimulus.COMMIT, 1)
+        script.write(stimulus.COMMIT, 1, error=1)
+        script.read(stimulus.COMMIT, model.REFUSED)
+        script.write(stimulus.COMMIT, 1)
+        script.read(stimulus.COMMIT, 0x01)
+        script.read(stimulus.COMMIT, 0x00)
+        script.write(stimulus.COMMIT, 1)
+        script.write(stimulus.COMMIT, 1, error=1)
+        script.idle(4)
+        script.read(stimulus.COMMIT, model.REFUSED)
+        script.pull_reset(script.cycle, 4)
+        script.read(stimulus.COMMIT, 0x00)
+
+    script, (_, accesses, takes) = ring_run(build)
+    stimulus.check_ring_script("refused", script, accesses)
+    assert len(takes) == 3
+
+
+def test_core_reset_keeps_refused_and_holds_the_commit_in_flight():
+    rst_n = [0] * 8 + [1] * 200 + [0] * 160 + [1] * 300
+
+    def build(script):
+        script.until(stimulus.ring_cycle_after(60))
+        script.write(stimulus.COMMIT, 1)
+        script.write(stimulus.COMMIT, 1, error=1)
+        script.until(stimulus.ring_cycle_after(220))
+        script.write(stimulus.COMMIT, 1)
+        script.write(stimulus.COMMIT, 1, error=1)
+        script.read(stimulus.COMMIT, 0x01 | model.REFUSED)
+        script.until(stimulus.ring_cycle_after(420))
+        script.read(stimulus.COMMIT, model.REFUSED)
+
+    script, (_, accesses, takes) = ring_run(build, rst_n)
+    stimulus.check_ring_script("core reset", script, accesses)
+    held = sorted(takes)[1]
+    assert held == 208 + 160 + 2
+
+
+def test_take_cycle_matches_the_handshake():
+    def build(script):
+        script.until(30)
+        for _ in range(8):
+            script.write(stimulus.COMMIT, 1)
+            script.idle(3)
+
+    script, (_, _, takes) = ring_run(build)
+    accepted = sorted(script.answers)
+    assert sorted(takes) == [stimulus.take_cycle(cycle) for cycle in accepted]
+
+
+def test_ring_script_check_fails_on_a_wrong_answer():
+    def build(script):
+        script.read(stimulus.COMMIT, model.REFUSED)
+
+    script, (_, accesses, _) = ring_run(build)
+    with pytest.raises(AssertionError):
+        stimulus.check_ring_script("wrong", script, accesses)
+
+
+@pytest.mark.parametrize("name", sorted(stimulus.METAL_CASES))
+def test_metal_case_matches_its_committed_case(name, tmp_path):
+    stream = stimulus.METAL_CASES[name](PACKAGE)
+    stimulus.write_metal_case(tmp_path, name, stream)
+    committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "metal" / name
+    for file in ("stim.hex", "expect.hex", "commits.txt", "meta.txt", "ring.hex", "ring_expect.hex"):
+        assert (tmp_path / file).read_text() == (committed / file).read_text(), file

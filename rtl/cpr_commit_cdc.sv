@@ -15,6 +15,7 @@ module cpr_commit_cdc
   input  logic [7:0] kp_acq,
   input  logic [7:0] ki_acq,
   input  logic [LOCK_W-1:0] lock,
+  input  logic [5:0] votes,
   input  logic clk,
   input  logic core_reset,
   output logic commit_pulse,
@@ -27,7 +28,8 @@ module cpr_commit_cdc
   output logic [15:0] cfg_var_lo,
   output logic [7:0] cfg_kp_acq,
   output logic [7:0] cfg_ki_acq,
-  output logic [LOCK_W-1:0] cfg_lock
+  output logic [LOCK_W-1:0] cfg_lock,
+  output logic [5:0] cfg_votes
 );
 
   logic commit_request;
@@ -46,6 +48,7 @@ module cpr_commit_cdc
   logic [7:0] hold_kp_acq;
   logic [7:0] hold_ki_acq;
   logic [LOCK_W-1:0] hold_lock;
+  logic [5:0] hold_votes;
   logic [TEST_PHASES-1:0][TRIG_W-1:0] received_cos;
   logic [TEST_PHASES-1:0][TRIG_W-1:0] received_sin;
 
@@ -76,6 +79,7 @@ module cpr_commit_cdc
       hold_kp_acq <= kp_acq;
       hold_ki_acq <= ki_acq;
       hold_lock <= lock;
+      hold_votes <= votes;
     end
   end
 
@@ -123,6 +127,7 @@ module cpr_commit_cdc
       cfg_kp_acq <= KP_ACQ_RESET;
       cfg_ki_acq <= KI_ACQ_RESET;
       cfg_lock <= LOCK_RESET;
+      cfg_votes <= 6'd0;
       for (int b = 0; b < TEST_PHASES; b++) begin
         received_cos[b] <= test_cos_reset(b);
         received_sin[b] <= test_sin_reset(b);
@@ -136,6 +141,7 @@ module cpr_commit_cdc
       cfg_kp_acq <= hold_kp_acq;
       cfg_ki_acq <= hold_ki_acq;
       cfg_lock <= hold_lock;
+      cfg_votes <= hold_votes;
       received_cos <= hold_test_cos;
       received_sin <= hold_test_sin;
     end

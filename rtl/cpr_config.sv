@@ -14,6 +14,7 @@ module cpr_config
   input  logic [7:0] received_kp_acq,
   input  logic [7:0] received_ki_acq,
   input  logic [LOCK_W-1:0] received_lock,
+  input  logic [5:0] received_votes,
   input  logic accept,
   input  logic second_pilot,
   output logic [THRESH_W-1:0] pending_threshold,
@@ -26,6 +27,7 @@ module cpr_config
   output logic [7:0] pending_kp_acq,
   output logic [7:0] pending_ki_acq,
   output logic [LOCK_W-1:0] pending_lock,
+  output logic [5:0] pending_votes,
   output logic loop_load,
   output logic [7:0] commits
 );
@@ -79,6 +81,7 @@ module cpr_config
       pending_kp_acq <= KP_ACQ_RESET;
       pending_ki_acq <= KI_ACQ_RESET;
       pending_lock <= LOCK_RESET;
+      pending_votes <= 6'd0;
     end else if (take) begin
       pending_threshold <= received_threshold;
       pending_kp <= received_kp;
@@ -88,6 +91,7 @@ module cpr_config
       pending_kp_acq <= received_kp_acq;
       pending_ki_acq <= received_ki_acq;
       pending_lock <= received_lock;
+      pending_votes <= received_votes;
     end
   end
 

@@ -18,7 +18,9 @@ module cpr_loop_filter
   input  logic [7:0] pending_kp_acq,
   input  logic [7:0] pending_ki_acq,
   input  logic [LOCK_W-1:0] pending_lock,
+  input  logic [5:0] pending_votes,
   output logic [LOCK_W-1:0] lock,
+  output logic [5:0] votes,
   output logic step_valid,
   output logic [ACC_W-1:0] step
 );
@@ -75,6 +77,7 @@ module cpr_loop_filter
       kp_acq <= KP_ACQ_RESET;
       ki_acq <= KI_ACQ_RESET;
       lock <= LOCK_RESET;
+      votes <= 6'd0;
     end else if (loop_load) begin
       kp <= pending_kp;
       ki <= pending_ki;
@@ -83,6 +86,7 @@ module cpr_loop_filter
       kp_acq <= pending_kp_acq;
       ki_acq <= pending_ki_acq;
       lock <= pending_lock;
+      votes <= pending_votes;
     end
   end
 

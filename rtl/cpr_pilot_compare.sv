@@ -8,9 +8,11 @@ module cpr_pilot_compare
   input  logic [TILES-1:0] capture_pilot,
   input  logic [2:0] pilot_stage,
   input  logic [LOCK_W-1:0] lock,
+  input  logic [5:0] votes,
   output logic [1:0] decision,
   output logic acquire,
-  output logic [15:0] slips
+  output logic [15:0] slips,
+  output logic [15:0] weak_count
 );
 
   localparam int GROUP_SIZE = 8;
@@ -27,6 +29,8 @@ module cpr_pilot_compare
   logic [1:0] lower_best;
   logic [1:0] upper_best;
   logic [1:0] decision_next;
+  logic [3:0] below_votes;
+  logic weak_pilot;
   logic [LOCK_W-1:0] metric_next;
   logic [LOCK_W-1:0] metric;
   logic disagree;
@@ -133,17 +137,32 @@ module cpr_pilot_compare
   assign decision_next = (count[upper_best] > count[lower_best]) ? upper_best : lower_best;
   assign metric_next = (LOCK_W'(partial[0]) + LOCK_W'(partial[1])) + (LOCK_W'(partial[2]) + LOCK_W'(partial[3]));
 
+  // The winner holds the most votes, so it falls short of VOTES exactly when
+  // every offset does. Testing all four keeps the test off the decision's compare chain.
+  for (genvar o = 0; o < 4; o++) begin : g_votes
+    assign below_votes[o] = count[o] < votes;
+  end
+
+  assign weak_pilot = &below_votes;
+
+  // a weak pilot keeps the decision, as a missing one does
   always_ff @(posedge clk) begin
     if (reset) begin
       decision <= '0;
       metric <= '0;
       slips <= '0;
+      weak_count <= '0;
     end else if (pilot_stage[1]) begin
-      decision <= decision_next;
       metric <= metric_next;
 
-      if (decision_next != decision) begin
-        slips <= slips + 16'd1;
+      if (weak_pilot) begin
+        weak_count <= weak_count + 16'd1;
+      end else begin
+        decision <= decision_next;
+
+        if (decision_next != decision) begin
+          slips <= slips + 16'd1;
+        end
       end
     end
   end

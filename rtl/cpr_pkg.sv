@@ -41,7 +41,7 @@ package cpr_pkg;
   parameter int PILOT_LEVEL = 60;
 
   // ring
-  parameter logic [7:0] RING_ID = 8'hC7;
+  parameter logic [7:0] RING_ID = 8'hC8;
 
   // setting reset values
   parameter logic [THRESH_W-1:0] THRESH_RESET = 16'd6724;

@@ -20,12 +20,14 @@ module cpr_ring
   output logic [7:0] cfg_kp_acq,
   output logic [7:0] cfg_ki_acq,
   output logic [LOCK_W-1:0] cfg_lock,
+  output logic [5:0] cfg_votes,
   input  logic [7:0] status_commits,
   input  logic [3:0] status_state,
   input  logic [PHASE_W-1:0] status_phase,
   input  logic [15:0] status_slips,
   input  logic [15:0] status_missed,
-  input  logic [15:0] status_offslot
+  input  logic [15:0] status_offslot,
+  input  logic [15:0] status_weak
 );
 
   logic [6:0] access_address;
@@ -46,6 +48,7 @@ module cpr_ring
   logic [7:0] kp_acq;
   logic [7:0] ki_acq;
   logic [LOCK_W-1:0] lock;
+  logic [5:0] votes;
   logic status_take;
   logic [7:0] snapshot_commits;
   logic [3:0] snapshot_state;
@@ -53,6 +56,7 @@ module cpr_ring
   logic [15:0] snapshot_slips;
   logic [15:0] snapshot_missed;
   logic [15:0] snapshot_offslot;
+  logic [15:0] snapshot_weak;
 
   cpr_ring_node u_node (
     .ring_clk(ring_clk),
@@ -90,13 +94,15 @@ module cpr_ring
     .kp_acq(kp_acq),
     .ki_acq(ki_acq),
     .lock(lock),
+    .votes(votes),
     .status_take(status_take),
     .snapshot_commits(snapshot_commits),
     .snapshot_state(snapshot_state),
     .snapshot_phase(snapshot_phase),
     .snapshot_slips(snapshot_slips),
     .snapshot_missed(snapshot_missed),
-    .snapshot_offslot(snapshot_offslot)
+    .snapshot_offslot(snapshot_offslot),
+    .snapshot_weak(snapshot_weak)
   );
 
   cpr_commit_cdc u_commit (
@@ -114,6 +120,7 @@ module cpr_ring
     .kp_acq(kp_acq),
     .ki_acq(ki_acq),
     .lock(lock),
+    .votes(votes),
     .clk(clk),
     .core_reset(core_reset),
     .commit_pulse(commit_pulse),
@@ -126,7 +133,8 @@ module cpr_ring
     .cfg_var_lo(cfg_var_lo),
     .cfg_kp_acq(cfg_kp_acq),
     .cfg_ki_acq(cfg_ki_acq),
-    .cfg_lock(cfg_lock)
+    .cfg_lock(cfg_lock),
+    .cfg_votes(cfg_votes)
   );
 
   cpr_status_cdc u_status (
@@ -138,6 +146,7 @@ module cpr_ring
     .status_slips(status_slips),
     .status_missed(status_missed),
     .status_offslot(status_offslot),
+    .status_weak(status_weak),
     .ring_clk(ring_clk),
     .ring_reset(ring_reset),
     .status_take(status_take),
@@ -146,7 +155,8 @@ module cpr_ring
     .snapshot_phase(snapshot_phase),
     .snapshot_slips(snapshot_slips),
     .snapshot_missed(snapshot_missed),
-    .snapshot_offslot(snapshot_offslot)
+    .snapshot_offslot(snapshot_offslot),
+    .snapshot_weak(snapshot_weak)
   );
 
 endmodule

@@ -21,13 +21,15 @@ module cpr_ring_regs
   output logic [7:0] kp_acq,
   output logic [7:0] ki_acq,
   output logic [LOCK_W-1:0] lock,
+  output logic [5:0] votes,
   input  logic status_take,
   input  logic [7:0] snapshot_commits,
   input  logic [3:0] snapshot_state,
   input  logic [PHASE_W-1:0] snapshot_phase,
   input  logic [15:0] snapshot_slips,
   input  logic [15:0] snapshot_missed,
-  input  logic [15:0] snapshot_offslot
+  input  logic [15:0] snapshot_offslot,
+  input  logic [15:0] snapshot_weak
 );
 
   localparam logic [6:0] THRESH_LO_ADDRESS = 7'h00;
@@ -42,6 +44,7 @@ module cpr_ring_regs
   localparam logic [6:0] KI_ACQ_ADDRESS = 7'h1A;
   localparam logic [6:0] LOCK_LO_ADDRESS = 7'h1B;
   localparam logic [6:0] LOCK_HI_ADDRESS = 7'h1C;
+  localparam logic [6:0] VOTES_ADDRESS = 7'h1D;
   localparam logic [6:0] COMMIT_ADDRESS = 7'h20;
   localparam logic [6:0] COMMITS_ADDRESS = 7'h40;
   localparam logic [6:0] STATE_ADDRESS = 7'h41;
@@ -53,6 +56,8 @@ module cpr_ring_regs
   localparam logic [6:0] MISSED_HI_ADDRESS = 7'h47;
   localparam logic [6:0] OFFSLOT_LO_ADDRESS = 7'h48;
   localparam logic [6:0] OFFSLOT_HI_ADDRESS = 7'h49;
+  localparam logic [6:0] WEAK_LO_ADDRESS = 7'h4A;
+  localparam logic [6:0] WEAK_HI_ADDRESS = 7'h4B;
   localparam logic [6:0] ID_ADDRESS = 7'h7F;
 
   // frame unlocked, acquisition, correction 0
@@ -66,12 +71,15 @@ module cpr_ring_regs
   logic [15:0] view_slips;
   logic [15:0] view_missed;
   logic [15:0] view_offslot;
+  logic [15:0] view_weak;
   logic [PHASE_W-9:0] phase_high;
   logic [7:0] slips_high;
   logic [7:0] missed_high;
   logic [7:0] offslot_high;
+  logic [7:0] weak_high;
   logic mapped;
   logic writable;
+  logic commit_refused;
 
   // pending settings
   always_ff @(posedge ring_clk) begin
@@ -84,6 +92,7 @@ module cpr_ring_regs
       kp_acq <= KP_ACQ_RESET;
       ki_acq <= KI_ACQ_RESET;
       lock <= LOCK_RESET;
+      votes <= 6'd0;
     end else if (access_write) begin
       case (access_address)
         THRESH_LO_ADDRESS: threshold[7:0] <= access_data;
@@ -97,6 +106,7 @@ module cpr_ring_regs
         KI_ACQ_ADDRESS: ki_acq <= access_data;
         LOCK_LO_ADDRESS: lock[7:0] <= access_data;
         LOCK_HI_ADDRESS: lock[LOCK_W-1:8] <= access_data[LOCK_W-9:0];
+        VOTES_ADDRESS: votes <= access_data[5:0];
         default: begin
         end
       endcase
@@ -134,6 +144,15 @@ module cpr_ring_regs
   // commit request
   assign commit_write = access_write && access_address == COMMIT_ADDRESS;
 
+  // refused commit, kept until an accepted commit or the ring reset
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      commit_refused <= 1'b0;
+    end else if (commit_write) begin
+      commit_refused <= commit_busy;
+    end
+  end
+
   // status view from the core
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -143,6 +162,7 @@ module cpr_ring_regs
       view_slips <= 16'd0;
       view_missed <= 16'd0;
       view_offslot <= 16'd0;
+      view_weak <= 16'd0;
     end else if (status_take) begin
       view_commits <= snapshot_commits;
       view_state <= snapshot_state;
@@ -150,6 +170,7 @@ module cpr_ring_regs
       view_slips <= snapshot_slips;
       view_missed <= snapshot_missed;
       view_offslot <= snapshot_offslot;
+      view_weak <= snapshot_weak;
     end
   end
 
@@ -160,12 +181,14 @@ module cpr_ring_regs
       slips_high <= 8'd0;
       missed_high <= 8'd0;
       offslot_high <= 8'd0;
+      weak_high <= 8'd0;
     end else if (access_read) begin
       case (access_address)
         PHASE_LO_ADDRESS: phase_high <= view_phase[PHASE_W-1:8];
         SLIPS_LO_ADDRESS: slips_high <= view_slips[15:8];
         MISSED_LO_ADDRESS: missed_high <= view_missed[15:8];
         OFFSLOT_LO_ADDRESS: offslot_high <= view_offslot[15:8];
+        WEAK_LO_ADDRESS: weak_high <= view_weak[15:8];
         default: begin
         end
       endcase
@@ -222,8 +245,12 @@ module cpr_ring_regs
         read_data = 8'(lock[LOCK_W-1:8]);
         writable = 1'b1;
       end
+      VOTES_ADDRESS: begin
+        read_data = {2'd0, votes};
+        writable = 1'b1;
+      end
       COMMIT_ADDRESS: begin
-        read_data = {7'd0, commit_busy};
+        read_data = {6'd0, commit_refused, commit_busy};
         writable = 1'b1;
       end
       COMMITS_ADDRESS: read_data = view_commits;
@@ -236,6 +263,8 @@ module cpr_ring_regs
       MISSED_HI_ADDRESS: read_data = missed_high;
       OFFSLOT_LO_ADDRESS: read_data = view_offslot[7:0];
       OFFSLOT_HI_ADDRESS: read_data = offslot_high;
+      WEAK_LO_ADDRESS: read_data = view_weak[7:0];
+      WEAK_HI_ADDRESS: read_data = weak_high;
       ID_ADDRESS: read_data = RING_ID;
       default: mapped = 1'b0;
     endcase

@@ -9,6 +9,7 @@ module cpr_status_cdc
   input  logic [15:0] status_slips,
   input  logic [15:0] status_missed,
   input  logic [15:0] status_offslot,
+  input  logic [15:0] status_weak,
   input  logic ring_clk,
   input  logic ring_reset,
   output logic status_take,
@@ -17,7 +18,8 @@ module cpr_status_cdc
   output logic [PHASE_W-1:0] snapshot_phase,
   output logic [15:0] snapshot_slips,
   output logic [15:0] snapshot_missed,
-  output logic [15:0] snapshot_offslot
+  output logic [15:0] snapshot_offslot,
+  output logic [15:0] snapshot_weak
 );
 
   logic [5:0] settle_count;
@@ -62,6 +64,7 @@ module cpr_status_cdc
       snapshot_slips <= status_slips;
       snapshot_missed <= status_missed;
       snapshot_offslot <= status_offslot;
+      snapshot_weak <= status_weak;
     end
   end
 

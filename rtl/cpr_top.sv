@@ -52,6 +52,7 @@ module cpr_top
   logic [7:0] received_kp_acq;
   logic [7:0] received_ki_acq;
   logic [LOCK_W-1:0] received_lock;
+  logic [5:0] received_votes;
   logic [THRESH_W-1:0] pending_threshold;
   logic [TRIG_W*TEST_PHASES-1:0] pending_test_cos;
   logic [TRIG_W*TEST_PHASES-1:0] pending_test_sin;
@@ -62,8 +63,10 @@ module cpr_top
   logic [7:0] pending_kp_acq;
   logic [7:0] pending_ki_acq;
   logic [LOCK_W-1:0] pending_lock;
+  logic [5:0] pending_votes;
   logic loop_load;
   logic [LOCK_W-1:0] lock;
+  logic [5:0] votes;
   logic [7:0] commits;
   logic [TILES-1:0] tile_out_valid;
   logic [TILES-1:0] tile_out_pilot;
@@ -83,6 +86,7 @@ module cpr_top
   logic [1:0] decision;
   logic acquire;
   logic [15:0] slips;
+  logic [15:0] weak_count;
   logic [SYMBOLS*2*SYM_W-1:0] capture;
   logic [TILES-1:0] capture_pilot;
   logic [2:0] pilot_stage;
@@ -158,12 +162,14 @@ module cpr_top
     .cfg_kp_acq(received_kp_acq),
     .cfg_ki_acq(received_ki_acq),
     .cfg_lock(received_lock),
+    .cfg_votes(received_votes),
     .status_commits(commits),
     .status_state({correction, acquire, locked}),
     .status_phase(phase),
     .status_slips(slips),
     .status_missed(missed),
-    .status_offslot(offslot)
+    .status_offslot(offslot),
+    .status_weak(weak_count)
   );
 
   // settings
@@ -181,6 +187,7 @@ module cpr_top
     .received_kp_acq(received_kp_acq),
     .received_ki_acq(received_ki_acq),
     .received_lock(received_lock),
+    .received_votes(received_votes),
     .accept(accept),
     .second_pilot(second_pilot),
     .pending_threshold(pending_threshold),
@@ -193,6 +200,7 @@ module cpr_top
     .pending_kp_acq(pending_kp_acq),
     .pending_ki_acq(pending_ki_acq),
     .pending_lock(pending_lock),
+    .pending_votes(pending_votes),
     .loop_load(loop_load),
     .commits(commits)
   );
@@ -421,7 +429,9 @@ module cpr_top
     .pending_kp_acq(pending_kp_acq),
     .pending_ki_acq(pending_ki_acq),
     .pending_lock(pending_lock),
+    .pending_votes(pending_votes),
     .lock(lock),
+    .votes(votes),
     .step_valid(step_valid),
     .step(step)
   );
@@ -455,9 +465,11 @@ module cpr_top
     .capture_pilot(capture_pilot),
     .pilot_stage(pilot_stage),
     .lock(lock),
+    .votes(votes),
     .decision(decision),
     .acquire(acquire),
-    .slips(slips)
+    .slips(slips),
+    .weak_count(weak_count)
   );
 
   cpr_delay_buffer u_delay_buffer (

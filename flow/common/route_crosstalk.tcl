@@ -5,6 +5,7 @@
 # CROSSTALK_HOLD_MARGIN. A power recovery follows under the same model: SLVT cells go back to
 # LVT where the slack allows (a cell of the same footprint, so wires stay). The layout tool's
 # procedures live with the tools (LAYOUT_CROSSTALK_HOOK).
+source $::env(FLOW_COMMON)/clock_nets.tcl
 source $::env(LAYOUT_CROSSTALK_HOOK)
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -57,7 +58,8 @@ if {[info exists ::env(PORT_BUFFER_CELL)]} {
   set swapped {}
   global_route -start_incremental
   foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]
+        && ![drives_clock $inst]} {
       $inst swapMaster $buffer
       lappend swapped $inst
     }

@@ -1,5 +1,19 @@
-# the metal revision's own checks on a small hand-made layout; the tech LEF is the kit's
-.PHONY: metal-test
+# a metal-only fix of the top: the held-mask routing, the taken-spares record and the layout digest
+# on small hand-made layouts (the tech LEF is the kit's), and the digest of the released top
+.PHONY: metal-test top-digest check-top-digest
 
 metal-test:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) -m pytest -q tests/test_metal.py
+
+# A fix starts from the released top as make rebuilds it, and only if the rebuild equals the
+# digest written from the release build.
+LAYOUT_DIGEST := signoff/layout_digest.py
+TOP_DIGEST := signoff/cpr_top_2.0.digest
+TOP_DIGEST_LABEL ?= released top of release 2.0
+
+top-digest: $(TOP_BUILD)/final.def $(LAYOUT_DIGEST)
+	python3 $(LAYOUT_DIGEST) write --def $< --lef $(firstword $(TECH_LEFS)) --out $(TOP_DIGEST) \
+	  --label "$(TOP_DIGEST_LABEL)"
+
+check-top-digest: $(TOP_BUILD)/final.def $(TOP_DIGEST) $(LAYOUT_DIGEST)
+	python3 $(LAYOUT_DIGEST) compare --def $< --lef $(firstword $(TECH_LEFS)) --digest $(TOP_DIGEST)

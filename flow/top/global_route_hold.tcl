@@ -1,13 +1,15 @@
 # Port buffers and repeaters that the repairs turned into delay cells drive long wires: they
 # become plain buffers again, and the port buffers are held, so that hold delay goes to the
 # far end of the wire.
+source $::env(FLOW_COMMON)/clock_nets.tcl
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set sized 0
 global_route -start_incremental
 foreach inst [$block getInsts] {
   set port_buffer [regexp {^(input|output)[0-9]+$} [$inst getName]]
-  if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]
+      && ![drives_clock $inst]} {
     $inst swapMaster $buffer
     incr sized
   }

@@ -1,6 +1,7 @@
 # Hold is repaired once more on the routed wires, since the estimates before routing put the
 # hold slack 10 to 50 ps below what extraction gives (run top-11). The repairs before routing
 # aim below zero, and this one brings every endpoint to the flow's margin on extracted wires.
+source $::env(FLOW_COMMON)/clock_nets.tcl
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
@@ -31,7 +32,8 @@ utl::info FLW 961 "[move_hold_cells $block $::env(HOLD_AT_LOAD_DISTANCE)] hold c
 set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set sized 0
 foreach inst [$block getInsts] {
-  if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]
+      && ![drives_clock $inst]} {
     $inst swapMaster $buffer
     incr sized
   }

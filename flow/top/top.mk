@@ -138,7 +138,7 @@ global-route-top: $(TOP_BUILD)/grt_timing.txt
 
 $(TOP_RESULTS)/5_1_grt.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl flow/top/global_route_hold.tcl \
-  flow/common/hold_at_load.tcl
+  flow/common/hold_at_load.tcl flow/common/clock_nets.tcl
 	$(TOP_ORFS) do-5_1_grt
 	$(call route_congestion,$(TOP_BUILD)/orfs/logs/asap7/cpr_top/base/5_1_grt.log)
 
@@ -147,7 +147,7 @@ route-top: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_hold.tcl flow/common/route_crosstalk.tcl \
-  flow/common/hold_at_load.tcl \
+  flow/common/hold_at_load.tcl flow/common/clock_nets.tcl \
   flow/common/vt_recover.tcl $(LAYOUT_CROSSTALK_HOOK)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -220,17 +220,11 @@ bump-map-check: $(TOP_BUILD)/3_place.def flow/top/bump_map.py
 	python3 flow/top/bump_map.py --def $< --out $(TOP_BUILD)/bumps.toml
 	diff -q $(BUMP_MAP) $(TOP_BUILD)/bumps.toml
 
-# hand-off of the released top, as of the tile: GDS with the tiles merged, LEF, Liberty at each
-# corner from a session of its own, netlist, parasitics, a stand-alone SDC of each mode and the
-# list of spare cells.
-# From release 1.2 the released top was the ECO's layout of the base top (flow/eco/eco.mk), and
-# from release 1.5 it is the metal revision of that (flow/metal/metal.mk).
-ECO_BUILD ?= build/eco
-ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/eco
-METAL_BUILD ?= build/metal
-METAL_RESULTS := $(TOP_BUILD)/orfs/results/asap7/cpr_top/metal
-HANDOFF_TOP_RESULTS := $(METAL_RESULTS)
-HANDOFF_TOP_GDS := $(METAL_BUILD)/final.gds
+# hand-off of the top, as of the tile: GDS with the tiles merged, LEF, Liberty at each corner
+# from a session of its own, netlist, parasitics, a stand-alone SDC of each mode, the list of
+# spare cells and the chain table traced in the database
+HANDOFF_TOP_RESULTS := $(TOP_RESULTS)
+HANDOFF_TOP_GDS := $(TOP_BUILD)/final.gds
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_SPARES := $(TOP_BUILD)/handoff/cpr_top.spares.tsv
 TOP_HANDOFF := $(TOP_VIEWS)/cpr_top.gds $(TOP_VIEWS)/cpr_top.lef $(TOP_VIEWS)/cpr_top.v \
@@ -243,15 +237,30 @@ handoff-top: $(TOP_HANDOFF)
 
 handoff: handoff-tile handoff-top
 
-# record of the spares that the metal revision took, which the list leaves off
-TOP_TAKEN_SPARES ?= $(METAL_BUILD)/spares_taken.tsv
+# a record of spares that a metal-only fix took, which the list leaves off (none at 2.0)
+TOP_TAKEN_SPARES ?=
 
-$(TOP_SPARES): $(METAL_BUILD)/final.def $(SPARE_LIST) $(TOP_TAKEN_SPARES)
+$(TOP_SPARES): $(TOP_BUILD)/final.def $(SPARE_LIST) $(TOP_TAKEN_SPARES)
 	mkdir -p $(dir $@)
 	python3 $(SPARE_LIST) --def $< --out $@ $(if $(TOP_TAKEN_SPARES),--taken $(TOP_TAKEN_SPARES))
 
-# the chain table of the released top: order, length and inversion of each chain
-$(TOP_VIEWS)/cpr_top.scan_chains.json: $(METAL_BUILD)/scan_chains.json
+# the chain table of the top: order, length and inversion of each chain, traced in the routed
+# database from each scan_out back to its scan_in, in the order of the stitch record
+TOP_CHAINS_TRACED := $(TOP_BUILD)/scan_chains_traced.json
+CHAIN_TABLE := flow/metal/chain_table.py
+CHAIN_TRACE := flow/metal/chains.tcl
+
+$(TOP_BUILD)/chain_order.txt: $(TOP_BUILD)/scan_chains.json $(CHAIN_TABLE)
+	python3 $(CHAIN_TABLE) --chains $< --out $@
+
+$(TOP_CHAINS_TRACED): FLOW_THREADS = $(TOP_THREADS)
+$(TOP_CHAINS_TRACED): $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/chain_order.txt $(CHAIN_TRACE)
+	LAYOUT_DB=$< CHAIN_TABLE=$(TOP_BUILD)/chain_order.txt CHAIN_FILE=$@.tmp \
+	  $(LAYOUT) $(CHAIN_TRACE) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -h 'FLW-102' $@.log
+	mv $@.tmp $@
+
+$(TOP_VIEWS)/cpr_top.scan_chains.json: $(TOP_CHAINS_TRACED)
 	mkdir -p $(TOP_VIEWS)
 	cp $< $@
 
@@ -267,15 +276,14 @@ $(TOP_VIEWS)/cpr_top_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_VIEWS)
 	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $@
 
-# floorplan rules on the routed base and released tops too, for the wires below M6 in the
-# keep-out and the corridor that the abstract leaves open
+# floorplan rules on the routed top too, for the wires below M6 in the keep-out and the
+# corridor that the abstract leaves open
 check-floorplan-top-routed: $(TOP_BUILD)/check_floorplan_routed.txt
 
 $(TOP_BUILD)/check_floorplan_routed.txt: flow/check_floorplan.py flow/top/floorplan_rules.toml \
   $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_3_place_gp.def $(TOP_BUILD)/settings.txt \
-  $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def $(METAL_BUILD)/final.def
-	$(TOP_FLOORPLAN_CHECK) --def routed=$(TOP_BUILD)/final.def --def eco=$(ECO_BUILD)/final.def \
-	  --def released=$(METAL_BUILD)/final.def \
+  $(TOP_BUILD)/final.def
+	$(TOP_FLOORPLAN_CHECK) --def routed=$(TOP_BUILD)/final.def \
 	  > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -1 $@
