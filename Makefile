@@ -12,6 +12,7 @@ all: final-tile final-top handoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/top/top.mk
+include flow/top/compare.mk
 include flow/metal/checks.mk
 include flow/checks.mk
 
@@ -36,7 +37,7 @@ bench:
 early: early-tile abstract-tile early-top bump-map-check
 
 # what every landing runs
-check: model-test floorplan-check-test spare-list-test metal-test checks-test bench \
+check: model-test floorplan-check-test spare-list-test metal-test release-compare-test checks-test bench \
   ci-flow-tile early
 
 floorplan-check-test:

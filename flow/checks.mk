@@ -22,7 +22,7 @@ CHECK_TOP_SIGNOFF := cpr_top
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
   check-flat-timing check-sram-power check-views-tile check-views-top check-long-runs \
-  check-crosstalk check-floorplan-top-routed check-power-groups
+  check-crosstalk check-floorplan-top-routed check-power-groups check-release-compare
 
 .PHONY: signoff-checks checks-test $(PROJECT_CHECKS)
 
