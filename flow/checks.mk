@@ -84,12 +84,18 @@ check-vt-top:
 FLAT_ARGS = --layout "$(LAYOUT)" --top cpr_top --level $(SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF) --block $(SIGNOFF_OUT)/cpr_tile \
   --blocks 8 --ss-libs $(SS_LIBS) $(TOP_SRAM_VIEW) --ff-libs $(FF_LIBS) $(TOP_SRAM_VIEW)
 
+# release 2.0 goals: skew over all flops and the port registers' distance from the mean arrival
+SKEW_GOAL_PS := 45
+PORT_GOAL_PS := 22
+
 check-clock-skew:
 	@$(PYTHON) $(CHECKS_DIR)/flat_sessions.py --label "clock skew across the levels" --check skew $(FLAT_ARGS) \
+	  --skew-goal $(SKEW_GOAL_PS) --port-goal $(PORT_GOAL_PS) \
 	  --sdc func=constraints/cpr_top.func.sdc --work $(CHECKS_BUILD)/clock_skew
 
 check-flat-timing:
 	@$(PYTHON) $(CHECKS_DIR)/flat_sessions.py --label "flat timing" --check timing $(FLAT_ARGS) \
+	  --setup-floor 10 --hold-floor 5 \
 	  --sdc func=constraints/cpr_top.func.sdc --sdc shift=constraints/cpr_top.shift.sdc \
 	  --work $(CHECKS_BUILD)/flat_timing
 
@@ -220,7 +226,7 @@ crosstalk-tile crosstalk-top:
 	done
 	@$(PYTHON) $(CROSSTALK_READER) --label "crosstalk $(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN)" $(CROSSTALK_ARGS) \
 	  --boundary "$(CROSSTALK_$(CROSSTALK_LEVEL)_BOUNDARY)" \
-	  --pending signoff/pending --key $(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN):crosstalk \
+	  --pending signoff/pending --key crosstalk-$(CROSSTALK_$(CROSSTALK_LEVEL)_DESIGN) \
 	  --setup $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ss --hold $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/ff \
 	  > $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; \
 	  status=$$?; cat $(CROSSTALK_$(CROSSTALK_LEVEL)_OUT)/summary.txt; exit $$status

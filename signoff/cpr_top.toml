@@ -101,13 +101,27 @@ from = ["u_tile_*.err_sum"]
 to = ["u_error_sum.error_total"]
 reason = "constant low bits of the tiles' error sums"
 
-# release 1.4: block power at TT on the sustained workload, and the base's own routed cells
-# with 644 spare cells and the final repair under the coupling model (29,938 in trial G1 of run
-# both-31)
-[[goal]]
-figure = "power_mw"
-max = 178
-
+# release 2.0 goals, fixed from trial U of run both-43 before the sign-off layout: the top's own
+# cells with the spares at the trial's 29,166 and a small margin (the architecture's estimate
+# 29,500), block power not above release 1.5's, the clock slew, and the plain floors at the top.
+# The clock skew and port-register goals are the project's clock skew check's, the coupled bar
+# and the flat floors its crosstalk and flat timing checks'.
 [[goal]]
 figure = "placed_cells"
-max = 30300
+max = 29300
+
+[[goal]]
+figure = "power_mw"
+max = 176.351
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 60
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -126,7 +126,7 @@ def test_vt_unknown_cell_fails(tmp_path):
 
 
 # flat timing and clock skew on two copies of a small block
-def flat(tmp_path, check, sdc_text=None, block_spef=None, drop=None):
+def flat(tmp_path, check, sdc_text=None, block_spef=None, drop=None, extra=()):
     case = CASES / "flat"
     for level in ("top", "block"):
         (tmp_path / level / "layout").mkdir(parents=True)
@@ -144,7 +144,7 @@ def flat(tmp_path, check, sdc_text=None, block_spef=None, drop=None):
     ff = [Path(str(path).replace("_SS_", "_FF_")) for path in ss]
     return run("flat_sessions.py", "--check", check, "--layout", tool("CHECKS_LAYOUT"), "--top", "top",
                "--level", tmp_path / "top", "--block", tmp_path / "block", "--block-master", "block", "--blocks", 2,
-               "--sdc", f"func={sdc}", "--ss-libs", *ss, "--ff-libs", *ff, "--work", tmp_path / "work")
+               "--sdc", f"func={sdc}", "--ss-libs", *ss, "--ff-libs", *ff, "--work", tmp_path / "work", *extra)
 
 
 def test_flat_timing_passes(tmp_path):
@@ -157,6 +157,12 @@ def test_flat_timing_negative_slack_fails(tmp_path):
     status, line = flat(tmp_path, "timing", sdc_text=sdc)
     assert status == 1
     assert "setup WNS -" in line
+
+
+def test_flat_timing_under_its_floor_fails(tmp_path):
+    status, line = flat(tmp_path, "timing", extra=("--setup-floor", "1000"))
+    assert status == 1
+    assert "floors 1000.0" in line
 
 
 def test_flat_timing_missing_parasitics_fails(tmp_path):
@@ -175,6 +181,18 @@ def test_clock_skew_late_block_fails(tmp_path):
     status, line = flat(tmp_path, "skew", block_spef=spef)
     assert status == 1
     assert "from the mean" in line
+
+
+def test_clock_skew_over_its_goal_fails(tmp_path):
+    status, line = flat(tmp_path, "skew", extra=("--skew-goal", "0.01"))
+    assert status == 1
+    assert "over the goal" in line
+
+
+def test_clock_skew_port_register_over_its_goal_fails(tmp_path):
+    status, line = flat(tmp_path, "skew", extra=("--port-goal", "0.0"))
+    assert status == 1
+    assert "from the mean, over the goal" in line
 
 
 # power per SRAM and tile
@@ -489,7 +507,7 @@ def crosstalk(tmp_path, setup, hold, pending=None):
                  "--setup-floor", 10, "--hold-floor", 5, "--bar", 0, "--tolerance", 0.5]
     if pending is not None:
         (tmp_path / "pending").write_text(pending)
-        arguments += ["--pending", tmp_path / "pending", "--key", "small:crosstalk"]
+        arguments += ["--pending", tmp_path / "pending", "--key", "crosstalk-small"]
     result = subprocess.run([sys.executable, str(CHECKS / "crosstalk.py"), *map(str, arguments)], cwd=ROOT,
                             capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout
@@ -514,13 +532,13 @@ def test_crosstalk_hold_below_bar_fails(tmp_path):
 
 
 def test_crosstalk_listed_miss_is_open(tmp_path):
-    status, output = crosstalk(tmp_path, -3.0, 1.0, pending="small:crosstalk  not closed yet\n")
+    status, output = crosstalk(tmp_path, -3.0, 1.0, pending="crosstalk-small  not closed yet\n")
     assert status == 0, output
     assert "OPEN crosstalk small" in output and "FAIL" not in output
 
 
 def test_crosstalk_listed_item_that_passes_fails(tmp_path):
-    status, output = crosstalk(tmp_path, 2.0, 1.0, pending="small:crosstalk  not closed yet\n")
+    status, output = crosstalk(tmp_path, 2.0, 1.0, pending="crosstalk-small  not closed yet\n")
     assert status == 1
     assert "whose row must go" in output
 

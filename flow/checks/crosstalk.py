@@ -122,7 +122,7 @@ def main():
     parser.add_argument("--boundary", default="the level's ports",
                         help="what the boundary figures go through")
     parser.add_argument("--pending", help="open items; a row keyed --key lists a miss as open")
-    parser.add_argument("--key", help="key of this check in the open items, DESIGN:crosstalk")
+    parser.add_argument("--key", help="key of this check in the open items, crosstalk-DESIGN")
     parser.add_argument("--tolerance", type=float, required=True,
                         help="ps that quiet timing may differ from plain timing at an endpoint")
     parser.add_argument("--worst", type=int, default=20)

@@ -67,10 +67,11 @@ def timing(args, sessions):
             if side not in worst or slack < worst[side][0]:
                 worst[side] = (slack, mode, corner, log)
     figure = ", ".join(f"{side} WNS {slack:.1f} ps ({mode} {corner})" for side, (slack, mode, corner, _) in worst.items())
-    failing = [side for side, (slack, _, _, _) in worst.items() if slack < 0]
+    floors = {"setup": args.setup_floor, "hold": args.hold_floor}
+    failing = [side for side, (slack, _, _, _) in worst.items() if slack < floors[side]]
     if failing:
         logs = ", ".join(str(worst[side][3]) for side in failing)
-        raise CheckFailed(f"{figure}; paths in {logs}")
+        raise CheckFailed(f"{figure}, floors {args.setup_floor:.1f} / {args.hold_floor:.1f} ps; paths in {logs}")
     return figure + f", over {len(sessions)} sessions"
 
 
@@ -99,6 +100,10 @@ def skew(args, sessions):
                          f"port registers within {worst:.1f} of {window:.1f} ps")
             if worst > window:
                 bad.append(f"{name} {corner}: {at} {worst:.1f} ps from the mean, window {window:.1f} ps")
+            if args.port_goal is not None and worst > args.port_goal:
+                bad.append(f"{name} {corner}: {at} {worst:.1f} ps from the mean, over the goal of {args.port_goal:.1f} ps")
+            if args.skew_goal is not None and high - low > args.skew_goal:
+                bad.append(f"{name} {corner}: skew {high - low:.1f} ps, over the goal of {args.skew_goal:.1f} ps")
         if clocks == 0:
             raise CheckFailed(f"{mode} {corner}: no clock reaches a flop; see {log}")
     if bad:
@@ -133,6 +138,10 @@ def main():
     parser.add_argument("--ff-libs", nargs="+", required=True)
     parser.add_argument("--ignore", nargs="*", default=["clk", "ring_clk", "scan_en"],
                         help="ports and block pins that no port register hangs on")
+    parser.add_argument("--setup-floor", type=float, default=0.0, help="least setup slack, ps")
+    parser.add_argument("--hold-floor", type=float, default=0.0, help="least hold slack, ps")
+    parser.add_argument("--skew-goal", type=float, help="most skew over all flops of a clock, ps")
+    parser.add_argument("--port-goal", type=float, help="farthest a port register may be from the mean, ps")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--label", default="flat")

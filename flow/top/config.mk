@@ -78,7 +78,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # routing, with hold repaired again on the extracted wires
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/sram_access.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_margin.tcl
+# The repairs on global routes see the tiles' arcs 20% late, about 50 ps on the star's paths out
+# of the tiles, which coupling later takes from them (release 2.0, runs top-42 and both-43).
+export STAR_LATE_DERATE ?= 1.2
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_hold.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold.tcl
 # hold cells farther than this from their loads are moved there (um)
@@ -88,11 +91,14 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 # blanket cures left off, and the power recovery by threshold voltage (release 1.3)
 export CROSSTALK_SETUP_MARGIN ?= 10
 export CROSSTALK_RECOVER_GUARD ?= 10
-export CROSSTALK_HOLD_MARGIN ?= 0
+# At 0 ps the repair padded endpoints that meet hold narrowly, with about 1,400 buffers; just
+# under 0 it repairs only those that fail (release 2.0, run both-43).
+export CROSSTALK_HOLD_MARGIN ?= -1
 export CROSSTALK_CURES_OFF = 1
 # On the 1.4 base (spares and corridor) a price of 30 per cent of area for 1% of the period
-# ended 43 ps short in one build and spent 3,900 cells in another; at 1.2 the base and the
-# released top close under the model (run both-31).
+# ended 43 ps short in one build and spent 3,900 cells in another (run both-31). At 2.0 the price
+# decided nothing: 1.2, 5, 10 and 30 all stopped 40 to 48 ps short without the star's margin
+# (run both-43).
 export CROSSTALK_AREA_PER_PERIOD ?= 1.2
 export CROSSTALK_ROUNDS ?= 6
 export CROSSTALK_DELAY_CELLS = HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*

@@ -53,14 +53,17 @@ estimate_parasitics -placement
 set slow [lindex [lmap scene [sta::scenes] { $scene name }] 0]
 set mean [mean_clock_arrival clk $slow]
 
-# Each SRAM is clocked by its own strong buffer beside its clock pins, on the input net of a
-# tree buffer, so that its clock pin arrives 20 ps ahead of the registers' mean at SS. The SRAM
-# inputs keep over 100 ps of setup slack at SS, so an early clock costs nothing there.
-# The new buffer and its wire slow the net that they join, by 25 to 30 ps where a BUFx2 or a
-# BUFx4 drives it, and the registers behind that net with it. The twelve nearest candidates are
-# therefore timed with the SRAM's buffer in place, and each is charged its miss of the target,
-# the delay that it adds to the tree buffer and 0.2 ps for each um of new wire.
+# Each SRAM is clocked by its own strong buffer beside its clock pins, so that its clock pin
+# arrives 20 ps ahead of the registers' mean at SS. The SRAM inputs keep over 100 ps of setup
+# slack at SS, so an early clock costs nothing there.
+# The two clock pins load that buffer with 50 fF. Hung on a tree net directly, the buffer and
+# its wire of up to 60 um slowed the net's driver by up to 20 ps, and with it the port
+# registers behind that driver. A small feed buffer beside the tap therefore joins the tree net
+# and drives the wire to the SRAM's buffer. The twelve best candidates are timed with both
+# buffers in place, and each is charged its miss of the target, the delay that it adds to the
+# tap's output and 0.2 ps for each um of wire to the SRAM.
 set sram_buffer BUFx12f_ASAP7_75t_L
+set feed_buffer BUFx4_ASAP7_75t_L
 set sram_lead 20.0
 set wire_ps_per_um 0.2
 set candidates 12
@@ -69,19 +72,7 @@ foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
   set inst [$block findInst $sram]
   lassign [[$inst findITerm wclk] getAvgXY] found pin_x pin_y
 
-  # candidates by their arrival before the SRAM joins
-  set ranked {}
-  foreach tap $taps {
-    set output_pin [get_pins [$tap getName]/[[[output_of $tap] getMTerm] getName]]
-    set arrival [get_property $output_pin arrival_max_rise]
-    if {$arrival eq ""} continue
-    lassign [$tap getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival - ($mean - $sram_lead)) + $wire_ps_per_um * $distance}]
-    lappend ranked [list $cost $tap $distance $output_pin $arrival]
-  }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$candidates - 1}]]
-
+  # strong buffer beside the clock pins, fed from a buffer at the tap
   set name [regsub -all {[^A-Za-z0-9]+} $sram _]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
@@ -92,19 +83,58 @@ foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
   }
   $buffer setLocation [expr {round($pin_x - 2.0 * $dbu)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block ${name}_tap_clk]
+  $feed_net setSigType CLOCK
+  set feed [odb::dbInst_create $block [$db findMaster $feed_buffer] ${name}_tap_clkbuf]
+  [output_of $feed] connect $feed_net
+  [input_of $buffer] connect $feed_net
+  $feed setPlacementStatus PLACED
   set clock_pin [get_pins -of_objects [get_cells $sram] -filter "name == wclk"]
 
-  # each candidate timed with the buffer on its input net
+  # The SRAM's clock pin lags the arrival at the tap's input by the two buffers and the wire
+  # between them. That lag is read once, on the nearest tap, and the taps are ranked with it.
+  set nearest ""
+  foreach tap $taps {
+    lassign [$tap getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tap
+      set nearest_distance $distance
+    }
+  }
+  $feed setLocation {*}[$nearest getLocation]
+  [input_of $feed] connect [[input_of $nearest] getNet]
+  estimate_parasitics -placement
+  set input_pin [get_pins [$nearest getName]/[[[input_of $nearest] getMTerm] getName]]
+  set lag [expr {[get_property $clock_pin arrival_max_rise] - [get_property $input_pin arrival_max_rise]}]
+  [input_of $feed] disconnect
+  estimate_parasitics -placement
+
+  set ranked {}
+  foreach tap $taps {
+    set input_pin [get_pins [$tap getName]/[[[input_of $tap] getMTerm] getName]]
+    set arrival [get_property $input_pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lassign [$tap getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set output_pin [get_pins [$tap getName]/[[[output_of $tap] getMTerm] getName]]
+    set cost [expr {abs($arrival + $lag - ($mean - $sram_lead)) + $wire_ps_per_um * $distance}]
+    lappend ranked [list $cost $tap $distance $output_pin [get_property $output_pin arrival_max_rise]]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$candidates - 1}]]
+
+  # each candidate timed with both buffers in place
   set chosen ""
   foreach entry $ranked {
     lassign $entry - tap distance output_pin unloaded
-    [input_of $buffer] connect [[input_of $tap] getNet]
+    $feed setLocation {*}[$tap getLocation]
+    [input_of $feed] connect [[input_of $tap] getNet]
     estimate_parasitics -placement
     set arrival [get_property $clock_pin arrival_max_rise]
     set shift [expr {[get_property $output_pin arrival_max_rise] - $unloaded}]
     set target [expr {[mean_clock_arrival clk $slow] - $sram_lead}]
     set cost [expr {abs($arrival - $target) + abs($shift) + $wire_ps_per_um * $distance}]
-    [input_of $buffer] disconnect
+    [input_of $feed] disconnect
     if {$chosen eq "" || $cost < $best} {
       set chosen $tap
       set best $cost
@@ -114,10 +144,11 @@ foreach sram [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
       set chosen_distance $distance
     }
   }
-  [input_of $buffer] connect [[input_of $chosen] getNet]
+  $feed setLocation {*}[$chosen getLocation]
+  [input_of $feed] connect [[input_of $chosen] getNet]
   estimate_parasitics -placement
   incr added
-  utl::info FLW 953 "$sram clocked beside the input of [$chosen getName],\
+  utl::info FLW 953 "$sram clocked from beside the input of [$chosen getName],\
     [format %.1f $chosen_distance] um away, at [format %.1f $chosen_arrival] ps against a target of\
     [format %.1f $chosen_target] ps, delaying that buffer by [format %.1f $chosen_shift] ps"
 }

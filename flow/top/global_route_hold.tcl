@@ -2,6 +2,10 @@
 # become plain buffers again, and the port buffers are held, so that hold delay goes to the
 # far end of the wire.
 source $::env(FLOW_COMMON)/clock_nets.tcl
+
+# the constraints' late derate on the tiles' arcs again (flow/top/global_route_margin.tcl)
+set_timing_derate -late -cell_delay 1.05 [get_cells u_tile_*]
+
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set sized 0

@@ -66,3 +66,15 @@ check_placement -verbose
 
 # final repair against crosstalk (flow/common/route_crosstalk.tcl)
 source $::env(FLOW_COMMON)/route_crosstalk.tcl
+
+# one tie cell for each SRAM's write mask; only those nets are routed again
+source $::env(TOP_FLOW)/tie_merge.tcl
+global_route -start_incremental
+foreach net [merge_mask_ties $block] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route {*}$::all_args
+check_placement -verbose

@@ -137,8 +137,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_wires.tcl flow
 global-route-top: $(TOP_BUILD)/grt_timing.txt
 
 $(TOP_RESULTS)/5_1_grt.odb: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl flow/top/global_route_hold.tcl \
-  flow/common/hold_at_load.tcl flow/common/clock_nets.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl flow/top/global_route_margin.tcl \
+  flow/top/global_route_hold.tcl flow/common/hold_at_load.tcl flow/common/clock_nets.tcl
 	$(TOP_ORFS) do-5_1_grt
 	$(call route_congestion,$(TOP_BUILD)/orfs/logs/asap7/cpr_top/base/5_1_grt.log)
 
@@ -146,7 +146,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/sram_access.tcl fl
 route-top: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_hold.tcl flow/common/route_crosstalk.tcl \
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_hold.tcl flow/top/tie_merge.tcl \
+  flow/common/route_crosstalk.tcl \
   flow/common/hold_at_load.tcl flow/common/clock_nets.tcl \
   flow/common/vt_recover.tcl $(LAYOUT_CROSSTALK_HOOK)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
