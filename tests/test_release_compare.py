@@ -138,7 +138,72 @@ def test_arc_beyond_tolerance_fails(reference, build):
     assert ("difference ff clock-to-output (early) clk q_out rising_edge rise: +10.00 ps (138.00 -> 148.00) "
             "over tolerance") in result.stdout
     assert "ff      clock-to-output (early)  clk    1      +10.00" in result.stdout
-    assert "0 faults in the abstract, pins, clocks or arcs, 1 value over tolerance" in result.stdout
+    assert "0 faults in the abstract, pins, clocks, arcs or statements, 1 value over tolerance and not stated" \
+        in result.stdout
+
+
+# differences over tolerance that a release states
+
+STATEMENT = """[[stated]]
+corners = ["ff"]
+classes = ["clock-to-output", "clock-to-output (early)"]
+clock = "clk"
+ports = ["q_*"]
+largest_ps = {bound}
+reason = "the output register was placed anew"
+"""
+
+
+def stated_build(build, tmp_path, text):
+    edit(build / "top_ff.lib", '"120,132",\\\n "144,156");', '"130,142",\\\n "154,166");')
+    path = tmp_path / "stated.toml"
+    path.write_text(text)
+    return path
+
+
+def test_stated_difference_passes(reference, build, tmp_path):
+    stated = stated_build(build, tmp_path, STATEMENT.format(bound=10))
+    result = compare(reference, build, "--stated", stated)
+    assert result.returncode == 0, result.stdout
+    assert "+10.00 ps (138.00 -> 148.00) over tolerance, stated" in result.stdout
+    assert "1 value over tolerance within the statements" in result.stdout
+
+
+def test_difference_beyond_its_statement_fails(reference, build, tmp_path):
+    stated = stated_build(build, tmp_path, STATEMENT.format(bound=9))
+    result = compare(reference, build, "--stated", stated)
+    assert result.returncode == 1, result.stdout
+    assert "1 value over tolerance and not stated" in result.stdout
+
+
+def test_statement_of_other_ports_does_not_cover(reference, build, tmp_path):
+    stated = stated_build(build, tmp_path, STATEMENT.format(bound=10).replace('["q_*"]', '["d_*"]'))
+    result = compare(reference, build, "--stated", stated)
+    assert result.returncode == 1, result.stdout
+    assert "fault statement ff clock-to-output, clock-to-output (early) clk d_*: no value over tolerance" \
+        in result.stdout
+
+
+def test_statement_without_a_difference_fails(reference, build, tmp_path):
+    path = tmp_path / "stated.toml"
+    path.write_text(STATEMENT.format(bound=10))
+    result = compare(reference, build, "--stated", path)
+    assert result.returncode == 1, result.stdout
+    assert "no value over tolerance falls under it" in result.stdout
+
+
+def test_statement_without_a_reason_fails(reference, build, tmp_path):
+    stated = stated_build(build, tmp_path, STATEMENT.format(bound=10).replace("the output register was placed anew", " "))
+    result = compare(reference, build, "--stated", stated)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL release compare: " in result.stdout and "a statement takes" in result.stdout
+
+
+def test_difference_under_two_statements_fails(reference, build, tmp_path):
+    stated = stated_build(build, tmp_path, STATEMENT.format(bound=10) + "\n" + STATEMENT.format(bound=12))
+    result = compare(reference, build, "--stated", stated)
+    assert result.returncode == 1, result.stdout
+    assert "falls under 2 statements" in result.stdout
 
 
 def test_period_has_a_tolerance_of_its_own(reference, build):

@@ -8,6 +8,8 @@ RELEASE_LABEL := the release $(RELEASE_REFERENCE_VERSION) build (commit $(RELEAS
 RELEASE_TOP_REFERENCE := signoff/cpr_top_$(RELEASE_REFERENCE_VERSION).reference
 RELEASE_TILE_REFERENCE := signoff/cpr_tile_$(RELEASE_REFERENCE_VERSION).reference
 RELEASE_COMPARE_RULES := flow/top/floorplan_rules.toml
+# differences beyond the tolerances that release 2.0 states, each with its reason
+RELEASE_STATED := signoff/cpr_top_2.0_against_$(RELEASE_REFERENCE_VERSION).toml
 
 # A shift of the mean clock arrival that the chip's tree does not follow is skew against the
 # neighbours, and the hold uncertainty of 8 ps is what covers it. A port arc moves with the clock
@@ -39,7 +41,7 @@ check-release-compare:
 	@failed=0; \
 	$(PYTHON) $(RELEASE_COMPARE) compare --reference $(RELEASE_TOP_REFERENCE) \
 	  --arc-tolerance-ps $(RELEASE_ARC_TOLERANCE_PS) --clock-tolerance-ps $(RELEASE_CLOCK_TOLERANCE_PS) \
-	  $(addprefix --period-tolerance-ps ,$(RELEASE_PERIOD_TOLERANCE_PS)) \
+	  $(addprefix --period-tolerance-ps ,$(RELEASE_PERIOD_TOLERANCE_PS)) --stated $(RELEASE_STATED) \
 	  $(call RELEASE_TOP_INPUTS,$(TOP_VIEWS),$(TOP_BUILD)) \
 	  > $(CHECKS_BUILD)/release_compare.txt || failed=1; \
 	$(PYTHON) $(RELEASE_COMPARE) tile-compare --reference $(RELEASE_TILE_REFERENCE) \

@@ -2,6 +2,7 @@
 """Reference of a released top and tile, and the comparison of a new build with it."""
 
 import argparse
+import fnmatch
 import hashlib
 import os
 import re
@@ -563,8 +564,40 @@ def rst_table(header_row, rows):
     return text + [rule]
 
 
+def read_stated(path):
+    """differences over tolerance that the release states: corners, classes, clock, port names"""
+    if path is None:
+        return []
+    with open(path, "rb") as source:
+        entries = tomllib.load(source).get("stated", [])
+    fields = {"corners", "classes", "clock", "ports", "largest_ps", "reason"}
+    stated = []
+    for entry in entries:
+        if set(entry) != fields or not str(entry["reason"]).strip() or not entry["ports"]:
+            raise CompareError(f"{path}: a statement takes {', '.join(sorted(fields))}, not {', '.join(sorted(entry))}")
+        try:
+            bound = float(entry["largest_ps"])
+        except (TypeError, ValueError):
+            raise CompareError(f"{path}: largest_ps {entry['largest_ps']!r} is not a number") from None
+        stated.append({"corners": set(entry["corners"]), "classes": set(entry["classes"]), "clock": entry["clock"],
+                       "ports": list(entry["ports"]), "bound": bound, "covered": 0})
+    return stated
+
+
+def statement_of(stated, item):
+    """the one statement whose corners, classes, clock and ports take a difference, or None"""
+    corner, name, clock, what = item[:4]
+    pin = what.split()[0] if name != "clock arrival" else "mean"
+    found = [entry for entry in stated if corner in entry["corners"] and name in entry["classes"]
+             and clock == entry["clock"] and any(fnmatch.fnmatchcase(pin, port) for port in entry["ports"])]
+    if len(found) > 1:
+        raise CompareError(f"{corner} {name} {clock} {what} falls under {len(found)} statements")
+    return found[0] if found else None
+
+
 def compare(args):
     want = read_reference(args.reference)
+    stated = read_stated(args.stated)
     if want["evaluate"] is None or not want["arc"] or not want["clock"] or not want["pin"]:
         raise CompareError(f"{args.reference}: no arcs, clock arrivals, pins or evaluation point")
     have = read_reference("the new build", top_lines(args, *want["evaluate"]))
@@ -613,29 +646,46 @@ def compare(args):
                 differences.append((corner, name, clock, f"{pin} {kind} {edge}", after - before, before, after,
                                     tolerance))
 
+    # A value over tolerance passes only within the statement of its corner, class and clock, and
+    # a statement that no value needs is a fault, so that the statements stay those of the build.
     over = [item for item in differences if abs(item[4]) > item[7] + 1e-9]
     for item in differences:
         group = groups[item[:3]]
         group[1] += abs(item[4]) > item[7] + 1e-9
         if group[2] is None or abs(item[4]) > abs(group[2][4]):
             group[2] = item
+    unstated = []
+    for item in over:
+        entry = statement_of(stated, item)
+        if entry is None or abs(item[4]) > entry["bound"] + 1e-9:
+            unstated.append(item)
+        else:
+            entry["covered"] += 1
+    for entry in stated:
+        if not entry["covered"]:
+            faults.append(f"statement {' '.join(sorted(entry['corners']))} {', '.join(sorted(entry['classes']))} "
+                          f"{entry['clock']} {' '.join(entry['ports'])}: no value over tolerance falls under it")
 
     for fault in faults:
         print(f"fault {fault}")
     changed = sorted((item for item in differences if item[4] != 0), key=lambda item: (item[:3], -abs(item[4])))
     for corner, name, clock, what, difference, before, after, tolerance in changed:
-        flag = " over tolerance" if abs(difference) > tolerance + 1e-9 else ""
+        flag = ""
+        if abs(difference) > tolerance + 1e-9:
+            entry = statement_of(stated, (corner, name, clock, what))
+            flag = " over tolerance" + (", stated" if entry and abs(difference) <= entry["bound"] + 1e-9 else "")
         print(f"difference {corner} {name} {clock} {what}: {difference:+.2f} ps ({before:.2f} -> {after:.2f}){flag}")
 
     rows = []
     for (corner, name, clock), (count, beyond, largest) in sorted(groups.items(), key=lambda item: (
             item[0][0], item[0][1] != "clock arrival", item[0][1], item[0][2])):
         where = largest[3] if largest and largest[4] else "-"
+        unstated_here = sum(1 for item in unstated if item[:3] == (corner, name, clock))
         rows.append([corner, name, clock, count, f"{largest[4]:+.2f}" if largest else "-", where,
-                     f"{largest[7]:g}" if largest else "-", beyond])
+                     f"{largest[7]:g}" if largest else "-", beyond, unstated_here])
     print(f"summary of {args.lef} against {args.reference}")
-    for line in rst_table(["corner", "class", "clock", "count", "largest (ps)", "at", "tolerance (ps)", "over"],
-                          rows):
+    for line in rst_table(["corner", "class", "clock", "count", "largest (ps)", "at", "tolerance (ps)", "over",
+                           "not stated"], rows):
         print(line)
     arcs = sum(1 for key in have["arc"] if key in want["arc"])
     shapes = sum(len(shapes) for shapes in have["shape"].values())
@@ -644,11 +694,14 @@ def compare(args):
     figures = (f"{len(have['pin'])} pins with {shapes} shapes, {len(have['obstruction'])} obstructions over the "
                f"keep-out and corridor; {arcs} arcs, largest difference {largest['arc']:.2f} ps; clock arrivals, "
                f"largest difference {largest['clock']:.2f} ps")
-    if faults or over:
+    if faults or unstated:
         print(f"FAIL release compare {want['macro'][0].split()[0]}: {plural(len(faults), 'fault')} in the abstract, "
-              f"pins, clocks or arcs, {plural(len(over), 'value')} over tolerance; {figures}")
+              f"pins, clocks, arcs or statements, {plural(len(unstated), 'value')} over tolerance and not stated; "
+              f"{figures}")
         return 1
-    print(f"PASS release compare {want['macro'][0].split()[0]}: outline, pins and obstructions equal; {figures}")
+    within = f", {plural(len(over), 'value')} over tolerance within the statements" if over else ""
+    print(f"PASS release compare {want['macro'][0].split()[0]}: outline, pins and obstructions equal{within}; "
+          f"{figures}")
     return 0
 
 
@@ -742,6 +795,7 @@ def main():
             command.add_argument("--clock-tolerance-ps", type=float, required=True)
             command.add_argument("--period-tolerance-ps", action="append",
                                  help="PS or CLOCK=PS for a clock pin's pulse width and period, if not the arcs'")
+            command.add_argument("--stated", help="TOML of the differences over tolerance that the release states")
     for name in ("tile-write", "tile-compare"):
         command = commands.add_parser(name)
         command.add_argument("--def", dest="def_file", required=True)
