@@ -24,6 +24,15 @@ released interface, ECO and floorplan documents, which gave M1 to M5. The
 scripts and the timer's handling of a tie cell on a gate's enable were not
 part of that review.
 
+The release 2.0 change (a full-mask revision of the top that takes the 1.2
+and 1.5 changes into its RTL, rebuilds the top from it and traces the
+weaknesses of the 1.4 base to their causes) was reviewed against the
+requirements, the plan, the locked limits and bench, the sign-off command's
+notes and the released documents and run records, which gave N1 to N6. The
+coupled setup of ``eq_data`` under a small port advance, the effect of the
+tree's delay cells under the coupling model and the model's cases after the
+roll-in were not part of that review.
+
 The last column names the bench run (``+test=NAME`` of the top-level
 testbench), model test or flow run that covers the case. A run that is named
 here but is not yet built or not yet passing is listed as open in the
@@ -246,4 +255,81 @@ README.
        length, inversion); the scan shift check reads it and the hand-off
        carries it.
      - ``check-scan-top`` through all 35 chains (run both-38).
-
+   * - N1
+     - The lock holds the release 1.5 bench while the project still runs the
+       1.1 bench, so every landing fails the lock check until the bench is
+       rolled in. A bench rolled in alone breaks ``make check``, whose ECO
+       target patches a bench that already holds the patch. Release commits
+       before 2.0 then fail their lock check against the new bench.
+     - high
+     - The roll-in lands at once: RTL, model, cases and bench, with
+       the patches, the ECO and metal targets and ``cpr_top_eco`` and
+       ``cpr_top_metal`` out of the tree and make, and every 1.2 and 1.5
+       case within the twelve runs of ``cpr_top``. The rolled-in RTL is
+       proved equivalent to the 1.5 patched RTL before any layout. Older
+       release commits still build, and their lock check against the 2.0
+       bench is stated as failing, the rest of their sign-off standing.
+     - Roll-in commit ``f829acb`` (landed with the tool layer's commit
+       ``05356e3``), whose bench equals the locked one (the sign-off's lock
+       check in CI); equivalence of the rolled-in RTL with
+       the 1.5 patched RTL and the model's cases written again byte for
+       byte equal by ``make cases`` (run top-40).
+   * - N2
+     - Advancing the clock of the port registers, the cure proposed for
+       their hold buffers, has about 12 ps at SS and 7 ps at FF inside the
+       22 ps port window once the tree's swap is fixed, against 15 to 20 ps
+       of need at FF. Its one trial (30 ps early) took the port registers to
+       29.8 ps, cost 0.78 mW of tree against the 0.47 mW that all hold
+       buffers draw, and saved 509 cells net.
+     - high
+     - The late output groups behind the SRAM clock buffers become a cause
+       to fix, which frees the window. The hold buffers are traced by class
+       with the usable advance stated, and an advance is taken only where a
+       trial shows a net gain in cells and power within the goals.
+     - The class count and power of the 2.0 trial against 1.5
+       (runs top-41 and both-43); ``check-clock-skew``
+       (run both-44).
+   * - N3
+     - A goal of 28,000 cells of the top's own misses by design. The records
+       credit at most about 2,600 cells to the listed causes (the swap 163,
+       the port advance about 500 outside its window, the repair's step at
+       most about 2,000), so the top lands near 28,300 or above, and the one
+       leaner layout (trial G3) missed the coupling bar by 8.3 ps.
+     - high
+     - The goal is the architecture's estimate of 29,500 (the 1.3 released
+       top with the spares), tightened to the 2.0 trial's class count with a
+       small margin, under the locked 32,000.
+     - The goals of ``cpr_top`` and the before-and-after class table
+       against 1.5 (runs both-43 and both-44, README).
+   * - N4
+     - The hold buffers behind the tiles' ``out_data`` come from the tile's
+       own clock insertion (84 to 103 ps at FF) inside the unchanged macro's
+       launch arc, which shares no path with the top's capture branch, so
+       OCV on it stays whatever the top's tree does.
+     - medium
+     - ``out_data`` is traced as a class of its own, and its buffers count
+       as remaining unless a trial shows a cure within the goals.
+     - The class count of base A and of the 2.0 top (run top-41).
+   * - N5
+     - A power goal of at most 176.35 mW fails release 1.5 itself
+       (176.351 mW), and the one tried form of the port advance costs about
+       0.76 mW net against at most about 0.29 mW that removing the repair's
+       step returns.
+     - medium
+     - Power not above the 176.351 mW of release 1.5. An advance is taken
+       only where its trial shows a net power gain.
+     - The power goal of ``cpr_top`` and ``check-power-groups``
+       (run both-44).
+   * - N6
+     - The hand-off budgets at the pins follow the mean clock arrival. A
+       tree 40 ps shorter at SS moves the maximum of every ``eq_*`` input at
+       the pin by 40 ps and the ``fec_*`` outputs about 24 ps earlier at FF,
+       while a comparison of outline, pins and obstructions alone still
+       passes the block as a drop-in.
+     - medium
+     - The comparison with release 1.5 adds the mean clock arrival at SS and
+       FF and the port arcs of the hand-off Liberty. The integration notes
+       state each difference for the chip's tree and budgets.
+     - ``check-release-compare`` against the references of the 1.5 release
+       build, with ``tests/test_release_compare.py``, which fails on each
+       changed input (run both-44).

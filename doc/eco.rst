@@ -1,15 +1,171 @@
-Khadi-CPR release 1.2 ECO
-=========================
+Khadi-CPR ECO
+=============
 
-Release 1.2 adds the pilot vote threshold VOTES and the WEAK count to the top
+The top of release 2.0 is built from the main RTL and layout scripts, and its
+function is that of release 1.5. A fix to it after tape-out is made in the
+metal layers alone: the new logic goes onto spare cells of the top, every
+cell keeps its master, place and orientation, and only wires and vias
+change. The fix is a scripted round on the routed database of the released
+top, which make rebuilds from the release commit. Release 1.2 was made as
+an ECO round and release 1.5 as a metal-only round on the routed tops before
+them, and their records follow the method as history.
+
+Metal-only fix of release 2.0
+-----------------------------
+
+Start
+~~~~~
+
+The round starts from the released top as make rebuilds it from the release
+commit (``make final-top``, which gives ``build/top/final.def`` and the
+routed database). The tile, the top's flow and the thread counts stay as
+released. ``make check-top-digest`` compares the rebuilt top with
+``signoff/cpr_top_2.0.digest``, which ``make top-digest`` wrote with
+``signoff/layout_digest.py`` from the release build (run both-45).
+The digest holds each cell's master, place and orientation, fill included,
+the pins, the die, the via definitions and the wires and vias of each layer,
+regular and special. The round must stop on any difference, because a
+rebuild at another thread count or after an edit of a shared script gives a
+top that was never released, and a fix made on it would not fit the masks.
+The comparison is seen to fail on a wire moved by one unit, a renamed via, a
+changed via definition and a moved or flipped cell (``tests/test_metal.py``).
+
+Spare cells
+~~~~~~~~~~~
+
+The top's spare cells stand in clusters of fourteen on a regular grid, and
+none is taken at release 2.0. The floorplan document (section Spare cells)
+gives the kinds, the grid, the reach of a cluster and the delay of a spare
+over it. The hand-off lists every spare with its master, location,
+orientation and cluster (``build/top/handoff/cpr_top.spares.tsv``). A fix
+takes the spares of the cluster nearest to the logic that it changes.
+
+A spare gate is taken by moving its inputs from the cluster's tie net
+(``spare_<NN>_lo`` or ``spare_<NN>_hi``) to the nets of the fix and joining
+its open output to the loads. The x4 buffer serves a load farther away than
+the reach of an x1 gate. Unused inputs of a taken AOI or OAI stay on the
+tie that makes them neutral (low on an AOI's OR input, high on an OAI's AND
+input). The old drivers that the fix replaces keep their places and lose
+their loads.
+
+A spare flop is taken out of its chain first. The net on its SI (the
+previous flop's scan output) is joined to the SI of the next flop, which
+``spare_<NN>_so`` drives, and the AND that drives ``spare_<NN>_so`` loses
+its load. The flop's CLK leaves the cluster's gate and joins, as a new
+branch, the leaf net of the functional clock that clocks the logic it
+serves. The gate stays as built, with both enables on ``scan_en`` and its
+output open, because the layout tool's timer passes no edge through a clock
+gate whose enable is tied high and would leave the flop untimed. The flop
+then joins the chain of that clock, between two registers of that chain on
+the same leaf, so that no chain mixes clocks. Both chains change in length
+and, since every scan flop inverts, in polarity.
+
+Chain table
+~~~~~~~~~~~
+
+The top's chain table is traced in its routed database, from each scan
+output back to its scan input in the order of the stitch record
+(``flow/metal/chains.tcl`` with ``flow/metal/chain_table.py``, target
+``build/top/scan_chains_traced.json``). It gives each chain's order, length,
+inverting cells and output inversion. The hand-off carries it as
+``cpr_top.scan_chains.json``, and the scan shift check reads it. A fix that
+takes a spare flop traces the chains again in its own database, and its
+hand-off carries the new table.
+
+Routing
+~~~~~~~
+
+The nets whose pins changed are routed in the held-mask method
+(``flow/metal/held_route.py``). In a scratch session from the patched DEF,
+every other net is special wiring, with its wires and vias, so the router
+can neither move nor reroute it (``flow/metal/held_mask.py scratch``,
+``flow/metal/route.tcl``). The nets that lost a pin are routed first, bare.
+Each net that only gained pins is then routed alone as a branch: its old
+wiring is held under another name, and the router joins the new pins to the
+old pin nearest to them, or to the next nearest where it finds that pin
+walled in. The routed wiring is spliced into the DEF, a branch after the
+old wiring of its net (``flow/metal/held_mask.py splice``). A violation of
+the router that touches a changed net fails the pass
+(``flow/metal/route_violations.py``). The fix names the layers that it
+routes on, and the layers above them keep the released wiring.
+
+``signoff/layout_digest.py nets`` then compares the result with the start.
+Every net outside the changed ones must keep its wiring exactly, every
+branch net all its old wiring, and the cells, pins, die and via definitions
+must be the start's.
+
+Taken spares
+~~~~~~~~~~~~
+
+Taken spares keep their names. ``flow/metal/taken.py`` records each spare
+that the fix took (instance, master, function, cluster and the routed wire
+length of the net that it drives) from the roles that the edits script
+writes and the final DEF. The spare lister reads that record
+(``TOP_TAKEN_SPARES``) and leaves the taken cells off the hand-off's list,
+and the power groups (``POWER_TOP_TAKEN_SPARES``) count them as logic, a
+taken flop as a register. A cluster is then complete over the kinds that
+were not taken from it.
+
+What a fix writes
+~~~~~~~~~~~~~~~~~
+
+The scripts above and their tests (``make metal-test``, part of ``make
+check``) stay in the tree. Each fix writes these anew, and release 1.5
+(commit ``34eb443``) holds an example of each:
+
+=================================  ==============================================================
+item                               release 1.5
+=================================  ==============================================================
+the change of RTL, model and       patches in ``eco/metal/`` that make applied to a copy of the
+testbench                          sources, so that the released sources stay as they are
+the edits script on the routed     ``flow/metal/metal.tcl``: spares by cluster, the nets of the
+database                           terms, the taken flop's branch and chains, the patched DEF, the
+                                   changed nets and the roles of the taken spares
+the nets that compute the terms    ``flow/metal/find_terms.py`` and ``flow/metal/terms.py``
+the round's make rules             ``flow/metal/metal.mk``: start check, synthesis of the patched
+                                   RTL as the reference of equivalence, edits, held-mask routing,
+                                   the comparison of unchanged nets, the final report, GDS and
+                                   views in a flow variant of their own, timing at the changed
+                                   pins, the DRC windows that reach the changed nets
+the sign-off configuration         ``signoff/cpr_top_metal.toml`` with
+                                   ``designs/cpr_top_metal.json``, which hold the locked limits
+                                   of the top, a frozen table against the released top (ports,
+                                   pins and their order, outline, base layers, the layers above
+                                   the routed ones) and the fix's own goals, no cell added,
+                                   removed, moved or resized among them
+=================================  ==============================================================
+
+The goals of a fix come from a trial round and are fixed before its sign-off
+layout. ``make signoff`` then runs the fix's configuration after those of
+``cpr_tile`` and ``cpr_top``. The fix's make rules point the hand-off views,
+the spare list and the chain table at its own database, as release 1.5 did.
+Timing, the scan shift of the changed chains and the
+equivalence of the fixed netlist with the patched RTL are checked as for any
+release.
+
+History
+-------
+
+The ECO round of release 1.2 and the metal round of release 1.5 left the
+tree and make at release 2.0, which holds both changes in its RTL. Their
+commits still build them: ``b0b9c06`` holds the 1.2 round as of release 1.4
+(``make final-eco``), and ``34eb443`` holds it with the 1.5 round (``make
+final-metal``). The sections below describe the rounds as those commits
+hold them, and the files and targets that they name are those of the
+commits.
+
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.2 added the pilot vote threshold VOTES and the WEAK count to the top
 (see the specification, section Pilot comparator, and the interface, section
-Register map). The tile does not change. The change is made as an ECO of the
+Register map). The tile did not change. The change is made as an ECO of the
 routed top of release 1.1: the released RTL, testbench and layout scripts
 stay as they are, ``make`` rebuilds the base top's routed database from them,
 and a scripted round on that database brings in the patched logic.
 
 Sources
--------
+^^^^^^^
 
 The functional change is carried as patches that ``make eco-src`` applies
 to a copy of the released sources in ``build/eco/src``:
@@ -31,7 +187,7 @@ domain, and no port. The tile's RTL and ``cpr_pkg.sv`` are untouched, so
 the tile's views and layout are those of the base build.
 
 ECO round
----------
+^^^^^^^^^
 
 ``make final-eco`` runs these steps on the base top's final database
 (``6_final.odb``):
@@ -73,10 +229,11 @@ sinks of the clock tree, and the start gates of the changed cones that the
 patch replaces.
 
 Release 1.3 round
------------------
+^^^^^^^^^^^^^^^^^
 
 Release 1.3 rebuilds the base top with the final repair against crosstalk
-(``doc/floorplan.rst``, Crosstalk), so the ECO is made again on the new base.
+(the floorplan document, section Crosstalk), so the ECO is made again on the
+new base.
 The patches and the scan handling are those of 1.2. The round adds these
 steps:
 
@@ -118,10 +275,10 @@ differences of the base: two builds of the 1.4 base, with the same patch,
 lost 56 and 1 start cells. The frozen table names whatever the record lists.
 
 Release 1.4 round
------------------
+^^^^^^^^^^^^^^^^^
 
 Release 1.4 rebuilds the base top with spare cells and the monitor's
-corridor (``doc/floorplan.rst``). The patches and the steps of the 1.3
+corridor (the floorplan document). The patches and the steps of the 1.3
 round stay, with two changes.
 
 Clock leaves of the new registers. The clock slew of the released 1.3 top
@@ -183,7 +340,7 @@ pins as comments, since its keys hold them already (placement and clock
 tree).
 
 Goals
------
+^^^^^
 
 The goals of the ECO were derived from the trial round top-24 on the base
 top of release 1.1 and fixed before the sign-off layout was built.
@@ -261,50 +418,38 @@ added, 124 start gates moved and 74 resized, setup +43.6 ps at SS and hold
 +10.7 ps at FF plain, and +6.5 and +1.5 ps under the coupling model (+7.4
 and +1.4 ps by the round of 1.3), so the crosstalk check passes there.
 
-Metal-only fixes with the spares
---------------------------------
+Figures
+^^^^^^^
 
-A fix after tape-out takes spare cells of the nearest cluster
-(``build/top/handoff/cpr_top.spares.tsv``, ``doc/floorplan.rst`` for the
-reach and its delay) and changes only wires and vias. Every cell keeps its
-place and master, so sign-off's frozen check with ``base_layers`` holds the
-layers below the first metal, and ``placement`` holds the cells.
+The trial round top-24 ran on the 1.1 top; the sign-off layout is the ECO of
+the release 1.2 base top (clock sources of run top-23), from the clean run
+both-25.
 
-A spare gate is taken by moving its inputs from the cluster's tie net
-(``spare_<NN>_lo`` or ``spare_<NN>_hi``) to the nets of the fix and joining
-its open output to the loads. The x4 buffer serves a load farther away than
-the reach of an x1 gate. Unused inputs of a taken AOI or OAI stay on the
-tie that makes them neutral (low on an AOI's OR input, high on an OAI's AND
-input).
+========================  ================  ================  =================  ==============
+figure                    base (1.1)        trial top-24      1.2, both-25       goal or floor
+========================  ================  ================  =================  ==============
+cells added / removed     none              432 / 50          436 / 52           465 / none
+cells moved or resized    none              0 / 0             0 / 0              none
+nets rerouted             none              892               895                1,000
+top's own cells           27,326            27,708            27,572             28,000
+block power at TT         174.78 mW         not charged       174.53 mW          175 mW
+setup at SS               +68.1 ps          +24.4 ps          +32.7 ps           +10 ps
+hold at FF                +9.3 ps           +9.0 ps           +9.8 ps            +5 ps
+SLVT share of the top     8.3%              8.2%              7.8%               8.3%
+========================  ================  ================  =================  ==============
 
-A spare flop is taken out of its chain first. The net on its SI (the
-previous flop's scan output) is joined to the SI of the next flop, which
-``spare_<NN>_so`` drives, and the AND that drives ``spare_<NN>_so`` loses
-its load. The flop's CLK leaves the cluster's gate and joins, as a new
-branch, the leaf net of the functional clock that clocks the logic it
-serves. The gate stays as built, both enables on ``scan_en`` and its output
-open, because the layout tool's timer passes no edge through a clock gate
-whose enable is tied high and would leave the flop untimed. The flop then
-joins the chain of that clock, between two registers of that chain on the
-same leaf, so that no chain mixes clocks. Both chains change in length and,
-since every scan flop inverts, in polarity, so the chain table of the level
-changes with the fix. Release 1.5 is such a fix (below).
-
-The round is a script on the routed database that changes connections
-only. The changed nets are routed in the held-mask method: in a scratch
-session from the DEF every other net is special wiring, so the router can
-neither move nor reroute it, and the changed nets' wiring is spliced back
-into the DEF. Timing, the scan shift of the changed chains and the
-equivalence of the fixed netlist with the fixed RTL are checked as for any
-release.
+In the trial the tiles' power was not charged, so it gives no block power.
+The base of release 1.2 itself reads 174.60 mW, 27,188 cells and +35.2 ps of
+setup. The worst setup path of the ECO top is new: from the loop filter's
+copy of VOTES through the weak test to the SLIPS count.
 
 Release 1.5 metal revision
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 (commit ``34eb443``, runs both-38 and both-39) changes two ring
-registers of the released 1.4 top in the metal layers alone: ID reads 0xC8, and COMMIT bit 1 (REFUSED) records a
-refused commit (``doc/interface.rst``). The change is carried as a second
-set of patches in ``eco/metal/`` (``rtl.patch``, ``model.patch``,
+registers of the released 1.4 top in the metal layers alone. ID reads 0xC8,
+and COMMIT bit 1 (REFUSED) records a refused commit (the interface, section
+Commit handshake). The change is carried as a second set of patches in ``eco/metal/`` (``rtl.patch``, ``model.patch``,
 ``tb.patch``) that ``make metal-src`` applies over the 1.2 patches to a copy
 in ``build/metal/src``. The patched RTL is synthesized only as the
 reference of equivalence (``make synth-metal``); no cell comes from that
@@ -460,28 +605,3 @@ most 42 (38 in the trial, of which 14 branches), block power within 178 mW
 (176.35 mW), clock slew at most 36.7 ps (26.7 ps), and the plain floors
 +10 / +5 ps at the top and flat with at least 0 ps under the coupling
 model.
-
-Figures
--------
-
-The trial round top-24 ran on the 1.1 top; the sign-off layout is the ECO of
-the release 1.2 base top (clock sources of run top-23), from the clean run
-both-25.
-
-========================  ================  ================  =================  ==============
-figure                    base (1.1)        trial top-24      1.2, both-25       goal or floor
-========================  ================  ================  =================  ==============
-cells added / removed     none              432 / 50          436 / 52           465 / none
-cells moved or resized    none              0 / 0             0 / 0              none
-nets rerouted             none              892               895                1,000
-top's own cells           27,326            27,708            27,572             28,000
-block power at TT         174.78 mW         not charged       174.53 mW          175 mW
-setup at SS               +68.1 ps          +24.4 ps          +32.7 ps           +10 ps
-hold at FF                +9.3 ps           +9.0 ps           +9.8 ps            +5 ps
-SLVT share of the top     8.3%              8.2%              7.8%               8.3%
-========================  ================  ================  =================  ==============
-
-In the trial the tiles' power was not charged, so it gives no block power.
-The base of release 1.2 itself reads 174.60 mW, 27,188 cells and +35.2 ps of
-setup. The worst setup path of the ECO top is new: from the loop filter's
-copy of VOTES through the weak test to the SLIPS count.

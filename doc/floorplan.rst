@@ -369,14 +369,21 @@ The SRAMs' clock pins are taken off the clock net before the tree is built,
 because the tree builder would hang them on the tiles' early branch, about
 180 ps ahead of the registers that they exchange data with. Once the tree
 stands, each SRAM gets its own ``BUFx12f`` beside its clock pins, which load
-it with 50 fF. Its input joins the input net of a tree buffer, chosen so
-that the SRAM's clock pin arrives 20 ps ahead of the registers' mean at SS.
-The new buffer and its wire slow the net that they join, by 25 to 30 ps where
-a BUFx2 or BUFx4 drives it, so the twelve nearest candidates are timed with
-the SRAM's buffer in place. Each is charged its miss of the target, the delay
-that it adds to its tree buffer and 0.2 ps for each um of new wire. The SRAMs
-are then clocked 31 to 50 ps ahead of the registers at SS (run top-23). The
-SRAM inputs keep over 100 ps of setup slack, the read paths gain the same
+it with 50 fF. That buffer is fed by a ``BUFx4`` beside a tree buffer (the
+tap), whose input net it joins, so the tree net carries one input pin of
+0.5 fF and a short stub while the feed drives the wire to the SRAM. The tap is
+chosen so that the SRAM's clock pin arrives 20 ps ahead of the registers' mean
+at SS. The taps are ranked by the arrival at their input plus the lag of the
+two buffers, which is read once on the nearest tap, and the twelve best are
+timed with both buffers in place. Each is charged its miss of the target, the
+delay that it adds to the tap's output and 0.2 ps for each um of wire to the
+SRAM. Before release 2.0 the SRAM's buffer hung on the tree net itself. With
+its wire of up to 60 um it slowed the net's driver by up to 20 ps, and the
+registers behind that driver, among them the output side's port registers,
+arrived 17 to 23 ps after the mean at SS (run top-41). With the feed the
+taps slow by at most 2.5 ps on the tree step's estimate, and the SRAMs are
+clocked 39 to 50 ps ahead of the registers at SS on the extracted layout. The
+SRAM inputs keep over 200 ps of setup slack, the read paths gain the same
 amount, and the write data needs little hold padding against the SRAM's hold
 time of 50 ps.
 
@@ -384,8 +391,8 @@ Before that repair, a power recovery that keeps 60 ps of setup slack returns
 the cells of short paths to LVT, which holds the SLVT share below that of
 release 1.1.
 
-The new registers of the ECO are joined by the layout tool's netlist update
-to the nearest clock net of any kind. In release 1.2 three of them,
+In the ECO rounds of releases 1.2 to 1.5, the new registers were joined by
+the layout tool's netlist update to the nearest clock net of any kind. In release 1.2 three of them,
 ``u_ring.u_commit.cfg_votes[5:3]``, landed on ``clkbuf_leaf_8_clk``, the leaf
 that clocks tile 5 and runs about 150 ps ahead of the top's registers. They
 arrived at 197.6 ps against a mean of 350.0 ps at SS, which raised the skew of
@@ -397,9 +404,9 @@ check passed. Without them the ECO top of 1.2 reads 46.3 ps, and its base
 44.8 ps. The fall from 74.3 ps at the base came from the SRAM clock sources
 of run top-23: in 1.1 the SRAM buffers of tiles 2 and 3 loaded
 ``clkbuf_8_10__f_clk`` and delayed the 40 flops behind tile 7's pilot
-comparator gate to 405.0 ps. From release 1.3 the ECO round moves every new
+comparator gate to 405.0 ps. From release 1.3 the ECO round moved every new
 register that the update joined to a net other than a leaf of the register
-tree onto the leaf of its nearest base flop (``flow/eco/clock_leaves.tcl``). The skew over
+tree onto the leaf of its nearest base flop. The skew over
 all flops is then 39.9 ps at the released top and 29.3 ps at its base (run
 both-28). The latest flops hang on one leaf, ``clkbuf_leaf_123_clk``, where
 the new ``u_config.pending_votes`` registers arrive at up to 389.8 ps and the
@@ -415,8 +422,12 @@ as well, so the 128 registers behind feeder group 4's two clock gates arrive
 23 to 31 ps early. A hook that swaps no cell driving a clock net brought a
 trial rebuild of the base to 43.8 ps of skew and 21.0 ps at the port
 registers of its released top (run both-34). The fix is for the next
-rebuild of the base; the 1.4 base, and with it release 1.5, keep the tree as
-built.
+rebuild of the base; the 1.4 base, and with it release 1.5, kept the tree as
+built. Release 2.0 takes the fix together with the SRAM clock feed above.
+Its tree holds no delay cell, and the skew over all flops is 29.0 ps at SS
+and 24.9 ps at FF, with the port registers within 13.7 and 11.0 ps of the
+mean arrival (run both-44). The registers of VOTES, WEAK and REFUSED are RTL
+registers of 2.0 and hang on the tree like any other.
 
 ====================  ======  ===============  ========================
 group of flops        flops   1.1 (ps)         1.2 ECO top (ps)
@@ -450,6 +461,14 @@ and a via dropped onto one from M5 breaks the spacing to the rail. A thin M5
 obstruction along every SRAM's pin edge, from 0.1 um outside to 0.3 um inside,
 makes the router reach those pins along M4.
 
+Each SRAM's write mask is held high. The tie repair of the floorplan gives
+each of its 64 pins a tie cell of its own, 512 at the top, although the pins
+stand in one column on the SRAM's west edge. From release 2.0 one tie cell
+per SRAM drives the whole mask, and the 504 others are removed after the
+final repair, whose nets alone are then routed again. Merged at the
+floorplan instead, the ties were split again by placement's repairs, which
+also moved a port register 24 ps off the mean clock arrival (run both-43).
+
 Crosstalk
 ~~~~~~~~~
 
@@ -472,23 +491,38 @@ not analysed: the top's extraction sees the tiles as obstructions.
 After detailed routing, both levels run a final repair under the model on
 extracted wires, in the functional mode, with the blanket repairs against
 crosstalk left as the level has them (off at the top). The tile aims at
-+8 ps of setup and +1 ps of hold, the top at +10 ps and 0 ps, with a price
-of area of 30 for one per cent of the period and six rounds. A hold margin
-is not padded under the model, because the model already holds what the
-neighbours take. A power recovery follows in the same state: SLVT cells
-return to LVT where the slack through them stays 10 ps above the margin, and
-a second repair mends what the moved timing windows cost.
++8 ps of setup and +1 ps of hold with three rounds, the top at +10 ps of
+setup with six rounds, both at the default price of area of 1.2 for one per
+cent of the period. A hold margin is not padded under the model, because the
+model already holds what the neighbours take. At the top the hold aim is
+-1 ps: at 0 ps the repair padded every endpoint that met hold only
+narrowly, about 1,400 buffers, and just under 0 ps it repairs only those
+that fail (run both-43). A power recovery follows in the same state: SLVT
+cells return to LVT where the slack through them stays 10 ps above the
+margin, and a second repair mends what the moved timing windows cost.
+
+The final repair closes the top only when it starts close to the bar. It
+takes its large step, about 2,000 repeaters and 2,700 resized cells, only
+in a round that starts within about 20 ps of it (run top-42). The repair on
+global routes, which times without coupling, left the star's paths out of
+the tiles with weak repeaters and 60 ps of plain margin, of which coupling
+later took more. From release 2.0 the repairs on global routes therefore
+see the tiles' arcs 20% late (``STAR_LATE_DERATE``, about 50 ps on the
+star's paths), and the constraints' derate of 5% is restored after them.
+The final repair then starts about 100 ps short but converges through the
+step to +12.1 ps under the model (run top-42).
 
 Most of the top's misses came from weak drivers of long wires (run top-27).
 The top bars ``HB1xp67``, and its port buffers and the repeaters that the
 repairs made of delay cells return to ``BUFx4`` before global routing and
 after the routed hold repair, with the port buffers held. Hold cells that
 stand more than 10 um from their loads move to them, so that a delay cell
-never drives the long wire. The ECO round repairs under the model too: its
-new cells start at the middle of the pins that they join, the start gates
-around them may shift by up to 20 sites, and the start gates that drive its
-nets or lie on paths that its routes push under the bar may be resized, each
-an exception of the frozen table (``doc/eco.rst``).
+never drives the long wire. The ECO rounds of releases 1.3 to 1.5 repaired
+under the model too. Their new cells started at the middle of the pins that
+they joined, the start gates around them could shift by up to 20 sites, and
+the start gates that drove their nets or lay on paths that their routes
+pushed under the bar could be resized, each an exception of the round's
+frozen table (the ECO document, history).
 
 
 Spare cells
@@ -547,7 +581,7 @@ AND holds the next flop's scan input at 0 in the functional mode, so the
 spare flop lies outside every functional cone. A fix that takes the flop
 joins the chain around it, hangs the flop's clock on a functional leaf net
 as a branch and leaves the gate as built, with its output open, as release
-1.5 does (``doc/eco.rst``). In the functional mode the gates' clock pins
+1.5 does (the ECO document). In the functional mode the gates' clock pins
 toggle with ``clk`` and the untaken flops behind them do not. The power
 groups of each level show the spares on their own, with their leakage, and
 fail if an untaken spare flop's clock pin toggles.

@@ -3,10 +3,9 @@ Khadi-CPR interface
 
 This document gives what is seen at the ports and in the registers of
 ``cpr_top`` and ``cpr_tile``. The data path itself is in the specification.
-It describes release 1.5 (commit ``34eb443``). Releases 1.2 to 1.4 have the same ports and
-registers, except that ID reads 0xC7 and COMMIT has no REFUSED bit (bit 1
-reads 0). Release 1.1 differs from 1.2 only in its register map, in which
-0x1D, 0x4A and 0x4B are unmapped and answer with the error bit.
+It describes release 2.0 (commit ``e484ccd``), whose ports and
+registers are exactly those of release 1.5. Earlier releases differ only in
+the register map (see Revisions).
 
 Top ports
 ---------
@@ -138,8 +137,8 @@ address    name            rw    reset    function
 0x1D       VOTES           rw    0        least votes of the winning offset for a pilot decision,
                                           bits 5:0
 0x20       COMMIT          rw    0        a write of any data sends the settings to the core.
-                                          Read: bit 0 BUSY, bit 1 REFUSED (release 1.5, reads 0
-                                          in 1.4 and earlier), see Commit handshake
+                                          Read: bit 0 BUSY, bit 1 REFUSED, see Commit
+                                          handshake
 0x40       COMMITS         r     0        pilot beats that applied a new set, modulo 256
 0x41       STATE           r     0x02     bit 0 frame locked, bit 1 acquisition, bits 3:2 active
                                           correction A
@@ -153,7 +152,7 @@ address    name            rw    reset    function
 0x49       OFFSLOT_HI      r     0        pilots off their slot, bits 15:8
 0x4A       WEAK_LO         r     0        weak pilots, bits 7:0; latches WEAK_HI
 0x4B       WEAK_HI         r     0        weak pilots, bits 15:8
-0x7F       ID              r     0xC8     block identifier, 0xC7 in release 1.4 and earlier
+0x7F       ID              r     0xC8     block identifier
 =========  ==============  ====  =======  ========================================================
 
 Test phase registers exist for b below ``TEST_PHASES``; the others are
@@ -182,7 +181,7 @@ until a later COMMIT is accepted, which carries every setting written before
 it.
 
 ========  ========  =====  =================================================  =========================
-bit       name      reset  release 1.5                                        release 1.4 and earlier
+bit       name      reset  releases 1.5 and 2.0                               releases 1.0 to 1.4
 ========  ========  =====  =================================================  =========================
 0         BUSY      0      1 from the cycle after an accepted write's data    the same
                            byte cycle until the acknowledge has fallen again
@@ -212,7 +211,7 @@ cycle      event
 n          data byte on ``ring_in``
 n+1        data byte cycle. The write is judged on BUSY. An accepted write
            loads the holding register and raises the request at the end of
-           the cycle. REFUSED takes BUSY at the end of the cycle (1.5).
+           the cycle. REFUSED takes BUSY at the end of the cycle.
 n+2        BUSY reads 1. REFUSED reads its new value.
 n+3        the status byte leaves on ``ring_out`` with the acknowledge bit,
            and with the error bit for a refused write
@@ -243,7 +242,7 @@ case                                              outcome
 SRAM read and write in one cycle                  never on one address: the read trails by 80
 ring write to a setting while a commit is in      the holding register keeps the committed set; the
 flight                                            write changes only the pending copy
-COMMIT while a commit is in flight                refused, error bit set, REFUSED set (1.5)
+COMMIT while a commit is in flight                refused, error bit set, REFUSED set
 COMMIT in the last cycle of BUSY, the handshake   refused on the BUSY level of its data byte cycle,
 completing at the end of that cycle               error bit and REFUSED set; a COMMIT in the next
                                                   cycle is accepted
@@ -314,3 +313,24 @@ one bit per cycle from ``scan_in[c]`` to ``scan_out[c]``. The ASAP7 scan flop
 has only an inverted output, so a chain may invert. The chain lengths and
 inversions are written by the flow to the build folder and read by the scan
 simulation.
+
+Revisions
+---------
+
+The ports and the frames of the ring are the same in every release, and the
+register map differs as below.
+
+=======  ========================  ====  ================================  ============
+release  commit                    ID    VOTES (0x1D), WEAK (0x4A, 0x4B)   COMMIT bit 1
+=======  ========================  ====  ================================  ============
+1.0      ``ac213e3``               0xC7  unmapped, error bit               reads 0
+1.1      ``0342cec``               0xC7  unmapped, error bit               reads 0
+1.2      ``70c003e``               0xC7  as in the register map            reads 0
+1.3      ``ca74749``               0xC7  as in the register map            reads 0
+1.4      ``b0b9c06``               0xC7  as in the register map            reads 0
+1.5      ``34eb443``               0xC8  as in the register map            REFUSED
+2.0      ``e484ccd``               0xC8  as in the register map            REFUSED
+=======  ========================  ====  ================================  ============
+
+Software cannot tell release 2.0 from 1.5 at the block. The chip's own
+revision identifier tells the two steppings apart.

@@ -14,12 +14,10 @@ lanes and is hardened once and placed eight times (``u_tile_0`` to
 the search reduction, the pilot comparator, the delay buffer with its eight
 SRAMs and the register ring.
 
-This document describes release 1.5 (commit ``34eb443``). Its function differs from that of
-releases 1.2 to 1.4 only in two registers of the ring (see Register ring).
-ID reads 0xC8 (0xC7 before), and COMMIT bit 1 (REFUSED) shows whether the
-last write to COMMIT was refused (it read 0 before). Release 1.1 has
-neither the vote threshold VOTES nor the WEAK count, and decides every pilot
-as VOTES = 0 does.
+This document describes release 2.0 (commit ``e484ccd``), a
+full-mask revision of the top. Its function, register map and ports are
+exactly those of release 1.5, ID 0xC8 included. The earlier revisions are
+listed under Revisions.
 
 The Python model in ``model/cpr_model.py`` is the reference for every width,
 table and rounding point. This document and the model agree; where they
@@ -369,13 +367,14 @@ as it is for LOCK.
 
 The recommended VOTES is 28, and the reset value stays 0 so that a block
 that is not configured decides as release 1.1 does. The value comes from the
-false-slip study (``eco/false_slips.py``, whose output is
-``eco/false_slips.txt``), which runs the model over 3,000 pilot periods of
-random 256QAM for each setting. In tracking (Es/N0 of 14 dB at 10 kHz and
-100 kHz of combined linewidth, and 8 dB at 10 kHz) no slip is counted at any
-VOTES and no winner has fewer than 31 votes, so 28 leaves every such pilot
-decided. At 300 kHz, beyond the loop's tracking range, the loop itself slips
-by quarter turns and split pilots are common. There the study gives:
+false-slip study (``model/false_slips.py``, written to
+``model/false_slips.txt`` by ``make false-slips``), which runs the model
+over 3,000 pilot periods of random 256QAM for each setting. In tracking
+(Es/N0 of 14 dB at 10 kHz and 100 kHz of combined linewidth, and 8 dB at 10
+kHz) no slip is counted at any VOTES and no winner has fewer than 31 votes,
+so 28 leaves every such pilot decided. At 300 kHz, beyond the loop's
+tracking range, the loop itself slips by quarter turns and split pilots are
+common. There the study gives:
 
 ================  =====  ===========  ===========  =============
 setting           VOTES  false slips  weak pilots  wrong periods
@@ -420,10 +419,10 @@ Register ring
 The ring node, the register file and the ring side of the two handshakes run
 on ``ring_clk``. The frames, the register map and the commit handshake are
 given in the interface (sections The register ring and Commit handshake).
-Release 1.5 changes two registers, both in the ring domain:
+Two registers of the ring domain changed at release 1.5:
 
 =======  ======  ==========================  ===================================
-address  name    release 1.4 and earlier     release 1.5
+address  name    releases 1.0 to 1.4         releases 1.5 and 2.0
 =======  ======  ==========================  ===================================
 0x7F     ID      0xC7                        0xC8
 0x20     COMMIT  bit 0 BUSY, bits 7:1 read   bit 0 BUSY, bit 1 REFUSED, bits 7:2
@@ -431,7 +430,7 @@ address  name    release 1.4 and earlier     release 1.5
 =======  ======  ==========================  ===================================
 
 A write to COMMIT is refused when BUSY reads 1 in its data byte cycle and
-accepted otherwise, in both revisions. REFUSED is one flop that takes this
+accepted otherwise, in every release. REFUSED is one flop that takes this
 outcome at the end of the data byte cycle, so a refused write sets it and an
 accepted write clears it. The ring reset clears it, and COMMIT reads 0 from
 the first cycle after a ring reset. The core reset leaves REFUSED as it
@@ -504,7 +503,8 @@ RTL freeze
 
 The RTL is frozen, and with it the top's outline of 373.032 x 286.956 um. A
 later change to the RTL needs a reason from a sign-off report, a review or a
-failing test.
+failing test. The changes of releases 1.2 and 1.5 entered the RTL at release
+2.0, and the outline stayed.
 
 Sizing
 ------
@@ -523,15 +523,19 @@ and the routed tile holds 26,292 (run both-20).
 
 The top was planned at about 16,000 cells of its own. Synthesis of the 1.1
 RTL gives 18,117, and the routed base top of release 1.2 holds 27,188 (run
-both-25; 27,326 in release 1.1). The ECO of release 1.2 adds 436 cells and
-removes 52, so the released top holds 27,572 and the block places 237,908
-cells with its eight tiles. Release 1.0 held 36,997 of its own (run top-12),
-252,029 in all; most of the difference was buffering against crosstalk on
-the nets over and into the tiles, which the later flow no longer inserts (run
-top-18). The rest of the difference to synthesis is buffering that the
-floorplan and the constraints call for, not logic. The table counts the
-cells of the base top of run both-25, with release 1.1's (run both-20) in
-brackets:
+both-25; 27,326 in release 1.1). The ECO of release 1.2 added 436 cells and
+removed 52, so its released top held 27,572 and the block placed 237,908
+cells with its eight tiles. The released top of releases 1.4 and 1.5, with
+the spare cells and the ECO round of 1.4, held 30,895 of its own (644 spares
+among them). The 2.0 top, built from the RTL with both changes, holds
+29,166 of its own, 644 spares among them, and the block 242,102 (run
+both-44). Release 1.0
+held 36,997 of its own (run top-12), 252,029 in all; most of the difference
+was buffering against crosstalk on the nets over and into the tiles, which
+the later flow no longer inserts (run top-18). The rest of the difference to
+synthesis is buffering that the floorplan and the constraints call for, not
+logic. The table counts the cells of the base top of run both-25, with
+release 1.1's (run both-20) in brackets:
 
 ==============================  ================  ==================================================
 kind                            cells (1.1)       cause
@@ -576,3 +580,34 @@ own sign-off run, drawn at the tile's supply pins. The top's power report
 must show a load for every ``u_tile_*`` instance, and the analysed total must
 not be below the sum of the eight tiles, the eight SRAMs and the top's own
 cells.
+
+Revisions
+---------
+
+Each release is one commit of the repository, and make rebuilds it from that
+commit. The function changed twice, at releases 1.2 and 1.5. Releases 1.2
+and 1.5 made their changes on a routed top built from the earlier RTL, as an
+ECO and as a metal-only revision, and release 2.0 takes both into the RTL
+and rebuilds the top from it. The tile is the same macro in every release
+from 1.4 on.
+
+=======  ========================  ============================================================
+release  commit                    change in function, as seen at the ports and registers
+=======  ========================  ============================================================
+1.0      ``ac213e3``               first release, ID 0xC7
+1.1      ``0342cec``               none (power and buffering of the layout)
+1.2      ``70c003e``               vote threshold VOTES (0x1D) and the WEAK count (0x4A,
+                                   0x4B), made as an ECO of the routed 1.1 top
+1.3      ``ca74749``               none (crosstalk closed in the layout)
+1.4      ``b0b9c06``               none (spare cells, the monitor's corridor)
+1.5      ``34eb443``               ID 0xC8 and COMMIT bit 1 REFUSED, made in the metal layers of
+                                   the 1.4 top with its spare cells
+2.0      ``e484ccd``               none against 1.5: a full-mask revision of the top, built
+                                   from the RTL with the changes of 1.2 and 1.5
+=======  ========================  ============================================================
+
+Software sees no difference between releases 1.5 and 2.0, and ID reads 0xC8
+in both. The chip's own revision identifier tells the two steppings apart.
+Releases 1.0 and 1.1 have neither VOTES nor WEAK, leave their addresses
+unmapped (see the interface, section Revisions) and decide every pilot as
+VOTES = 0 does.

@@ -2,16 +2,21 @@ Khadi-CPR verification
 ======================
 
 Each level is signed off by the installed sign-off command, configured in
-``signoff/cpr_tile.toml`` and ``signoff/cpr_top.toml``, the top of release
-1.2 to 1.4, the ECO's layout of the base top, in ``signoff/cpr_top_eco.toml``,
-and the released top of release 1.5, the metal revision of that ECO top, in
-``signoff/cpr_top_metal.toml`` (see the ECO's document). The project's checks
-of the top run on the released top, its patched RTL and its testbench. The project's own
-scripts in ``flow/checks`` cover what the command does not check: the scan
-chains, unknown values after reset, the Vt mix, the clock arrival across the
-two levels, timing of the whole block with the tiles linked in, and the power
-charged to each SRAM and tile. ``make signoff-checks`` runs them after the
-sign-off of both levels, and ``flow/checks.mk`` holds one target for each.
+``signoff/cpr_tile.toml`` and ``signoff/cpr_top.toml``. In release 2.0 the
+top is built from the main RTL and its testbench is the locked one, and the
+project's checks of the top run on that top. The configurations of the ECO
+top (``cpr_top_eco``, releases 1.2 to 1.4) and of the metal revision
+(``cpr_top_metal``, release 1.5) left make at 2.0 (see History). The
+project's own scripts in ``flow/checks`` cover what the command does not
+check: the scan chains, unknown values after reset, the Vt mix, the clock
+arrival across the two levels, timing of the whole block with the tiles
+linked in, the power charged to each SRAM and tile, the hand-off views, the
+power groups, crosstalk under the coupling model, the floorplan rules on the
+routed top and the long runs of the top's bench. The comparison with the
+last release (``flow/top/release_compare.py``) checks what must stay as
+released. ``make signoff-checks`` runs all of them after the sign-off of both
+levels. ``flow/checks.mk`` holds a target for each, and
+``flow/top/compare.mk`` the comparison's.
 
 Every check prints one line that starts with ``PASS`` or ``FAIL`` and gives
 its figure, and exits non-zero when it fails. A missing input, an output line
@@ -73,16 +78,21 @@ target                             inputs                           passes when
 ``check-views-top``                SPEF and DEF of the level        the level's timing, each LEF's size and
                                                                     pins equal to its DEF
 ``check-crosstalk``                routed databases and flow SPEF   setup at SS and hold at FF at least 0 ps
-                                   of the tile and the released     under the coupling model, plain setup and
-                                   top, the tile's views under the  hold at least +10 and +5 ps, at both
-                                   model                            levels
-``check-floorplan-top-routed``     routed DEFs of the base, ECO     no cell, row, supply shape or signal wire
-                                   and released tops                below M6 in the keep-out or the corridor
-``check-eco-extra-runs``           the 1.2 patched RTL and bench    the model's ``votes`` case and WEAK
+                                   of the tile and the top, the     under the coupling model, plain setup and
+                                   tile's views under the model     hold at least +10 and +5 ps, at both
+                                                                    levels
+``check-floorplan-top-routed``     routed DEF of the top            no cell, row, supply shape or signal wire
+                                                                    below M6 in the keep-out or the corridor
+``check-long-runs``                RTL and the top's testbench      the model's ``votes`` case and WEAK
                                                                     through its wrap pass
 ``check-power-groups``             final layouts, extraction and    the power groups of both levels add up
-                                   sign-off activity of both        (below), every spare flop's clock holds
-                                   levels, taken spares' record     still, taken spares count as logic
+                                   sign-off activity of both        (below), every untaken spare flop's clock
+                                   levels, the record of taken      holds still, taken spares count as logic
+                                   spares where a fix took any
+``check-release-compare``          the top's LEF, Liberty at SS     the top as the last release left it at its
+                                   and FF and clock means, the      boundary, the tile equal to the released
+                                   tile's DEF and GDS, the          one (below)
+                                   references of the last release
 =================================  ===============================  ===========================================
 
 The tile netlist is ``build/tile/views/cpr_tile.v`` from ``make
@@ -112,8 +122,9 @@ compared. Since the flops start unknown and the sequences differ, a broken
 link, a chain that reads another chain or a function input, and a wrong
 length all show as unknown or wrong bits.
 
-The top has 35 chains. Chains 32 to 34 are the top's own and come from
-``build/top/scan_chains.json``. Chain 4t + c runs through chain c of tile t,
+The top has 35 chains. Chains 32 to 34 are the top's own and come from the
+chain table traced in the top's routed database
+(``build/top/scan_chains_traced.json``, which the hand-off carries). Chain 4t + c runs through chain c of tile t,
 as the interface numbers the scan ports, and takes its length and inversion
 from the tile's chain file. The check fails unless the chains cover every bit
 of ``scan_in`` and ``scan_out`` once and each chain file agrees with itself
@@ -170,9 +181,9 @@ Vt mix
 
 ``flow/checks/vt_mix.py`` counts the kit cells of one level's final netlist
 by threshold voltage, taps, fill and decap cells aside, and fails when SLVT
-cells exceed 12% of the rest (25% up to release 1.2). Macros (the SRAMs and the tiles at the top) are
-counted apart, and any other master or a statement that the script cannot
-read fails the check. Each level is held to the limit on its own, so the
+cells exceed 12% of the rest (25% up to release 1.2). Macros (the SRAMs and
+the tiles at the top) are counted apart, and any other master or a statement
+that the script cannot read fails the check. Each level is held to the limit on its own, so the
 whole block keeps to it too.
 
 Clock skew across the levels
@@ -267,47 +278,117 @@ block total beside the sign-off's, without judging the difference. Its
 figures describe the layout; the sign-off's own power figure is the one that
 counts.
 
-Release 1.5 testbench and the metal round's checks
---------------------------------------------------
+Crosstalk
+---------
 
-The release 1.5 bench is a patch over the 1.2 bench (``eco/metal/tb.patch``):
-its register model expects ID as the literal 0xC8 and keeps REFUSED, and the
-model-generated cases ``commit_refused`` and ``refused_resets`` replay the
-ring port cycle by cycle after the runs ``config`` and ``reset_core`` (the
-test cases document lists them). In run top-37 the bench passed 16 of 16
-items with 99.2% of lines and 98.9% of branches covered, and the mutation
-draws met their bars: 28 of 30 and 19 of 20 without a seed, 27/17, 30/18 and
-30/18 with seeds 1 to 3. Every survivor is one that the table below lists
-for release 1.4, for the same reason. No draw picked the REFUSED register or
-the ID read; four mutants of those made by hand in a scratch copy (no reset,
-never set, never cleared, ID 0xC7) were each caught by at least one run.
+``make check-crosstalk`` times the tile's and the top's routed databases with the flow's final SPEF under the layout tool's coupling model,
+in three states in one session per corner: plain, the model without its
+crosstalk terms (quiet) and with them (coupled). Both states of the model
+aim at sign-off with coupling as sign-off reads it and leave the fitted
+terms out, so quiet equals plain at every endpoint (the check fails where
+they differ by over 0.5 ps). Setup is timed at SS and hold at FF in the
+functional mode with the sign-off constraints. The top reads the tile's
+views made under the model, so that paths through the tile pins carry the
+tile's crosstalk (the floorplan document, section Crosstalk). The check fails when
+coupled setup or hold is below 0 ps or plain timing below its floors, and
+prints the worst slack through the boundary (the tile's ports, the tiles'
+pins at the top), the worst nets by delta, the net classes and the nets on
+paths under the bar by cause. A miss listed in ``signoff/pending`` under
+``crosstalk-DESIGN`` is printed as open and passes; a listed item that no
+longer fails fails the check. Sign-off itself has no crosstalk analysis, so the
+model's figures are the layout tool's forecast, not a measurement.
 
-The round's own checks (the layout digest, the held-mask scratch and splice,
-the passes, the unchanged-net comparison, the router's violations and the
-taken spares' record) have tests of their own in ``tests/test_metal.py``
-(``make metal-test``, 82 tests): each passes on a small hand-made layout and
-fails on copies with one fault each, among them a wire moved by one unit, a
-renamed via, a changed via definition, a moved cell, a branch that lost an
-old wire, a route over a held net and a router report cut short.
+Release comparison
+------------------
 
-Release 1.2 testbench
----------------------
+Release 2.0 keeps the boundary of the top and the whole tile of release 1.5.
+``make check-release-compare`` compares the build with two references that
+``make release-compare-reference`` wrote from the 1.5 release build (commit
+``34eb443``), ``signoff/cpr_top_1.5.reference`` and
+``signoff/cpr_tile_1.5.reference``. The first line of each names its
+generator and inputs.
 
-The base top is signed off with the unchanged 1.1 testbench, on the 1.1 RTL.
-The ECO's configuration runs a patched copy of it (``eco/tb.patch``) on the
-patched RTL and on the ECO netlist. Its only change to the 1.1 cases is the
-register map: 0x1D reads back bits 5:0, 0x4A and 0x4B answer as status
-registers, and the final status check includes WEAK. Every 1.1 case runs with
-VOTES = 0. The bench's reference takes each pilot's decision from its votes by
-the specification's rules, which gives exactly the 1.1 result at VOTES = 0.
+For the top, the check reads the hand-off LEF, the Liberty views at SS and
+FF and the mean clock arrival of each clock at SS and FF. It fails on any
+difference of the outline, the pins with their shapes, layers and order, or
+the obstructions over the keep-out and the corridor. Each timing value is
+read at an input and clock slew of 20 ps and a load of 10 fF, and fails
+where it moves by more than its tolerance, unless a statement of the release
+covers it:
 
-The directed cases send pilots whose symbols are turned by whole quarter
-turns, so they pass the block unchanged and every expected decision, A, slip
-flag, SLIPS and WEAK follows from the specification. The bench holds twelve
-runs, as in 1.1, so the new cases run at the ends of three of them:
+====================================  ==========  ========================================================
+value                                 tolerance   reason
+====================================  ==========  ========================================================
+mean clock arrival, clock insertion   8 ps        a shift that the chip's tree does not follow is skew
+                                                  against the neighbours, which the hold uncertainty
+                                                  of 8 ps covers
+setup, hold and clock-to-output at    22 ps       an arc moves with the clock of its port register,
+each port                                         which the skew goal of 2.0 keeps within 22 ps of the
+                                                  mean arrival
+minimum period of ``clk``             75 ps       the margin that 1.5 left at SS, 786.4 ps against
+                                                  888.8 - 27 ps
+minimum period of ``ring_clk``        8,800 ps    1,145.2 ps against 10,000 - 27 ps
+====================================  ==========  ========================================================
+
+Every difference is kept in ``build/checks/release_compare.txt`` with its
+size. A full-mask revision moves the tree, the port buffering and the ring
+domain, so release 2.0 states its differences beyond the tolerances in
+``signoff/cpr_top_2.0_against_1.5.toml``. Each statement names the corners,
+the classes of value, the clock and the ports that it covers, the largest
+difference in ps and the reason, and the integration notes give the same
+for the chip. A difference beyond its tolerance passes only under the one
+statement that covers it and within its largest value, and a statement that
+no difference needs fails the check, so the statements stay those of the
+build. The first clean run of 2.0 failed the check with 1,526 values over
+tolerance and no statements (run both-44), from which the statements were
+written. A missing or extra arc, a
+missing clock, a missing input and a line of an input or a reference that
+the script cannot read fail the check. The tile's final DEF must equal its
+reference byte for byte, and so must its GDS, the library and structure
+dates aside.
+
+``make release-compare-test`` (``tests/test_release_compare.py``, part of
+``make check``) writes a reference from the small top in
+``tests/cases/release_compare`` and compares copies with one change each.
+Equal inputs pass, and so do an obstruction away from the keep-out and an
+arc within its tolerance. A moved pin, a pin on another layer or with
+another direction, a missing or extra pin, a changed outline and an
+obstruction added over the keep-out or the corridor or removed fail, and so
+do an arc or a clock arrival beyond its tolerance, a missing or extra arc, a
+missing rise or fall table, a missing clock, an unparsed line of an input or
+a reference, a missing input, a tile DEF or GDS with one byte changed, and a
+tile GDS cut short or with a broken record.
+
+Top testbench
+-------------
+
+The top's testbench (``tb/cpr_top_tb.sv``) is the locked bench of release
+1.5, which the sign-off's lock check compares. Its register model follows the
+interface, with ID as the literal 0xC8, and with REFUSED set by a refused
+COMMIT and cleared by an accepted one and by the ring reset. The bench's
+reference takes each pilot's decision from its votes by the specification's
+rules. The sign-off runs the twelve runs of ``designs/cpr_top.json`` within
+the bench's limit of 40 s. Four cases of the model run after the top case of
+a run, after both resets, so the number of runs stays at twelve:
+
+================  ====================  =====================================================
+run               case after it         how
+================  ====================  =====================================================
+``config``        ``commit_refused``    ``+metal=commit_refused``, the ring port replayed
+                                        cycle by cycle from the case's ring files
+``reset_core``    ``refused_resets``    ``+metal=refused_resets``, as above
+``search_zero``   ``handover_tie``      ``+then=handover_tie``
+``acquire``       ``acquire_step``      ``+then=acquire_step``
+================  ====================  =====================================================
+
+The test cases document describes every case. Directed cases of VOTES and
+WEAK run at the ends of three runs. They send pilots whose symbols are
+turned by whole quarter turns, so they pass the block unchanged and every
+expected decision, A, slip flag, SLIPS and WEAK follows from the
+specification:
 
 =================  =============================================================================
-run                directed cases added
+run                directed cases
 =================  =============================================================================
 ``ring``           winning counts of 19, 20 and 21 against VOTES = 20; ties of 8/8/8/8 against
                    8 and 9 and of 12/12 against 12 and 13; 32 and 31 votes against 32; every
@@ -316,21 +397,134 @@ run                directed cases added
                    it; commits of VOTES 10 cycles before a pilot, 1 and 4 cycles after it
                    enters (applied one pilot later), two commits before one pilot, and a VOTES
                    write while a commit is in flight
-``reset_ring``     WEAK across its carry, read byte by byte with another read between; a ring
-                   reset alone in mid-traffic with VOTES = 40 in the core, and a read in the
-                   first ring cycle certain to be taken after it
+``reset_ring``     WEAK and MISSED across their carries, read byte by byte with another read
+                   between; a refused COMMIT, then a ring reset alone in the middle of
+                   back-to-back frames with VOTES = 40 in the core, and a read in the first
+                   ring cycle certain to be taken after it
 ``reset_both``     a core reset alone in mid-traffic with VOTES = 40 and a committed quarter
                    turn, a first pilot of 20 votes that locks the frame and is decided under
                    VOTES = 0, a weak pilot that relocks the frame, SLIPS across its carry
 =================  =============================================================================
 
-``make check-eco-extra-runs`` (one of the project checks) runs two more cases
-of the same bench on the patched RTL, which the twelve runs leave no room
-for: ``votes``, generated by the patched model with split pilots and commits
-of VOTES, and ``weak_wrap``, which takes WEAK through its wrap with 65,536
-weak pilots in 4.2 million cycles. Neither runs on a netlist. ``make bench``
-runs the ECO's bench, coverage and mutants in CI beside the 1.1 benches, and
-``make eco-model-test`` the patched model's tests.
+``make check-long-runs`` (one of the project checks) runs two more cases of
+the bench on the RTL, which the twelve runs leave no room for: ``votes``,
+written by the model with split pilots and commits of VOTES, and
+``weak_wrap``, which takes WEAK through its wrap with 65,536 weak pilots in
+4.2 million cycles. Neither runs on a netlist. ``make bench`` runs the
+benches of both levels with coverage and mutants in CI.
+
+On the 2.0 RTL the twelve runs took 16.2 s of simulation together (run
+both-44). Coverage was 99.2% of lines and 98.9% of branches, and the
+mutation draw without a seed caught 28 of 30 mutants, 19 of 20 in control
+logic (run both-44); the draws of seeds 1 to 3 caught 27, 30 and 30 of 30, and 17, 18 and 18
+of 20 in control logic, with the survivors of release 1.5 and no new one
+(run top-40).
+The bars are 26 caught of 30 mutants drawn over all modules and 14 of 20
+drawn in control logic. A survivor stays only where no port can show it
+under the specification or where it needs more cycles than the runs may
+take, as in release 1.4 (see History).
+
+Checks of a metal-only fix
+--------------------------
+
+The scripts that a metal-only fix of the top uses (the layout digest, the
+held-mask scratch and splice, the routing passes, the comparison of
+unchanged nets, the router's violations and the record of taken spares)
+have tests of their own in ``tests/test_metal.py`` (``make metal-test``, 82
+tests, part of ``make check``). Each passes on a small hand-made layout and
+fails on copies with one fault each, among them a wire moved by one unit, a
+renamed via, a changed via definition, a moved or flipped cell, a branch
+that lost an old wire, a route over a held net and a router report cut
+short. ``make check-top-digest`` compares the rebuilt top with the digest of
+the released 2.0 top at the start of a fix (the ECO's document, section
+Metal-only fix of release 2.0). It is not a project check, because the
+release build writes the digest.
+
+Tests of the checks
+-------------------
+
+``make checks-test`` runs ``tests/test_signoff_checks.py``, which gives each
+check a small good input from ``tests/cases/checks`` and bad copies of it.
+
+==================  ==========================================================================
+check               bad inputs that must fail
+==================  ==========================================================================
+scan shift          a broken link, one chain fed from another, a wrong length, a missing netlist
+reset               a tile whose ``out_pilot`` has no reset, a netlist that does not compile
+Vt mix              half the cells SLVT, an unknown master
+flat timing         a period too short for the paths, a missing SPEF of one corner
+clock skew          a tile whose clock buffer drives 30 fF more than its SPEF states
+power               a missing SRAM, an SRAM with the kit's internal power or leakage, an
+                    adder of 2 or 4 mW, a row whose parts do not add up, a total below its
+                    parts, an unreadable row
+views               a model arc 6.1 ps off the timing, a missing hold arc, a moved LEF pin, a
+                    missing SPEF
+power groups        a cell missing from the per-cell table, a register whose clock-pin share
+                    exceeds its internal power, activity missing on more than 1% of the pins
+crosstalk           setup or hold below the bar, an unparsed summary line, an open item that
+                    no longer fails (and a listed miss, which passes as open)
+==================  ==========================================================================
+
+The flat cases link two copies of a block of two flops under a small top,
+with a SPEF for each. The release comparison and the scripts of a
+metal-only fix have tests of their own (see Release comparison and Checks of
+a metal-only fix).
+
+Results
+-------
+
+The results of release 2.0 come from the clean sign-off run both-44 on the
+top built from the 2.0 RTL and the tile as released.
+
+=============================  ==================================================================
+check                          figure
+=============================  ==================================================================
+scan shift, tile               4 chains, 3,355 flops, lengths 838 to 839, 256 bits of each chain
+scan shift, top                35 chains, 31,006 flops, lengths 461 to 1,853, 256 bits of each chain
+reset, top RTL and netlist     6 outputs known in all 1,927 samples (300 cycles of ``fec_valid``
+                               high, 8 of ``ring_out_valid``)
+reset, tile RTL and netlist    6 outputs known in all 1,314 samples (154 cycles of ``out_valid``)
+Vt mix, tile                   SLVT 2,268 of 26,617 cells (8.5%)
+Vt mix, top                    SLVT 1,224 of 29,166 cells (4.2%)
+clock skew                     ``clk`` 369 ps at SS, skew 29.0 ps over 30,331 flops, port registers
+                               within 13.7 ps; at FF 24.9 and 11.0 ps (goals 45 and 22 ps)
+flat timing                    setup +39.0 ps (func SS), hold +5.5 ps (func FF), floors 10 / 5 ps
+power per SRAM and tile        8 SRAMs at 3.000 mW of their own, 8 tiles at 17.28 mW, own cells
+                               13.46 mW, 175.97 mW in all
+views, tile                    worst model less flat -1.88 ps, LEF equal to the DEF
+views, top                     worst model less flat -1.89 ps, LEF equal to the DEF
+long runs                      ``votes`` 7,788 checks, ``weak_wrap`` 4,571,437 checks, no mismatch
+crosstalk, tile                coupled +5.3 / +8.2 ps, plain +19.2 / +9.8 ps (setup SS / hold FF)
+crosstalk, top                 coupled +11.8 / +1.5 ps, plain +58.1 / +9.2 ps
+floorplan, routed top          119 rules passed
+power groups                   tile 17.441 mW, top's own cells 13.635 mW, spares 9.5 and 21.2 uW
+release comparison             top: abstract equal, 1,526 values over tolerance, all within the
+                               statements (clock arrival -10.1 ps at SS); tile DEF and GDS equal
+=============================  ==================================================================
+
+History
+-------
+
+Release commits before 2.0 still build, and their sign-off stands except
+the lock check, which compares their 1.1 bench with the locked bench, now
+that of 2.0, and fails. The sections below describe the benches and results of those
+releases, whose files and targets are those of their commits.
+
+Release 1.2 testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The base top was signed off with the unchanged 1.1 testbench, on the 1.1
+RTL. The ECO's configuration ran a patched copy of it (``eco/tb.patch``) on
+the patched RTL and on the ECO netlist. Its only change to the 1.1 cases was
+the register map: 0x1D reads back bits 5:0, 0x4A and 0x4B answer as status
+registers, and the final status check includes WEAK. Every 1.1 case ran with
+VOTES = 0, and the directed cases of VOTES and WEAK (see Top testbench) ran
+at the ends of three runs.
+
+``make check-eco-extra-runs`` ran the long runs ``votes`` and ``weak_wrap``
+on the patched RTL, as ``check-long-runs`` now does on the RTL. ``make
+bench`` ran the ECO's bench, coverage and mutants in CI beside the 1.1
+benches, and ``make eco-model-test`` the patched model's tests.
 
 Ten hand-made faults in copies of the patched RTL were run against the bench;
 nine failed it. The tenth, a wrong reset value of the loop filter's copy of
@@ -353,30 +547,8 @@ to 3. Survivors in the patched modules are in 1.1 logic:
   that bound holds across a core reset, so no test from the specification
   can tell it apart.
 
-Crosstalk
----------
-
-``make check-crosstalk`` times the tile's and the released top's routed
-databases with the flow's final SPEF under the layout tool's coupling model,
-in three states in one session per corner: plain, the model without its
-crosstalk terms (quiet) and with them (coupled). Both states of the model
-aim at sign-off with coupling as sign-off reads it and leave the fitted
-terms out, so quiet equals plain at every endpoint (the check fails where
-they differ by over 0.5 ps). Setup is timed at SS and hold at FF in the
-functional mode with the sign-off constraints. The top reads the tile's
-views made under the model, so that paths through the tile pins carry the
-tile's crosstalk (``doc/floorplan.rst``, Crosstalk). The check fails when
-coupled setup or hold is below 0 ps or plain timing below its floors, and
-prints the worst slack through the boundary (the tile's ports, the tiles'
-pins at the top), the worst nets by delta, the net classes and the nets on
-paths under the bar by cause. A miss listed in ``signoff/pending`` under
-``DESIGN:crosstalk`` is printed as open and passes; a listed item that no
-longer fails fails the check. ``make crosstalk-base`` times the base top the
-same way for the records. Sign-off itself has no crosstalk analysis, so the
-model's figures are the layout tool's forecast, not a measurement.
-
 Release 1.3 testbench change
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``acquire`` run of the ECO's testbench runs a second case,
 ``acquire_step``, written by the patched model, after both resets
@@ -406,14 +578,14 @@ filter, unrelated to this change. Coverage and gate simulation of the new
 run were not run apart from the sign-off.
 
 Release 1.4 mutation draws
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of each configuration was drawn with seeds 1, 2 and 3
 (``signoff run signoff/NAME.toml --only lock,design,mutants --seed N -j 3``,
 each run in a folder of its own), first on the cases of release 1.3 and then
-on the cases below (run both-30). The bars are 26 caught of 30 mutants drawn
-over all modules and 14 of 20 drawn in control logic. A mutant that a proof
-shows to change no output is redrawn and not counted.
+on the cases below (run both-30), against the bars given under Top
+testbench. A mutant that a proof shows to change no output is redrawn and
+not counted.
 
 Caught mutants of each draw, over all modules and in control logic:
 
@@ -437,7 +609,7 @@ two tops pick mostly the same places, since the patched RTL keeps the text of
 the 1.1 logic.
 
 Cases added
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Every case below is written by the model, so the expected outputs are the
 model's. The top cases are shared by the base top's testbench and the ECO's,
@@ -489,7 +661,7 @@ set, so the draw of another seed may still pick a product bit that none of
 these symbols uses.
 
 Cases for two survivors
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 Two survivors that a port can show had no case in release 1.4. Both cases
 below are written by the model, and every earlier case is written again
@@ -536,13 +708,13 @@ bench cannot run a case after another, so ``handover_tie`` does not run
 there.
 
 Survivors
-~~~~~~~~~
+^^^^^^^^^
 
 Every survivor of the second round, and the tile's survivor of the
 release's cases, is listed below with the draws that picked it. "Tile" is
 ``cpr_tile``, "base" is ``cpr_top``, "ECO" is ``cpr_top_eco``, and (c) marks
-a mutant drawn in control logic. Line numbers are those of ``rtl/``; in the
-ECO's patched copies they lie a few lines lower.
+a mutant drawn in control logic. Line numbers are those of ``rtl/`` at
+commit ``b0b9c06``; in the ECO's patched copies they lie a few lines lower.
 
 ==================================  ==============================================  ===================  ===============================================
 place                               change                                          draws                reason
@@ -617,39 +789,21 @@ the ECO's bench lasts 4,790 cycles with ``handover_tie``. Coverage stays at
 100% of lines and branches at the tile and at 99.2% of lines and 98.9% of
 branches at the ECO top.
 
-Tests of the checks
--------------------
+Release 1.5 testbench
+~~~~~~~~~~~~~~~~~~~~~
 
-``make checks-test`` runs ``tests/test_signoff_checks.py``, which gives each
-check a small good input from ``tests/cases/checks`` and bad copies of it.
+The release 1.5 bench was a patch over the 1.2 bench (``eco/metal/tb.patch``)
+and is the locked bench that release 2.0 runs (see Top testbench). In run
+top-37 it passed 16 of 16 items on the release 1.5 RTL with 99.2% of lines
+and 98.9% of branches covered, and the mutation draws met their bars: 28 of
+30 and 19 of 20 without a seed, 27/17, 30/18 and 30/18 with seeds 1 to 3.
+Every survivor is one that the survivors of release 1.4 list, for the same
+reason. No draw picked the REFUSED register or the ID read. Four mutants of
+those made by hand in a scratch copy (no reset, never set, never cleared, ID
+0xC7) were each caught by at least one run.
 
-==================  ==========================================================================
-check               bad inputs that must fail
-==================  ==========================================================================
-scan shift          a broken link, one chain fed from another, a wrong length, a missing netlist
-reset               a tile whose ``out_pilot`` has no reset, a netlist that does not compile
-Vt mix              half the cells SLVT, an unknown master
-flat timing         a period too short for the paths, a missing SPEF of one corner
-clock skew          a tile whose clock buffer drives 30 fF more than its SPEF states
-power               a missing SRAM, an SRAM with the kit's internal power or leakage, an
-                    adder of 2 or 4 mW, a row whose parts do not add up, a total below its
-                    parts, an unreadable row
-views               a model arc 6.1 ps off the timing, a missing hold arc, a moved LEF pin, a
-                    missing SPEF
-power groups        a cell missing from the per-cell table, a register whose clock-pin share
-                    exceeds its internal power, activity missing on more than 1% of the pins
-crosstalk           setup or hold below the bar, an unparsed summary line, an open item that
-                    no longer fails (and a listed miss, which passes as open)
-==================  ==========================================================================
-
-The flat cases link two copies of a block of two flops under a small top,
-with a SPEF for each. ``make eco-test`` gives the ECO's generator of the
-frozen exceptions a small record of changes, one with a line it cannot parse
-and an empty one, and ``make eco-frozen-check`` failed on the exceptions of
-the 1.1 base when the base changed (run top-23).
-
-Results
--------
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
 
 The results below are those of run both-32, on the released (ECO) top and
 the tile (the clock skew check rerun at commit ``b0b9c06`` on the same
