@@ -37,7 +37,7 @@ bench:
 early: early-tile abstract-tile early-top bump-map-check
 
 # what every landing runs
-check: model-test floorplan-check-test spare-list-test metal-test release-compare-test checks-test bench \
+check: model-test floorplan-check-test spare-list-test metal-test chains-test release-compare-test checks-test bench \
   ci-flow-tile early
 
 floorplan-check-test:

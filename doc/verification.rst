@@ -435,7 +435,11 @@ tests, part of ``make check``). Each passes on a small hand-made layout and
 fails on copies with one fault each, among them a wire moved by one unit, a
 renamed via, a changed via definition, a moved or flipped cell, a branch
 that lost an old wire, a route over a held net and a router report cut
-short. ``make check-top-digest`` compares the rebuilt top with the digest of
+short. The chain tracing that gives the hand-off's chain table has tests of
+its own in ``tests/test_chains.py`` (``make chains-test``, 8 tests, part of
+``make check``): a small chain is traced with its order, length and
+inversion, and a broken link, another start port, a flop on another clock
+and a logic gate on a link each fail. ``make check-top-digest`` compares the rebuilt top with the digest of
 the released 2.0 top at the start of a fix (the ECO's document, section
 Metal-only fix of release 2.0). It is not a project check, because the
 release build writes the digest.
