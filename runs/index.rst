@@ -461,3 +461,63 @@ sign-off the deck's markers beyond those of a stock block.
      - 3,940 / 3,973 / 4,079 / 4,079
      - ``both-39-release.rst``
 
+   * - top-40
+     - cpr_top
+     - roll-in of the 1.2 and 1.5 changes (``f829acb``): RTL compared with and proved equivalent to the 1.5 patched RTL, cases written again, bench, coverage and mutation draws (no seed, seeds 1 to 3) on the 2.0 RTL, long runs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+     - ``top-40-rollin.rst``
+   * - top-41
+     - cpr_top
+     - causes (b) SRAM clock buffers and (e) hold buffers by class, traced on base A (``b2cde61``, roll-in and fix (a)) and shown at the 2.0 build; extraction, power and the clock skew check only
+     - +16.8 (base A, flow SPEF)
+     - 0
+     - +10.3 (base A, flow SPEF)
+     - 0
+     - 0 (router)
+     - 3,839 (base A)
+     - ``top-41-causes-b-e.rst``
+   * - top-42
+     - cpr_top
+     - causes (c) the final repair's step and (d) the margins under the coupling model, traced on base A and in the 2.0 build's logs; crosstalk check of base A
+     - -53.8 coupled, +16.8 plain (base A)
+     - not read
+     - +2.0 coupled, +10.3 plain (base A)
+     - 0
+     - 0 (router)
+     - 3,839 (base A)
+     - ``top-42-causes-c-d.rst``
+   * - both-43
+     - cpr_top
+     - trials A to U of the 2.0 top with the tile as released; goals of 2.0 fixed from trial U
+     - +58.1 plain, +11.8 coupled (trial M)
+     - 0
+     - +9.1 plain (trial U)
+     - 0
+     - 0 (router, trial U)
+     - not kept
+     - ``both-43-trials.rst``
+   * - both-44
+     - cpr_tile, cpr_top
+     - clean make signoff of release 2.0, first at 459c71c (release comparison failed), then at e484ccd: SIGNOFF PASS at both, all 18 project checks
+     - +24.4 / +64.3
+     - 0 / 0
+     - +9.6 / +5.5
+     - 0 / 0
+     - 0 / 0
+     - 3,940 / 3,953
+     - ``both-44-clean-signoff.rst``
+   * - both-45
+     - cpr_tile, cpr_top
+     - release bars on the build of both-44 at e484ccd (release 2.0); digest of the released top
+     - +24.4 / +64.3
+     - 0 / 0
+     - +9.6 / +5.5
+     - 0 / 0
+     - 0 / 0
+     - 3,940 / 3,953
+     - ``both-45-release.rst``
