@@ -1,0 +1,54 @@
+Release bars of release 2.0
+===========================
+
+The release bars ran on the build of the clean run both-44 (commit
+``e484ccd``), one configuration after the other, each in a folder of its
+own, after the recorded figures of both-44 had been written to
+``runs/signoff.csv`` in that checkout:
+
+.. code-block:: text
+
+   signoff run signoff/NAME.toml --release -j 12 --out <folder of its own>
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=================  ===========  ===========
+check              cpr_tile     cpr_top
+=================  ===========  ===========
+record             15 of 15     21 of 21
+goals              3 of 3       9 of 9
+levels             n.a.         1 of 1
+DRC, LVS           pass, pass   pass, pass
+=================  ===========  ===========
+
+Nothing is open in ``signoff/pending``. The project's checks were not run
+again; they passed on the same build in both-44. The top's DRC ran on the
+deck's default draw of 221 of the die's 1,102 windows.
+
+Digest of the released top
+--------------------------
+
+``make top-digest`` then wrote ``signoff/cpr_top_2.0.digest`` from the same
+build, and ``make check-top-digest`` passed on it:
+
+.. code-block:: text
+
+   digest of build/top/final.def: 32 categories
+   PASS layout digest: build/top/final.def equals signoff/cpr_top_2.0.digest in 32 categories
+
+The digest is the start check of a metal-only fix of release 2.0 (the ECO
+document, section Metal-only fix of release 2.0).
+
+
+Commands
+--------
+
+.. code-block:: text
+
+   signoff run signoff/cpr_tile.toml --release -j 12 --out build/release/cpr_tile
+   signoff run signoff/cpr_top.toml --release -j 12 --out build/release/cpr_top
+   make top-digest
+   make check-top-digest
