@@ -43,6 +43,22 @@ The digest is the start check of a metal-only fix of release 2.0 (the ECO
 document, section Metal-only fix of release 2.0).
 
 
+A second DRC draw of the top
+----------------------------
+
+A second draw of 221 windows (seed 1) ran on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/cpr_top.toml --only drc --seed 1 -j 6 --out <folder of its own>
+   PASS  drc          3 of 3 items passed, 1937 s
+           note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+           note: 145314 markers lie in 15 rules that stock blocks break too, and are not judged
+
+No class of marker beyond those of a stock block appeared in either draw.
+The two draws were not compared window by window, so how many of the 1,102
+windows they cover together was not counted.
+
 Commands
 --------
 
@@ -52,3 +68,4 @@ Commands
    signoff run signoff/cpr_top.toml --release -j 12 --out build/release/cpr_top
    make top-digest
    make check-top-digest
+   signoff run signoff/cpr_top.toml --only drc --seed 1 -j 6 --out build/drc-seed1
