@@ -23,14 +23,36 @@ module cpr_ring_node (
   logic data_byte;
   logic [7:0] forward_data;
 
+  // Frame alignment. After a ring reset a byte is taken only as the first byte of a frame
+  // that follows a cycle with ring_in_valid low, in the reset or after it; bytes before that
+  // are neither acted on nor forwarded. line_idle samples ring_in_valid in every cycle, the
+  // reset's included, and in_step holds from the first such frame until the next ring reset.
+  logic line_idle;
+  logic in_step;
+  logic take;
+
+  assign take = ring_in_valid && (in_step || line_idle);
+
+  always_ff @(posedge ring_clk) begin
+    line_idle <= !ring_in_valid;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      in_step <= 1'b0;
+    end else if (line_idle) begin
+      in_step <= 1'b1;
+    end
+  end
+
   // input register and byte position
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       in_valid <= 1'b0;
       in_position <= 2'd0;
     end else begin
-      in_valid <= ring_in_valid;
-      if (ring_in_valid) begin
+      in_valid <= take;
+      if (take) begin
         in_position <= in_valid ? in_position + 2'd1 : 2'd0;
       end
     end
