@@ -483,8 +483,9 @@ interface, section The register ring). The node forwards every byte two
 cycles (hop count, command, data and status), and the node answers it in
 place when the hop count reads 0. Settings written over the ring reach the
 core only when COMMIT (0x20) is written, and the status registers show the
-core's values at most 70 ns old. ID (0x7F) reads 0xC8 from release 1.5 on
-(release 2.0 included) and 0xC7 in release 1.4 and earlier.
+core's values within the age that the interface gives (section Register
+map). ID (0x7F) reads 0xC8 from release 1.5 on (release 2.0 included) and
+0xC7 in release 1.4 and earlier.
 
 Release 1.2 maps three more addresses, which answer with the error bit in
 release 1.1:

@@ -80,8 +80,9 @@ byte two ``ring_clk`` cycles after it arrives, whether or not the frame is
 for this node, and answers reads in place.
 
 A byte on ``ring_in`` in cycle n leaves on ``ring_out`` in cycle n+2, and
-``ring_out_data`` holds its last value while ``ring_out_valid`` is low. A
-frame is four bytes on consecutive cycles with ``ring_in_valid`` high.
+``ring_out_data`` holds its last value while ``ring_out_valid`` is low,
+except that it can change once as a ring reset starts. A frame is four bytes
+on consecutive cycles with ``ring_in_valid`` high.
 Frames may follow each other without a gap. The node counts valid bytes
 modulo four, and a cycle with ``ring_in_valid`` low returns the count to
 zero, which ends a partial frame.
@@ -106,7 +107,7 @@ byte of a multi-byte status register, take effect at the end of that cycle. A
 later read of those bytes returns the latched value (0 after a ring reset),
 so a count that carries between two byte reads is never torn. An unmapped
 read returns 0 with the error bit, a write to a read-only register changes
-nothing, and unused bits of a high byte read as 0. Every node forwards the
+nothing, and unused bits of a register read as 0. Every node forwards the
 hop count minus one, so the addressed node sends 0xFF on.
 
 Register map
@@ -160,7 +161,9 @@ unmapped. Their reset values are ``round(511 cos a)`` and ``round(511 sin a)``
 for ``a = (b - floor(TEST_PHASES / 2))`` times 2 degrees, which gives
 (510, -36), (511, -18), (511, 0) and (511, 18) for the offsets -2 to 1. The
 status registers show the core's values as last carried across, at most
-70 ns old. Counts wrap.
+70 ns old, except that from the start of a core reset until 100 ns after
+``rst_n`` rises they can keep the values carried before it. The 70 ns bound
+holds from the first read after a ring reset. Counts wrap.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~

@@ -271,11 +271,13 @@ is formed from N of the same beat and the V register as it stands in cycle
 7. The phase is ``P[23:12]``.
 
 The filter's settings, LOCK among them, are the copy that is loaded as the
-error sum of an accepted pilot beat enters the cycle-6 register, so that beat
-is the first to use them. ``R[N]`` is computed as ``floor((4096 + N) / (2N))``.
-The filter's intermediate registers, the table stages and the choice stages
-load every cycle and have no reset. P adds L only when the cycle-9 update
-flag is set.
+error sum of an accepted pilot beat enters the cycle-6 register. The gains of
+a beat are formed from the copy while that beat is in cycle 7, so the beat
+before that pilot is the first whose gains use the new settings, and the
+pilot is the first to use the new LOCK. ``R[N]`` is computed as
+``floor((4096 + N) / (2N))``. The filter's intermediate registers, the
+table stages and the choice stages load every cycle and have no reset. P adds
+L only when the cycle-9 update flag is set.
 
 Acquisition
 ~~~~~~~~~~~
@@ -446,7 +448,8 @@ holds the received set, and copies it into the pending set that drives
 ``cfg_*`` and the loop filter only at the end of a cycle in which no accepted
 pilot stands anywhere from the first feeder register to tile cycle 4. Each
 stage then loads its own copy as the next accepted pilot beat passes it, so
-every unit changes at the same pilot beat:
+every unit changes at the same pilot beat, except that the loop filter's
+gains change one beat earlier (see Loop filter):
 
 =============================  ===========================================
 copy                           loaded as the pilot beat enters

@@ -547,9 +547,9 @@ to 3. Survivors in the patched modules are in 1.1 logic:
   have. Three more change only the cycle in which a held set is taken.
 - In the status crossing, two mutants that only make the status view fresher,
   and one that updates it about 32 cycles earlier after a core reset. The
-  interface bounds the age of the status (70 ns) but does not say whether
-  that bound holds across a core reset, so no test from the specification
-  can tell it apart.
+  interface lets the status keep the values from before a core reset until
+  100 ns after ``rst_n`` rises, and the earlier update stays inside that, so
+  no test from the specification can tell it apart.
 
 Release 1.3 testbench change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
