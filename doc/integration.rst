@@ -424,7 +424,8 @@ reset           clock         minimum length           first transfer certain to
 ``rst_n``       ``clk``       4 ``clk`` cycles         the ``eq_*`` beat in the fourth
                                                        ``clk`` cycle
 ``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles    the ring byte in the fourth
-                              (40 ns)                  ``ring_clk`` cycle
+                              (40 ns)                  ``ring_clk`` cycle, after a cycle
+                                                       with ``ring_in_valid`` low
 ==============  ============  =======================  ===================================
 
 The cycles are counted from the one in which the reset pin rises, as the

@@ -85,7 +85,11 @@ except that it can change once as a ring reset starts. A frame is four bytes
 on consecutive cycles with ``ring_in_valid`` high.
 Frames may follow each other without a gap. The node counts valid bytes
 modulo four, and a cycle with ``ring_in_valid`` low returns the count to
-zero, which ends a partial frame.
+zero, which ends a partial frame. After a ring reset the node takes a byte
+only as the first byte of a frame that follows a cycle with ``ring_in_valid``
+low, in the reset or after it. It neither acts on nor forwards any byte
+before that, so frames that follow a frame cut by the reset without a gap are
+lost up to the next idle cycle, as the cut frame is.
 
 ====  ===============  ========================================================
 byte  field            handling
@@ -286,12 +290,14 @@ reset           minimum length      effect of this reset alone
                                     reads 1 there until the handshake of a commit that waited in the
                                     reset completes.
 ``ring_rst_n``  4 ``ring_clk``      the ring node and register file return to their reset values,
-                cycles              drop any partial frame and forward nothing while in reset (a byte
-                                    can still leave in the first reset cycle). The core keeps its
-                                    applied settings and keeps running. A commit in flight is applied
-                                    whole once, or not at all, as the request was seen. COMMIT reads
-                                    0 from the first cycle after the reset, BUSY and REFUSED alike,
-                                    and REFUSED stays 0 until a COMMIT is refused.
+                cycles              drop any partial frame and forward nothing while in reset (a
+                                    byte can still leave in the first reset cycle). After the
+                                    reset the node waits for a frame that follows an idle cycle
+                                    (see The register ring). The core keeps its applied settings
+                                    and keeps running. A commit in flight is applied whole once,
+                                    or not at all, as the request was seen. COMMIT reads 0 from
+                                    the first cycle after the reset, BUSY and REFUSED alike, and
+                                    REFUSED stays 0 until a COMMIT is refused.
 ==============  ==================  =============================================================
 
 At power-up both resets must be applied, and ``rst_n`` must stay low until
@@ -305,8 +311,9 @@ No port accepts a transfer while the logic behind it is in reset. In reset
 ignored and ``ring_out_valid`` is low. Counting the cycle in which the reset pin rises as the first, the first
 ``eq_*`` beat that is certain to be taken is the one in the fourth ``clk``
 cycle, and the first ring byte certain to be taken is the one in the fourth
-``ring_clk`` cycle. The beat or byte one cycle earlier is taken or ignored,
-as the synchronizer resolves.
+``ring_clk`` cycle, when ``ring_in_valid`` was low in the cycle before it.
+The beat or byte one cycle earlier is taken or ignored, as the synchronizer
+resolves.
 
 Scan
 ----
