@@ -2,24 +2,24 @@
 .PHONY: release-compare-reference check-release-compare release-compare-test
 
 RELEASE_COMPARE := flow/top/release_compare.py
-RELEASE_REFERENCE_VERSION := 1.5
-RELEASE_REFERENCE_COMMIT := 34eb443
+RELEASE_REFERENCE_VERSION := 2.0
+RELEASE_REFERENCE_COMMIT := e484ccd
 RELEASE_LABEL := the release $(RELEASE_REFERENCE_VERSION) build (commit $(RELEASE_REFERENCE_COMMIT))
 RELEASE_TOP_REFERENCE := signoff/cpr_top_$(RELEASE_REFERENCE_VERSION).reference
 RELEASE_TILE_REFERENCE := signoff/cpr_tile_$(RELEASE_REFERENCE_VERSION).reference
 RELEASE_COMPARE_RULES := flow/top/floorplan_rules.toml
-# differences beyond the tolerances that release 2.0 states, each with its reason
-RELEASE_STATED := signoff/cpr_top_2.0_against_$(RELEASE_REFERENCE_VERSION).toml
+# differences beyond the tolerances that release 2.1 states, each with its reason
+RELEASE_STATED := signoff/cpr_top_2.1_against_$(RELEASE_REFERENCE_VERSION).toml
 
 # A shift of the mean clock arrival that the chip's tree does not follow is skew against the
 # neighbours, and the hold uncertainty of 8 ps is what covers it. A port arc moves with the clock
 # of its port register, which the skew goal keeps within 22 ps of the mean. A clock's minimum
-# period may grow by the margin that release 1.5 left below the period less the setup
-# uncertainty at SS: 786.4 ps against 888.8 - 27 ps for clk, 1145.2 ps against 10000 - 27 ps
+# period may grow by the margin that release 2.0 left below the period less the setup
+# uncertainty at SS: 785.5 ps against 888.8 - 27 ps for clk, 929.6 ps against 10000 - 27 ps
 # for ring_clk.
 RELEASE_CLOCK_TOLERANCE_PS ?= 8
 RELEASE_ARC_TOLERANCE_PS ?= 22
-RELEASE_PERIOD_TOLERANCE_PS ?= clk=75 ring_clk=8800
+RELEASE_PERIOD_TOLERANCE_PS ?= clk=76 ring_clk=9000
 
 # abstract, Liberty views at SS and FF and clock means of a top: $(1) views, $(2) means
 RELEASE_TOP_INPUTS = --rules $(RELEASE_COMPARE_RULES) --lef $(1)/cpr_top.lef \
@@ -41,7 +41,7 @@ check-release-compare:
 	@failed=0; \
 	$(PYTHON) $(RELEASE_COMPARE) compare --reference $(RELEASE_TOP_REFERENCE) \
 	  --arc-tolerance-ps $(RELEASE_ARC_TOLERANCE_PS) --clock-tolerance-ps $(RELEASE_CLOCK_TOLERANCE_PS) \
-	  $(addprefix --period-tolerance-ps ,$(RELEASE_PERIOD_TOLERANCE_PS)) --stated $(RELEASE_STATED) \
+	  $(addprefix --period-tolerance-ps ,$(RELEASE_PERIOD_TOLERANCE_PS)) $(addprefix --stated ,$(RELEASE_STATED)) \
 	  $(call RELEASE_TOP_INPUTS,$(TOP_VIEWS),$(TOP_BUILD)) \
 	  > $(CHECKS_BUILD)/release_compare.txt || failed=1; \
 	$(PYTHON) $(RELEASE_COMPARE) tile-compare --reference $(RELEASE_TILE_REFERENCE) \
