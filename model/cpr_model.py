@@ -300,13 +300,18 @@ class RingNode:
     """The ring_clk domain of cpr_top: the node, the register file and the ring side of the commit handshake.
 
     The status registers follow the core through their own handshake, which this view leaves out, so a read
-    of them returns None. Nothing is known before the first ring reset has acted."""
+    of them returns None. Nothing is known before the first ring reset has acted.
+
+    After a ring reset a byte is taken only as the first byte of a frame that follows a cycle with
+    ring_in_valid low, in the reset or after it. Bytes ahead of that are neither acted on nor forwarded."""
 
     def __init__(self, package):
         self.package = package
         self.registers = RingRegisters(package)
         self.known = False
         self.reset_sync = (1, 1)
+        self.line_idle = 0
+        self.in_step = 0
         self.in_valid = 0
         self.in_data = 0
         self.in_position = 0
@@ -373,13 +378,19 @@ class RingNode:
         if commit_write and not busy:
             n["hold"] = self.registers.settings()
 
+        # frame alignment, with ring_in_valid sampled in reset cycles too
+        n["line_idle"] = int(not valid)
+        take = bool(valid) and bool(self.in_step or self.line_idle)
+
         if self.in_reset:
-            n.update(known=True, in_valid=0, in_position=0, addressed=0, command_write=0, command_address=0,
-                     frame_error=0, out_valid=0, refused=0, request=0)
+            n.update(known=True, in_step=0, in_valid=0, in_position=0, addressed=0, command_write=0,
+                     command_address=0, frame_error=0, out_valid=0, refused=0, request=0)
             self.registers.load(Settings.reset(self.package))
         else:
-            n["in_valid"] = int(bool(valid))
-            if valid:
+            if self.line_idle:
+                n["in_step"] = 1
+            n["in_valid"] = int(take)
+            if take:
                 n["in_position"] = (self.in_position + 1) % 4 if self.in_valid else 0
             if self.in_valid and self.in_position == 0:
                 n["addressed"] = int(self.in_data == 0)

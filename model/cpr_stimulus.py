@@ -861,6 +861,7 @@ class RingScript:
         self.inputs = []
         self.answers = {}
         self.resets = []
+        self.through = set()
 
     @property
     def cycle(self):
@@ -900,17 +901,27 @@ class RingScript:
             self.write(COMMIT, 1, error=1)
         return access
 
-    def pull_reset(self, fall, length):
+    def pull_reset(self, fall, length, through=False):
         """The ring reset pin low for length cycles from ring cycle fall, over the frames written so far.
 
-        A frame whose access comes within a cycle of the fall, or later, loses its answer."""
+        A frame whose access comes within a cycle of the fall, or later, loses its answer. Unless the bytes
+        written so far run through the reset, the port idles until the fourth cycle after the pin rises."""
         rise = fall + length
-        self.until(min(self.cycle, rise))
+        if not through:
+            self.until(min(self.cycle, rise))
         self.idle(rise - self.cycle)
         self.inputs[fall:rise] = [(0, valid, data) for _, valid, data in self.inputs[fall:rise]]
         self.resets.append((fall, rise))
         self.answers = {cycle: answer for cycle, answer in self.answers.items() if cycle < fall - 1}
-        self.until(rise + 3)
+        if through:
+            self.through.add(fall)
+        else:
+            self.until(rise + 3)
+
+    def passing(self, count, hop=2):
+        """count bytes of back-to-back reads of THRESH_LO for the node hop places on, from a first byte."""
+        frame = (hop, model.ADDRESS["THRESH_LO"], 0xA0, 0)
+        self.inputs += [(1, 1, frame[index % 4]) for index in range(count)]
 
     def pad(self, cycles):
         self.until(max(self.cycle, cycles))
@@ -1047,9 +1058,73 @@ def build_refused_resets(package, seed=32):
     return stream
 
 
+def build_reset_in_stream(package, seed=33):
+    stream = metal_stream(package, seed)
+    ring = stream.ring_script
+    reset = model.Settings.reset(package)
+    pilots = stream.pilots
+    kp = model.ADDRESS["KP"]
+    metal_frames(stream, 8)
+
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+
+    # THRESH = 5000 and KP = 70, which the core keeps through every ring reset below
+    threshold = [(model.ADDRESS["THRESH_LO"], 5000 & 0xFF), (model.ADDRESS["THRESH_HI"], 5000 >> 8)]
+    ring.commit_at(pilots[7] + SAFE_OFFSET, threshold + [(kp, 70)])
+    ring.read(COMMIT, 0x01)
+    ring.read(COMMIT, 0x00)
+
+    # a reset cutting a frame after each byte, the frames going on through it
+    for position in range(4):
+        ring.idle(2)
+        start = ring.cycle
+        ring.passing(4 * 24)
+        ring.pull_reset(start + 13 + position, 4, through=True)
+        ring.idle()
+        ring.read(kp, reset.kp)
+        ring.read(COMMIT, 0x00)
+
+    # an idle last reset cycle, so the frame in the third cycle after the pin rises is taken
+    ring.idle(2)
+    start = ring.cycle
+    ring.passing(19)
+    ring.pull_reset(start + 14, 4, through=True)
+    ring.idle()
+    ring.read(model.ID_ADDRESS, model.RING_ID)
+    ring.passing(8)
+    ring.read(kp, reset.kp)
+
+    # an idle cycle right after the reset ends, with the frame behind it taken
+    ring.idle(2)
+    start = ring.cycle
+    ring.passing(21)
+    ring.pull_reset(start + 14, 4, through=True)
+    ring.idle()
+    ring.write(kp, 0x33)
+    ring.read(kp, 0x33)
+    ring.read(COMMIT, 0x00)
+
+    # an idle cycle as the pin rises, and frames from the last reset cycle on, lost up to the idle cycle
+    ring.idle(2)
+    start = ring.cycle
+    ring.passing(18)
+    ring.idle()
+    ring.passing(4 * 6)
+    ring.pull_reset(start + 14, 4, through=True)
+    ring.idle()
+    ring.read(kp, reset.kp)
+
+    # pilot periods until the ring traffic has ended
+    last = (RING_START + (ring.cycle + 8) * model.RING_PERIOD) // model.CORE_PERIOD
+    metal_frames(stream, -(-(last - stream.cycle) // package.FRAME))
+    metal_end(stream)
+    return stream
+
+
 METAL_CASES = {
     "commit_refused": build_commit_refused,
     "refused_resets": build_refused_resets,
+    "reset_in_stream": build_reset_in_stream,
 }
 
 
@@ -1077,6 +1152,8 @@ def check_ring_script(name, script, accesses):
         if not write and value is not None:
             assert read_value == value, f"{name}: ring cycle {cycle} reads {read_value}, intended {value}"
     for fall, rise in script.resets:
+        if fall in script.through:
+            continue
         for cycle in range(rise, min(rise + 3, script.cycle)):
             assert not script.inputs[cycle][1], f"{name}: ring byte in cycle {cycle}, too early after the reset"
 

@@ -524,3 +524,100 @@ def test_metal_case_matches_its_committed_case(name, tmp_path):
     committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "metal" / name
     for file in ("stim.hex", "expect.hex", "commits.txt", "meta.txt", "ring.hex", "ring_expect.hex"):
         assert (tmp_path / file).read_text() == (committed / file).read_text(), file
+
+
+# frame alignment after a ring reset
+
+@pytest.mark.parametrize("length", [4, 5, 6, 7])
+@pytest.mark.parametrize("position", [0, 1, 2, 3])
+def test_stream_through_a_ring_reset_is_dropped_until_an_idle_cycle(position, length):
+    frames = 12
+
+    def build(script):
+        script.until(20)
+        script.start = script.cycle
+        script.passing(4 * frames)
+        script.fall = script.start + 9 + position
+        script.pull_reset(script.fall, length, through=True)
+        script.end = script.cycle
+        script.idle()
+        script.read(model.ID_ADDRESS, model.RING_ID)
+
+    script, (outputs, accesses, _) = ring_run(build)
+    stimulus.check_ring_script("stream", script, accesses)
+
+    # forwarded as frames for the node one place on until the reset
+    for cycle in range(script.start, script.fall - 2):
+        byte = script.inputs[cycle][2]
+        wanted = (byte - 1) & 0xFF if (cycle - script.start) % 4 == 0 else byte
+        assert outputs[cycle + 2][1:] == (1, wanted), f"ring cycle {cycle + 2}"
+
+    # neither acted on nor forwarded from the fall to the idle cycle behind the stream
+    assert all(accesses[cycle][0] is None for cycle in range(script.fall, script.end + 2))
+    assert not any(outputs[cycle][1] for cycle in range(script.fall + 3, script.end + 2))
+    read = min(script.answers)
+    assert outputs[read + 1][1:] == (1, model.RING_ID)
+
+
+@pytest.mark.parametrize("idle, taken", [(-4, False), (-3, False), (-2, False), (-1, False), (0, False),
+                                         (1, True), (2, True), (3, True)])
+def test_frame_after_an_idle_cycle_in_or_after_the_reset(idle, taken):
+    """idle counts ring cycles from the one in which the pin rises; the node is in reset up to idle = 1."""
+
+    def build(script):
+        script.until(20)
+        start = script.cycle
+        fall = start + 10
+        rise = fall + 4
+        script.passing(rise + idle - start)
+        script.idle()
+        script.id_access = script.frame(model.ID_ADDRESS)
+        script.passing(8)
+        script.end = script.cycle
+        script.pull_reset(fall, 4, through=True)
+        script.idle()
+        script.read(stimulus.COMMIT, 0x00)
+
+    script, (outputs, accesses, _) = ring_run(build)
+    stimulus.check_ring_script("idle", script, accesses)
+    access = accesses[script.id_access][0]
+    if taken:
+        assert access is not None and access[3] == model.RING_ID
+        assert outputs[script.id_access + 1][1:] == (1, model.RING_ID)
+        assert all(outputs[cycle][1] for cycle in range(script.id_access - 1, script.end + 2))
+    else:
+        assert all(accesses[cycle][0] is None for cycle in range(script.id_access - 4, script.end + 2))
+        assert not any(outputs[cycle][1] for cycle in range(script.id_access - 1, script.end + 2))
+
+
+def test_aligned_node_counts_bytes_and_an_idle_cycle_ends_a_partial_frame():
+    def build(script):
+        script.until(20)
+        script.inputs += [(1, 1, 0x00), (1, 1, 0x7F)]
+        script.idle()
+        script.read(model.ID_ADDRESS, model.RING_ID)
+        script.passing(8)
+        script.read(model.ADDRESS["KP"], PACKAGE.KP_RESET)
+
+    script, (outputs, accesses, _) = ring_run(build)
+    stimulus.check_ring_script("aligned", script, accesses)
+    assert len([access for access, _ in accesses if access is not None]) == 2
+
+
+@pytest.mark.parametrize("change", ["kp", "thresh"])
+def test_reset_in_stream_shows_a_take_of_either_reset_value(change, tmp_path):
+    stream = stimulus.build_reset_in_stream(PACKAGE)
+    stimulus.write_metal_case(tmp_path, "reset_in_stream", stream, check_window=False)
+    _, flags, out_i, out_q = stimulus.simulate(stream)
+
+    # a take of the value that the ring holds after its first reset in the stream, at the pilot after it
+    fall = min(stream.ring_script.through)
+    core = (stimulus.RING_START + fall * model.RING_PERIOD) // model.CORE_PERIOD
+    pilot = min(p for p in stream.pilots if p > core)
+    settings = stream.commits[-1][2]
+    reset = model.Settings.reset(PACKAGE)
+    stream.commits.append((pilot + stimulus.SAFE_OFFSET, [], replace(settings, **{change: getattr(reset, change)})))
+    stream.margins.append(0)
+    _, other_flags, other_i, other_q = stimulus.simulate(stream)
+    differ = (out_i != other_i).any(axis=1) | (out_q != other_q).any(axis=1) | (flags != other_flags).any(axis=1)
+    assert differ.sum() > 1000
