@@ -63,7 +63,8 @@
       "tests/cases/eco/acquire_step",
       "tests/cases/eco/handover_tie",
       "tests/cases/metal/commit_refused",
-      "tests/cases/metal/refused_resets"
+      "tests/cases/metal/refused_resets",
+      "tests/cases/metal/reset_in_stream"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -61,6 +61,14 @@ lef = "build/tile/views/cpr_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/cpr_tile_ss.lib", typical = "build/tile/views/cpr_tile_tt.lib", fast = "build/tile/views/cpr_tile_ff.lib" }
 
+# The top's testbench with its own ring check leaving replayed ring bytes to the case's
+# expected ring output (tb/replay_bench.py), for the stream of frames through a ring reset,
+# which that check, written for the rule before release 2.1, cannot take.
+[[extra_bench]]
+top = "cpr_top_replay_tb"
+files = ["build/tb/cpr_top_replay_tb.sv"]
+plusargs = ["+test=bubbles_slip +metal=reset_in_stream"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
