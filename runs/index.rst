@@ -521,3 +521,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,940 / 3,953
      - ``both-45-release.rst``
+   * - top-46
+     - cpr_top
+     - the ring node's frame alignment after a ring reset: case on the replay testbench, coverage and mutants, the 2.1 top laid out anew and signed off without the bench groups, differences from 2.0 stated
+     - +66.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,770
+     - ``top-46-ring-reset.rst``
