@@ -452,6 +452,17 @@ what extraction gives, so the hold repairs up to global routing aim at
 top's hold repairs may use the kit's delay cells, which the platform bars
 with the other fractional drives.
 
+The chip counts the stream inputs' budget from the mean clock arrival over
+the registers of both levels, which the tiles' registers put about 5 ps
+below the top's own at FF. Flat timing therefore read the hold of the paths
+from ``eq_data`` 6.6 ps below the top alone, 3.4 ps against its floor of
+5 ps, in the first build of release 2.1 (run both-47). After the final
+repair under the coupling model and the write-mask ties, the stream inputs
+get one more hold repair on the extracted wires, timed as if their data came
+14 ps earlier (``ROUTE_HOLD_PORT_OFFSET``) and aimed at -1 ps, so that no
+endpoint that meets it is padded. In 2.1 it added 34 hold buffers behind
+the inputs of feeder group 7.
+
 Routing
 ~~~~~~~
 

@@ -68,6 +68,9 @@ export TNS_END_PERCENT = 100
 # aim at -10 ps, and the repair on the routed and extracted wires at +5 ps.
 export HOLD_SLACK_MARGIN ?= -10
 export ROUTE_HOLD_SLACK_MARGIN ?= 5
+# the stream inputs' last hold repair, which aims 1 ps short of it: the flat floor of 5 ps, the
+# 6.6 ps by which flat timing reads them below the top alone (run both-47) and 2.4 ps of margin
+export ROUTE_HOLD_PORT_OFFSET ?= 14
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use_hook.tcl
 export SKIP_REPORT_METRICS = 1
 

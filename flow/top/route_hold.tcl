@@ -78,3 +78,46 @@ foreach net [merge_mask_ties $block] {
 global_route -end_incremental
 detailed_route {*}$::all_args
 check_placement -verbose
+
+# The chip counts the stream inputs' budget from the mean arrival over the registers of both
+# levels, which the tiles' registers put about 5 ps below the top's own at FF, and flat timing
+# read their hold 6.6 ps below the top's alone, 3.4 ps against its floor of 5 ps (run both-47).
+# Those inputs alone get their hold repaired once more as if their data came
+# ROUTE_HOLD_PORT_OFFSET earlier. Every other endpoint's plain hold is positive here, and a
+# margin below 0 pads no end that meets it, so no other is touched.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+extract_routed $rules $::env(RESULTS_DIR)/5_2_route_ports.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set core [at_mean_arrival clk]
+set stream_in [get_ports {eq_valid eq_pilot eq_data[*]}]
+global_route -start_incremental
+set_input_delay {*}$core -min -$::env(ROUTE_HOLD_PORT_OFFSET) $stream_in
+repair_timing -hold -hold_margin -1 -verbose
+set_input_delay {*}$core -min 0 $stream_in
+utl::info FLW 962 "[move_hold_cells $block $::env(HOLD_AT_LOAD_DISTANCE)] stream input hold cells moved to their loads"
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 963 "[dict size $touched] nets routed again after the stream inputs' hold repair"
+global_route -end_incremental
+detailed_route {*}$::all_args
+check_placement -verbose
