@@ -75,7 +75,15 @@ probe with six resets in the case and a seeded draw, the lost reset of
 ``in_valid`` (``cpr_ring_node.sv:50``) survived. A seventh reset, whose
 stream starts in the last reset cycle behind an idle cycle as the pin rises,
 was added to the case, and a run of that mutant on the final case fails at
-ring cycle 586. The seeded draws were not repeated on the final case.
+ring cycle 586. The draws of seeds 1 to 3 on the final case caught 28, 30
+and 30 of 30, and 17, 18 and 18 of 20 in control logic, each with survivors
+of the same draw on 2.0 (run top-40) and none new. The four draws took
+thirteen mutants of the ring node, the new alignment terms among them
+(``line_idle`` inverted, ``in_step || line_idle`` held at 0): twelve were
+caught and one was proved equivalent. The lost reset of the input register
+in the draw without a seed is caught only by the replay testbench, so by the locked bench alone control reads 18 of 20 (90%).
+Seed 1's survivor of 2.0 in the reset of ``ring_out_valid`` is not in this
+draw, since the node's text changed.
 
 Layout
 ------
