@@ -531,3 +531,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0
      - 3,770
      - ``top-46-ring-reset.rst``
+   * - both-47
+     - cpr_tile, cpr_top
+     - clean make signoff of release 2.1, first at 38d5769 (flat hold 3.4 ps failed its floor), then at ba01324: SIGNOFF PASS at both, all 19 project checks
+     - +24.4 / +66.5
+     - 0 / 0
+     - +9.6 / +10.0
+     - 0 / 0
+     - 0 / 0
+     - 3,940 / 3,772
+     - ``both-47-clean-signoff.rst``

@@ -18,19 +18,19 @@ cpr_top,bench_sustained_end_ns,3370.4
 cpr_top,bench_sustained_start_ns,1208.9
 cpr_top,bench_symbol_errors,0
 cpr_top,bench_symbols_per_cycle,32
-cpr_top,cell_area_um2,3952.65
+cpr_top,cell_area_um2,3772.49
 cpr_top,core_area_um2,105543
 cpr_top,die_area_um2,107044
 cpr_top,excepted_endpoints,972
 cpr_top,exceptions,18
-cpr_top,hold_slack_ns,0.005462
+cpr_top,hold_slack_ns,0.01004
 cpr_top,max_delays_ns,10.8888
 cpr_top,period_ns,0.8888
-cpr_top,power_mw,175.967
-cpr_top,setup_slack_ns,0.06433
-cpr_top,synth_cells,18253
-cpr_top,timed_endpoints,21711
-cpr_top,wire_length_um,461168
+cpr_top,power_mw,175.832
+cpr_top,setup_slack_ns,0.06652
+cpr_top,synth_cells,18221
+cpr_top,timed_endpoints,21718
+cpr_top,wire_length_um,459456
 cpr_top_eco,bench_cycles,4015
 cpr_top_eco,bench_loop_latency_cycles,14
 cpr_top_eco,bench_sustained_end_ns,3370.4
