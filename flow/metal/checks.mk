@@ -13,8 +13,8 @@ chains-test:
 # A fix starts from the released top as make rebuilds it, and only if the rebuild equals the
 # digest written from the release build.
 LAYOUT_DIGEST := signoff/layout_digest.py
-TOP_DIGEST := signoff/cpr_top_2.0.digest
-TOP_DIGEST_LABEL ?= released top of release 2.0
+TOP_DIGEST := signoff/cpr_top_2.1.digest
+TOP_DIGEST_LABEL ?= released top of release 2.1
 
 top-digest: $(TOP_BUILD)/final.def $(LAYOUT_DIGEST)
 	python3 $(LAYOUT_DIGEST) write --def $< --lef $(firstword $(TECH_LEFS)) --out $(TOP_DIGEST) \

@@ -238,7 +238,7 @@ handoff-top: $(TOP_HANDOFF)
 
 handoff: handoff-tile handoff-top
 
-# a record of spares that a metal-only fix took, which the list leaves off (none at 2.0)
+# a record of spares that a metal-only fix took, which the list leaves off (none at 2.1)
 TOP_TAKEN_SPARES ?=
 
 $(TOP_SPARES): $(TOP_BUILD)/final.def $(SPARE_LIST) $(TOP_TAKEN_SPARES)
