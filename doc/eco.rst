@@ -1,16 +1,15 @@
 Khadi-CPR ECO
 =============
 
-The top of release 2.0 is built from the main RTL and layout scripts, and its
-function is that of release 1.5. A fix to it after tape-out is made in the
-metal layers alone: the new logic goes onto spare cells of the top, every
-cell keeps its master, place and orientation, and only wires and vias
-change. The fix is a scripted round on the routed database of the released
+The top of release 2.1 is built from the main RTL and layout scripts. A fix
+to it after tape-out is made in the metal layers alone: the new logic goes
+onto spare cells of the top, every cell keeps its master, place and
+orientation, and only wires and vias change. The fix is a scripted round on the routed database of the released
 top, which make rebuilds from the release commit. Release 1.2 was made as
 an ECO round and release 1.5 as a metal-only round on the routed tops before
 them, and their records follow the method as history.
 
-Metal-only fix of release 2.0
+Metal-only fix of release 2.1
 -----------------------------
 
 Start
@@ -20,8 +19,10 @@ The round starts from the released top as make rebuilds it from the release
 commit (``make final-top``, which gives ``build/top/final.def`` and the
 routed database). The tile, the top's flow and the thread counts stay as
 released. ``make check-top-digest`` compares the rebuilt top with
-``signoff/cpr_top_2.0.digest``, which ``make top-digest`` wrote with
-``signoff/layout_digest.py`` from the release build (run both-45).
+``signoff/cpr_top_2.1.digest``, which ``make top-digest`` wrote with
+``signoff/layout_digest.py`` from the release build (run both-48). The
+digest of the 2.0 top (``signoff/cpr_top_2.0.digest``) stays as that
+release's.
 The digest holds each cell's master, place and orientation, fill included,
 the pins, the die, the via definitions and the wires and vias of each layer,
 regular and special. The round must stop on any difference, because a
@@ -34,7 +35,7 @@ Spare cells
 ~~~~~~~~~~~
 
 The top's spare cells stand in clusters of fourteen on a regular grid, and
-none is taken at release 2.0. The floorplan document (section Spare cells)
+none is taken at release 2.1. The floorplan document (section Spare cells)
 gives the kinds, the grid, the reach of a cluster and the delay of a spare
 over it. The hand-off lists every spare with its master, location,
 orientation and cluster (``build/top/handoff/cpr_top.spares.tsv``). A fix

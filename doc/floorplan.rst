@@ -427,7 +427,12 @@ built. Release 2.0 takes the fix together with the SRAM clock feed above.
 Its tree holds no delay cell, and the skew over all flops is 29.0 ps at SS
 and 24.9 ps at FF, with the port registers within 13.7 and 11.0 ps of the
 mean arrival (run both-44). The registers of VOTES, WEAK and REFUSED are RTL
-registers of 2.0 and hang on the tree like any other.
+registers of 2.0 and hang on the tree like any other. Release 2.1 built the
+tree anew for its netlist, with 572 cells against 697. Its mean arrival at
+the top's registers lies 36.2 ps later at SS, and the skew over all flops of
+both levels is 41.0 ps at SS and 30.0 ps at FF, with the port registers
+within 16.3 and 15.6 ps of the mean (run both-47), inside the goals of 45
+and 22 ps.
 
 ====================  ======  ===============  ========================
 group of flops        flops   1.1 (ps)         1.2 ECO top (ps)

@@ -8,17 +8,19 @@ the delay buffer and the shared phase loop. Signals route inside it on M1 to
 M7, and M8 and M9 carry its supply mesh, whose M9 straps are its supply pins.
 The chip carries two instances, one per polarization.
 
-These notes describe release 2.0 (commit ``e484ccd``), a full-mask revision
-of the top. Its RTL carries the changes of releases 1.2 and 1.5 (VOTES, WEAK,
-REFUSED, ID 0xC8), and the top was laid out anew from it, with the weaknesses
-of the 1.4 base traced and fixed (the design review document, findings N1
-to N6). Function, register map, ports, outlines, pins, supply, keep-out,
-corridor and the spare grid are those of release 1.5, and the tile is the
+These notes describe release 2.1 (commit ``ba01324``), a full-mask
+revision of the top. Its ring node takes a byte after a ring reset only as
+the first byte of a frame that follows an idle cycle (the interface, section
+The register ring), and the top was laid out anew from that RTL with the
+flow of release 2.0. Register map, ports, outlines, pins, supply, keep-out,
+corridor and the spare grid are those of release 2.0, and the tile is the
 released macro, unchanged. Every cell of the top has a new place, so the
 chip takes the top's views anew. The differences that the chip sees are
-listed under Changes from release 1.5 below. The views named here are those
-of the clean sign-off build of release 2.0 (run both-44). Release 1.5 (``34eb443``) was a
-metal-only revision of the 1.4 top, release 1.4 (``b0b9c06``) added the
+listed under Changes from release 2.0 below. The views named here are those
+of the clean sign-off build of release 2.1 (run both-47). Release 2.0
+(``e484ccd``) was a full-mask revision that took the changes of 1.2 and 1.5
+into the RTL, release 1.5 (``34eb443``) was a metal-only revision of the 1.4
+top, release 1.4 (``b0b9c06``) added the
 spare cells and the monitor's corridor, release 1.3 (``ca74749``) closed
 crosstalk under the layout tool's model, release 1.2 (``70c003e``) added
 VOTES and WEAK as an ECO, and releases 1.1 (``0342cec``) and 1.0
@@ -316,15 +318,14 @@ delays.
 The Liberty views give the insertion delay from the clock pin to the
 registers, here from the earliest to the latest clock pin of a register or
 SRAM for a rising edge with a 20 ps transition at the pin. The views of
-release 2.0 were written from the layouts of run both-44; release 1.5's, as
-the release comparison's reference holds them, are in brackets (its TT view
-was not kept there). The tile is that of releases 1.4 and 1.5.
+release 2.1 were written from the layouts of run both-47; release 2.0's are
+in brackets. The tile is that of releases 1.4 to 2.0.
 
 ==========  ============  =======================  ==========  =======================
 level       clock         SS (ps)                  TT (ps)     FF (ps)
 ==========  ============  =======================  ==========  =======================
-cpr_top     ``clk``       296 to 374 (315 to 388)  226 to 287  186 to 238 (192 to 237)
-cpr_top     ``ring_clk``  149 to 158 (124 to 144)  113 to 119  92 to 96 (74 to 87)
+cpr_top     ``clk``       323 to 407 (296 to 374)  244 to 307  199 to 250 (186 to 238)
+cpr_top     ``ring_clk``  127 to 138 (149 to 158)  97 to 107   80 to 89 (92 to 96)
 cpr_tile    ``clk``       141 to 169               106 to 127  84 to 103
 ==========  ============  =======================  ==========  =======================
 
@@ -379,25 +380,25 @@ constraints restate each budget from the clock at the block's pin. They add
 the mean arrival at SS to a maximum delay and the mean arrival at FF to a
 minimum delay, at inputs, and subtract them at outputs.
 
-For the released top of release 2.0 (run both-44) the mean arrival of ``clk``
-is 366.6 ps at SS and 225.4 ps at FF, and that of ``ring_clk`` 154.3 ps and
-92.3 ps (release 1.5: 376.7 and 226.5 ps, and 153.1 and 86.5 ps).
+For the released top of release 2.1 (run both-47) the mean arrival of ``clk``
+is 402.8 ps at SS and 241.0 ps at FF, and that of ``ring_clk`` 148.6 ps and
+89.7 ps (release 2.0: 366.6 and 225.4 ps, and 154.3 and 92.3 ps).
 
 =================================  =====  ============  ======  ================  =====================
 ports                              mode   clock         dir     budget max / min  at the pin max / min
 =================================  =====  ============  ======  ================  =====================
-``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        722.6 / 225.4 ps
+``eq_valid``, ``eq_pilot``,        func   ``clk``       in      356 / 0 ps        758.8 / 241.0 ps
 ``eq_data``
-``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        33.4 / -225.4 ps
+``fec_valid``, ``fec_pilot``,      func   ``clk``       out     400 / 0 ps        -2.8 / -241.0 ps
 ``fec_slip``, ``fec_data``
-``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5154.3 / 92.3 ps
+``ring_in_valid``,                 func   ``ring_clk``  in      5 / 0 ns          5148.6 / 89.7 ps
 ``ring_in_data``
-``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4845.7 / -92.3 ps
+``ring_out_valid``,                func   ``ring_clk``  out     5 / 0 ns          4851.4 / -89.7 ps
 ``ring_out_data``
-``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        566.6 / 225.4 ps
-``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -166.6 / -225.4 ps
-``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        354.3 / 92.3 ps
-``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        45.7 / -92.3 ps
+``scan_in`` 0 to 33                func   ``clk``       in      200 / 0 ps        602.8 / 241.0 ps
+``scan_out`` 0 to 33               func   ``clk``       out     200 / 0 ps        -202.8 / -241.0 ps
+``scan_in[34]``                    func   ``ring_clk``  in      200 / 0 ps        348.6 / 89.7 ps
+``scan_out[34]``                   func   ``ring_clk``  out     200 / 0 ps        51.4 / -89.7 ps
 streams, chains 0 to 33            shift  ``clk``       in      5 / 0 ns          5366.6 / 225.4 ps
 streams, chains 0 to 33            shift  ``clk``       out     5 / 0 ns          4633.4 / -225.4 ps
 ring ports, chain 34               shift  ``ring_clk``  in      5 / 0 ns          5154.3 / 92.3 ps
@@ -458,21 +459,21 @@ chains             clock         flops each              through
 4t to 4t+3         ``clk``       838, 839, 839, 839      chains 0 to 3 of tile t
 32                 ``clk``       1,852                   the top's core registers
 33                 ``clk``       1,853                   the top's core registers
-34                 ``ring_clk``  461                     the ring domain
+34                 ``ring_clk``  463                     the ring domain
 =================  ============  ======================  ==============================
 
-The lengths are those of the released top of release 2.0 (run both-44),
-31,006 scan flops in all, 214 spare flops among them (21 in each tile's
-chains, 46 in chains 32 and 33). The registers of VOTES, WEAK and REFUSED are
-RTL registers of 2.0 and were stitched like any other, the ring's into chain
-34. Chain 33 sets the shift length of one load, at 1,853 cycles. Chain 33
-ends in a spare flop, whose scan output passes an AND with ``scan_en`` on
+The lengths are those of the released top of release 2.1 (run both-47),
+31,008 scan flops in all, 214 spare flops among them (21 in each tile's
+chains, 46 in chains 32 and 33). The ring node's two registers of frame
+alignment are new in 2.1 and were stitched into chain 34 like any other.
+Chain 33 sets the shift length of one load, at 1,853 cycles. Chain 33 ends
+in a spare flop, whose scan output passes an AND with ``scan_en`` on
 its way to ``scan_out[33]``. The chain table of the top, traced in its
 database with each chain's order, length, inverting cells and output
 inversion, is carried by the hand-off as
 ``build/top/views/cpr_top.scan_chains.json``. The top's chains 32 to 34 hold
-other flops in another order than in release 1.5, so shift patterns must be
-built from the 2.0 table.
+other flops in another order than in release 2.0, so shift patterns must be
+built from the 2.1 table.
 
 Register ring
 -------------
@@ -485,8 +486,8 @@ cycles (hop count, command, data and status), and the node answers it in
 place when the hop count reads 0. Settings written over the ring reach the
 core only when COMMIT (0x20) is written, and the status registers show the
 core's values within the age that the interface gives (section Register
-map). ID (0x7F) reads 0xC8 from release 1.5 on (release 2.0 included) and
-0xC7 in release 1.4 and earlier.
+map). ID (0x7F) reads 0xC8 from release 1.5 on (releases 2.0 and 2.1
+included) and 0xC7 in release 1.4 and earlier.
 
 Release 1.2 maps three more addresses, which answer with the error bit in
 release 1.1:
@@ -526,11 +527,15 @@ its own equalizer stream. Each instance needs the following.
   with the ``ring_out_*`` of the first feeding the ``ring_in_*`` of the
   second. ID reads the same in both (0xC8 from release 1.5 on, 0xC7 in
   release 1.4 and earlier), so they are told apart only by their hop count.
+  A ring reset of the first instance alone ends a frame that it cuts with
+  idle cycles, and it forwards whole frames only from the next one behind
+  an idle cycle, so the second never takes a tail of a frame as a frame.
 - Its own 35 scan chains.
 - Its own bumps over its M9 straps, and its own monitor keep-out.
 
-Each instance draws about 176 mW at TT on the sustained workload (175.97 mW
-in release 2.0, run both-44; 176.35 mW in releases 1.4 and 1.5, 174.8 mW in
+Each instance draws about 176 mW at TT on the sustained workload (175.83 mW
+in release 2.1, run both-47; 175.97 mW in release 2.0, 176.35 mW in releases
+1.4 and 1.5, 174.8 mW in
 release 1.1, 186.7 mW in release 1.0), an estimate for the reason given
 below.
 
@@ -542,20 +547,21 @@ checked against the layout tool's coupling model (its sign-off aim with
 coupling as sign-off reads it, fitted terms off): setup at SS and hold at FF
 in the functional mode are at least 0 ps under the model at the tile and at
 the top, as ``make check-crosstalk`` reads them on the flow's extraction
-(run both-44):
+(run both-47):
 
 =================  ==========================  ==========================
 level              setup at SS (ps),           hold at FF (ps),
                    without / with crosstalk    without / with crosstalk
 =================  ==========================  ==========================
 cpr_tile           +19.2 / +5.3                     +9.8 / +8.2
-cpr_top            +58.1 / +11.8                     +9.2 / +1.5
+cpr_top            +59.1 / +2.5                      +10.2 / +1.9
 =================  ==========================  ==========================
 
 Release 1.2 read -22.6 ps (tile) and -245.3 ps (top) of setup and -0.2 and
 -6.0 ps of hold under the same model. The top is timed with the tile's views
 made under the model, so the paths through the tile pins carry the tile's
-crosstalk behind the pin; the worst of them reads +11.8 ps under the model (+63.0 ps without) at SS. The plain
+crosstalk behind the pin; the worst of them reads +2.5 ps under the model
+(+82.3 ps without) at SS. The plain
 figures of the top in this table are those with those views, and the
 sign-off figures with the plain views are in the target table of the README.
 The chip team can time the block's boundary the same way: the tile's views
@@ -572,52 +578,54 @@ These are the tool's forecasts, not sign-off figures. Not analysed:
 - coupling between the tiles' wires below M6 and the top's wires over them,
   since each level's extraction sees the other only as a block.
 
-Changes from release 1.5
+Changes from release 2.0
 ------------------------
 
-Release 2.0 is a new layout of the top, so the chip takes all of the top's
-views anew. ``make check-release-compare`` compares them with a reference of
-the release 1.5 build (commit ``34eb443``): the abstract, the mean clock
-arrival at SS and FF, and every arc of the hand-off Liberty at the ports,
-with a 20 ps transition and 10 fF. The tile is compared byte for byte. In run
-both-44 the tile's DEF and GDS are equal to release 1.5's, and the top's
-outline, its 1,124 pins with their places, layers and order, and its
-obstructions over the keep-out and corridor are equal. The supply mesh, the
-bump map, the ports, the port budgets and the constraints' clocks and modes
-are unchanged. The comparison allows 8 ps on a mean clock arrival or a
-clock pin's insertion range, 22 ps on a port arc and a clock's period
-margin, and every difference beyond that is stated in
-``signoff/cpr_top_2.0_against_1.5.toml`` with its largest value:
+Release 2.1 is a new layout of the top, so the chip takes all of the top's
+views anew. In function only the ring node changed: after a ring reset it
+waits for a frame behind an idle cycle (the interface, section Revisions,
+gives what a ring master sees). ``make check-release-compare`` compares the
+views with a reference of the release 2.0 build (commit ``e484ccd``): the
+abstract, the mean clock arrival at SS and FF, and every arc of the hand-off
+Liberty at the ports, with a 20 ps transition and 10 fF. The tile is compared
+byte for byte. In run both-47 the tile's DEF and GDS are equal to release
+2.0's, and the top's outline, its 1,124 pins with their places, layers and
+order, and its obstructions over the keep-out and corridor are equal. The
+supply mesh, the bump map, the ports, the port budgets and the constraints'
+clocks and modes are unchanged. The comparison allows 8 ps on a mean clock
+arrival or a clock pin's insertion range, 22 ps on a port arc and a clock's
+period margin, and every difference beyond that is stated in
+``signoff/cpr_top_2.1_against_2.0.toml`` with its largest value:
 
 ====================================  ================  ===========================================
 difference (SS, then FF)              largest (ps)      what the chip does
 ====================================  ================  ===========================================
-mean arrival of ``clk``               -10.1, -1.1       balances its tree to the new mean, or takes
-                                                        the 10.1 ps at SS as skew within its setup
-                                                        uncertainty
-mean arrival of ``ring_clk``          +1.2, +5.8        within the tolerance
-insertion range of ``clk``            -32.0, -16.1      reads the new views (skew over all flops
-                                                        fell from 58.3 to 29.0 ps at SS)
-insertion range of ``ring_clk``       +30.1, +17.5      reads the new views
-``eq_*`` setup and hold arcs          +98.2 / -100.2,   reads the new views; every input keeps its
-                                      +49.7 / -48.3     budget of 356 / 0 ps
-``fec_*`` clock-to-output arcs        -61.7, -27.6      reads the new views; every output keeps its
+mean arrival of ``clk``               +36.2, +15.6      balances its tree to the new mean
+mean arrival of ``ring_clk``          -5.7, -2.6        within the tolerance
+insertion range of ``clk``            +45.0, +19.3      reads the new views (skew over all flops
+                                                        28.4 ps at SS, sign-off's figure)
+insertion range of ``ring_clk``       -26.0, -12.2      reads the new views
+``eq_*`` setup and hold arcs          -141.5 / +148.2,  reads the new views; every input keeps its
+                                      -75.1 / +74.8     budget of 356 / 0 ps
+``fec_*`` clock-to-output arcs        +82.8, +38.4      reads the new views; every output keeps its
                                                         budget of 400 / 0 ps
-``scan_in``, ``scan_out`` arcs        -96.4, -66.7      reads the new views; shift budget 5 ns
-``scan_en`` setup and hold arcs       +283.4, +123.1    none; the constraints bound ``scan_en`` at
+``scan_in``, ``scan_out`` arcs        +101.4, +65.5     reads the new views; shift budget 5 ns
+``scan_en`` setup and hold arcs       -309.6, -166.5    none; the constraints bound ``scan_en`` at
                                                         10 ns
-``scan_en`` to ``scan_out[33]``       +331.8, +169.1    none; shift budget 5 ns
-ring ports' arcs                      +63.2, +34.0      none; ring budget 5 ns
+``scan_en`` to ``scan_out[33]``       +87.2, +44.0      none; shift budget 5 ns
+``rst_n`` setup arc                   -34.5, -27.3      none; the reset is asynchronous at the pin
+ring ports' arcs                      +28.6 / -36.3,    none; ring budget 5 ns
+                                      -14.1 / -19.9
 ====================================  ================  ===========================================
 
-Each input's port buffer, repeaters and hold buffers were placed anew, so
-an input's setup and hold arcs move together, by up to about 100 ps at SS
-for one pin and by +21 / -15 ps on average over ``eq_data``. The budgets at
-the pin in the hand-off constraints follow the mean arrival: the ``eq_*``
-maximum at the pin is 722.6 ps at SS, 10.1 ps less than in 1.5, and the
-``fec_*`` minimum -225.4 ps at FF, 1.1 ps more. The chains 32 to 34 hold
-other flops in another order (see Scan), and the spare list names the same
-46 clusters of the same masters.
+The tree of ``clk`` lies later as a whole, and each input's port buffer,
+repeaters and hold buffers were placed anew against it, so an input's setup
+and hold arcs move together, by up to about 145 ps at SS for one pin. The
+budgets at the pin in the hand-off constraints follow the mean arrival: the
+``eq_*`` maximum at the pin is 758.8 ps at SS, 36.2 ps more than in 2.0, and
+the ``fec_*`` minimum -241.0 ps at FF, 15.6 ps less. The chains 32 to 34 hold
+other flops in another order (see Scan), chain 34 two more, and the spare
+list names the same 46 clusters of the same masters.
 
 Estimates
 ---------
@@ -632,12 +640,12 @@ corner.
 ================================================  ==========================  =======
 figure                                            value                       run
 ================================================  ==========================  =======
-setup slack of the top, func at SS                +64.3 ps                    both-44
-hold slack of the top, both modes at FF           +5.5 ps                     both-44
-flat timing across both levels, setup and hold    +39.0 ps, +5.5 ps           both-44
-power on the sustained workload at TT             175.97 mW, 24 mW of it      both-44
+setup slack of the top, func at SS                +66.5 ps                    both-47
+hold slack of the top, both modes at FF           +10.0 ps                    both-47
+flat timing across both levels, setup and hold    +39.0 ps, +8.8 ps           both-47
+power on the sustained workload at TT             175.83 mW, 24 mW of it      both-47
                                                   charged to the SRAMs
-static drop of the top, worse rail                1.07%                       both-44
+static drop of the top, worse rail                1.08%                       both-47
 ================================================  ==========================  =======
 
 The kit ships no layout of its SRAM, so DRC and LVS did not look inside the

@@ -3,9 +3,10 @@ Khadi-CPR interface
 
 This document gives what is seen at the ports and in the registers of
 ``cpr_top`` and ``cpr_tile``. The data path itself is in the specification.
-It describes release 2.0 (commit ``e484ccd``), whose ports and
-registers are exactly those of release 1.5. Earlier releases differ only in
-the register map (see Revisions).
+It describes release 2.1 (commit ``ba01324``), whose ports and
+registers are those of releases 1.5 and 2.0. Earlier releases differ in the
+register map and in the ring node's frame alignment after a ring reset (see
+Revisions).
 
 Top ports
 ---------
@@ -340,7 +341,14 @@ release  commit                    ID    VOTES (0x1D), WEAK (0x4A, 0x4B)   COMMI
 1.4      ``b0b9c06``               0xC7  as in the register map            reads 0
 1.5      ``34eb443``               0xC8  as in the register map            REFUSED
 2.0      ``e484ccd``               0xC8  as in the register map            REFUSED
+2.1      ``ba01324``               0xC8  as in the register map            REFUSED
 =======  ========================  ====  ================================  ============
 
-Software cannot tell release 2.0 from 1.5 at the block. The chip's own
-revision identifier tells the two steppings apart.
+Up to release 2.0 the node took the first byte after a ring reset as the
+start of a frame, wherever it fell in the stream. From release 2.1 on it
+waits for a frame that follows an idle cycle (see The register ring). A ring
+master whose first frame after a ring reset starts in the fourth
+``ring_clk`` cycle after the pin rises or later, after a cycle with
+``ring_in_valid`` low, sees the same behaviour from every release.
+Software cannot tell releases 1.5, 2.0 and 2.1 apart at the block. The
+chip's own revision identifier tells the steppings apart.

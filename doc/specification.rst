@@ -14,10 +14,11 @@ lanes and is hardened once and placed eight times (``u_tile_0`` to
 the search reduction, the pilot comparator, the delay buffer with its eight
 SRAMs and the register ring.
 
-This document describes release 2.0 (commit ``e484ccd``), a
-full-mask revision of the top. Its function, register map and ports are
-exactly those of release 1.5, ID 0xC8 included. The earlier revisions are
-listed under Revisions.
+This document describes release 2.1 (commit ``ba01324``), a full-mask
+revision of the top. Its register map and ports are those of releases 1.5
+and 2.0, ID 0xC8 included, and the ring node takes frames after a ring reset
+as the interface gives (section The register ring). The earlier revisions
+are listed under Revisions.
 
 The Python model in ``model/cpr_model.py`` is the reference for every width,
 table and rounding point. This document and the model agree; where they
@@ -507,7 +508,9 @@ RTL freeze
 The RTL is frozen, and with it the top's outline of 373.032 x 286.956 um. A
 later change to the RTL needs a reason from a sign-off report, a review or a
 failing test. The changes of releases 1.2 and 1.5 entered the RTL at release
-2.0, and the outline stayed.
+2.0, and the ring node's frame alignment after a ring reset at release 2.1,
+for a failing test of a ring reset inside a stream of frames. The outline
+stayed.
 
 Sizing
 ------
@@ -530,12 +533,12 @@ both-25; 27,326 in release 1.1). The ECO of release 1.2 added 436 cells and
 removed 52, so its released top held 27,572 and the block placed 237,908
 cells with its eight tiles. The released top of releases 1.4 and 1.5, with
 the spare cells and the ECO round of 1.4, held 30,895 of its own (644 spares
-among them). The 2.0 top, built from the RTL with both changes, holds
-29,166 of its own, 644 spares among them, and the block 242,102 (run
-both-44). Release 1.0
-held 36,997 of its own (run top-12), 252,029 in all; most of the difference
-was buffering against crosstalk on the nets over and into the tiles, which
-the later flow no longer inserts (run top-18). The rest of the difference to
+among them). The 2.0 top, built from the RTL with both changes, held
+29,166 of its own (run both-44). The 2.1 top holds 27,571 of its own, 644
+spares among them, and the block 240,507 (run both-47). Release 1.0 held
+36,997 of its own (run top-12), 252,029 in all; most of the difference was
+buffering against crosstalk on the nets over and into the tiles, which the
+later flow no longer inserts (run top-18). The rest of the difference to
 synthesis is buffering that the floorplan and the constraints call for, not
 logic. The table counts the cells of the base top of run both-25, with
 release 1.1's (run both-20) in brackets:
@@ -588,10 +591,11 @@ Revisions
 ---------
 
 Each release is one commit of the repository, and make rebuilds it from that
-commit. The function changed twice, at releases 1.2 and 1.5. Releases 1.2
-and 1.5 made their changes on a routed top built from the earlier RTL, as an
-ECO and as a metal-only revision, and release 2.0 takes both into the RTL
-and rebuilds the top from it. The tile is the same macro in every release
+commit. The function changed at releases 1.2, 1.5 and 2.1. Releases 1.2 and
+1.5 made their changes on a routed top built from the earlier RTL, as an ECO
+and as a metal-only revision, and release 2.0 takes both into the RTL and
+rebuilds the top from it. Release 2.1 changes the RTL and lays the top out
+anew. The tile is the same macro in every release
 from 1.4 on.
 
 =======  ========================  ============================================================
@@ -607,10 +611,15 @@ release  commit                    change in function, as seen at the ports and 
                                    the 1.4 top with its spare cells
 2.0      ``e484ccd``               none against 1.5: a full-mask revision of the top, built
                                    from the RTL with the changes of 1.2 and 1.5
+2.1      ``ba01324``               after a ring reset the ring node takes a byte only as the
+                                   first byte of a frame that follows an idle cycle; a
+                                   full-mask revision of the top
 =======  ========================  ============================================================
 
-Software sees no difference between releases 1.5 and 2.0, and ID reads 0xC8
-in both. The chip's own revision identifier tells the two steppings apart.
+ID reads 0xC8 in releases 1.5, 2.0 and 2.1. Software sees no difference
+between 1.5 and 2.0, and between 2.0 and 2.1 only after a ring reset inside
+a stream of frames (see the interface, section Revisions). The chip's own
+revision identifier tells the steppings apart.
 Releases 1.0 and 1.1 have neither VOTES nor WEAK, leave their addresses
 unmapped (see the interface, section Revisions) and decide every pilot as
 VOTES = 0 does.

@@ -2,7 +2,7 @@ Khadi-CPR verification
 ======================
 
 Each level is signed off by the installed sign-off command, configured in
-``signoff/cpr_tile.toml`` and ``signoff/cpr_top.toml``. In release 2.0 the
+``signoff/cpr_tile.toml`` and ``signoff/cpr_top.toml``. In release 2.1 the
 top is built from the main RTL and its testbench is the locked one, and the
 project's checks of the top run on that top. The configurations of the ECO
 top (``cpr_top_eco``, releases 1.2 to 1.4) and of the metal revision
@@ -12,7 +12,8 @@ check: the scan chains, unknown values after reset, the Vt mix, the clock
 arrival across the two levels, timing of the whole block with the tiles
 linked in, the power charged to each SRAM and tile, the hand-off views, the
 power groups, crosstalk under the coupling model, the floorplan rules on the
-routed top and the long runs of the top's bench. The comparison with the
+routed top, the long runs of the top's bench and the ring replay testbench
+(see Top testbench). The comparison with the
 last release (``flow/top/release_compare.py``) checks what must stay as
 released. ``make signoff-checks`` runs all of them after the sign-off of both
 levels. ``flow/checks.mk`` holds a target for each, and
@@ -85,6 +86,8 @@ target                             inputs                           passes when
                                                                     below M6 in the keep-out or the corridor
 ``check-long-runs``                RTL and the top's testbench      the model's ``votes`` case and WEAK
                                                                     through its wrap pass
+``check-replay``                   RTL and the ring replay          the case ``reset_in_stream`` passes, every
+                                   testbench                        ring byte as the model gives it
 ``check-power-groups``             final layouts, extraction and    the power groups of both levels add up
                                    sign-off activity of both        (below), every untaken spare flop's clock
                                    levels, the record of taken      holds still, taken spares count as logic
@@ -301,12 +304,14 @@ model's figures are the layout tool's forecast, not a measurement.
 Release comparison
 ------------------
 
-Release 2.0 keeps the boundary of the top and the whole tile of release 1.5.
+Release 2.1 keeps the boundary of the top and the whole tile of release 2.0.
 ``make check-release-compare`` compares the build with two references that
-``make release-compare-reference`` wrote from the 1.5 release build (commit
-``34eb443``), ``signoff/cpr_top_1.5.reference`` and
-``signoff/cpr_tile_1.5.reference``. The first line of each names its
-generator and inputs.
+``make release-compare-reference`` wrote from a rebuild of the 2.0 release
+(commit ``e484ccd``), whose top equals the digest of the released top in all
+32 categories: ``signoff/cpr_top_2.0.reference`` and
+``signoff/cpr_tile_2.0.reference``. The first line of each names its
+generator and inputs. The references of 1.5 and the statements of 2.0
+against them stay in ``signoff`` as the record of release 2.0.
 
 For the top, the check reads the hand-off LEF, the Liberty views at SS and
 FF and the mean clock arrival of each clock at SS and FF. It fails on any
@@ -325,23 +330,24 @@ mean clock arrival, clock insertion   8 ps        a shift that the chip's tree d
 setup, hold and clock-to-output at    22 ps       an arc moves with the clock of its port register,
 each port                                         which the skew goal of 2.0 keeps within 22 ps of the
                                                   mean arrival
-minimum period of ``clk``             75 ps       the margin that 1.5 left at SS, 786.4 ps against
+minimum period of ``clk``             76 ps       the margin that 2.0 left at SS, 785.5 ps against
                                                   888.8 - 27 ps
-minimum period of ``ring_clk``        8,800 ps    1,145.2 ps against 10,000 - 27 ps
+minimum period of ``ring_clk``        9,000 ps    929.6 ps against 10,000 - 27 ps
 ====================================  ==========  ========================================================
 
 Every difference is kept in ``build/checks/release_compare.txt`` with its
 size. A full-mask revision moves the tree, the port buffering and the ring
-domain, so release 2.0 states its differences beyond the tolerances in
-``signoff/cpr_top_2.0_against_1.5.toml``. Each statement names the corners,
+domain, so release 2.1 states its differences beyond the tolerances in
+``signoff/cpr_top_2.1_against_2.0.toml``. Each statement names the corners,
 the classes of value, the clock and the ports that it covers, the largest
 difference in ps and the reason, and the integration notes give the same
 for the chip. A difference beyond its tolerance passes only under the one
 statement that covers it and within its largest value, and a statement that
 no difference needs fails the check, so the statements stay those of the
-build. The first clean run of 2.0 failed the check with 1,526 values over
-tolerance and no statements (run both-44), from which the statements were
-written. A missing or extra arc, a
+build. The statements of 2.1 were written from the first sign-off build of
+the 2.1 top, where the check found 6,068 values over tolerance (run top-46),
+as those of 2.0 were from the first clean run of 2.0 (1,526 values, run
+both-44). A missing or extra arc, a
 missing clock, a missing input and a line of an input or a reference that
 the script cannot read fail the check. The tile's final DEF must equal its
 reference byte for byte, and so must its GDS, the library and structure
@@ -413,12 +419,29 @@ written by the model with split pilots and commits of VOTES, and
 4.2 million cycles. Neither runs on a netlist. ``make bench`` runs the
 benches of both levels with coverage and mutants in CI.
 
-On the 2.0 RTL the twelve runs took 16.2 s of simulation together (run
-both-44). Coverage was 99.2% of lines and 98.9% of branches, and the
-mutation draw without a seed caught 28 of 30 mutants, 19 of 20 in control
-logic (run both-44); the draws of seeds 1 to 3 caught 27, 30 and 30 of 30, and 17, 18 and 18
-of 20 in control logic, with the survivors of release 1.5 and no new one
-(run top-40).
+The case ``reset_in_stream``, a stream of frames through seven ring resets,
+cannot run on the top's testbench. That bench takes a ring byte in the third
+cycle after a ring reset as a schedule error and checks every later byte as
+forwarded two cycles on, the rule before release 2.1, and the file is locked.
+``tb/replay_bench.py`` writes the ring replay testbench from it with one
+change: the bench's own ring check leaves the replayed bytes of a case to the
+case's ``ring_expect.hex``, which gives every byte as the model forwards it.
+``make check-replay`` runs ``+test=bubbles_slip +metal=reset_in_stream`` on
+it, with 18,158 checks. The RTL of 2.1 passes, and with the ring node of
+release 2.0 in its place the run fails with 4,110 mismatches, the first
+where that node forwards a byte read out of step (run top-46). The sign-off draws the replay testbench into
+coverage and mutants as an extra bench, which a release run leaves out, so
+the project check stands for it there. The locked bench's rule is listed in
+``signoff/pending``.
+
+On the 2.1 RTL, with the replay testbench drawn in as an extra bench,
+coverage was 99.2% of lines and 98.95% of branches, and the mutation draw
+without a seed caught 28 of 30 mutants, 19 of 20 in control logic (runs
+top-46 and both-47); by the locked bench alone, which binds at a release,
+control logic reads 18 of 20. The draws of seeds 1 to 3 caught 28, 30 and
+30 of 30, and 17, 18 and 18 of 20 in control logic, with survivors of the
+same draws on 2.0 and no new one (run top-46). On the 2.0 RTL the draws had
+kept the survivors of release 1.5 (run top-40).
 The bars are 26 caught of 30 mutants drawn over all modules and 14 of 20
 drawn in control logic. A survivor stays only where no port can show it
 under the specification or where it needs more cycles than the runs may
@@ -477,34 +500,43 @@ a metal-only fix).
 Results
 -------
 
-The results of release 2.0 come from the clean sign-off run both-44 on the
-top built from the 2.0 RTL and the tile as released.
+The results of release 2.1 come from the clean sign-off run both-47 on the
+top built from the 2.1 RTL and the tile as released.
 
 =============================  ==================================================================
 check                          figure
 =============================  ==================================================================
 scan shift, tile               4 chains, 3,355 flops, lengths 838 to 839, 256 bits of each chain
-scan shift, top                35 chains, 31,006 flops, lengths 461 to 1,853, 256 bits of each chain
+scan shift, top                35 chains, 31,008 flops, lengths 463 to 1,853, 256 bits of each chain
 reset, top RTL and netlist     6 outputs known in all 1,927 samples (300 cycles of ``fec_valid``
                                high, 8 of ``ring_out_valid``)
 reset, tile RTL and netlist    6 outputs known in all 1,314 samples (154 cycles of ``out_valid``)
 Vt mix, tile                   SLVT 2,268 of 26,617 cells (8.5%)
-Vt mix, top                    SLVT 1,224 of 29,166 cells (4.2%)
-clock skew                     ``clk`` 369 ps at SS, skew 29.0 ps over 30,331 flops, port registers
-                               within 13.7 ps; at FF 24.9 and 11.0 ps (goals 45 and 22 ps)
-flat timing                    setup +39.0 ps (func SS), hold +5.5 ps (func FF), floors 10 / 5 ps
+Vt mix, top                    SLVT 1,810 of 27,571 cells (6.6%)
+clock skew                     ``clk`` 396 ps at SS, skew 41.0 ps over 30,331 flops, port registers
+                               within 16.3 ps; at FF 30.0 and 15.6 ps (goals 45 and 22 ps)
+flat timing                    setup +39.0 ps (func SS), hold +8.8 ps (func FF), floors 10 / 5 ps
 power per SRAM and tile        8 SRAMs at 3.000 mW of their own, 8 tiles at 17.28 mW, own cells
-                               13.46 mW, 175.97 mW in all
+                               13.31 mW, 175.83 mW in all
 views, tile                    worst model less flat -1.88 ps, LEF equal to the DEF
 views, top                     worst model less flat -1.89 ps, LEF equal to the DEF
 long runs                      ``votes`` 7,788 checks, ``weak_wrap`` 4,571,437 checks, no mismatch
+ring replay testbench          ``reset_in_stream`` 18,158 checks, no mismatch
 crosstalk, tile                coupled +5.3 / +8.2 ps, plain +19.2 / +9.8 ps (setup SS / hold FF)
-crosstalk, top                 coupled +11.8 / +1.5 ps, plain +58.1 / +9.2 ps
+crosstalk, top                 coupled +2.5 / +1.9 ps, plain +59.1 / +10.2 ps
 floorplan, routed top          119 rules passed
-power groups                   tile 17.441 mW, top's own cells 13.635 mW, spares 9.5 and 21.2 uW
-release comparison             top: abstract equal, 1,526 values over tolerance, all within the
-                               statements (clock arrival -10.1 ps at SS); tile DEF and GDS equal
+power groups                   tile 17.441 mW, top's own cells 13.469 mW, spares 9.5 and 23.0 uW
+release comparison             top: abstract equal, 6,044 values over tolerance, all within the
+                               statements (clock arrival +36.2 ps at SS); tile DEF and GDS equal
 =============================  ==================================================================
+
+The first clean run of 2.1, at ``38d5769``, passed every check but flat
+timing, whose hold read +3.4 ps (shift FF) on paths from ``eq_data`` to
+feeder group 7 against the floor of 5 ps, while the top alone read +10.0 ps
+at sign-off. The chip counts the inputs' budget from the mean arrival over
+both levels' registers, which lies about 5 ps below the top's own at FF. A
+last hold repair of the stream inputs in the top's flow mended it (commit
+``ba01324``, the floorplan document, section Clock tree).
 
 History
 -------

@@ -1,5 +1,5 @@
 Ring node out of step after a ring reset, and the top of release 2.1
-===================================================================
+====================================================================
 
 A ring reset released inside a stream of back-to-back frames made the ring
 node read the stream out of step. The node cleared its input register and
