@@ -541,3 +541,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,940 / 3,772
      - ``both-47-clean-signoff.rst``
+   * - both-48
+     - cpr_tile, cpr_top
+     - release bars on the build of both-47 at ba01324 (release 2.1); digest of the released top
+     - +24.4 / +66.5
+     - 0 / 0
+     - +9.6 / +10.0
+     - 0 / 0
+     - 0 / 0
+     - 3,940 / 3,772
+     - ``both-48-release.rst``
