@@ -49,6 +49,23 @@ build, and ``make check-top-digest`` passed on it:
 The digest is the start check of a metal-only fix of release 2.1 (the ECO
 document, section Metal-only fix of release 2.1).
 
+A second DRC draw of the top
+----------------------------
+
+A second draw of 221 windows (seed 1) ran on the same build, beside the CI
+run of main:
+
+.. code-block:: text
+
+   signoff run signoff/cpr_top.toml --only drc --seed 1 -j 4 --out <folder of its own>
+   PASS  drc          3 of 3 items passed, 2688 s
+           note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+           note: 146240 markers lie in 14 rules that stock blocks break too, and are not judged
+
+No class of marker beyond those of a stock block appeared in either draw.
+The two draws were not compared window by window, so how many of the 1,102
+windows they cover together was not counted.
+
 Commands
 --------
 
@@ -58,3 +75,4 @@ Commands
    signoff run signoff/cpr_top.toml --release -j 12 --out build/release/cpr_top
    make top-digest TOP_DIGEST=signoff/cpr_top_2.1.digest TOP_DIGEST_LABEL="released top of release 2.1"
    make check-top-digest TOP_DIGEST=signoff/cpr_top_2.1.digest
+   signoff run signoff/cpr_top.toml --only drc --seed 1 -j 4 --out build/drc-seed1
