@@ -27,9 +27,8 @@ model-test:
 false-slips:
 	$(PYTHON) model/false_slips.py > model/false_slips.txt
 
-# testbenches on the RTL with their coverage and mutants (the ring replay testbench counts in
-# these two)
-bench: $(REPLAY_BENCH)
+# testbenches on the RTL with their coverage and mutants
+bench:
 	$(SIGNOFF) run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_tile
 	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpr_top
 
@@ -39,7 +38,7 @@ early: early-tile abstract-tile early-top bump-map-check
 
 # what every landing runs
 check: model-test floorplan-check-test spare-list-test metal-test chains-test release-compare-test checks-test bench \
-  check-replay ci-flow-tile early
+  ci-flow-tile early
 
 floorplan-check-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
@@ -50,7 +49,7 @@ spare-list-test:
 
 # every level to GDS, the whole sign-off of the tile and the top, then the project's own checks
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
-signoff: final-tile final-top handoff image-tile image-top $(REPLAY_BENCH)
+signoff: final-tile final-top handoff image-tile image-top
 	$(SIGNOFF) run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-checks

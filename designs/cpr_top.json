@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=static_phase",
-      "+test=bubbles_slip",
+      "+test=bubbles_slip +metal=reset_in_stream",
       "+test=pilots",
       "+test=config +metal=commit_refused",
       "+test=reset_core +metal=refused_resets",

@@ -22,7 +22,7 @@ CHECK_TOP_SIGNOFF := cpr_top
 PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-top-rtl check-reset-tile-rtl \
   check-reset-tile-netlist check-reset-top-netlist check-vt-tile check-vt-top check-clock-skew \
   check-flat-timing check-sram-power check-views-tile check-views-top check-long-runs \
-  check-crosstalk check-floorplan-top-routed check-power-groups check-release-compare check-replay
+  check-crosstalk check-floorplan-top-routed check-power-groups check-release-compare
 
 .PHONY: signoff-checks checks-test $(PROJECT_CHECKS)
 
@@ -253,32 +253,3 @@ check-long-runs:
 	    echo "PASS bench cpr_top +test=$$run: $$(grep summary: $(LONG_RUNS_BUILD)/$$run.log)"; \
 	  else tail -5 $(LONG_RUNS_BUILD)/$$run.log; echo "FAIL bench cpr_top +test=$$run"; failed=1; fi; \
 	done; exit $$failed
-
-# The stream of frames through a ring reset (case reset_in_stream) on the ring replay testbench.
-# Sign-off runs that bench only in coverage and mutants, and not at a release. REPLAY_RTL swaps
-# in other RTL, such as the ring node of release 2.0, on which the run fails.
-REPLAY_BENCH := build/tb/cpr_top_replay_tb.sv
-REPLAY_BUILD := $(CHECKS_BUILD)/replay
-REPLAY_RTL ?= $(TOP_RTL)
-REPLAY_RUN := +test=bubbles_slip +metal=reset_in_stream
-.PHONY: check-replay
-
-$(REPLAY_BENCH): tb/cpr_top_tb.sv tb/replay_bench.py
-	$(PYTHON) tb/replay_bench.py --bench tb/cpr_top_tb.sv --out $@
-
-check-replay: $(REPLAY_BENCH)
-	@rm -rf $(REPLAY_BUILD)
-	@mkdir -p $(REPLAY_BUILD)
-	@ln -s $(CURDIR)/tests $(REPLAY_BUILD)/tests
-	@$(PYTHON) $(CHECKS_DIR)/cell_models.py --kit $(CELL_MODEL_DIR) --out $(REPLAY_BUILD)/cells.v \
-	  $(REPLAY_RTL) > /dev/null
-	@{ echo $(REPLAY_BUILD)/cells.v; ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v; \
-	  for file in $(REPLAY_RTL) $(SRAM_MODEL) $(REPLAY_BENCH); do \
-	    case $$file in /*) echo $$file ;; *) echo $(CURDIR)/$$file ;; esac; done; } \
-	  > $(REPLAY_BUILD)/files.f
-	@(cd $(REPLAY_BUILD) && $(CURDIR)/$(SIMULATE_RUN) $(REPLAY_BUILD)/files.f cpr_top_replay_tb $(REPLAY_RUN)) \
-	  > $(REPLAY_BUILD)/run.log 2>&1; \
-	if grep -q 'BENCH PASS' $(REPLAY_BUILD)/run.log && ! grep -q 'BENCH FAIL' $(REPLAY_BUILD)/run.log; then \
-	  echo "PASS replay bench cpr_top $(REPLAY_RUN): $$(grep summary: $(REPLAY_BUILD)/run.log)"; \
-	else grep -m 20 'case:\|mismatch\|COMMITS' $(REPLAY_BUILD)/run.log; tail -3 $(REPLAY_BUILD)/run.log; \
-	  echo "FAIL replay bench cpr_top $(REPLAY_RUN)"; exit 1; fi

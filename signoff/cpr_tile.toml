@@ -1,10 +1,6 @@
 include = "signoff/cpr_tile.limits.toml"
 design = "designs/cpr_tile.json"
 
-# the specification plans about 28,000 cells, so synthesis may hold 42,000
-[limits]
-size_ratio = 0.75
-
 [files]
 synth = "build/tile/synth/cpr_tile.v"
 def = "build/tile/final.def"

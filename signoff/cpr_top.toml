@@ -5,10 +5,6 @@ design = "designs/cpr_top.json"
 # DRC and LVS read the GDS with all eight tiles merged in, so every tool gets three times as long
 patience = 3
 
-# the specification plans about 16,000 cells of the top's own, so synthesis may hold 24,000
-[limits]
-size_ratio = 0.75
-
 [files]
 synth = "build/top/synth/cpr_top.v"
 def = "build/top/final.def"
@@ -60,14 +56,6 @@ name = "cpr_tile"
 lef = "build/tile/views/cpr_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/cpr_tile_ss.lib", typical = "build/tile/views/cpr_tile_tt.lib", fast = "build/tile/views/cpr_tile_ff.lib" }
-
-# The top's testbench with its own ring check leaving replayed ring bytes to the case's
-# expected ring output (tb/replay_bench.py), for the stream of frames through a ring reset,
-# which that check, written for the rule before release 2.1, cannot take.
-[[extra_bench]]
-top = "cpr_top_replay_tb"
-files = ["build/tb/cpr_top_replay_tb.sv"]
-plusargs = ["+test=bubbles_slip +metal=reset_in_stream"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,6 +26,7 @@ module cpr_top_tb;
   localparam logic [1:0] BYTE_CHECK = 2'd0;
   localparam logic [1:0] BYTE_FREE = 2'd1;
   localparam logic [1:0] BYTE_QUIET = 2'd2;
+  localparam logic [1:0] BYTE_DROP = 2'd3;
 
   localparam int TRAFFIC_IDLE = 0;
   localparam int TRAFFIC_FRAMED = 1;
@@ -205,6 +206,9 @@ module cpr_top_tb;
   int ring_fall;
   int ring_rise;
   int ring_counter;
+  bit ring_last_valid;
+  bit ring_aligned;
+  bit ring_unsure;
   logic [7:0] ring_hop;
   logic [7:0] ring_command;
   int frame_next;
@@ -922,9 +926,33 @@ module cpr_top_tb;
       record.mode = BYTE_QUIET;
     else if (cycle - ring_rise == 2) begin
       record.mode = BYTE_FREE;
-      if (item.valid)
+      if (item.valid && !(metal_active && !item.in_frame))
         report("bench schedule: a ring byte stands in the cycle whose acceptance is uncertain");
     end
+
+    // after a ring reset a byte is taken only as the first byte of a frame that follows a
+    // cycle with ring_in_valid low, in the reset or after it; a byte in the uncertain third
+    // cycle behind an idle one leaves the bytes up to the next idle cycle uncertain too
+    if (!item.reset_n || cycle - ring_rise < 2) begin
+      ring_aligned = 1'b0;
+      ring_unsure = 1'b0;
+    end else if (cycle - ring_rise == 2) begin
+      ring_aligned = 1'b0;
+      ring_unsure = item.valid && !ring_last_valid;
+      if (item.valid && ring_last_valid)
+        record.mode = BYTE_DROP;
+    end else if (ring_unsure) begin
+      if (item.valid)
+        record.mode = BYTE_FREE;
+      else
+        ring_unsure = 1'b0;
+    end else begin
+      if (item.valid && !ring_aligned && ring_last_valid && record.mode == BYTE_CHECK)
+        record.mode = BYTE_DROP;
+      if (!ring_last_valid)
+        ring_aligned = 1'b1;
+    end
+    ring_last_valid = item.valid;
 
     if (record.mode == BYTE_CHECK && item.valid) begin
       record.position = 2'(ring_counter);
@@ -969,6 +997,10 @@ module cpr_top_tb;
       checks++;
       if (ring_out_valid !== 1'b0)
         report("ring_out_valid high while the ring is in reset");
+    end else if (record.mode == BYTE_DROP) begin
+      checks++;
+      if (ring_out_valid !== 1'b0)
+        report("ring byte forwarded after a ring reset before the first frame behind an idle cycle");
     end else if (record.mode == BYTE_CHECK) begin
       checks++;
       if (ring_out_valid !== record.valid)
@@ -2733,6 +2765,9 @@ module cpr_top_tb;
     ring_fall = -1000;
     ring_rise = -1000;
     ring_counter = 0;
+    ring_last_valid = 1'b0;
+    ring_aligned = 1'b0;
+    ring_unsure = 1'b0;
     ring_hop = 8'h00;
     ring_command = 8'h00;
     frame_next = 0;
