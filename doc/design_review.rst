@@ -298,7 +298,7 @@ README.
      - high
      - The goal is the architecture's estimate of 29,500 (the 1.3 released
        top with the spares), tightened to the 2.0 trial's class count with a
-       small margin, under the locked 32,000.
+       small margin.
      - The goals of ``cpr_top`` and the before-and-after class table
        against 1.5 (runs both-43 and both-44, README).
    * - N4

@@ -370,7 +370,7 @@ no removed start gate (52 on the 1.2 base) and 59 start gates that took
 another master in place. The goal is 900 cells added, 8% over the trial.
 The trial moved 78 start gates (75 with another master, counting those moved)
 and rerouted 2,315 nets; the goals are 90, 90 and 2,500. The released top's
-own routed cells may reach 31,500 against the locked 32,000: the base's goal
+own routed cells may reach 31,500: the base's goal
 is 30,500 (27,984 in the trial), and the ECO's share is its goal of cells
 added. Block power may reach 178 mW.
 
@@ -407,7 +407,7 @@ registers, their leaf buffers and the moved start gates as exceptions).
 The goals leave about 8% over the trial for differences between the trial
 and the sign-off layout; the flow repeats a build exactly at its thread
 counts, so they differ only where the flow changed. The released top's own
-cells may reach 31,300 under the locked 32,000. The clock slew may reach
+cells may reach 31,300. The clock slew may reach
 37 ps, the base's 28.0 ps plus 10 ps, rounded up. Block power was not
 charged in the trial. The round moves more start gates than in 1.3 (196
 against 78); why was not traced.

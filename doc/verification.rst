@@ -12,8 +12,8 @@ check: the scan chains, unknown values after reset, the Vt mix, the clock
 arrival across the two levels, timing of the whole block with the tiles
 linked in, the power charged to each SRAM and tile, the hand-off views, the
 power groups, crosstalk under the coupling model, the floorplan rules on the
-routed top, the long runs of the top's bench and the ring replay testbench
-(see Top testbench). The comparison with the
+routed top and the long runs of the top's bench (see Top testbench). The
+comparison with the
 last release (``flow/top/release_compare.py``) checks what must stay as
 released. ``make signoff-checks`` runs all of them after the sign-off of both
 levels. ``flow/checks.mk`` holds a target for each, and
@@ -86,8 +86,6 @@ target                             inputs                           passes when
                                                                     below M6 in the keep-out or the corridor
 ``check-long-runs``                RTL and the top's testbench      the model's ``votes`` case and WEAK
                                                                     through its wrap pass
-``check-replay``                   RTL and the ring replay          the case ``reset_in_stream`` passes, every
-                                   testbench                        ring byte as the model gives it
 ``check-power-groups``             final layouts, extraction and    the power groups of both levels add up
                                    sign-off activity of both        (below), every untaken spare flop's clock
                                    levels, the record of taken      holds still, taken spares count as logic
@@ -369,13 +367,23 @@ Top testbench
 -------------
 
 The top's testbench (``tb/cpr_top_tb.sv``) is the locked bench of release
-1.5, which the sign-off's lock check compares. Its register model follows the
+2.1, which the sign-off's lock check compares. Its register model follows the
 interface, with ID as the literal 0xC8, and with REFUSED set by a refused
 COMMIT and cleared by an accepted one and by the ring reset. The bench's
 reference takes each pilot's decision from its votes by the specification's
-rules. The sign-off runs the twelve runs of ``designs/cpr_top.json`` within
-the bench's limit of 40 s. Four cases of the model run after the top case of
-a run, after both resets, so the number of runs stays at twelve:
+rules. Its own ring check follows the interface's rule after a ring reset:
+from the fourth ring cycle after the pin rises, a byte that comes before the
+first frame behind a cycle with ``ring_in_valid`` low must not be forwarded
+(``ring_out_valid`` low two cycles later, a check of its own), and the later
+bytes are checked as forwarded. A byte in the uncertain third cycle right
+behind an idle cycle leaves the bytes up to the next idle cycle to the
+case's expected ring output, since the synchronizer decides whether that
+frame is taken; a replayed case may put a byte there, the bench's own
+traffic may not (a schedule error). The sign-off runs the twelve runs of
+``designs/cpr_top.json`` within the bench's limit of 40 s, on the RTL and on
+the synthesized and final netlists. Five cases of the model run after the
+top case of a run, after both resets, so the number of runs stays at
+twelve:
 
 ================  ====================  =====================================================
 run               case after it         how
@@ -383,6 +391,7 @@ run               case after it         how
 ``config``        ``commit_refused``    ``+metal=commit_refused``, the ring port replayed
                                         cycle by cycle from the case's ring files
 ``reset_core``    ``refused_resets``    ``+metal=refused_resets``, as above
+``bubbles_slip``  ``reset_in_stream``   ``+metal=reset_in_stream``, as above
 ``search_zero``   ``handover_tie``      ``+then=handover_tie``
 ``acquire``       ``acquire_step``      ``+then=acquire_step``
 ================  ====================  =====================================================
@@ -419,29 +428,22 @@ written by the model with split pilots and commits of VOTES, and
 4.2 million cycles. Neither runs on a netlist. ``make bench`` runs the
 benches of both levels with coverage and mutants in CI.
 
-The case ``reset_in_stream``, a stream of frames through seven ring resets,
-cannot run on the top's testbench. That bench takes a ring byte in the third
-cycle after a ring reset as a schedule error and checks every later byte as
-forwarded two cycles on, the rule before release 2.1, and the file is locked.
-``tb/replay_bench.py`` writes the ring replay testbench from it with one
-change: the bench's own ring check leaves the replayed bytes of a case to the
-case's ``ring_expect.hex``, which gives every byte as the model forwards it.
-``make check-replay`` runs ``+test=bubbles_slip +metal=reset_in_stream`` on
-it, with 18,158 checks. The RTL of 2.1 passes, and with the ring node of
-release 2.0 in its place the run fails with 4,110 mismatches, the first
-where that node forwards a byte read out of step (run top-46). The sign-off draws the replay testbench into
-coverage and mutants as an extra bench, which a release run leaves out, so
-the project check stands for it there. The locked bench's rule is listed in
-``signoff/pending``.
+The case ``reset_in_stream`` takes a stream of back-to-back frames through
+seven ring resets. In the run ``bubbles_slip`` it gives 18,783 checks on the
+2.1 RTL with no mismatch; with the ring node of release 2.0 in its place the
+same run fails with 4,436 mismatches, the first where that node forwards a
+byte that the rule of 2.1 drops, among them 20 of the check that no byte
+before the first frame behind an idle cycle is forwarded (run both-49, in
+the simulator outside sign-off).
 
-On the 2.1 RTL, with the replay testbench drawn in as an extra bench,
-coverage was 99.2% of lines and 98.95% of branches, and the mutation draw
-without a seed caught 28 of 30 mutants, 19 of 20 in control logic (runs
-top-46 and both-47); by the locked bench alone, which binds at a release,
-control logic reads 18 of 20. The draws of seeds 1 to 3 caught 28, 30 and
-30 of 30, and 17, 18 and 18 of 20 in control logic, with survivors of the
-same draws on 2.0 and no new one (run top-46). On the 2.0 RTL the draws had
-kept the survivors of release 1.5 (run top-40).
+On the 2.1 RTL coverage was 99.2% of lines and 98.95% of branches, and the
+mutation draw without a seed caught 28 of 30 mutants, 19 of 20 in control
+logic, among them the lost reset of the ring node's input register, which
+the case catches in ``bubbles_slip`` and the twelve runs without it missed
+(run top-46). The draws of seeds 1 to 3 caught
+28, 30 and 30 of 30, and 17, 18 and 18 of 20 in control logic, with
+survivors of the same draws on 2.0 (run top-40) and no new one (run
+both-49).
 The bars are 26 caught of 30 mutants drawn over all modules and 14 of 20
 drawn in control logic. A survivor stays only where no port can show it
 under the specification or where it needs more cycles than the runs may
@@ -500,7 +502,7 @@ a metal-only fix).
 Results
 -------
 
-The results of release 2.1 come from the clean sign-off run both-47 on the
+The results of release 2.1 come from the clean sign-off run both-49 on the
 top built from the 2.1 RTL and the tile as released.
 
 =============================  ==================================================================
@@ -521,7 +523,6 @@ power per SRAM and tile        8 SRAMs at 3.000 mW of their own, 8 tiles at 17.2
 views, tile                    worst model less flat -1.88 ps, LEF equal to the DEF
 views, top                     worst model less flat -1.89 ps, LEF equal to the DEF
 long runs                      ``votes`` 7,788 checks, ``weak_wrap`` 4,571,437 checks, no mismatch
-ring replay testbench          ``reset_in_stream`` 18,158 checks, no mismatch
 crosstalk, tile                coupled +5.3 / +8.2 ps, plain +19.2 / +9.8 ps (setup SS / hold FF)
 crosstalk, top                 coupled +2.5 / +1.9 ps, plain +59.1 / +10.2 ps
 floorplan, routed top          119 rules passed

@@ -551,3 +551,13 @@ sign-off the deck's markers beyond those of a stock block.
      - 0 / 0
      - 3,940 / 3,772
      - ``both-48-release.rst``
+   * - both-49
+     - cpr_tile, cpr_top
+     - revised locked top testbench and limits, reset_in_stream in bubbles_slip: clean make signoff at bbcffd5 (crosstalk check failed on the missing signoff/pending), then at 3ec3b86: SIGNOFF PASS at both, all 18 project checks, build equal to both-47's; seeded mutant draws; release bars
+     - +24.4 / +66.5
+     - 0 / 0
+     - +9.6 / +10.0
+     - 0 / 0
+     - 0 / 0
+     - 3,940 / 3,772
+     - ``both-49-revised-bench.rst``
